@@ -1,0 +1,128 @@
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export TMPDIR := /tmp
+
+YOSYS := yosys -q
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+SIGNOFF := signoff run -j $(THREADS)
+
+.PHONY: all kit synth floorplan place abstract picture early ci ci-flow clean-flow FORCE
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+all: place
+
+# KIT
+# Run-time copies of the kit's gzipped Liberty, every flavour and corner.
+PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LIBS := $(foreach corner,SS TT FF,$(foreach vt,LVT RVT SLVT,\
+	build/kit/lib/asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib \
+	build/kit/lib/asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib \
+	build/kit/lib/asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib \
+	build/kit/lib/asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib))
+
+kit: $(KIT_LIBS)
+
+build/kit/lib/%.lib: $(PLATFORM_LIB)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+# INPUTS
+# RTL comes from the design files, without the macros' simulation models.
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/macros/")))' $(1))
+RTL_sketch_row = $(call rtl_files,designs/sketch_row.json)
+RTL_policer = $(call rtl_files,design.json)
+
+LIBRARY := flow/lib/kit.tcl flow/lib/session.tcl flow/lib/checks.tcl flow/lib/layout.tcl flow/lib/scan.tcl flow/lib/report.tcl
+SESSION = $(LIBRARY) flow/$*/setup.tcl flow/$*/routing.tcl constraints/$*.func.sdc
+ABSTRACT := build/sketch_row/abstract/sketch_row.lef \
+	build/sketch_row/abstract/sketch_row_SS.lib \
+	build/sketch_row/abstract/sketch_row_TT.lib \
+	build/sketch_row/abstract/sketch_row_FF.lib
+
+# A stage reruns when the hash of its inputs changes, not their dates.
+define hash_inputs
+@mkdir -p $(@D)/logs $(@D)/reports
+@sha256sum $(1) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# STAGES
+build/%/1_synth.hash: $(KIT_LIBS) FORCE
+	$(call hash_inputs,$(sort $(RTL_$*) $(RTL_sketch_row)) flow/stages/synth.tcl flow/lib/kit.tcl flow/$*/setup.tcl)
+
+build/%/1_synth.v: build/%/1_synth.hash
+	LEVEL=$* RTL_FILES="$(RTL_$*)" BLOCK_FILES="$(RTL_sketch_row)" $(YOSYS) -l build/$*/logs/1_synth.log -c flow/stages/synth.tcl
+
+build/%/2_floorplan.hash: build/%/1_synth.v FORCE
+	$(call hash_inputs,$< flow/stages/floorplan.tcl flow/$*/floorplan.tcl $(SESSION))
+
+build/policer/2_floorplan.hash: $(ABSTRACT)
+
+build/%/2_floorplan.odb: build/%/2_floorplan.hash
+	LEVEL=$* $(OPENROAD) -log build/$*/logs/2_floorplan.log flow/stages/floorplan.tcl
+
+build/%/3_pdn.hash: build/%/2_floorplan.odb FORCE
+	$(call hash_inputs,$< flow/stages/pdn.tcl flow/$*/pdn.tcl $(SESSION))
+
+build/%/3_pdn.odb: build/%/3_pdn.hash
+	LEVEL=$* $(OPENROAD) -log build/$*/logs/3_pdn.log flow/stages/pdn.tcl
+
+build/%/4_gpl.hash: build/%/3_pdn.odb FORCE
+	$(call hash_inputs,$< flow/stages/gpl.tcl $(SESSION))
+
+build/%/4_gpl.odb: build/%/4_gpl.hash
+	LEVEL=$* $(OPENROAD) -log build/$*/logs/4_gpl.log flow/stages/gpl.tcl
+
+build/%/5_place.hash: build/%/4_gpl.odb FORCE
+	$(call hash_inputs,$< flow/stages/place.tcl $(SESSION))
+
+build/%/5_place.odb: build/%/5_place.hash
+	LEVEL=$* $(OPENROAD) -log build/$*/logs/5_place.log flow/stages/place.tcl
+
+# A picture of the placement, from its DEF.
+build/%/5_place.png: build/%/5_place.odb flow/stages/picture.py
+	klayout -zz -r flow/stages/picture.py -rd layout_file=build/$*/5_place.def \
+		-rd "lefs=$$(cat build/$*/5_place.lefs)" -rd image=$@ -rd width=1600 -rd height=1200
+
+# ROW VIEWS FOR THE TOP
+# Each corner's timing model is written in a session of its own, since with
+# several corners loaded every view gets the slow clock-to-output.
+build/sketch_row/abstract.hash: build/sketch_row/5_place.odb FORCE
+	$(call hash_inputs,$< flow/stages/abstract.tcl $(LIBRARY) flow/sketch_row/setup.tcl constraints/sketch_row.func.sdc)
+
+build/sketch_row/abstract/sketch_row.lef: build/sketch_row/abstract.hash
+	@mkdir -p $(@D)
+	LEVEL=sketch_row VIEW=lef CORNER=SS $(OPENROAD) -log build/sketch_row/logs/abstract_lef.log flow/stages/abstract.tcl
+
+build/sketch_row/abstract/sketch_row_%.lib: build/sketch_row/abstract.hash
+	@mkdir -p $(@D)
+	LEVEL=sketch_row VIEW=lib CORNER=$* $(OPENROAD) -log build/sketch_row/logs/abstract_$*.log flow/stages/abstract.tcl
+
+# SHORTCUTS
+synth: build/sketch_row/1_synth.v build/policer/1_synth.v
+floorplan: build/sketch_row/3_pdn.odb build/policer/3_pdn.odb
+place: build/sketch_row/5_place.odb build/policer/5_place.odb
+abstract: $(ABSTRACT)
+picture: build/sketch_row/5_place.png build/policer/5_place.png
+
+# EARLY SIGN-OFF
+# Constraints and taps of each level, each run in a folder of its own.
+EARLY_ROW ?= build/sketch_row/4_gpl.odb
+EARLY_TOP ?= build/policer/1_synth.v
+
+early: $(EARLY_ROW) $(EARLY_TOP)
+	$(SIGNOFF) signoff/sketch_row.toml --early $(EARLY_ROW) --out build/signoff/sketch_row.early
+	$(SIGNOFF) signoff/policer.toml --early $(EARLY_TOP) --out build/signoff/policer.early
+
+# CI
+# The row through global placement. Its stages stop on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply.
+ci-flow: build/sketch_row/4_gpl.odb
+
+ci: ci-flow early
+
+clean-flow:
+	rm -rf build/sketch_row build/policer

@@ -1,0 +1,666 @@
+Specification
+=============
+
+Ishikawaite-POL polices the packets of one 800GbE port of a
+traffic-scrubbing ASIC. The parser sends at most one descriptor per cycle
+(a 128-bit key, a 14-bit length and a 6-bit class), and every descriptor
+gets a verdict 15 cycles later: valid, a 2-bit color and an exact-hit
+flag. The block runs at 1.25 GHz, so it takes 1.25 Gpps against the
+1.19 Gpps of minimum-size frames at line rate, with no back-pressure.
+
+Each key is policed by two leaky buckets, one counting bytes and one
+counting packets, which drain at the rates of the packet's class. A key
+that has an entry in the 256-entry exact table is colored from its own
+buckets. Any other key is charged to a four-row count-min sketch of
+decaying buckets, 2,048 per row, each row indexed by a Toeplitz hash with
+its own seed. The packet is then colored from the minimum level over the
+rows, so that a light key is harmed only when all four of its buckets are
+shared with heavy ones. The levels are compared with the class's committed
+and peak thresholds to give green, yellow or red. A key that the sketch
+colors red is promoted into the exact table, where it no longer shares
+buckets with other keys.
+
+The block is a top level, ``policer``, with one hardened partition,
+``sketch_row``, placed four times. What is seen at the ports and
+registers, and every rule that verification needs, is in the Interface
+document. This specification gives the structure that implements it and
+derives the sizes, budgets and margins behind that structure.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - job
+   * - ``desc_in``
+     - policer
+     - input registers at the west edge, idle-slot detection, class rate
+       lookup, op launch to the rows
+   * - ``exact_table``
+     - policer
+     - two-way exact table of 128 sets: lookup, state update with its own
+       forwarding loop, promotion buffer, sweep, flush
+   * - ``row_bus``
+     - policer
+     - op registers and result gather registers at the foot of each row,
+       row configuration bus
+   * - ``color``
+     - policer
+     - last minimum over the rows, threshold tables, coloring, verdict
+       registers at the east edge
+   * - ``axi_regs``
+     - policer
+     - AXI4-Lite slave on ``axi_clk``, register file, counters and sticky
+       bits on ``clk``, indirect threshold access
+   * - ``clock_reset``
+     - policer
+     - AXI clock gate on ``s_axi_aclken``, reset synchronizers, test bypass
+   * - ``sketch_row``
+     - partition
+     - Toeplitz hash, 16 bank macros, SEC-DED, drain, charge, write-back,
+       post-reset clear
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper:
+``bank_ram``, ``key_ram``, ``state_ram``, ``threshold_ram``,
+``clock_gate`` and ``reset_sync``. Each SRAM wrapper has its own
+behavioural model, because the kit's models for these macros are missing
+or have the wrong ports. The SEC-DED encoder and decoder are shared by the
+rows and the exact table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - kit cell
+     - count
+     - where
+     - contents
+   * - bank
+     - fakeregfile_128x64 (1R1W)
+     - 16 per row, 64 in all
+     - sketch_row
+     - 128 buckets each, 2,048 per row
+   * - exact key
+     - fakeram7_128x64 (1RW)
+     - 4
+     - policer
+     - way 0 and way 1, key bits 63:0 and 127:64
+   * - exact state
+     - fakeregfile_128x64 (1R1W)
+     - 2
+     - policer
+     - one per way, 128 sets
+   * - threshold
+     - fakeram7_64x28 (1RW)
+     - 2
+     - policer
+     - committed and peak words, one per class
+
+The bucket count per row is the parameter ``BUCKETS``, planned at 2,048
+and accepted from 1,536 to 2,560 in steps of 128 (one macro a step). It is
+set once, after the first synthesis. The sweep margin below is derived for
+2,048 and must be derived again if ``BUCKETS`` changes.
+
+Pipeline and latency
+--------------------
+
+The verdict latency is 15 cycles, one under the requirement's limit of 16.
+Cycle *n* is the descriptor's cycle at the ports. Each line gives what is
+held or done in that cycle, and the result is registered at its end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - where
+     - what
+   * - *n*
+     - ports
+     - descriptor at ``desc_*``
+   * - *n* + 1
+     - desc_in (west)
+     - input registers hold it, with ``now`` of cycle *n*; exact set index;
+       key and state SRAM addresses presented (captured at the end of the
+       cycle); class rate lookup
+   * - *n* + 2
+     - desc_in
+     - key SRAM data out, the two 64-bit half matches of each way
+       registered; op launch registers hold key, length, ``now``, valid
+       and sweep
+   * - *n* + 3
+     - row_bus
+     - op registers at the foot of each row drive ``op_*`` of every row
+       (row cycle *k*); full exact match registered
+   * - *n* + 4
+     - desc_in, exact_table
+     - hit known; late group (``op_charge``, rates) registered into the
+       row_bus late registers
+   * - *n* + 5
+     - row_bus
+     - late group at the row ports (*k* + 2)
+   * - *n* + 11
+     - rows
+     - ``res_*`` at the row outputs (*k* + 8)
+   * - *n* + 12
+     - row_bus
+     - gather registers hold min(row 0, row 1) and min(row 2, row 3)
+   * - *n* + 13
+     - color
+     - last minimum registered at the die centre; threshold SRAM addresses
+       presented (captured at the end of the cycle)
+   * - *n* + 14
+     - color (east)
+     - threshold data, compare, exact-or-sketch select
+   * - *n* + 15
+     - ports
+     - verdict registers drive ``verd_*``
+
+A row takes 8 cycles from its ports to its results, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row cycle
+     - stage
+   * - *k*
+     - op at the row ports, captured by the input registers
+   * - *k* + 1
+     - Toeplitz hash of the key (the 11 index bits)
+   * - *k* + 2
+     - address fan-out to the 16 banks; late group at the ports
+   * - *k* + 3
+     - macro read and 16-way bank mux
+   * - *k* + 4
+     - SEC-DED decode and correct
+   * - *k* + 5
+     - age and elapsed time, drain products in carry-save form
+   * - *k* + 6
+     - drain: final add of the product folded into charge minus drain,
+       drain resolved for the compare
+   * - *k* + 7
+     - update loop, write-back data and result registers
+   * - *k* + 8
+     - ``res_*`` driven from the result registers
+
+By segment the budget is 1 cycle of input registers, 1 of exact set index,
+SRAM reads and rate lookup, 1 of row op registers, 8 in the row, 1 of
+gather registers and 3 in ``color``, which makes 15.
+
+The exact lookup registers the half matches and finishes the match a cycle
+later (DR-13), so the hit is known four cycles after the descriptor. It
+reaches the rows as ``op_charge`` in the late group, two cycles behind the
+op, so that a hit key is not charged to the sketch. The rates travel in
+the same group, in time for the drain product at *k* + 5.
+
+The exact state update runs at the west end between *n* + 1 and *n* + 13
+with the same stages as a row after the read and its own forwarding loop.
+It finishes well before the sketch, so its levels and hit flag are
+registered along the strip on their way east and reach ``color`` by
+*n* + 14. A red sketch verdict becomes a promotion request at the
+promotion buffer for an idle slot in cycle *n* + 16, whose key SRAM access
+is in cycle *n* + 17. The key reaches the buffer through a delay line of
+128 bits from *n* + 1, clock-gated on valid.
+
+Word formats
+------------
+
+Bit positions are in Interface, section Bucket and state words, and the
+threshold layout in Interface, sections Register map (THR_WDATA) and
+Coloring.
+
+* A bucket word has 57 data bits: a 24-bit byte level, a 16-bit packet
+  level, a 12-bit timestamp and a 5-bit removed time in units of 1,024
+  ticks. Seven check bits (six Hamming bits and an overall parity) make
+  it 64 bits, which fills one word of a 128x64 macro. Six Hamming bits
+  cover at most 57 data bits, so the word has no spare bit.
+* An exact state word has the same levels and timestamp, a 4-bit removed
+  time and a valid bit in the place of the bucket's fifth removed bit.
+* A threshold word holds a 16-bit byte threshold in units of 256 bytes
+  and a 12-bit packet threshold in units of 16 packets (DR-14), so that
+  both fit the 28-bit macro word. The levels are shifted right by 8 and
+  4 bits before the compare.
+
+Update rule and loop
+--------------------
+
+A packet op drains the bucket for its elapsed time at the class rates and
+then charges the packet: the new byte level is
+max(0, level minus drain) plus length, saturated at 2\ :sup:`24` - 1, and
+the packet level takes the same rule with a charge of 1. The drain comes
+first, so a bucket drained past empty still gets the whole charge (DR-1).
+A clamp of level plus (charge minus drain) at zero is wrong: level 10,
+drain 100 and charge 50 must give 50, not 0.
+
+In a row, a bucket's new level feeds the next cycle's update of the same
+bucket, since a flood repeats one key. The loop stage holds only these:
+
+* the forwarding select, which takes the youngest in-flight op on the same
+  index, or the SRAM word when there is none,
+* a saturating add of the selected level and a signed addend
+  (charge minus drain),
+* beside the add, a compare of the selected level with the drain,
+* a select of the charge alone when the drain is larger.
+
+Every op between the SRAM read and the write-back is compared on its
+index, and the youngest match forwards. A read and a write to one address
+in the same cycle are never relied on. The source's timestamp is known
+before its level (a forwarded op's timestamp is its own ``now`` and its
+removed time is 0), so the drain for the forwarded value is computed a
+stage early and only the level enters the loop late.
+
+The drain product (an 8-bit rate times the elapsed time) is kept in
+carry-save form at the stage boundary, and its final add is folded into
+the drain stage's subtraction (DR-8). The removed time widens the elapsed
+time from 12 to 16 bits, so the product is 24 bits wide. The carry-save
+tree still has eight rows (four full-adder levels), and the final add
+grows from 20 to 24 bits.
+
+A packet op with ``op_charge`` low (an exact hit) writes its word back
+unchanged. The exact table has the same loop on its state words. The
+charge is carried 15 bits wide from the descriptor, so the 20 bytes of
+ECO (a) join where the charge enters the addend, outside the loop (DR-16).
+
+Sweep and tracked time
+----------------------
+
+The timestamp is 12 bits, so a bucket that no packet touches must be
+visited before its age wraps at 4,096 ticks. The sweep visits one bucket
+in every row and one exact set per sweep slot, and it never drains: a
+sweep at any rate would drain active keys at the wrong rate (DR-3). A
+word younger than 1,024 ticks keeps its timestamp. For an older word, the
+sweep moves the timestamp forward by whole units of 1,024 ticks and adds
+the same units to the removed time, so the elapsed time that the next
+packet sees (age plus 1,024 times removed) is kept (R2-2). The exact rule
+is in Interface, section Drain and charge.
+
+The removed time saturates at 31 units in a bucket and 15 in a state
+word, and the elapsed time then stops growing. After a long idle time a
+bucket is therefore drained for at least 31 x 1,024 = 31,744 ticks and at
+most that plus an age of up to 4,095 ticks. An exact entry is drained for
+at least 15 x 1,024 = 15,360 ticks. A rate *r* is sure to empty a level of
+*r* x 31,744 in a bucket and *r* x 15,360 in an exact entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rate per tick
+     - bucket level emptied
+     - exact level emptied
+   * - 1
+     - 31,744
+     - 15,360
+   * - 2
+     - 63,488
+     - 30,720
+   * - 3
+     - 95,232
+     - 46,080
+   * - 5
+     - 158,720
+     - 76,800
+   * - 16
+     - 507,904
+     - 245,760
+   * - 64
+     - 2,031,616
+     - 983,040
+   * - 128
+     - 4,063,232
+     - 1,966,080
+   * - 255
+     - 8,094,720
+     - 3,916,800
+
+* A full packet level of 65,535 needs a packet rate of at least 3 per tick
+  in a bucket (2 gives 63,488) and at least 5 per tick in an exact entry.
+* No 8-bit byte rate empties a full 24-bit byte level in the tracked
+  range. That would take 529 bytes per tick in a bucket and 1,093 in an
+  exact entry. The largest rate, 255, empties 8,094,720 bytes, about 48% of
+  full scale.
+
+A bucket that holds more than its rate can empty in the tracked range
+meets its next packet with the remainder. That packet refreshes the
+timestamp, so the remainder then drains at the class rate as usual.
+
+Freeing exact entries
+~~~~~~~~~~~~~~~~~~~~~
+
+A valid exact way is freed by the sweep only when its age is 1,024 ticks
+or more and draining it for its elapsed time at the FREE_RATE rates would
+empty both of its levels (Interface, section Sweep). Otherwise it is swept
+like a bucket.
+
+The rule is about debt, not age. While a key has an exact entry its
+sketch buckets are not charged, and they drain. If the entry were freed at
+a fixed age, a heavy hitter could pause for 1,024 ticks, lose its entry
+with its debt, and come back green on drained buckets (R2-3). With the
+rule above, a key that pauses keeps its entry until the debt is paid at
+the FREE_RATE rate, and its next packet is colored from that debt.
+
+Since the state word's removed time stops at 15 units, the elapsed time
+of a freeing decision is 15,360 ticks plus the age. An exact set is
+visited every 128 ticks, so while the sweep keeps up its age at a visit is
+under 1,152 ticks and the elapsed time under about 16,500 ticks. An entry
+whose levels exceed that much drain at FREE_RATE stays until a flush or
+until packets of its key drain it. With the reset value of FREE_RATE
+(1 byte and 1 packet per tick) that is any entry above about 16,500 bytes
+or 16,500 packets, so software sets FREE_RATE for the thresholds in use.
+
+Idle slots and maintenance
+--------------------------
+
+An idle slot is a cycle in which the block is ready and no descriptor
+arrives. Idle slots carry all maintenance. The flush, promotion and the
+sweep take them in the order of Interface, section Use of an idle slot,
+and threshold commands use them beside that order. A stream at one
+descriptor every cycle delays maintenance but never loses a packet, and
+no AXI4-Lite access waits on an idle slot (DR-2).
+
+At line rate a minimum-size frame takes 84 bytes on the wire (64 bytes of
+frame, 8 of preamble and 12 of inter-frame gap), or 672 bits. At
+800 Gb/s that is 800 / 672 = 1.19 Gpps, one frame every 1.05 cycles at
+1.25 GHz, so on average 0.05 of every 1.05 cycles, one cycle in 21, is
+idle.
+
+* The sweep spends one credit per sweep slot, and a credit accrues every
+  tick. At one idle slot in 21 cycles the sweep keeps up only with a
+  TICK_LEN of at least 21 cycles, and of more once promotions and flushes
+  take their slots. The reset value of 125 leaves about six idle slots a
+  tick.
+* A promotion takes slot A, then slot B at least 4 cycles later, and owns
+  the exact table in both (DR-4). Its initial state goes down the exact
+  update pipeline as an op, so that hits in the following cycles forward
+  from it.
+* The threshold tables are single-port and read for every packet, so a
+  threshold command is posted at once and done in an idle slot. A command
+  while one is busy is refused with SLVERR.
+
+Sweep backlog margin
+~~~~~~~~~~~~~~~~~~~~
+
+The sweep pointer takes 2,048 sweep slots, one a tick, for a pass. Just
+after a visit a bucket's age is under 1,024 ticks, so at its next visit it
+is under 1,024 + 2,048 = 3,072 ticks. The age wraps at 4,096 ticks, which
+leaves 4,096 - 3,072 = 1,024 ticks of credit backlog before an unvisited
+bucket can wrap. SWEEP_BACKLOG sets when the credit reaches 1,024, so the
+flag rises at that margin. An exact set is visited 16 times a pass and has
+more margin. With ``BUCKETS`` at 2,560 a pass would take 2,560 ticks and
+the margin would fall to 512 ticks, below the flag's threshold.
+
+Errors
+------
+
+Every bucket and state word is written with a good code and checked on
+every read by an op or the sweep, so each sweep pass also scrubs every
+bucket and every valid exact way.
+
+* A single error anywhere in the 64 bits is corrected, counted and used,
+  and the word is written back corrected.
+* A double error is counted, and the word is taken as both levels at
+  their maximum, timestamp ``now`` and removed time 0 before the op or
+  sweep applies. Written back so, the row reads high, the minimum over
+  the rows passes over it, and it drains from full (DR-11). A low value
+  would instead make that row the minimum and turn a flood key green.
+* ECC_CORR and ECC_UNCORR add up to six words a cycle (four rows, two
+  ways).
+* Error injection flips one or two bits in the write data of the next
+  word written by a row or an exact way (Interface, section Error
+  injection).
+
+The key and threshold macros carry no code.
+
+Resets
+------
+
+The core reset ``rst_n`` and the AXI reset ``s_axi_aresetn`` are
+asynchronous at the pins. Each is synchronized in assertion and in
+release by ``reset_sync`` (two flops) in its own domain, ``clk`` for the
+core and ``axi_clk`` for the slave (R2-4). Every other flop has a
+synchronous reset, because the kit's scan flops have no asynchronous one,
+or none at all for a datapath register that a valid bit qualifies.
+``test_mode`` bypasses both synchronizers.
+
+* The core reset reaches each row through a register at the top and
+  others inside the row. After release, each row writes every bucket as
+  zero with a good code, 16 banks at a time (128 cycles for 2,048
+  buckets), and raises ``res_ready`` (DR-12). The top clears the exact
+  table's valid bits and writes all ones into both threshold tables, so
+  every packet is green until software sets thresholds (DR-9). The block
+  is ready when all four rows and its own clear are done.
+* Descriptors before READY get no verdict and have no effect.
+* While either reset is in force the slave accepts no transfer. A transfer
+  already accepted when the core reset comes ends with SLVERR, so the
+  fabric is never left waiting (R2-6). An AXI reset alone leaves policing
+  running with its configuration.
+
+The minimum lengths, which count the synchronizers' delay in assertion,
+and the behaviour of each reset alone and of both together are in
+Interface, section Resets.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period, func
+     - period, shift
+     - used by
+   * - ``clk``
+     - port ``clk``, south edge at the west corner
+     - 0.8 ns
+     - 10 ns
+     - all core logic at both levels
+   * - ``axi_clk``
+     - ``clock_gate`` on ``clk``, enabled by ``s_axi_aclken``
+     - 1.6 ns
+     - 10 ns
+     - AXI4-Lite handshake
+
+The block has no divider of its own. The chip's divider drives
+``s_axi_aclken`` high every other cycle, timed to ``clk``, and an
+``axi_clk`` edge is each ``clk`` edge at which it is high. The AXI ports
+therefore carry the phase of the chip's divided clock at the boundary, the
+same phase that clocks the fabric (R2-1). ``s_axi_aclken`` keeps toggling
+through both resets, so the AXI flops see edges while their own reset is
+asserted (DR-10).
+
+Only the AXI4-Lite handshake runs on ``axi_clk``. The register file,
+counters and sticky bits run on ``clk``, because a one-cycle core event
+falls between two ``axi_clk`` edges (DR-5). A request crosses from the AXI
+side as one ``clk`` cycle aligned to the phase, and the response crosses
+back the same way. The two clocks share their rising edges, so these
+crossings are single-cycle paths of ``clk`` with no synchronizer.
+
+The modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``shift``
+(both high, 100 MHz). In shift mode ``test_mode`` opens the AXI clock gate
+on every edge and every clock gate in the RTL passes every edge, so one
+clock shifts every chain. The RTL's clock gates serve the pipeline
+registers (on op valid), the key delay line and the configuration
+registers.
+
+Clock tree
+~~~~~~~~~~
+
+The chip's spine enters at the southwest corner, about 400 um from the
+centre of the rows. The limits, from the ``clk`` pin, are 595 ps of
+insertion on ``clk`` and 714 ps on ``axi_clk``, to match the parser and
+marker on the same spine, and 100 ps of skew per domain across both
+levels.
+
+* A buffered trunk of LVT clock buffers runs east on M6 (M7 is vertical)
+  along the strip to the die's centre (DR-18). RVT repeaters would give
+  about 539 to 566 ps. The first estimate with LVT is about 460 ps.
+* From the centre an H-tree reaches the four row clock pins, with equal
+  wire to every row through taps midway between rows 0 and 1 and between
+  rows 2 and 3, and the strip's clusters.
+* The AXI clock gate sits at the tap nearest ``axi_regs``, and its branch
+  serves the AXI slave.
+* Each row balances its own tree to its flops. The bank macros' clock pins
+  are hung on the register tree once it is built, not on a separate macro
+  tree (DR-15). The top balances against the latency that the rows'
+  timing views give.
+* Skew is split as 50 ps inside each row and 50 ps at the top, row pin
+  mismatch included.
+* The port registers (descriptor at the west end, verdict at the east end,
+  AXI4-Lite at the middle of the south edge) sit within 30 ps of their
+  clock's mean arrival. The descriptor registers lie near the root, so
+  their branch is delayed to the mean.
+
+Power
+-----
+
+* Rows have M1 and M2 rails and M5 and M6 straps, with their supply pins
+  on M6. The macros' M4 rails run along M4, and the M5 straps cross them.
+* The top adds an M8 and M9 mesh over the whole die, with via stacks down
+  to the rows' M6 pins and the strip's straps.
+* The top is fed at bump points on M9 on a 40 um pitch, about 16 by 4
+  points on the die, which are listed as its power sources.
+* Static IR drop is at most 3% per rail. The drops of the levels add, so
+  we give 1% to each row and 2% to the top.
+* The analysis takes 2.5 mW for each two-port macro and 1.5 mW for each
+  single-port macro. That is 40 mW of banks in each row, and 174 mW for
+  the 66 two-port and 6 single-port macros of the block.
+* At an estimated 300 mW on about 0.1 mm² the grid is a real budget.
+* At most 35% of cells are SLVT.
+
+Floorplan
+---------
+
+We size from the first synthesis. The estimates below take 0.16 um² a
+cell. Utilization is cells, taps and macros over the core. For the top,
+the core is the die less the rows' outlines, so the strip and the
+channels both count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+     - size
+   * - sketch_row
+     - 16 banks (4,494 um²), about 22,000 cells (3,520 um²)
+     - about 152 x 114 um (17,328 um²), 46%
+   * - top
+     - 8 macros (2,182 um²), about 14,000 cells (2,240 um²)
+     - strip 36 um high, full width; about 16% of the die less the rows
+   * - die
+     - four rows along the north, 5 um channels, the strip along the south
+     - about 625 x 156 um, 4:1
+
+The sizes follow from four constraints: the 4:1 outline, 46% in the rows,
+5 um channels, and a strip whose height is set by the tallest top macro.
+
+* A row holds 8,014 um² of macros and cells, so 46% needs about
+  17,400 um².
+* The strip is 36 um high, because the exact state macros are 33.6 um tall
+  in R0. Macros are placed only in R0, R180, MX or MY. A 90-degree
+  rotation puts the transistors across the kit's single fin direction, so
+  a rotated macro cannot be built (R2-5).
+* With row width *w* and height *h*, the die is 4\ *w* + 15 um wide and
+  *h* + 5 + 36 um high. At 4:1 and *w* x *h* = 17,400 um² this gives *h*
+  of about 114 um and *w* of about 152 um, so the die is 623 x 155 um
+  before edge clearance, about 625 x 156 um.
+* The top's core is 97,500 - 69,312 = 28,188 um², and its 4,422 um² of
+  macros and cells fill about 16% of it.
+
+The requirements ask for 50% at the top, and that cannot hold with the
+other targets. At 50% the top's core would be about 8,800 um², and at
+4:1 with the rows at 46% that leaves a strip about 7.5 um high,
+below every top macro but the 6 um threshold macros. We keep the outline,
+which is the chip's, and the rows' 46%, because the rows are the
+wire-bound part. The top is then as dense as its R0 macros allow, and the
+figure stays listed against 50% with this cause (DR-6).
+
+Placement
+~~~~~~~~~
+
+* The rows sit side by side along the north, all in R0. Each keeps its banks
+  in two stacked rows of eight along its north edge, in facing pairs (MY
+  then R0, west to east) so that each pair shares one pin channel. The
+  four pair columns spread across the 152 um width, and the datapath
+  fills the band to the south, under the banks.
+* A row's 301 signal, clock and scan pins sit at the centre of its south
+  edge, facing the top.
+* In the strip, the descriptor pins and ``desc_in`` are at the west end
+  with the exact table's six macros, and ``color``, the threshold macros
+  and the verdict pins are at the east end. Each ``row_bus`` slice sits
+  under its row, and ``axi_regs`` near the middle of the south edge with
+  the AXI4-Lite and test pins.
+* Channels are 5 um, within the requirement's 10 um, wide enough for
+  repeaters, clock branches and supply straps.
+* Rows route M1 to M6 and the top M1 to M7. M8 and M9 carry only power.
+
+Sizes from the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures are filled from the first synthesis, and the floorplan is
+then sized again from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - first synthesis
+   * - ``BUCKETS``
+     - 2,048
+     - to be measured
+   * - cells per row
+     - 22,000
+     - to be measured
+   * - flops per row (6 chains hold 4,200)
+     -
+     - to be measured
+   * - row utilization at 152 x 114 um
+     - 46%
+     - to be measured
+   * - cells at the top
+     - 14,000
+     - to be measured
+   * - flops at the top (10 chains hold 7,000)
+     -
+     - to be measured
+   * - top utilization, die less the rows
+     - 16%
+     - to be measured
+
+Scan
+----
+
+* Full scan with SDFH flops, stitched by location, in chains of at most
+  700 flops. No chain ends on a synchronizer's first stage.
+* Each row has six chains on its own ``scan_in`` and ``scan_out`` ports.
+  The top has ten. The top brings every chain to its own ports, 34 in
+  all: chains 0 to 23 are the rows', six each in row order, and 24 to 33
+  are the top's.
+* Shift runs at 100 MHz in ``shift`` mode, with ``test_mode`` bypassing
+  the reset synchronizers and opening the AXI clock gate.
+
+ECOs
+----
+
+Two ECOs follow netlist freeze. Each adds at most 150 cells and moves at
+most 1% of instances a level. Macros, pins and clock buffers stay, and
+new flops join existing clock leaves and scan chains. The base is built so
+that both fit.
+
+* ECO (a) charges the length plus 20 bytes of preamble and gap, in the
+  rows and the exact table. The 20 bytes are added where the charge enters
+  the addend in the drain stage, outside the loop, and the base already
+  carries the charge 15 bits wide (DR-16), so the ECO adds no flop. The
+  update stages keep some free placement space beside the bank mux.
+* ECO (b) adds a sticky flag and an 8-bit saturating count of promotions
+  refused with both ways full, read and cleared over AXI4-Lite. The
+  refused-promotion signal exists in the base (slot A with both ways
+  valid). The new flops run on ``clk``, on an ungated leaf near the
+  promotion buffer, and join an existing scan chain. The register takes
+  an address that the base leaves unmapped, which reads zero with OKAY.
+
+Each ECO is proved equivalent to its patched RTL and has its own sign-off
+with the same limits.

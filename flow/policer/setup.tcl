@@ -1,0 +1,44 @@
+set top policer
+set hardened_blocks {sketch_row}
+set macro_masters {fakeram7_128x64 fakeregfile_128x64 fakeram7_64x28 sketch_row}
+set sdc_func constraints/policer.func.sdc
+set sdc_shift constraints/policer.shift.sdc
+# Inputs with a bounded delay and no clock, as the constraints set them.
+set asynchronous_inputs {rst_n s_axi_aresetn}
+
+# SYNTHESIS
+set abc_delay_ps 600
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.9
+
+# FLOORPLAN
+# Four rows of 152 um with 5 um channels need 623 um of core.
+set die_area {0 0 626.0 156.0}
+set core_margin 1.08
+set row_channel 5.0
+set macro_pin_channel 10.0
+set macro_halo {2.0 1.08}
+set tap_distance 25
+# No cell belongs in the channels between rows, so their rows go.
+set min_row_width 14.0
+
+# PINS
+set pin_pitch 0.192
+
+# PLACEMENT
+set place_density 0.60
+set top_routing_layer M7
+
+# SCAN
+# The rows' own chains pass through the top on scan_in[23:0].
+set scan_enable scan_en
+set scan_chains 10
+set scan_first_chain 24
+set scan_in_format scan_in\[%d\]
+set scan_out_format scan_out\[%d\]
+set scan_max_length 700
+set scan_synchronizers {
+    u_clock_reset.core_reset_sync.first_stage u_clock_reset.core_reset_sync.second_stage
+    u_clock_reset.axi_reset_sync.first_stage u_clock_reset.axi_reset_sync.second_stage
+}
+set scan_column_width 10.0

@@ -1,0 +1,47 @@
+foreach file {kit session checks report} {
+    source flow/lib/$file.tcl
+}
+source flow/$::env(LEVEL)/setup.tcl
+set out build/$::env(LEVEL)
+open_stage $out/4_gpl.odb
+set_dont_use $resize_dont_use
+source flow/$::env(LEVEL)/routing.tcl
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+
+# TIMING REPAIR
+repair_timing -setup -repair_tns 100
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# SUPPLIES OF THE NEW CELLS
+global_connect
+check_supplies 1
+
+# REPORTS
+estimate_parasitics -placement
+check_constraints $out/reports/5_place_check_setup.txt $asynchronous_inputs
+report_design $out/reports/5_place_design.txt
+report_timing $out/reports/5_place_paths.txt
+write_db $out/5_place.odb
+
+# CONGESTION
+# A first global route, for its congestion report only. Ten rounds of rip-up
+# show where overflow stays; the routing stage itself comes later.
+global_route -allow_congestion -verbose -congestion_iterations 10 \
+    -congestion_report_file $out/reports/5_place_congestion.rpt
+
+# PICTURE INPUTS
+write_def $out/5_place.def
+set lefs [concat [list $tech_lef] [cell_lefs]]
+foreach master $macro_masters {
+    lappend lefs [macro_lef $master]
+}
+set file [open $out/5_place.lefs w]
+puts $file [join $lefs]
+close $file

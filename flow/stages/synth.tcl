@@ -1,0 +1,79 @@
+yosys -import
+
+source flow/lib/kit.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set out build/$::env(LEVEL)
+
+# LIBRARIES
+set libs [cell_libs SS]
+foreach lib $libs {
+    read_liberty -lib $lib
+}
+foreach master $macro_masters {
+    if {$master ni $hardened_blocks} {
+        read_liberty -lib [macro_lib $master SS]
+    }
+}
+
+# RTL
+# A hardened block is elaborated alone and kept as a black box with its
+# ports, so that the top is synthesized around it.
+foreach block $hardened_blocks {
+    read_slang --top $block {*}$::env(BLOCK_FILES)
+    blackbox $block
+}
+set files {}
+foreach file $::env(RTL_FILES) {
+    if {[file rootname [file tail $file]] ni $hardened_blocks} {
+        lappend files $file
+    }
+}
+read_slang --top $top {*}$files
+hierarchy -check -top $top
+
+# GENERIC SYNTHESIS
+synth -top $top -flatten -noabc
+opt_clean -purge
+
+# Name every flop after the register bit it holds, so that equivalence and
+# ECO scripts find the RTL's registers in the netlist.
+splitnets
+yosys rename -wire -move-to-cell t:*DFF*
+
+# MAPPING
+set dont_use_args {}
+foreach pattern $dont_use {
+    lappend dont_use_args -dont_use $pattern
+}
+set seq_lib [lindex $libs 0]
+dfflibmap -liberty $seq_lib {*}$dont_use_args
+opt -purge
+
+set constr $out/abc.constr
+set file [open $constr w]
+puts $file "set_driving_cell $abc_driver"
+puts $file "set_load $abc_load_ff"
+close $file
+
+set liberty_args {}
+foreach lib $libs {
+    lappend liberty_args -liberty $lib
+}
+abc -D $abc_delay_ps -constr $constr {*}$liberty_args {*}$dont_use_args
+opt_clean -purge
+
+# NETLIST CLEAN-UP
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+setundef -zero
+insbuf -buf $abc_driver A Y
+opt_clean -purge
+check -assert
+
+# REPORTS
+set stat_args {}
+foreach lib $libs {
+    lappend stat_args -liberty $lib
+}
+tee -o $out/reports/synth_stat.txt stat {*}$stat_args
+
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
