@@ -146,7 +146,9 @@ Descriptor and verdict
 A descriptor is taken in every cycle in which ``desc_valid`` is high and
 the block is ready. There is no back-pressure. Its verdict is driven in
 cycle *n* + 15, where *n* is the descriptor's cycle: ``verd_valid`` is
-high there and low in every cycle that carries no verdict. Verdicts keep
+high there and low in every cycle that carries no verdict, and
+``verd_color`` and ``verd_exact`` are 0 in every cycle without a verdict,
+in reset too from the fourth cycle after ``rst_n`` falls. Verdicts keep
 descriptor order. A descriptor taken while the block is not ready gets
 no verdict, and has no other effect.
 
@@ -399,8 +401,11 @@ Counters and events
 
 * ECC_CORR and ECC_UNCORR add every word read with an error in any row
   or in the exact state, up to four rows and two ways in one cycle.
-* A write to a counter clears it. An event in the cycle of the clear is
-  lost.
+* A write to a counter clears it. PROMOTED counts a promotion four cycles
+  after its slot B, so a clear that takes effect in between leaves that
+  promotion counted.
+* NOW shows the ``credit`` spent by a sweep slot one cycle after the slot,
+  while ``now`` and the credit of a tick are shown at once.
 * SWEEP_BACKLOG sets in every cycle in which ``credit`` is 1,024 or more.
   A write of 1 clears it unless it sets again in that cycle.
 
@@ -685,5 +690,5 @@ Meeting requests
      - order free within 8 cycles of the response
    * - two packets of one key in consecutive cycles
      - the second sees the first's update (forwarding)
-   * - event and counter clear in one cycle
-     - the event is lost
+   * - promotion and PROMOTED clear within four cycles
+     - the promotion stays counted

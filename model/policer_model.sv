@@ -163,6 +163,8 @@ package policer_model_pkg;
     longint         slot_a_cycle;
     bit             flush_busy;
     longint         flush_busy_until;
+    longint         promotion_counts[$];
+    bit             spend_seen;
     bit             flush_running;
     bit [7:0]       flush_set;
 
@@ -242,6 +244,8 @@ package policer_model_pkg;
       ecc_corrected = '0;
       ecc_uncorrected = '0;
       promoted = '0;
+      promotion_counts.delete();
+      spend_seen = 0;
       inject_armed = 0;
       inject_exact = 0;
       inject_target = '0;
@@ -534,7 +538,7 @@ package policer_model_pkg;
       word.byte_level = promote_buffer.byte_level;
       exact_key[promote_set][promote_way] = promote_buffer.key;
       write_state(promote_set, promote_way, word);
-      if (promoted != 16'hffff) promoted++;
+      promotion_counts.push_back(cycle + 4);
       statistics.promotions++;
       if (cycle % 2 == 0) statistics.promoted_even++;
       else statistics.promoted_odd++;
@@ -628,6 +632,13 @@ package policer_model_pkg;
       verdict = '0;
       spend = 0;
 
+      // PROMOTED counts a slot B four cycles after it, so a clear written in
+      // between leaves it counted
+      while (promotion_counts.size() > 0 && promotion_counts[0] <= cycle) begin
+        void'(promotion_counts.pop_front());
+        if (promoted != 16'hffff) promoted++;
+      end
+
       // The outcome of a dropped or refused slot A is known four cycles later
       if (promote_phase == PROMOTE_SETTLE && cycle >= slot_a_cycle + 4) promote_phase = PROMOTE_EMPTY;
 
@@ -666,6 +677,7 @@ package policer_model_pkg;
         credit = credit - spend;
       end
 
+      spend_seen = spend;
       record();
       cycle++;
       return verdict;
@@ -676,7 +688,8 @@ package policer_model_pkg;
       snapshot_t snapshot;
       snapshot.cycle = cycle;
       snapshot.status = {28'd0, 1'b0, flush_busy, sweep_backlog, 1'b1};
-      snapshot.now_word = {5'd0, credit, 4'd0, now};
+      // NOW shows a sweep slot's spend one cycle after the slot
+      snapshot.now_word = {5'd0, 11'(credit + spend_seen), 4'd0, now};
       snapshot.ecc_corrected = {16'd0, ecc_corrected};
       snapshot.ecc_uncorrected = {16'd0, ecc_uncorrected};
       snapshot.promoted = {16'd0, promoted};
@@ -707,7 +720,8 @@ package policer_model_pkg;
       if (tick_count != other.tick_count || now != other.now || credit != other.credit
           || sweep_pointer != other.sweep_pointer || sweep_backlog != other.sweep_backlog) return 0;
       if (promote_phase != other.promote_phase || flush_busy != other.flush_busy
-          || flush_busy_until != other.flush_busy_until
+          || flush_busy_until != other.flush_busy_until || spend_seen != other.spend_seen
+          || promotion_counts.size() != other.promotion_counts.size()
           || flush_running != other.flush_running || flush_set != other.flush_set) return 0;
       if (promote_phase != PROMOTE_EMPTY && (promote_buffer.key != other.promote_buffer.key
           || promote_buffer.byte_level != other.promote_buffer.byte_level

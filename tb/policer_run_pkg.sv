@@ -35,6 +35,7 @@ package policer_run_pkg;
     bit          rst_n;
     bit          s_axi_aresetn;
     bit          s_axi_aclken;
+    bit          test_mode;
     bit          desc_valid;
     bit [127:0]  desc_key;
     bit [13:0]   desc_len;
@@ -363,6 +364,14 @@ package policer_run_pkg;
         s_axi_arvalid = read_valid;
         s_axi_araddr = read_address;
         s_axi_rready = rready_drive;
+        // Address and data are free while their valid is low, so the slave
+        // must hold what it took at the handshake.
+        if (!write_valid) begin
+          s_axi_awaddr = 12'($urandom);
+          s_axi_wdata = $urandom;
+          s_axi_wstrb = 4'($urandom);
+        end
+        if (!read_valid) s_axi_araddr = 12'($urandom);
       end
     endfunction
 
@@ -420,6 +429,10 @@ package policer_run_pkg;
         if (write_accepted && !write_done) write_cut = 1;
         if (read_accepted && !read_done) read_cut = 1;
       end
+
+      // Color and exact are low without a verdict, in reset from the fourth cycle
+      if (!actual.valid && (actual.color != 0 || actual.exact != 0) && !(core_pin_low && cycle < core_fall + 4))
+        error($sformatf("verd_color %0d and verd_exact %0d without a verdict", actual.color, actual.exact));
 
       if (board.trace) begin
         $display("cycle %0d: slot %0d key %h length %0d class %0d, verdict seen %0d color %0d exact %0d",
@@ -999,7 +1012,10 @@ package policer_run_pkg;
       // Every read-write register, with backpressure on the responses
       backpressure_per_mille = 400;
       for (int c = 0; c < 64; c++) begin
-        axi_write(RATE + 12'(4 * c), $urandom);
+        value = $urandom;
+        axi_write(RATE + 12'(4 * c), value);
+        read_register(RATE + 12'(4 * c));
+        axi_write(RATE + 12'(4 * c), ~value);
         read_register(RATE + 12'(4 * c));
       end
       write_seeds();
@@ -1138,14 +1154,34 @@ package policer_run_pkg;
       wait_verdicts();
     endtask
 
+    // Arms a double error in a row, fires it with a fresh key and reads it back,
+    // with an optional configuration write while it is armed
+    task double_error(int row, int first_bit, int second_bit, bit [11:0] address = 0, bit [31:0] data = 0);
+      bit [127:0] key;
+      key = random_key();
+      inject(0, row, first_bit, second_bit, 1);
+      if (address != 0) begin
+        axi_write(address, data);
+        cycles(16);
+      end
+      send(key, 100, 1, color_intent(GREEN));
+      send_idle(30);
+      send(key, 100, 1, color_intent(GREEN));
+      wait_verdicts();
+    endtask
+
     task run_ecc();
       bit [127:0] keys [8];
       bit [127:0] exact_first;
       bit [127:0] exact_second;
       bit [6:0] set;
       longint corrected;
+      longint uncorrected;
+      bit [31:0] seed_word;
       start_block(0, 60000);
       write_seeds();
+      axi_write(SEED + 12'h008, model().seed[0][95:64] | 32'hfc00_0000);
+      axi_write(SEED + 12'h00c, model().seed[0][127:96] | 32'h0000_001f);
       set_class(1, 0, 0, 3, 4095, 4095, 4095);
       set_class(4, 0, 0, 0, 4095, 0, 4095);
       traffic(1000);
@@ -1252,9 +1288,46 @@ package policer_run_pkg;
       send(exact_first, 100, 4, color_intent(RED, 1));
       wait_verdicts();
       read_counters();
+
+      // Double errors that a narrow bit field would make single: second bit 32
+      // above the first, second bit one below an odd first, and a row
+      // configuration write between arming and firing
+      uncorrected = model().statistics.uncorrected;
+      double_error(0, 5, 37);
+      double_error(1, 41, 40);
+      seed_word = {model().seed[2][31:6], 6'd40};
+      axi_write(SEED + 12'h040, seed_word);
+      double_error(2, 3, 40, SEED + 12'h040, seed_word);
+      read_counters();
+      if (model().statistics.uncorrected != uncorrected + 3) error("bench: expected three more double errors");
+
       axi_write(ECC_CORR, 0);
       axi_write(ECC_UNCORR, 0);
       read_counters();
+
+      // The first sweep of the run fires an injection in row 0 at bucket 0, and
+      // a key of that bucket reads it. A tick length below the counter gives one
+      // tick at once. Row 0's seed has bits 90 to 100 set, so key bit 90 enters
+      // every index bit.
+      begin
+        bit [127:0] swept;
+        int pointer;
+        if (model().tick_count < 600 || model().credit != 0) error("bench: the sweep case needs a quiet counter");
+        pointer = model().sweep_pointer;
+        inject(0, 0, 20, 0, 0);
+        corrected = model().statistics.corrected;
+        axi_write(TICK_LEN, 500);
+        cycles(40);
+        do swept = random_key();
+        while (row_index(model().seed[0], swept) != pointer);
+        send(swept, 100, 1, color_intent(GREEN));
+        wait_verdicts();
+        if (model().statistics.sweeps != 1 || model().statistics.corrected != corrected + 1)
+          error("bench: the swept bucket did not carry the injected error");
+        read_counters();
+        read_register(NOW);
+      end
+
       if (model().statistics.corrected < 10 || model().statistics.uncorrected < 3) error("bench: too few injected errors seen");
     endtask
 
@@ -1405,7 +1478,10 @@ package policer_run_pkg;
       axi_write(FREE_RATE, 32'h0000_01ff);
       pkt_heavy = key_in_set(free_set());
       promote(pkt_heavy, 4, 1000);
-      repeat (1300) send(pkt_heavy, 1, 11, color_intent(GREEN, 1));
+      // The first sweep that judges the entry sees an age of 1,024 to 1,151
+      // ticks, so a packet level of 1,152 is kept by one packet
+      if (model().exact_key[exact_set(pkt_heavy)][0] != pkt_heavy) error("bench: the packet-heavy key is not in way 0");
+      repeat (1152 - model().state[exact_set(pkt_heavy)][0].pkt_level) send(pkt_heavy, 1, 11, color_intent(GREEN, 1));
       wait_verdicts();
       cycles(1600);
       send(pkt_heavy, 1, 11, color_intent(GREEN, 1));
@@ -1464,6 +1540,9 @@ package policer_run_pkg;
       set_class(4, 0, 0, 0, 4095, 0, 4095);
       set_class(9, 0, 0, 4095, 4095, 4095, 1);
       set_class(10, 200, 1, 4095, 0, 1, 4095);
+      set_class(13, 0, 0, 4095, 8, 4095, 4095);
+      set_class(14, 0, 32, 4095, 16, 4095, 4095);
+      set_class(15, 40, 0, 0, 4095, 4095, 4095);
       make_cold_flows(100, 0, 0, 64, 1500);
       traffic(1000);
 
@@ -1585,6 +1664,52 @@ package policer_run_pkg;
         wait_verdicts();
       end
 
+      // A forwarded level with bit 5 set, then a drain of 40 bytes between that
+      // level less 32 and the level, across a tick and not
+      for (int phase = 0; phase < 2; phase++) begin
+        key = random_key();
+        while (model().tick_count != phase) @(edge_event);
+        send(key, 60, 15, color_intent(GREEN));
+        send(key, 250, 15, color_intent(YELLOW));
+        wait_verdicts();
+      end
+
+      // Packet levels above 128 at the 144-packet edge, forwarded from three to
+      // seven slots back and read back from the banks
+      key = random_key();
+      for (int p = 1; p <= 150; p++) send(key, 1, 13, color_intent((p < 144) ? GREEN : YELLOW));
+      for (int gap = 2; gap <= 6; gap++) begin
+        send_idle(gap);
+        send(key, 1, 13, color_intent(YELLOW));
+      end
+      send_idle(20);
+      send(key, 1, 13, color_intent(YELLOW));
+      wait_verdicts();
+
+      // A packet rate of 32 over about 20 ticks drains 640 of 1,000 packets
+      key = random_key();
+      for (int p = 1; p <= 1000; p++) send(key, 1, 13, color_intent((p < 144) ? GREEN : YELLOW));
+      send_idle(40);
+      send(key, 1, 14, color_intent(YELLOW));
+      wait_verdicts();
+
+      // Exact hits leave the rows' packet levels as they were, which shows once
+      // a flush returns the key to the sketch
+      key = random_key();
+      for (int p = 1; p <= 200; p++) send(key, 1, 13, color_intent((p < 144) ? GREEN : YELLOW));
+      send_idle(20);
+      promote(key, 4, 1000);
+      repeat (3) begin
+        send(key, 1, 13, color_intent(YELLOW, 1));
+        send_idle(4);
+      end
+      wait_verdicts();
+      axi_write(CONTROL, 1);
+      cycles(300);
+      read_register(STATUS);
+      send(key, 1, 13, color_intent(YELLOW));
+      wait_verdicts();
+
       // SWEEP_BACKLOG stays set after the credit falls, until a write of 1
       traffic(0);
       while (model().credit < 1040) cycles(16);
@@ -1696,12 +1821,46 @@ package policer_run_pkg;
       traffic(48, 300);
     endtask
 
+    // After a core reset the rates read zero, and keys charged before it start
+    // from empty buckets
+    task check_after_reset();
+      bit [127:0] swept;
+      int pointer;
+      longint corrected;
+      traffic(1000);
+      for (int c = 0; c < 64; c++) read_register(RATE + 12'(4 * c));
+
+      // The sweep pointer starts again from 0. An injection armed just after a
+      // tick fires at the next sweep, and a key of that bucket reads it.
+      while (model().tick_count != 2) @(edge_event);
+      pointer = model().sweep_pointer;
+      corrected = model().statistics.corrected;
+      inject(0, 0, 20, 0, 0);
+      if (model().sweep_pointer != pointer) error("bench: a sweep came before the injection was armed");
+      while (model().sweep_pointer == pointer) @(edge_event);
+      cycles(30);
+      do swept = random_key();
+      while (row_index(model().seed[0], swept) != pointer);
+      send(swept, 64, 0);
+      wait_verdicts();
+      if (model().statistics.corrected != corrected + 1) error("bench: the swept bucket did not carry the injected error");
+      read_register(ECC_CORR);
+
+      // Keys of the traffic before the reset, against thresholds of zero
+      set_class(20, 0, 0, 0, 0, 4095, 4095);
+      foreach (hot_flows[i]) send(hot_flows[i].key, 64, 20);
+      foreach (cold_flows[i]) send(cold_flows[i].key, 64, 20);
+      wait_verdicts();
+      traffic(48, 300);
+    endtask
+
     task run_reset_core();
       start_block(1, 7);
       mid_traffic_setup();
       cycles(300);
       pulse_reset(1, 0, 16);
       wait_ready();
+      check_after_reset();
       cycles(100);
       access_after_reset(1, 0);
       cycles(50);
@@ -1709,6 +1868,40 @@ package policer_run_pkg;
       traffic(48, 300);
       cycles(200);
       read_counters();
+
+      // The last row op before a core reset read a corrected word, which is
+      // counted before the reset and not again after it
+      begin
+        bit [127:0] key;
+        longint start;
+        // No sweep may follow the read, so the ticks stop and the credit is spent
+        traffic(1000);
+        axi_write(TICK_LEN, 60000);
+        start = cycle;
+        while (model().credit != 0 && cycle - start < 3000) cycles(16);
+        cycles(16);
+        key = random_key();
+        inject(0, 1, 30, 0, 0);
+        send(key, 100, 0);
+        send_idle(30);
+        send(key, 100, 0);
+        send_idle(8);
+        wait_slots();
+        pulse_reset(1, 0, 16);
+        wait_ready();
+        read_register(ECC_CORR);
+      end
+
+      // Test mode passes the core reset around its synchronizer
+      wait_axi_idle();
+      test_mode = 1;
+      cycles(4);
+      pulse_reset(1, 0, 16);
+      wait_ready();
+      cycles(200);
+      test_mode = 0;
+      cycles(8);
+      read_register(STATUS);
     endtask
 
     task run_reset_axi();
@@ -1731,6 +1924,7 @@ package policer_run_pkg;
       cycles(300);
       pulse_reset(1, 1, 16);
       wait_ready();
+      check_after_reset();
       cycles(100);
       access_after_reset(1, 1);
       cycles(50);

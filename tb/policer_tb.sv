@@ -93,6 +93,7 @@ module policer_tb;
       rst_n = bench.rst_n;
       s_axi_aresetn = bench.s_axi_aresetn;
       s_axi_aclken = bench.s_axi_aclken;
+      test_mode = bench.test_mode;
       desc_valid = bench.desc_valid;
       desc_key = bench.desc_key;
       desc_len = bench.desc_len;
