@@ -7,7 +7,7 @@ YOSYS := yosys -q
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 SIGNOFF := signoff run -j $(THREADS)
 
-.PHONY: all kit synth floorplan place abstract picture early ci ci-flow clean-flow FORCE
+.PHONY: all kit synth floorplan place abstract picture early ci ci-function ci-flow check-targets check-targets-fails clean-flow FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -84,7 +84,7 @@ build/%/5_place.odb: build/%/5_place.hash
 # A picture of the placement, from its DEF.
 build/%/5_place.png: build/%/5_place.odb flow/stages/picture.py
 	klayout -zz -r flow/stages/picture.py -rd layout_file=build/$*/5_place.def \
-		-rd "lefs=$$(cat build/$*/5_place.lefs)" -rd image=$@ -rd width=1600 -rd height=1200
+		-rd "lefs=$$(cat build/$*/5_place.lefs)" -rd image=$@ -rd width=1600
 
 # ROW VIEWS FOR THE TOP
 # Each corner's timing model is written in a session of its own, since with
@@ -109,7 +109,7 @@ picture: build/sketch_row/5_place.png build/policer/5_place.png
 
 # EARLY SIGN-OFF
 # Constraints and taps of each level, each run in a folder of its own.
-EARLY_ROW ?= build/sketch_row/4_gpl.odb
+EARLY_ROW ?= build/sketch_row/5_place.odb
 EARLY_TOP ?= build/policer/1_synth.v
 
 early: $(EARLY_ROW) $(EARLY_TOP)
@@ -117,12 +117,29 @@ early: $(EARLY_ROW) $(EARLY_TOP)
 	$(SIGNOFF) signoff/policer.toml --early $(EARLY_TOP) --out build/signoff/policer.early
 
 # CI
-# The row through global placement. Its stages stop on an unconstrained
-# endpoint, a constraint that matches nothing, an illegal macro or an
-# unconnected supply.
-ci-flow: build/sketch_row/4_gpl.odb
+# The RTL and bench checks of both levels, the row through placement (its
+# stages stop on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply), the floorplan and
+# scan targets of the placed row, and the early sign-off of both levels.
+ci-function:
+	$(SIGNOFF) signoff/sketch_row.toml --only lock,design,bench,mutants --out build/signoff/sketch_row.function
+	$(SIGNOFF) signoff/policer.toml --only lock,design,bench,mutants --out build/signoff/policer.function
 
-ci: ci-flow early
+ci-flow: build/sketch_row/5_place.odb
+
+check-targets: build/sketch_row/5_place.odb
+	LEVEL=sketch_row DB=build/sketch_row/5_place.odb $(OPENROAD) scripts/check_targets.tcl
+
+# The target check must fail on settings that break two targets.
+check-targets-fails: build/sketch_row/5_place.odb
+	@mkdir -p build/ci
+	! LEVEL=sketch_row DB=build/sketch_row/5_place.odb SETUP=tests/cases/check_targets/row_bad_setup.tcl \
+		$(OPENROAD) scripts/check_targets.tcl > build/ci/check_targets_bad.log 2>&1
+	grep -q "FAIL  routing_layer" build/ci/check_targets_bad.log
+	grep -q "FAIL  scan_chains" build/ci/check_targets_bad.log
+	@echo "check_targets fails on the bad settings, as it must"
+
+ci: ci-function ci-flow check-targets check-targets-fails early
 
 clean-flow:
 	rm -rf build/sketch_row build/policer

@@ -738,16 +738,27 @@ module exact_table (
     assign level_merged_s5[w] = clear_s5 ? 40'd0 : (promoted_way ? promoted_level : (same_s5[2] ? level_s7[w] : level_s5[w]));
   end
 
+  // Selects of the loop stage
+  // Each way takes the forwarded or its own level, and only the target way
+  // of a hit is charged.
+  logic [1:0] forward_s5;
+  logic [1:0] charged_s5;
+
+  for (genvar w = 0; w < 2; w++) begin : g_select
+    assign forward_s5[w] = same_s5[1] && !clear_s5 && !(promote_b_s5 && (target_s5 == 1'(w)));
+    assign charged_s5[w] = hit_s5 && (target_s5 == 1'(w));
+  end
+
   // UPDATE STAGE
 
   logic             hit_s6;
-  logic             promote_b_s6;
-  logic             clear_s6;
-  logic             same_s6;
   logic             clk_s6;
   logic [13:0]      length_s6;
   logic             target_s6;
+  logic [1:0]       forward_s6;
+  logic [1:0]       charged_s6;
   logic [1:0][39:0] level_s6;
+  logic [39:0]      target_level_s6;
   logic [23:0]      byte_drain_s6;
   logic [24:0]      byte_addend_s6;
   logic [15:0]      pkt_drain_s6;
@@ -758,15 +769,9 @@ module exact_table (
     if (reset) begin
       active_s6 <= 1'b0;
       hit_s6 <= 1'b0;
-      promote_b_s6 <= 1'b0;
-      clear_s6 <= 1'b0;
-      same_s6 <= 1'b0;
     end else begin
       active_s6 <= active_s5;
       hit_s6 <= hit_s5;
-      promote_b_s6 <= promote_b_s5;
-      clear_s6 <= clear_s5;
-      same_s6 <= same_s5[1];
     end
   end
 
@@ -781,9 +786,12 @@ module exact_table (
     set_s6 <= set_s5;
     length_s6 <= length_s5;
     target_s6 <= target_s5;
+    forward_s6 <= forward_s5;
+    charged_s6 <= charged_s5;
     meta_s6 <= meta_s5;
     valid_s6 <= valid_s5;
     level_s6 <= level_merged_s5;
+    target_level_s6 <= level_merged_s5[target_s5];
     byte_drain_s6 <= byte_drain;
     byte_addend_s6 <= byte_addend;
     pkt_drain_s6 <= pkt_total[15:0];
@@ -792,42 +800,52 @@ module exact_table (
   end
 
   // The loop: the levels written in one cycle feed the next op's update of
-  // the same set through the forward select. A way that is not charged gets
-  // a zero drain and addend, which leaves its level as it is.
-  logic [1:0]       forward;
-  logic [1:0]       charged;
+  // the same set. Only the target way is updated, from two flops that hold
+  // its level: target_forward_s7, as the op ahead left it, and
+  // target_level_s6, its own. Every select after the update comes from a
+  // flop.
+  logic [39:0] target_forward_s7;
+  logic [39:0] level_update;
+
+  // A byte charge is a 14-bit length, and CHARGE leaves it a bit of room.
+  exact_update #(
+    .WIDTH  (24),
+    .CHARGE (15)
+  ) u_byte_update (
+    .forward       (forward_s6[target_s6]),
+    .forward_level (target_forward_s7[23:0]),
+    .own_level     (target_level_s6[23:0]),
+    .drain         (byte_drain_s6),
+    .drain_over    (1'b0),
+    .addend        (byte_addend_s6),
+    .charge        (24'(length_s6)),
+    .level         (level_update[23:0])
+  );
+
+  exact_update #(
+    .WIDTH  (16),
+    .CHARGE (1)
+  ) u_pkt_update (
+    .forward       (forward_s6[target_s6]),
+    .forward_level (target_forward_s7[39:24]),
+    .own_level     (target_level_s6[39:24]),
+    .drain         (pkt_drain_s6),
+    .drain_over    (pkt_over_s6),
+    .addend        (pkt_addend_s6),
+    .charge        (16'd1),
+    .level         (level_update[39:24])
+  );
+
+  // A way that is not charged keeps its level.
   logic [1:0][39:0] level_next;
+  logic [39:0]      target_forward_next;
 
-  for (genvar w = 0; w < 2; w++) begin : g_update
-    assign forward[w] = same_s6 && !clear_s6 && !(promote_b_s6 && (target_s6 == 1'(w)));
-    assign charged[w] = hit_s6 && (target_s6 == 1'(w));
-
-    exact_update #(
-      .WIDTH (24)
-    ) u_byte_update (
-      .forward       (forward[w]),
-      .forward_level (level_s7[w][23:0]),
-      .own_level     (level_s6[w][23:0]),
-      .drain         (charged[w] ? byte_drain_s6 : 24'd0),
-      .drain_over    (1'b0),
-      .addend        (charged[w] ? byte_addend_s6 : 25'd0),
-      .charge        (charged[w] ? 24'(length_s6) : 24'd0),
-      .level         (level_next[w][23:0])
-    );
-
-    exact_update #(
-      .WIDTH (16)
-    ) u_pkt_update (
-      .forward       (forward[w]),
-      .forward_level (level_s7[w][39:24]),
-      .own_level     (level_s6[w][39:24]),
-      .drain         (charged[w] ? pkt_drain_s6 : 16'd0),
-      .drain_over    (charged[w] && pkt_over_s6),
-      .addend        (charged[w] ? pkt_addend_s6 : 17'd0),
-      .charge        (charged[w] ? 16'd1 : 16'd0),
-      .level         (level_next[w][39:24])
-    );
+  for (genvar w = 0; w < 2; w++) begin : g_next
+    assign level_next[w] = charged_s6[w] ? level_update : (forward_s6[w] ? level_s7[w] : level_s6[w]);
   end
+
+  // The level of the next op's target way, for its forward candidate
+  assign target_forward_next = charged_s6[target_s5] ? level_update : (forward_s6[target_s5] ? level_s7[target_s5] : level_s6[target_s5]);
 
   // WRITE STAGE
 
@@ -857,6 +875,7 @@ module exact_table (
     meta_s7 <= meta_s6;
     valid_s7 <= valid_s6;
     level_s7 <= level_next;
+    target_forward_s7 <= target_forward_next;
   end
 
   assign byte_units_s7 = target_s7 ? level_s7[1][23:8] : level_s7[0][23:8];

@@ -294,9 +294,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set longest [expr {max($longest, $length)}]
 }
 set expected [dict get $target chains]
-set chains_ok [expr {$found == $expected && $longest <= [dict get $target chain_length] && $chained == $flops}]
+set chains_ok [expr {$scan_chains == $expected && $found == $expected && $longest <= [dict get $target chain_length] && $chained == $flops}]
 result scan_chains $chains_ok \
-    "$found of $expected chains end to end, longest $longest flops, $chained of $flops flops on chains [lrange $chain_notes 0 2]"
+    "$found of $expected chains end to end ($scan_chains in the flow), longest $longest flops, $chained of $flops flops on chains [lrange $chain_notes 0 2]"
 
 if {$failures} {
     error "$failures target checks failed for $level"

@@ -73,6 +73,46 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# POWER SOURCES
+# Bumps on a 40 um grid on the M9 straps. Generated: the power grid stage
+# (flow/policer/pdn.tcl) writes this list to build/policer/reports/3_pdn_bumps.toml.
+[power]
+sources.VDD = [
+    ["M9", 600.280, 20.0], ["M9", 600.280, 60.0], ["M9", 600.280, 100.0], ["M9", 600.280, 140.0],
+    ["M9", 560.280, 20.0], ["M9", 560.280, 60.0], ["M9", 560.280, 100.0], ["M9", 560.280, 140.0],
+    ["M9", 520.280, 20.0], ["M9", 520.280, 60.0], ["M9", 520.280, 100.0], ["M9", 520.280, 140.0],
+    ["M9", 480.280, 20.0], ["M9", 480.280, 60.0], ["M9", 480.280, 100.0], ["M9", 480.280, 140.0],
+    ["M9", 440.280, 20.0], ["M9", 440.280, 60.0], ["M9", 440.280, 100.0], ["M9", 440.280, 140.0],
+    ["M9", 400.280, 20.0], ["M9", 400.280, 60.0], ["M9", 400.280, 100.0], ["M9", 400.280, 140.0],
+    ["M9", 360.280, 20.0], ["M9", 360.280, 60.0], ["M9", 360.280, 100.0], ["M9", 360.280, 140.0],
+    ["M9", 320.280, 20.0], ["M9", 320.280, 60.0], ["M9", 320.280, 100.0], ["M9", 320.280, 140.0],
+    ["M9", 280.280, 20.0], ["M9", 280.280, 60.0], ["M9", 280.280, 100.0], ["M9", 280.280, 140.0],
+    ["M9", 240.280, 20.0], ["M9", 240.280, 60.0], ["M9", 240.280, 100.0], ["M9", 240.280, 140.0],
+    ["M9", 200.280, 20.0], ["M9", 200.280, 60.0], ["M9", 200.280, 100.0], ["M9", 200.280, 140.0],
+    ["M9", 160.280, 20.0], ["M9", 160.280, 60.0], ["M9", 160.280, 100.0], ["M9", 160.280, 140.0],
+    ["M9", 120.280, 20.0], ["M9", 120.280, 60.0], ["M9", 120.280, 100.0], ["M9", 120.280, 140.0],
+    ["M9", 80.280, 20.0], ["M9", 80.280, 60.0], ["M9", 80.280, 100.0], ["M9", 80.280, 140.0],
+    ["M9", 40.280, 20.0], ["M9", 40.280, 60.0], ["M9", 40.280, 100.0], ["M9", 40.280, 140.0],
+]
+sources.VSS = [
+    ["M9", 620.280, 20.0], ["M9", 620.280, 60.0], ["M9", 620.280, 100.0], ["M9", 620.280, 140.0],
+    ["M9", 580.280, 20.0], ["M9", 580.280, 60.0], ["M9", 580.280, 100.0], ["M9", 580.280, 140.0],
+    ["M9", 540.280, 20.0], ["M9", 540.280, 60.0], ["M9", 540.280, 100.0], ["M9", 540.280, 140.0],
+    ["M9", 500.280, 20.0], ["M9", 500.280, 60.0], ["M9", 500.280, 100.0], ["M9", 500.280, 140.0],
+    ["M9", 460.280, 20.0], ["M9", 460.280, 60.0], ["M9", 460.280, 100.0], ["M9", 460.280, 140.0],
+    ["M9", 420.280, 20.0], ["M9", 420.280, 60.0], ["M9", 420.280, 100.0], ["M9", 420.280, 140.0],
+    ["M9", 380.280, 20.0], ["M9", 380.280, 60.0], ["M9", 380.280, 100.0], ["M9", 380.280, 140.0],
+    ["M9", 340.280, 20.0], ["M9", 340.280, 60.0], ["M9", 340.280, 100.0], ["M9", 340.280, 140.0],
+    ["M9", 300.280, 20.0], ["M9", 300.280, 60.0], ["M9", 300.280, 100.0], ["M9", 300.280, 140.0],
+    ["M9", 260.280, 20.0], ["M9", 260.280, 60.0], ["M9", 260.280, 100.0], ["M9", 260.280, 140.0],
+    ["M9", 220.280, 20.0], ["M9", 220.280, 60.0], ["M9", 220.280, 100.0], ["M9", 220.280, 140.0],
+    ["M9", 180.280, 20.0], ["M9", 180.280, 60.0], ["M9", 180.280, 100.0], ["M9", 180.280, 140.0],
+    ["M9", 140.280, 20.0], ["M9", 140.280, 60.0], ["M9", 140.280, 100.0], ["M9", 140.280, 140.0],
+    ["M9", 100.280, 20.0], ["M9", 100.280, 60.0], ["M9", 100.280, 100.0], ["M9", 100.280, 140.0],
+    ["M9", 60.280, 20.0], ["M9", 60.280, 60.0], ["M9", 60.280, 100.0], ["M9", 60.280, 140.0],
+    ["M9", 20.280, 20.0], ["M9", 20.280, 60.0], ["M9", 20.280, 100.0], ["M9", 20.280, 140.0],
+]
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

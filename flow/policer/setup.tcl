@@ -12,7 +12,8 @@ set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.9
 
 # FLOORPLAN
-# Four rows of 152 um with 5 um channels need 623 um of core.
+# Four rows of 152 um with 5 um channels need 623 um of core. The rows are
+# 88 um tall, so a 4:1 outline leaves a strip of about 65 um for the top.
 set die_area {0 0 626.0 156.0}
 set core_margin 1.08
 set row_channel 5.0
@@ -26,7 +27,10 @@ set min_row_width 14.0
 set pin_pitch 0.192
 
 # PLACEMENT
-set place_density 0.60
+# At 0.60 the first placement packed the top's logic into the west half of
+# the strip, where global route overflowed M2 and M4 (run R2). The strip now
+# has room to spread the logic along the rows' row_bus slices.
+set place_density 0.40
 set top_routing_layer M7
 
 # SCAN

@@ -13,7 +13,10 @@ set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.9
 
 # FLOORPLAN
-set die_area {0 0 152.0 114.0}
+# The first synthesis gave 9,900 cells (1,440 um2) where the plan had
+# 22,000, so the row keeps its width and pins and is cut to 88 um to start
+# at 47% with its banks. The top's strip gains the height it gives up.
+set die_area {0 0 152.0 88.0}
 set core_margin 1.08
 set bank_pin_channel 10.0
 set macro_halo {1.0 0.54}

@@ -16,4 +16,8 @@ view = pya.LayoutView()
 view.load_layout(layout_file, options, True)
 view.max_hier()
 view.zoom_fit()
-view.save_image(image, int(width), int(height))
+
+# The image takes the die's proportions at the given width.
+box = view.cellview(0).cell.dbbox()
+height = int(int(width) * box.height() / box.width() * 1.05) + 40
+view.save_image(image, int(width), height)
