@@ -237,12 +237,16 @@ drain 100 and charge 50 must give 50, not 0.
 In a row, a bucket's new level feeds the next cycle's update of the same
 bucket, since a flood repeats one key. The loop stage holds only these:
 
-* the forwarding select, which takes the youngest in-flight op on the same
-  index, or the SRAM word when there is none,
-* a saturating add of the selected level and a signed addend
-  (charge minus drain),
-* beside the add, a compare of the selected level with the drain,
-* a select of the charge alone when the drain is larger.
+* a saturating add of a level and a signed addend (charge minus drain),
+* beside the add, a compare of the level with the drain,
+* a select of the charge alone when the drain is larger,
+* the forwarding select, last: the update is computed both for the level
+  that the op one cycle ahead has just written and for the op's own level
+  (the youngest older match or the SRAM word), and the select picks one.
+
+Keeping the forwarding select after the add takes its 40-bit select out
+of the carry path. The exact table's loop has the same order, and its
+per-way selects are made a stage earlier.
 
 Every op between the SRAM read and the write-back is compared on its
 index, and the youngest match forwards. A read and a write to one address
@@ -545,13 +549,13 @@ channels both count.
      - size
    * - sketch_row
      - 16 banks (4,494 um²), about 22,000 cells (3,520 um²)
-     - about 152 x 114 um (17,328 um²), 46%
+     - planned 152 x 114 um at 46%; 152 x 88 um after the first synthesis
    * - top
      - 8 macros (2,182 um²), about 14,000 cells (2,240 um²)
-     - strip 36 um high, full width; about 16% of the die less the rows
+     - planned strip 36 um high; about 65 um after the first synthesis
    * - die
      - four rows along the north, 5 um channels, the strip along the south
-     - about 625 x 156 um, 4:1
+     - 626 x 156 um, 4:1
 
 The sizes follow from four constraints: the 4:1 outline, 46% in the rows,
 5 um channels, and a strip whose height is set by the tallest top macro.
@@ -576,6 +580,14 @@ below every top macro but the 6 um threshold macros. We keep the outline,
 which is the chip's, and the rows' 46%, because the rows are the
 wire-bound part. The top is then as dense as its R0 macros allow, and the
 figure stays listed against 50% with this cause (DR-6).
+
+The first synthesis gave about 9,900 cells a row, 45% of the estimate, so
+the 152 x 114 um row started at 36%. We keep the row's width, which sets
+the die's width and the row's pin positions, and cut its height to 88 um.
+It then starts at 47.4% with its banks, and the 4:1 die gives the strip
+the 26 um that the rows gave up, about 65 um in all. The taller strip
+also serves the top, whose first placement in the 40 um strip left by
+152 x 114 um rows overflowed global routing (run R2).
 
 Placement
 ~~~~~~~~~
@@ -610,25 +622,37 @@ then sized again from them.
      - first synthesis
    * - ``BUCKETS``
      - 2,048
-     - to be measured
+     - 2,048 (kept)
    * - cells per row
      - 22,000
-     - to be measured
+     - 9,868
    * - flops per row (6 chains hold 4,200)
      -
-     - to be measured
+     - 1,289
    * - row utilization at 152 x 114 um
      - 46%
-     - to be measured
+     - 36.4%, so the row was cut to 152 x 88 um (47.4%)
    * - cells at the top
      - 14,000
-     - to be measured
+     - 25,878
    * - flops at the top (10 chains hold 7,000)
      -
-     - to be measured
+     - 6,843
    * - top utilization, die less the rows
      - 16%
-     - to be measured
+     - 24.7% at the first floorplan (40 um strip)
+   * - cells in all
+     - 102,000
+     - 65,350 and 72 SRAMs
+
+We keep ``BUCKETS`` at 2,048. Each step of 128 buckets is one macro a
+row, which moves the cell count by a few dozen mux cells and leaves it far
+from the plan either way, while 2,048 keeps the 72 SRAMs of the
+requirements and the power-of-two index. The row came out smaller than
+planned because its hash needs only the 11 index bits of the Toeplitz
+product. The top came out larger, mostly from the 128-bit key delay line
+that carries each key to the promotion buffer (about 1,800 flops) and the
+class rate table (1,024 flops).
 
 Scan
 ----

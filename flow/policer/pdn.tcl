@@ -17,9 +17,12 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40 -offset 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M6 and M8 run the same way, so the strip's straps join the mesh at M9.
-# The cut pitch keeps the stacked vias apart by the deck's spacing.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+# M6 and M8 run the same way, so the strip's grid joins the mesh from its
+# M5 straps to M8. Stacks from M6 to M9 cannot pass an M8 strap of the
+# other net, which left strap-free channels across the taller strip
+# (PDN-0179). The cut pitch keeps the stacked vias apart by the deck's
+# spacing.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ROWS
