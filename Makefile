@@ -107,6 +107,12 @@ place: build/sketch_row/5_place.odb build/policer/5_place.odb
 abstract: $(ABSTRACT)
 picture: build/sketch_row/5_place.png build/policer/5_place.png
 
+# The small pictures that the README shows, committed with this rule.
+doc/images/%_place.png: build/%/5_place.odb flow/stages/picture.py
+	@mkdir -p $(@D)
+	klayout -zz -r flow/stages/picture.py -rd layout_file=build/$*/5_place.def \
+		-rd "lefs=$$(cat build/$*/5_place.lefs)" -rd image=$@ -rd width=900
+
 # EARLY SIGN-OFF
 # Constraints and taps of each level, each run in a folder of its own.
 EARLY_ROW ?= build/sketch_row/5_place.odb

@@ -416,6 +416,14 @@ bucket and every valid exact way.
 
 The key and threshold macros carry no code.
 
+A double error in an exact way that was invalid makes the way valid with
+saturated levels, since the valid bit is one of the word's bits. The key
+macro of that way may hold a stale key, which then stays red until its
+level drains or software flushes the table. We accept this, because the
+alternative, freeing a way on a double error, would free a valid heavy
+hitter and return it to buckets that were not charged while it was
+exact.
+
 Resets
 ------
 
@@ -522,7 +530,9 @@ Power
 * Rows have M1 and M2 rails and M5 and M6 straps, with their supply pins
   on M6. The macros' M4 rails run along M4, and the M5 straps cross them.
 * The top adds an M8 and M9 mesh over the whole die, with via stacks down
-  to the rows' M6 pins and the strip's straps.
+  to the rows' M6 pins. In the strip, M7 straps at the mesh's 40 um pitch
+  join the M6 straps to M8, because M6 and M8 run the same way and a stack
+  from M6 to M9 cannot pass an M8 strap of the other net.
 * The top is fed at bump points on M9 on a 40 um pitch, about 16 by 4
   points on the die, which are listed as its power sources.
 * Static IR drop is at most 3% per rail. The drops of the levels add, so

@@ -28,7 +28,7 @@ standard-cell area without taps, in um2.
      - -2.2
      - -3.7
      - n/r
-     - n/r
+     - 0
      - n/r
      - 1,497.6
      - :doc:`r1_first_placement`
@@ -39,7 +39,29 @@ standard-cell area without taps, in um2.
      - -74.2
      - -3,040.5
      - n/r
-     - see record
+     - 707,898
      - n/r
      - 5,587.2
      - :doc:`r1_first_placement`
+   * - R3
+     - 530cc84
+     - sketch_row
+     - placement
+     - -5.8
+     - -8.6
+     - n/r
+     - 28
+     - n/r
+     - 1,499.5
+     - :doc:`r3_strip_and_color`
+   * - R4
+     - 680e3da + grid fix
+     - policer
+     - placement
+     - -193.9
+     - -497.1
+     - n/r
+     - 325,267
+     - n/r
+     - 5,793.2
+     - :doc:`r3_strip_and_color`

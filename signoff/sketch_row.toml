@@ -3,8 +3,8 @@ design = "designs/sketch_row.json"
 
 [files]
 synth = "build/sketch_row/1_synth.v"
-odb = "build/sketch_row/6_final.odb"
-gds = "build/sketch_row/6_final.gds"
+odb = "build/sketch_row/9_final.odb"
+gds = "build/sketch_row/final.gds"
 
 [[mode]]
 name = "func"

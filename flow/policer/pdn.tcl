@@ -12,17 +12,19 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # MESH
 # M8 and M9 cover the whole die at a 40 um pitch, VDD and VSS 20 um apart,
 # so that every bump on the 40 um grid lands on a strap of its net.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 19.456 -pitch 40 -offset 9.2
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 18.4 -pitch 40 -offset 19.2
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40 -offset 19.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M6 and M8 run the same way, so the strip's grid joins the mesh from its
-# M5 straps to M8. Stacks from M6 to M9 cannot pass an M8 strap of the
-# other net, which left strap-free channels across the taller strip
-# (PDN-0179). The cut pitch keeps the stacked vias apart by the deck's
-# spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# M6 and M8 run the same way, so M7 straps at the mesh's pitch join them.
+# Stacks from M6 straight to M9 cannot pass an M8 strap of the other net,
+# which left strap-free channels across the taller strip (PDN-0179), and
+# stacks from M5 to M8 left rails unconnected (PSM-0069). The cut pitches
+# keep the stacked vias apart by the deck's spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ROWS

@@ -1,0 +1,40 @@
+# CLOCK TREE AND ROUTING
+# Stages after placement, in the Makefile's scheme of a hash for each stage.
+ROUTED_LIBRARY = $(SESSION) flow/lib/corners.tcl
+
+build/%/6_cts.hash: build/%/5_place.odb FORCE
+	$(call hash_inputs,$< flow/stages/cts.tcl flow/$*/clock.tcl $(ROUTED_LIBRARY))
+
+build/%/6_cts.odb: build/%/6_cts.hash
+	LEVEL=$* $(OPENROAD) -log build/$*/logs/6_cts.log flow/stages/cts.tcl
+
+build/%/7_grt.hash: build/%/6_cts.odb FORCE
+	$(call hash_inputs,$< flow/stages/grt.tcl $(ROUTED_LIBRARY))
+
+build/%/7_grt.odb: build/%/7_grt.hash
+	LEVEL=$* $(OPENROAD) -log build/$*/logs/7_grt.log flow/stages/grt.tcl
+
+build/%/8_route.hash: build/%/7_grt.odb FORCE
+	$(call hash_inputs,$< flow/stages/route.tcl $(ROUTED_LIBRARY))
+
+build/%/8_route.odb: build/%/8_route.hash
+	LEVEL=$* $(OPENROAD) -log build/$*/logs/8_route.log flow/stages/route.tcl
+
+build/%/9_final.hash: build/%/8_route.odb FORCE
+	$(call hash_inputs,$< flow/stages/finish.tcl $(ROUTED_LIBRARY))
+
+build/%/9_final.odb: build/%/9_final.hash
+	LEVEL=$* $(OPENROAD) -log build/$*/logs/9_final.log flow/stages/finish.tcl
+
+# The stream reads the final DEF with the platform's layer map and takes
+# each cell's layout from the kit's GDS.
+build/%/final.gds: build/%/9_final.odb flow/stages/stream.py
+	klayout -zz -r flow/stages/stream.py -rd def_file=build/$*/9_final.def \
+		-rd "lefs=$$(cat build/$*/9_final.lefs)" -rd layer_map=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		-rd "gds_files=$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)" -rd output=$@ \
+		> build/$*/logs/final_gds.log 2>&1
+
+cts: build/sketch_row/6_cts.odb
+route: build/sketch_row/8_route.odb
+final: build/sketch_row/final.gds
+.PHONY: cts route final

@@ -1,0 +1,28 @@
+foreach file {kit session checks report corners} {
+    source flow/lib/$file.tcl
+}
+source flow/$::env(LEVEL)/setup.tcl
+set out build/$::env(LEVEL)
+read_db $out/8_route.odb
+
+# FILL
+# Plain filler closes every gap in the rows. Decap cells are left out, since
+# placed after routing they can break spacing to the wires.
+filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L]
+global_connect
+check_supplies 1
+check_placement -verbose
+
+# FINAL DATABASE
+report_design $out/reports/9_final_design.txt
+write_db $out/9_final.odb
+
+# STREAM INPUTS
+write_def $out/9_final.def
+set lefs [concat [list $tech_lef] [cell_lefs]]
+foreach master $macro_masters {
+    lappend lefs [macro_lef $master]
+}
+set file [open $out/9_final.lefs w]
+puts $file [join $lefs]
+close $file

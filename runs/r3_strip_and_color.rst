@@ -1,0 +1,63 @@
+R3 to R5: cut rows, a taller strip and the coloring region
+===========================================================
+
+Row cut (R3)
+------------
+
+The row was cut from 152 x 114 um to 152 x 88 um (commit 530cc84). It
+starts at 47.4% and places at 47.8%::
+
+    worst slack max -5.8
+    tns max -8.6
+    Total   1169726   301147   25.75%   4 / 0 / 28
+
+The worst path is still the packet drain's carry chain. The target check
+passes every item on the placed row.
+
+Top with the taller strip (R4)
+------------------------------
+
+The top was run with the loop fix, the 65 um strip and a placement
+density of 0.40 (commits 36cf417 to 680e3da, with the grid's M7 straps).
+Before repair the worst path had moved to the coloring stage::
+
+    Startpoint: u_color.hit_stage[14]
+    Endpoint: u_color.u_gate_request.u_cell
+      ... three BUFx6f on 16 to 21 fF of wire ...
+    -604.6   slack (VIOLATED)
+
+After repair the exact table's loop no longer fails, and the coloring
+stage is what is left::
+
+    Endpoint: u_color.u_gate_request.u_cell      -193.9
+    Endpoint: request_s15                        -184.5
+    Endpoint: verd_color[1]                       -33.0
+    Endpoint: u_exact_table.fast_elapsed_s3[11]   -22.4
+    worst slack max -193.9
+    tns max -497.1
+
+The picture shows why. At the lower density the placer spread the
+coloring registers along the strip, so one cycle carried the exact
+levels, the centre minimum and the threshold words to a compare that sat
+far from all of them. Global routing improved but stays congested, with
+the horizontal layers carrying almost all of the demand and M7 nearly
+unused::
+
+    M2   785438   569473   72.50%    9 / 1 / 156717
+    M4  1144144   694356   60.69%   10 / 2 / 111366
+    M7   923139    23142    2.51%    1 / 5 /    244
+    Total                  40.48%   32 / 19 / 325267
+
+Coloring region (R5)
+--------------------
+
+The top's floorplan now holds the coloring registers in a region of the
+east 110 um of the strip, next to the threshold macros and the verdict
+pins, as the plan places ``color``. A trial global placement with the
+region moved the worst path before repair back to the exact table's
+lookup, which placement repair had already met in R2.
+
+R5_RESULT
+
+Not checked in these runs: hold, the clock tree, routing, DRC and any
+corner but the slow one.
