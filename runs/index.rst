@@ -55,7 +55,7 @@ standard-cell area without taps, in um2.
      - 1,499.5
      - :doc:`r3_strip_and_color`
    * - R4
-     - 680e3da + grid fix
+     - 680e3da, M7 straps
      - policer
      - placement
      - -193.9
@@ -64,4 +64,15 @@ standard-cell area without taps, in um2.
      - 325,267
      - n/r
      - 5,793.2
+     - :doc:`r3_strip_and_color`
+   * - R5
+     - a57301f
+     - policer
+     - timing repair, stopped
+     - -424.2 at repair start
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
      - :doc:`r3_strip_and_color`

@@ -64,7 +64,7 @@ Fixes for the next run
 * The taller strip broke the top's grid: stacks from M6 to M9 cannot pass
   an M8 strap of the other net (PDN-0179), and joining M5 to M8 instead
   left rails unconnected (PSM-0069). M7 straps at the mesh's pitch now
-  join M6 to M8 (commit after 680e3da).
+  join M6 to M8 (commit a57301f).
 
 Not checked in these runs: hold, the clock tree, routing, DRC and any
 corner but the slow one.

@@ -51,13 +51,30 @@ unused::
 Coloring region (R5)
 --------------------
 
-The top's floorplan now holds the coloring registers in a region of the
-east 110 um of the strip, next to the threshold macros and the verdict
-pins, as the plan places ``color``. A trial global placement with the
-region moved the worst path before repair back to the exact table's
-lookup, which placement repair had already met in R2.
+We tried holding the coloring registers in a region of the east 110 um
+of the strip, next to the threshold macros and the verdict pins, as the
+plan places ``color``. A trial from R4's grid, with the region made just
+before global placement, moved the worst path before repair back to the
+exact table's lookup, which placement repair had met in R2. Its placement
+stage then failed::
 
-R5_RESULT
+    [INFO DPL-0034] Detailed placement failed on the following 50 instances:
+    [INFO DPL-0035]  place6694
+    ...
+    [ERROR DPL-0036] Detailed placement failed.
+
+The 50 cells are buffers from ``repair_design``. They belong to no group,
+so the legalizer must take them out of the region, and it could not. The
+same region made in the floorplan stage (commit a57301f) did not help:
+global placement gave -607.5 ps and timing repair started at -424.2 ps on
+the same clock-gate enable. We stopped that run and took the region out
+of the flow, which is again R4's.
+
+Next: put the buffers that repair adds inside the region into its group
+before legalization, find why the floorplan-stage region did not hold the
+stage together (most of its cells are unnamed combinational gates that
+the region does not list), and split the exact table's state read, the
+next path at -22 ps.
 
 Not checked in these runs: hold, the clock tree, routing, DRC and any
 corner but the slow one.

@@ -148,6 +148,7 @@ result keep_out [expr {![llength $intruders]}] \
 
 # CHANNELS
 # The widest gap between two macros that face each other across a channel.
+# A gap of more than 30 um is open floor, not a channel.
 set widest 0.0
 foreach first $macros {
     set a [$first getBBox]
@@ -164,8 +165,9 @@ foreach first $macros {
                     break
                 }
             }
-            if {$nearest} {
-                set widest [expr {max($widest, [um [expr {[$b xMin] - [$a xMax]}]])}]
+            set gap [um [expr {[$b xMin] - [$a xMax]}]]
+            if {$nearest && $gap <= 30.0} {
+                set widest [expr {max($widest, $gap)}]
             }
         }
     }
@@ -248,34 +250,33 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set length 0
     set ended 0
     while {$net ne "NULL" && $length <= $flops} {
+        # The next flop's SI pin or the scan_out port, found through the
+        # buffers and inverters that repair put on the chain.
         set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                set next [$iterm getInst]
-                break
-            }
-        }
-        if {$next eq ""} {
-            foreach out [$net getBTerms] {
-                if {[string match "scan_out*" [$out getName]]} { set ended 1 }
-            }
-            if {$ended} break
-
-            # Buffers and inverters that repair put on the chain are passed through.
-            set through "NULL"
-            foreach iterm [$net getITerms] {
-                set master [[$iterm getInst] getMaster]
-                if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
-                    foreach pin [[$iterm getInst] getITerms] {
-                        if {[$pin isOutputSignal]} { set through [$pin getNet] }
-                    }
-                    break
+        set frontier [list $net]
+        for {set depth 0} {$depth < 6 && $next eq "" && !$ended && [llength $frontier]} {incr depth} {
+            set wider {}
+            foreach candidate $frontier {
+                foreach out [$candidate getBTerms] {
+                    if {[string match "scan_out*" [$out getName]]} { set ended 1 }
                 }
+                foreach iterm [$candidate getITerms] {
+                    if {[[$iterm getMTerm] getName] eq "SI"} {
+                        set next [$iterm getInst]
+                        break
+                    }
+                    set master [[$iterm getInst] getMaster]
+                    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+                        foreach pin [[$iterm getInst] getITerms] {
+                            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend wider [$pin getNet] }
+                        }
+                    }
+                }
+                if {$next ne "" || $ended} break
             }
-            if {$through eq "NULL"} break
-            set net $through
-            continue
+            set frontier $wider
         }
+        if {$next eq ""} break
         incr length
         set net "NULL"
         foreach iterm [$next getITerms] {

@@ -91,23 +91,3 @@ set centre_pins [concat \
     [port_names scan_en test_mode] $chain_ports]
 set start [expr {$die_x1 / 2.0 - [llength $centre_pins] * $pin_pitch / 2.0}]
 place_pin_line $centre_pins south $start $pin_pitch M5
-
-# COLOR REGION
-# The coloring stage reads the threshold macros, the last minimum and the
-# exact levels in one cycle and drives the verdict pins, so its registers
-# are held to the east end of the strip. Without this region the placer
-# spread them along the strip and the stage missed by 590 ps before repair
-# (run R4).
-set color_width 110.0
-set color_box [list [expr {$core_x1 - $color_width}] $core_y0 $core_x1 $row_y]
-set dbu [$block getDefUnits]
-set region [odb::dbRegion_create $block color]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region {*}[lmap value $color_box {expr {round($value * $dbu)}}]
-set group [odb::dbGroup_create $region color]
-foreach inst [$block getInsts] {
-    if {[string match u_color.* [$inst getName]] || [string match verd_* [$inst getName]] \
-            || [string match request_s15* [$inst getName]]} {
-        $group addInst $inst
-    }
-}

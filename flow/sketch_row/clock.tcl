@@ -121,5 +121,5 @@ dict for {feed locations} $feeds {
         set y [expr {$y + [lindex $location 1] / [llength $locations]}]
     }
     insert_buffer -buffer_cell $clock_buffer -net $feed -load_pins $loads -location [list $x $y] \
-        -buffer_name bank_clock_trunk -net_name bank_clock_trunk
+        -buffer_name bank_clock_trunk_buffer -net_name bank_clock_trunk
 }

@@ -7,8 +7,13 @@ read_db $out/8_route.odb
 
 # FILL
 # Plain filler closes every gap in the rows. Decap cells are left out, since
-# placed after routing they can break spacing to the wires.
-filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L]
+# placed after routing they can break spacing to the wires. Each flavour's
+# implant needs its own filler.
+set fillers {}
+foreach vt $vt_flavours {
+    lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_supplies 1
 check_placement -verbose

@@ -14,9 +14,11 @@ It is built in ASAP7 as a top level, `policer`, with one hardened
 partition, `sketch_row`, placed four times: about 65,000 cells and 72
 SRAMs at the first synthesis.
 
-![The placed sketch_row partition: 16 bank macros in four facing pairs of stacked columns, the datapath in the band below them](doc/images/sketch_row_place.png)
+![The placed top level: four sketch_row partitions along the north edge, the strip with the exact table's macros at the west end and the threshold macros at the east end](doc/images/policer_place.png)
 
-*The placed `sketch_row` (152 x 88 um), run R3 at commit 530cc84.*
+*The placed `policer` (626 x 156 um), run R4 at commit a57301f; the four
+rows are drawn as their abstracts. The placed row is in
+`doc/images/sketch_row_place.png`.*
 
 ## Status
 
@@ -39,7 +41,7 @@ either level have not been run yet. The RTL is not frozen.
 | outline | about 4:1 | 626 x 156 um, 4.0:1 | R4 |
 | channels | at most 10 um | 5 um between rows, 10 um bank pin channels | R3, R4 |
 | SLVT share | at most 35% of cells | row 9.9%, top 5.5% | R3, R4 |
-| scan chains | at most 700 flops | row 6 x 215, top 10 x 685 | R3, R2 |
+| scan chains | at most 700 flops | row 6 x 215, top 10 x 693 at most, all flops on chains | R3, R4 (check_targets) |
 | cells | about 102,000 and 72 SRAMs | 65,350 and 72 SRAMs | first synthesis, 61ec023 |
 | hold at FF, insertion, skew, IR drop, DRC, LVS | specification | not run | |
 
@@ -57,7 +59,11 @@ either level have not been run yet. The RTL is not frozen.
   `BUCKETS` stays 2,048 (specification, Sizes from the first synthesis).
 - The placed top misses setup at the slow corner: -193.9 ps in R4, in the
   coloring stage at the east end, whose registers the placer had spread
-  along the strip. Run R5 holds them in a region at the east end.
+  along the strip, then the exact table's state read (-22 ps). A region
+  holding the coloring registers at the east end (R5) was stopped: its
+  trial left 50 repair buffers that detailed placement could not
+  legalize (DPL-0036), and in the flow run the stage still missed by
+  424 ps before timing repair. The region is not in the flow.
 - Global routing of the placed top overflows (325,267 in R4), with the
   horizontal layers of the strip carrying the load. Detailed routing
   needs this cleared first.
