@@ -76,3 +76,14 @@ standard-cell area without taps, in um2.
      - n/r
      - n/r
      - :doc:`r3_strip_and_color`
+   * - R6
+     - 0639912
+     - sketch_row
+     - detailed route, GDS; sign-off started
+     - +78.7 (flow), -108.9 (sign-off)
+     - 0 (flow)
+     - -17.1 (flow, FF)
+     - 0
+     - 0 router markers
+     - n/r
+     - :doc:`r6_row_route_trial`

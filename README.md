@@ -50,7 +50,10 @@ either level have not been run yet. The RTL is not frozen.
 - Clock trees, routing, GDS, abstracts from routed rows, the full
   `signoff run` at both levels, coverage and RTL freeze are the next
   pass. Until then every layout, timing and deck check of `signoff` is
-  open.
+  open. A trial took the row to a routed GDS (run R6, `make final`): the
+  router ended clean, but sign-off found setup 109 ps short, hold 19 ps
+  short at the fast corner, 106 slew misses and a name clash in the
+  clock script (fixed in the script, not rerun).
 - The top's utilization stays far below the requirements' 50%, since a
   4:1 outline with the rows at 46% leaves the top a strip much larger
   than its logic (design review DR-6).
@@ -87,7 +90,8 @@ Icarus Verilog and KLayout, with the ASAP7 platform under `$FLOW_HOME`.
   `scripts/check_targets.tcl` (and checks that the script fails on bad
   settings), and runs `signoff --early` on both levels.
 - `make place` builds both levels to placement, `make abstract` the
-  row's views for the top, `make picture` the layout pictures.
+  row's views for the top, `make picture` the layout pictures, and
+  `make final` the row's trial clock tree, routing and GDS.
 - `build/` holds every result; each stage reruns when the content of its
   inputs changes.
 
