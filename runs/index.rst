@@ -79,7 +79,7 @@ standard-cell area without taps, in um2.
    * - R6
      - 0639912
      - sketch_row
-     - detailed route, GDS; sign-off started
+     - detailed route, GDS; sign-off stopped early
      - +78.7 (flow), -108.9 (sign-off)
      - 0 (flow)
      - -17.1 (flow, FF)

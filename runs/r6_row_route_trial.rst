@@ -66,8 +66,11 @@ route, to fit the trial in its time.
 Sign-off
 --------
 
-The sign-off run had passed lock, size, design, corners and placement,
-and reported these misses, when this record was written::
+The sign-off run ended without a verdict: it was stopped with the trial
+before it reached routing, DRC, the grid, the clock and constraint checks
+and the function checks. It had passed lock, size, design, corners,
+placement and LVS (7 of 7: the GDS's metal and vias traced to the cells'
+pins, the banks as black boxes), and reported these misses::
 
     slack: setup/func/SS: -0.10894 ns, u_config.second_on/QN to
            g_bank[12].u_bank.u_macro/wdata_in[24]; 304 of 3870 endpoints miss
@@ -75,6 +78,8 @@ and reported these misses, when this record was written::
            35 of 3870 endpoints miss
     electrical: slew/func/SS: 106 pins over; worst place2246/A 0.4671 ns
            (at most 0.32)
+    electrical: port_buffers: 8 ports meet logic with no buffer or pad
+           between: op_sweep, op_valid, scan_out[0], ...
     parasitics: 73 of 13283 loaded nets have no or partial parasitics
     rtl, structure, crossings, equiv, power, ir: yosys exited with 1:
            Cannot add cell `\bank_clock_trunk3345' because a signal with
@@ -100,5 +105,8 @@ Diagnosis and next steps
 * One tie-high cell drives the 1,024 ``wmask_in`` pins of the banks.
 * Scan stitching leaves long scan-input branches (about 40 um).
 
-Not checked: DRC and LVS (the sign-off run had not reached them), the
-routed clock tree's insertion and skew, IR drop.
+* Eight ports reach logic with no buffer between (``op_valid``,
+  ``op_sweep``, ``scan_out``): the flow must buffer every port.
+
+Not checked: DRC (the sign-off run had not reached it), the routed clock
+tree's insertion and skew, IR drop.
