@@ -70,13 +70,13 @@ build/%/3_pdn.odb: build/%/3_pdn.hash
 	LEVEL=$* $(OPENROAD) -log build/$*/logs/3_pdn.log flow/stages/pdn.tcl
 
 build/%/4_gpl.hash: build/%/3_pdn.odb FORCE
-	$(call hash_inputs,$< flow/stages/gpl.tcl $(wildcard flow/$*/regions.tcl) $(SESSION))
+	$(call hash_inputs,$< flow/stages/gpl.tcl $(SESSION))
 
 build/%/4_gpl.odb: build/%/4_gpl.hash
 	LEVEL=$* $(OPENROAD) -log build/$*/logs/4_gpl.log flow/stages/gpl.tcl
 
 build/%/5_place.hash: build/%/4_gpl.odb FORCE
-	$(call hash_inputs,$< flow/stages/place.tcl $(wildcard flow/$*/regions.tcl) $(SESSION))
+	$(call hash_inputs,$< flow/stages/place.tcl $(SESSION))
 
 build/%/5_place.odb: build/%/5_place.hash
 	LEVEL=$* $(OPENROAD) -log build/$*/logs/5_place.log flow/stages/place.tcl

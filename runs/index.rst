@@ -87,3 +87,14 @@ standard-cell area without taps, in um2.
      - 0 router markers
      - n/r
      - :doc:`r6_row_route_trial`
+   * - R7
+     - 204208e, region trial
+     - policer
+     - timing repair; legalization failed
+     - -46.0 after repair
+     - -280.3 (end)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - :doc:`r3_strip_and_color`

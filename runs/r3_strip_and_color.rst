@@ -1,4 +1,4 @@
-R3 to R5: cut rows, a taller strip and the coloring region
+R3 to R7: cut rows, a taller strip and the coloring region
 ===========================================================
 
 Row cut (R3)
@@ -70,11 +70,29 @@ global placement gave -607.5 ps and timing repair started at -424.2 ps on
 the same clock-gate enable. We stopped that run and took the region out
 of the flow, which is again R4's.
 
-Next: put the buffers that repair adds inside the region into its group
-before legalization, find why the floorplan-stage region did not hold the
-stage together (most of its cells are unnamed combinational gates that
-the region does not list), and split the exact table's state read, the
-next path at -22 ps.
+Region after the scan swap (R7)
+-------------------------------
+
+The floorplan-stage region had held nothing: the scan swap replaces the
+flops with new instances after the floorplan, so the group lost them. R7
+made the region in the global placement stage, after the swap, and before
+legalization put the cells that repair had added inside the region into
+its group (379 of them). Timing repair then started from the exact
+table's state read instead of the coloring stage, and nearly closed::
+
+    0*    | ... | -188.037 | -18690.9 | -31072.3 | 634 | u_exact_table.fast_elapsed_s3[27]/D
+    final | ... |  -45.986 |  -7040.0 |   -280.3 |   7 | u_exact_table.fast_elapsed_s3[13]/D
+
+Legalization then failed on one repeater::
+
+    [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+    [INFO DPL-0035]  wire16011
+    [ERROR DPL-0036] Detailed placement failed.
+
+So R7 left no placed database, and the region is not in the flow, which
+stays R4's. Next: find where repair put ``wire16011`` (the 5 um channels
+between rows have no rows), give legalization the room it needs, and
+split the exact table's state read stage, which sets the last 46 ps.
 
 Not checked in these runs: hold, the clock tree, routing, DRC and any
 corner but the slow one.

@@ -63,10 +63,10 @@ either level have not been run yet. The RTL is not frozen.
 - The placed top misses setup at the slow corner: -193.9 ps in R4, in the
   coloring stage at the east end, whose registers the placer had spread
   along the strip, then the exact table's state read (-22 ps). A region
-  holding the coloring registers at the east end (R5) was stopped: its
-  trial left 50 repair buffers that detailed placement could not
-  legalize (DPL-0036), and in the flow run the stage still missed by
-  424 ps before timing repair. The region is not in the flow.
+  holding the coloring registers at the east end, made after the scan
+  swap (R7), brought timing repair to -46.0 ps with 7 endpoints left in
+  the state read, but legalization then failed on one repeater
+  (DPL-0036), so the region is not in the flow yet.
 - Global routing of the placed top overflows (325,267 in R4), with the
   horizontal layers of the strip carrying the load. Detailed routing
   needs this cleared first.
