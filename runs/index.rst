@@ -31,7 +31,7 @@ standard-cell area without taps, in um2.
      - 0
      - n/r
      - 1,497.6
-     - :doc:`r1_first_placement`
+     - R1 and R2: first placement of both levels
    * - R2
      - 61ec023
      - policer
@@ -42,7 +42,7 @@ standard-cell area without taps, in um2.
      - 707,898
      - n/r
      - 5,587.2
-     - :doc:`r1_first_placement`
+     - R1 and R2: first placement of both levels
    * - R3
      - 530cc84
      - sketch_row
@@ -53,7 +53,7 @@ standard-cell area without taps, in um2.
      - 28
      - n/r
      - 1,499.5
-     - :doc:`r3_strip_and_color`
+     - R3 to R7: cut rows, a taller strip and the coloring region
    * - R4
      - 680e3da, M7 straps
      - policer
@@ -64,7 +64,7 @@ standard-cell area without taps, in um2.
      - 325,267
      - n/r
      - 5,793.2
-     - :doc:`r3_strip_and_color`
+     - R3 to R7: cut rows, a taller strip and the coloring region
    * - R5
      - a57301f
      - policer
@@ -75,7 +75,7 @@ standard-cell area without taps, in um2.
      - n/r
      - n/r
      - n/r
-     - :doc:`r3_strip_and_color`
+     - R3 to R7: cut rows, a taller strip and the coloring region
    * - R6
      - 0639912
      - sketch_row
@@ -86,7 +86,7 @@ standard-cell area without taps, in um2.
      - 0
      - 0 router markers
      - n/r
-     - :doc:`r6_row_route_trial`
+     - R6: the row from placement to GDS, a trial
    * - R7
      - 204208e, region trial
      - policer
@@ -97,4 +97,4 @@ standard-cell area without taps, in um2.
      - n/r
      - n/r
      - n/r
-     - :doc:`r3_strip_and_color`
+     - R3 to R7: cut rows, a taller strip and the coloring region
