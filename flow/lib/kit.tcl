@@ -58,3 +58,13 @@ proc macro_lib {master corner} {
     }
     return $::platform_dir/lib/NLDM/$master.lib
 }
+
+# Every LEF of the level, technology first, as the database is built from
+# them and the pictures and the stream read them.
+proc all_lefs {} {
+    set lefs [concat [list $::tech_lef] [cell_lefs]]
+    foreach master $::macro_masters {
+        lappend lefs [macro_lef $master]
+    }
+    return $lefs
+}

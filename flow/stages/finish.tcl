@@ -24,10 +24,6 @@ write_db $out/9_final.odb
 
 # STREAM INPUTS
 write_def $out/9_final.def
-set lefs [concat [list $tech_lef] [cell_lefs]]
-foreach master $macro_masters {
-    lappend lefs [macro_lef $master]
-}
 set file [open $out/9_final.lefs w]
-puts $file [join $lefs]
+puts $file [join [all_lefs]]
 close $file

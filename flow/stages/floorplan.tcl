@@ -5,12 +5,8 @@ source flow/$::env(LEVEL)/setup.tcl
 set out build/$::env(LEVEL)
 
 # VIEWS AND NETLIST
-read_lef $tech_lef
-foreach lef [cell_lefs] {
+foreach lef [all_lefs] {
     read_lef $lef
-}
-foreach master $macro_masters {
-    read_lef [macro_lef $master]
 }
 read_libraries SS
 read_verilog $out/1_synth.v

@@ -38,10 +38,6 @@ global_route -allow_congestion -verbose -congestion_iterations 10 \
 
 # PICTURE INPUTS
 write_def $out/5_place.def
-set lefs [concat [list $tech_lef] [cell_lefs]]
-foreach master $macro_masters {
-    lappend lefs [macro_lef $master]
-}
 set file [open $out/5_place.lefs w]
-puts $file [join $lefs]
+puts $file [join [all_lefs]]
 close $file
