@@ -164,7 +164,6 @@ package policer_model_pkg;
     bit             flush_busy;
     longint         flush_busy_until;
     longint         promotion_counts[$];
-    bit             spend_seen;
     bit             flush_running;
     bit [7:0]       flush_set;
 
@@ -245,7 +244,6 @@ package policer_model_pkg;
       ecc_uncorrected = '0;
       promoted = '0;
       promotion_counts.delete();
-      spend_seen = 0;
       inject_armed = 0;
       inject_exact = 0;
       inject_target = '0;
@@ -677,19 +675,18 @@ package policer_model_pkg;
         credit = credit - spend;
       end
 
-      spend_seen = spend;
-      record();
+      record(spend);
       cycle++;
       return verdict;
     endfunction
 
     // OBSERVATION
-    function void record();
+    function void record(bit spend);
       snapshot_t snapshot;
       snapshot.cycle = cycle;
       snapshot.status = {28'd0, 1'b0, flush_busy, sweep_backlog, 1'b1};
       // NOW shows a sweep slot's spend one cycle after the slot
-      snapshot.now_word = {5'd0, 11'(credit + spend_seen), 4'd0, now};
+      snapshot.now_word = {5'd0, 11'(credit + spend), 4'd0, now};
       snapshot.ecc_corrected = {16'd0, ecc_corrected};
       snapshot.ecc_uncorrected = {16'd0, ecc_uncorrected};
       snapshot.promoted = {16'd0, promoted};
@@ -720,8 +717,7 @@ package policer_model_pkg;
       if (tick_count != other.tick_count || now != other.now || credit != other.credit
           || sweep_pointer != other.sweep_pointer || sweep_backlog != other.sweep_backlog) return 0;
       if (promote_phase != other.promote_phase || flush_busy != other.flush_busy
-          || flush_busy_until != other.flush_busy_until || spend_seen != other.spend_seen
-          || promotion_counts.size() != other.promotion_counts.size()
+          || flush_busy_until != other.flush_busy_until || promotion_counts != other.promotion_counts
           || flush_running != other.flush_running || flush_set != other.flush_set) return 0;
       if (promote_phase != PROMOTE_EMPTY && (promote_buffer.key != other.promote_buffer.key
           || promote_buffer.byte_level != other.promote_buffer.byte_level
