@@ -64,9 +64,13 @@ repair_clock_nets
 # The builder left a few leaf nets with a register or clock gate more than
 # 100 um from its buffer: promoted_count[4] took 189 ps of clock slew at
 # the fast corner (run R27), where sign-off allows 60 ps at typical. Such
-# sinks get a buffer of their own at their centre.
+# sinks get a buffer for each group of them within 40 um of each other.
+# One buffer at the centre of all far sinks of a net left promoted_count[4]
+# 114 ps of clock slew, with its net's three far sinks 210 um apart (run
+# R28).
 set block [ord::get_db_block]
 set far_distance [ord::microns_to_dbu 50.0]
+set group_distance [ord::microns_to_dbu 40.0]
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
@@ -77,33 +81,56 @@ foreach net [$block getNets] {
     }
     if {$driver eq ""} continue
     lassign [$driver getAvgXY] found driver_x driver_y
-    set loads {}
-    set x 0.0
-    set y 0.0
+
+    # Far sinks in groups
+    set groups {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {![string match {SDFH*} [[$inst getMaster] getName]] && ![string match {ICG*} [[$inst getMaster] getName]]} continue
         lassign [$iterm getAvgXY] found pin_x pin_y
         if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $far_distance} continue
-        lappend loads [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-        set x [expr {$x + $pin_x}]
-        set y [expr {$y + $pin_y}]
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] seed_x seed_y pins
+            if {abs($pin_x - $seed_x) + abs($pin_y - $seed_y) <= $group_distance} {
+                lappend pins [list $pin $pin_x $pin_y]
+                lset groups $index [list $seed_x $seed_y $pins]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $pin_x $pin_y [list [list $pin $pin_x $pin_y]]]
+        }
     }
-    if {![llength $loads]} continue
-    set count [llength $loads]
-    puts "far sinks: $count on [$net getName]"
-    estimate_parasitics -placement
-    insert_buffer -buffer_cell $clock_buffer -net [$net getName] -load_pins $loads \
-        -location [list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]] \
-        -buffer_name far_sink_buffer -net_name far_sink
+
+    # One buffer a group
+    foreach group $groups {
+        set pins [lindex $group 2]
+        set loads {}
+        set x 0.0
+        set y 0.0
+        foreach entry $pins {
+            lassign $entry pin pin_x pin_y
+            lappend loads $pin
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
+        }
+        set count [llength $loads]
+        puts "far sinks: $count on [$net getName]"
+        estimate_parasitics -placement
+        insert_buffer -buffer_cell $clock_buffer -net [$net getName] -load_pins $loads \
+            -location [list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]] \
+            -buffer_name far_sink_buffer -net_name far_sink
+    }
 }
 
 # USEFUL SKEW
 # The gather registers of rows 0 and 1 take their clock one buffer later:
 # the compare behind row 0's outputs missed by 34 ps at global route (run
 # R26), and the color stage after them had 28 ps to spare.
-set block [ord::get_db_block]
 set gather_gate [$block findInst {u_row_bus.g_gather\[0\].u_gate_gather.u_cell}]
 set gather_clock [[$gather_gate findITerm GCLK] getNet]
 set loads {}

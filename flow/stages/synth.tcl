@@ -32,7 +32,10 @@ read_slang --top $top {*}$files
 hierarchy -check -top $top
 
 # GENERIC SYNTHESIS
-synth -top $top -flatten -noabc
+# State machines keep the RTL's encoding: sign-off matches each register's
+# next state to the RTL's, and found the promotion buffer's 187 re-encoded
+# state registers differing (run R28).
+synth -top $top -flatten -noabc -nofsm
 opt_clean -purge
 
 # Name every flop after the register bit it holds, so that equivalence and
