@@ -77,57 +77,54 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 # POWER SOURCES
-# Bumps on a 40 um grid on the M9 straps. Generated: the power grid stage
-# (flow/policer/pdn.tcl) writes this list to build/policer/reports/3_pdn_bumps.toml.
+# Bumps on a 40 um grid, each on the centre of an M9 strap of its net.
+# Generated: the power grid stage (flow/policer/pdn.tcl) writes this list
+# to build/policer/reports/3_pdn_bumps.toml.
 [power]
 sources.VDD = [
-    ["M9", 600.280, 20.0], ["M9", 600.280, 60.0], ["M9", 600.280, 100.0], ["M9", 600.280, 140.0],
-    ["M9", 560.280, 20.0], ["M9", 560.280, 60.0], ["M9", 560.280, 100.0], ["M9", 560.280, 140.0],
-    ["M9", 520.280, 20.0], ["M9", 520.280, 60.0], ["M9", 520.280, 100.0], ["M9", 520.280, 140.0],
-    ["M9", 480.280, 20.0], ["M9", 480.280, 60.0], ["M9", 480.280, 100.0], ["M9", 480.280, 140.0],
-    ["M9", 440.280, 20.0], ["M9", 440.280, 60.0], ["M9", 440.280, 100.0], ["M9", 440.280, 140.0],
-    ["M9", 400.280, 20.0], ["M9", 400.280, 60.0], ["M9", 400.280, 100.0], ["M9", 400.280, 140.0],
-    ["M9", 360.280, 20.0], ["M9", 360.280, 60.0], ["M9", 360.280, 100.0], ["M9", 360.280, 140.0],
-    ["M9", 320.280, 20.0], ["M9", 320.280, 60.0], ["M9", 320.280, 100.0], ["M9", 320.280, 140.0],
-    ["M9", 280.280, 20.0], ["M9", 280.280, 60.0], ["M9", 280.280, 100.0], ["M9", 280.280, 140.0],
-    ["M9", 240.280, 20.0], ["M9", 240.280, 60.0], ["M9", 240.280, 100.0], ["M9", 240.280, 140.0],
-    ["M9", 200.280, 20.0], ["M9", 200.280, 60.0], ["M9", 200.280, 100.0], ["M9", 200.280, 140.0],
-    ["M9", 160.280, 20.0], ["M9", 160.280, 60.0], ["M9", 160.280, 100.0], ["M9", 160.280, 140.0],
-    ["M9", 120.280, 20.0], ["M9", 120.280, 60.0], ["M9", 120.280, 100.0], ["M9", 120.280, 140.0],
-    ["M9", 80.280, 20.0], ["M9", 80.280, 60.0], ["M9", 80.280, 100.0], ["M9", 80.280, 140.0],
-    ["M9", 40.280, 20.0], ["M9", 40.280, 60.0], ["M9", 40.280, 100.0], ["M9", 40.280, 140.0],
+    ["M9", 20.0, 20.0], ["M9", 20.0, 60.0], ["M9", 20.0, 100.0], ["M9", 20.0, 140.0],
+    ["M9", 60.0, 20.0], ["M9", 60.0, 60.0], ["M9", 60.0, 100.0], ["M9", 60.0, 140.0],
+    ["M9", 100.0, 20.0], ["M9", 100.0, 60.0], ["M9", 100.0, 100.0], ["M9", 100.0, 140.0],
+    ["M9", 140.0, 20.0], ["M9", 140.0, 60.0], ["M9", 140.0, 100.0], ["M9", 140.0, 140.0],
+    ["M9", 180.0, 20.0], ["M9", 180.0, 60.0], ["M9", 180.0, 100.0], ["M9", 180.0, 140.0],
+    ["M9", 220.0, 20.0], ["M9", 220.0, 60.0], ["M9", 220.0, 100.0], ["M9", 220.0, 140.0],
+    ["M9", 260.0, 20.0], ["M9", 260.0, 60.0], ["M9", 260.0, 100.0], ["M9", 260.0, 140.0],
+    ["M9", 300.0, 20.0], ["M9", 300.0, 60.0], ["M9", 300.0, 100.0], ["M9", 300.0, 140.0],
+    ["M9", 340.0, 20.0], ["M9", 340.0, 60.0], ["M9", 340.0, 100.0], ["M9", 340.0, 140.0],
+    ["M9", 380.0, 20.0], ["M9", 380.0, 60.0], ["M9", 380.0, 100.0], ["M9", 380.0, 140.0],
+    ["M9", 420.0, 20.0], ["M9", 420.0, 60.0], ["M9", 420.0, 100.0], ["M9", 420.0, 140.0],
+    ["M9", 460.0, 20.0], ["M9", 460.0, 60.0], ["M9", 460.0, 100.0], ["M9", 460.0, 140.0],
+    ["M9", 500.0, 20.0], ["M9", 500.0, 60.0], ["M9", 500.0, 100.0], ["M9", 500.0, 140.0],
+    ["M9", 540.0, 20.0], ["M9", 540.0, 60.0], ["M9", 540.0, 100.0], ["M9", 540.0, 140.0],
+    ["M9", 580.0, 20.0], ["M9", 580.0, 60.0], ["M9", 580.0, 100.0], ["M9", 580.0, 140.0],
+    ["M9", 620.0, 20.0], ["M9", 620.0, 60.0], ["M9", 620.0, 100.0], ["M9", 620.0, 140.0],
 ]
 sources.VSS = [
-    ["M9", 620.280, 20.0], ["M9", 620.280, 60.0], ["M9", 620.280, 100.0], ["M9", 620.280, 140.0],
-    ["M9", 580.280, 20.0], ["M9", 580.280, 60.0], ["M9", 580.280, 100.0], ["M9", 580.280, 140.0],
-    ["M9", 540.280, 20.0], ["M9", 540.280, 60.0], ["M9", 540.280, 100.0], ["M9", 540.280, 140.0],
-    ["M9", 500.280, 20.0], ["M9", 500.280, 60.0], ["M9", 500.280, 100.0], ["M9", 500.280, 140.0],
-    ["M9", 460.280, 20.0], ["M9", 460.280, 60.0], ["M9", 460.280, 100.0], ["M9", 460.280, 140.0],
-    ["M9", 420.280, 20.0], ["M9", 420.280, 60.0], ["M9", 420.280, 100.0], ["M9", 420.280, 140.0],
-    ["M9", 380.280, 20.0], ["M9", 380.280, 60.0], ["M9", 380.280, 100.0], ["M9", 380.280, 140.0],
-    ["M9", 340.280, 20.0], ["M9", 340.280, 60.0], ["M9", 340.280, 100.0], ["M9", 340.280, 140.0],
-    ["M9", 300.280, 20.0], ["M9", 300.280, 60.0], ["M9", 300.280, 100.0], ["M9", 300.280, 140.0],
-    ["M9", 260.280, 20.0], ["M9", 260.280, 60.0], ["M9", 260.280, 100.0], ["M9", 260.280, 140.0],
-    ["M9", 220.280, 20.0], ["M9", 220.280, 60.0], ["M9", 220.280, 100.0], ["M9", 220.280, 140.0],
-    ["M9", 180.280, 20.0], ["M9", 180.280, 60.0], ["M9", 180.280, 100.0], ["M9", 180.280, 140.0],
-    ["M9", 140.280, 20.0], ["M9", 140.280, 60.0], ["M9", 140.280, 100.0], ["M9", 140.280, 140.0],
-    ["M9", 100.280, 20.0], ["M9", 100.280, 60.0], ["M9", 100.280, 100.0], ["M9", 100.280, 140.0],
-    ["M9", 60.280, 20.0], ["M9", 60.280, 60.0], ["M9", 60.280, 100.0], ["M9", 60.280, 140.0],
-    ["M9", 20.280, 20.0], ["M9", 20.280, 60.0], ["M9", 20.280, 100.0], ["M9", 20.280, 140.0],
+    ["M9", 40.0, 20.0], ["M9", 40.0, 60.0], ["M9", 40.0, 100.0], ["M9", 40.0, 140.0],
+    ["M9", 80.0, 20.0], ["M9", 80.0, 60.0], ["M9", 80.0, 100.0], ["M9", 80.0, 140.0],
+    ["M9", 120.0, 20.0], ["M9", 120.0, 60.0], ["M9", 120.0, 100.0], ["M9", 120.0, 140.0],
+    ["M9", 160.0, 20.0], ["M9", 160.0, 60.0], ["M9", 160.0, 100.0], ["M9", 160.0, 140.0],
+    ["M9", 200.0, 20.0], ["M9", 200.0, 60.0], ["M9", 200.0, 100.0], ["M9", 200.0, 140.0],
+    ["M9", 240.0, 20.0], ["M9", 240.0, 60.0], ["M9", 240.0, 100.0], ["M9", 240.0, 140.0],
+    ["M9", 280.0, 20.0], ["M9", 280.0, 60.0], ["M9", 280.0, 100.0], ["M9", 280.0, 140.0],
+    ["M9", 320.0, 20.0], ["M9", 320.0, 60.0], ["M9", 320.0, 100.0], ["M9", 320.0, 140.0],
+    ["M9", 360.0, 20.0], ["M9", 360.0, 60.0], ["M9", 360.0, 100.0], ["M9", 360.0, 140.0],
+    ["M9", 400.0, 20.0], ["M9", 400.0, 60.0], ["M9", 400.0, 100.0], ["M9", 400.0, 140.0],
+    ["M9", 440.0, 20.0], ["M9", 440.0, 60.0], ["M9", 440.0, 100.0], ["M9", 440.0, 140.0],
+    ["M9", 480.0, 20.0], ["M9", 480.0, 60.0], ["M9", 480.0, 100.0], ["M9", 480.0, 140.0],
+    ["M9", 520.0, 20.0], ["M9", 520.0, 60.0], ["M9", 520.0, 100.0], ["M9", 520.0, 140.0],
+    ["M9", 560.0, 20.0], ["M9", 560.0, 60.0], ["M9", 560.0, 100.0], ["M9", 560.0, 140.0],
+    ["M9", 600.0, 20.0], ["M9", 600.0, 60.0], ["M9", 600.0, 100.0], ["M9", 600.0, 140.0],
 ]
 
 # CROSSINGS
+# Crossings are searched in func only: shift only shifts the chains. An
+# entry for the reset pins in shift matched nothing and failed (run R28).
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "outside reset pins, synchronized in assertion and release by two flops each"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "s_axi_aresetn"]
-modes = ["shift"]
-reason = "test mode passes the reset pins around their synchronizers, and the tester holds them through shift"
 
 [[inserted]]
 hold = { scan_en = 0 }
