@@ -40,10 +40,27 @@ foreach net [$block getNets] {
 # extracted (trial on R28's database).
 source flow/$::env(LEVEL)/routing.tcl
 global_route -start_incremental -allow_congestion
+
+# Nets from the rows' outputs keep their wires. The pins stand 0.192 um
+# apart on M5, and once hold buffers had cut their nets the router found
+# no access point on them, one pin after another (DRT-1231 on
+# u_row1/res_byte_level[18], then [19], run R30). Kept off every row net,
+# repair left 14 pins over the slew limit, on the nets into the rows.
+set row_nets {}
+foreach block_name $hardened_blocks {
+    foreach cell [get_cells -filter "ref_name == $block_name" *] {
+        set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+        foreach net [get_nets -quiet -of_objects $outputs] {
+            lappend row_nets $net
+        }
+    }
+}
+set_dont_touch $row_nets
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin 5
 set_dont_use $hold_delay_cells
+unset_dont_touch $row_nets
 report_corners
 report_check_types -scenes slow -max_slew -max_capacitance -violators -digits 1
 
