@@ -25,10 +25,9 @@ build/%/8_route.hash: build/%/7_grt.odb FORCE
 build/%/8_route.odb: build/%/8_route.hash
 	LEVEL=$* $(OPENROAD) -log build/$*/logs/8_route.log flow/stages/route.tcl
 
-# The timing ECO on the routed database: flavour swaps, and where a level
-# has its own repair script, new and resized cells routed again.
+# The timing ECO on the routed database: flavour swaps only, no new wire.
 build/%/8_eco.hash: build/%/8_route.odb FORCE
-	$(call hash_inputs,$< build/$*/8_route.spef flow/stages/eco.tcl flow/stages/eco_route.tcl $(wildcard flow/$*/eco_repair.tcl) $(ROUTED_LIBRARY))
+	$(call hash_inputs,$< build/$*/8_route.spef flow/stages/eco.tcl $(ROUTED_LIBRARY))
 
 build/%/8_eco.odb: build/%/8_eco.hash
 	LEVEL=$* $(OPENROAD) -log build/$*/logs/8_eco.log flow/stages/eco.tcl

@@ -51,22 +51,13 @@ puts "eco: $swapped cells swapped to SLVT"
 # No new cell and no moved pin, so the routing stands.
 report_corners
 
-# REPAIR
-# A level with its own repair script adds and resizes cells, routes them
-# again and writes the stage's database itself. Otherwise the swaps stand
-# alone.
-set repair flow/$::env(LEVEL)/eco_repair.tcl
-if {[file exists $repair]} {
-    source $repair
-} else {
-    # HOLD
-    # A hold miss left after routing goes to the report and to sign-off. Delay
-    # cells added here and routed again incrementally stopped the router on a
-    # pin that it could no longer reach (DRT-1231 on an untouched scan input,
-    # run R28).
-    set hold [sta::worst_slack_cmd min]
-    if {$hold < 0.0} {
-        puts "hold after the eco is [format %.1f [expr {$hold * 1e12}]] ps, left to sign-off"
-    }
-    write_db $out/8_eco.odb
+# HOLD
+# A hold miss left after routing goes to the report and to sign-off. Delay
+# cells added here and routed again incrementally stopped the router on a
+# pin that it could no longer reach (DRT-1231 on an untouched scan input,
+# run R28).
+set hold [sta::worst_slack_cmd min]
+if {$hold < 0.0} {
+    puts "hold after the eco is [format %.1f [expr {$hold * 1e12}]] ps, left to sign-off"
 }
+write_db $out/8_eco.odb
