@@ -84,7 +84,9 @@ one that stands.
      - layout runs R2 to R5 and R18 (runs table): the top measured 25.9%
        of the die less the rows with a 40 um strip, 19.1% with the 65 um
        strip of the cut rows, and 16.4% in R18 once the scan chains no
-       longer needed 5,000 repeaters; still open against 50%
+       longer needed 5,000 repeaters; the routed top of R28 measured
+       19.2% with the project's utilization script; still open against
+       50%
    * - DR-7
      - The far gather register is about 525 um from the color unit
        (289 ps of repeated wire), and a four-way minimum of 24-bit levels
@@ -98,8 +100,9 @@ one that stands.
        the centre minimum are off the worst paths of the placed top. The
        coloring stage missed in R4 (-193.9 ps); with its units chosen a
        cycle earlier (commit e0ea430) and its registers held at the east
-       end (R18) the placed top meets at +1.1 ps. Not yet run after the
-       clock tree
+       end (R18) the placed top meets at +1.1 ps. Routed (R28, R29), the
+       compare behind row 0 into the gather registers is the top's worst
+       setup path (-41.5 ps in the flow in R28): open
    * - DR-8
      - An 8-bit rate times a 12-bit elapsed time needs four full-adder
        levels and a 20-bit add, about 940 ps with uncertainty and OCV.
@@ -111,7 +114,8 @@ one that stands.
      - layout runs R1, R3, R8 and R18 (runs table): the placed row meets
        within 6 ps at the slow corner with ideal clocks (+1.1 ps in R18).
        Routed (R8), the row's worst paths are the reset's clear to the
-       banks' write data and the bank reads, not the product
+       banks' write data and the bank reads, not the product; the row's
+       sign-off (R22) meets setup at +4.4 ps
    * - DR-9
      - The threshold SRAMs are not cleared, so the first packets are
        colored against power-up contents, which read as X in four-state
@@ -158,7 +162,8 @@ one that stands.
        later. ``op_charge`` still reaches the rows in time.
      - layout runs R2, R4, R11 and R18 (runs table): the split match is
        met after placement repair; it was the worst path of R11 (-26.5
-       ps, with the scan chains along the strip) and meets in R18
+       ps, with the scan chains along the strip) and meets in R18; it is
+       not among the ten worst paths of the routed top in R28
    * - DR-14
      - Thresholds of 24 and 16 bits do not fit a 28-bit word.
      - moderate
@@ -176,7 +181,10 @@ one that stands.
      - layout run R8 (runs table): the routed row's sign-off gives 232
        ps of latency and 48.9 ps of skew at SS; its banks hang on the
        register tree, with bank 14 at 288 ps against a flop mean of 250.
-       The top's share is not measured yet (R14, R19 are trials)
+       The row signed off in R22 has 31.3 ps of skew. Across the levels,
+       the project's flat clock check on the routed top (R28) reads 299.8
+       ps of skew at SS on clk (the exact table's SRAMs at 361 ps, hung
+       early on purpose, to 661 ps at op_now[0]): open
    * - DR-16
      - ECO (a) as a third operand in the loop adds a full-adder level,
        about 760 to 820 ps.
@@ -199,7 +207,9 @@ one that stands.
      - trials R14 and R19 (runs table): the stock builder gave 2.5 ns;
        the top's clock script (root at the port, buffered root wire,
        macros on the register tree) gives about 600 ps at the strip's
-       gated registers with estimated wires, against 595 ps. Open
+       gated registers with estimated wires, against 595 ps. Routed (R28),
+       the project's flat clock check reads 661.1 ps at SS at op_now[0]
+       behind a far-sink buffer, and three sinks over 595 ps: open
    * - R2-1
      - The plan divides ``axi_clk`` inside the block, so no port carries
        its phase. When the block's divider and the chip's come up on

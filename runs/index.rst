@@ -307,3 +307,25 @@ standard-cell area without taps, in um2.
      - 0
      - 5,829.0 (global route)
      - R25 to R28: the top's clocks timed per corner, and its first route
+   * - R29
+     - c644f13
+     - policer
+     - GDS, sign-off
+     - -42.8 (flow, extracted)
+     - -785.9
+     - -9.7 (flow, FF)
+     - 0
+     - 0 (drc passes)
+     - 5,895.0 (global route)
+     - R29 and R30: the top's power grid, state machines kept, repair after routing
+   * - R30
+     - daf9d73, 28f9cae
+     - policer
+     - repair after routing (stopped)
+     - n/r
+     - n/r
+     - +5.1 (estimated, FF)
+     - 0
+     - DRT-1231
+     - n/r
+     - R29 and R30: the top's power grid, state machines kept, repair after routing
