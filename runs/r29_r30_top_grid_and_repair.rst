@@ -216,3 +216,17 @@ ECO had given the clock gate ``u_row_bus.g_slice[2].u_gate_late`` its
 SLVT twin, which the simulation had no model of. With a model of that
 cell, 34 chains hold all 12,329 flops, and the row's failing case fails.
 The four-state simulation passes and its failing case fails.
+
+make signoff
+------------
+
+``make signoff THREADS=12`` at commit 5603281 on the built tree (no
+stage rebuilt; not a clean checkout) took 34 minutes and ended with the
+failures that the misses call for: ``sketch_row`` SIGNOFF PASS, 28
+passed; ``policer`` SIGNOFF OPEN, 26 passed, open ir, slack, clocks and
+electrical with R29's figures; flat timing fails in each mode and corner
+(the figures of R29's own checks above), the top's utilization fails at
+19.3%; the SLVT share, the scan shift simulations of the row and the top
+(34 chains, 12,329 flops), the four-state simulation and every failing
+case pass.
+

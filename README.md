@@ -66,7 +66,7 @@ commit 3e33399 (the RTL of every routed run since R24).
 | top: flat timing (own script) | met | setup -42.8 ps (SS), hold -9.7 ps (FF), -6.0 (SS) | R29 |
 | clock insertion, clk, across levels (own script) | 595 ps | 721.3 ps at SS (misses; 661.1 in R28) | R29 |
 | clock skew, clk (own script) | 100 ps across levels, 50 at the top and in each row | 348.5 ps at SS (misses; 299.8 in R28); rows 31.3 ps | R29 |
-| scan shift and four-state simulations, routed netlists | pass | pass: 34 chains, 12,329 flops (12,332 in R28) | R29 |
+| scan shift and four-state simulations, routed netlists | pass | pass: 34 chains, 12,329 flops (12,332 in R28) | R29, `make signoff` at 5603281 |
 
 ## Open items
 
@@ -109,10 +109,15 @@ the records are `runs/r25_to_r28_top_routed.rst` and
   leaves the top a strip much larger than its logic (design review DR-6).
 - The first synthesis gave 65,350 cells where the plan had 102,000.
   `BUCKETS` stays 2,048 (specification, Sizes from the first synthesis).
-- `make signoff` has not run end to end from a clean checkout: its
-  parts ran one by one (both levels' flows, both sign-off runs, and the
-  own scripts and simulations on R28's and on R29's sign-off folders, in
-  a second checkout).
+- `make signoff` ran end to end once, at commit 5603281 on the built
+  tree (34 minutes on 12 threads; no stage was rebuilt), not from a
+  clean checkout: the row SIGNOFF PASS (28 passed), the top SIGNOFF OPEN
+  (26 passed; open ir, slack, clocks, electrical), flat timing and the
+  top's utilization fail as above, the SLVT share, both scan shift
+  simulations, the four-state simulation and every failing case pass;
+  the target fails, as it must with those misses. A run from a clean
+  checkout takes both levels through the whole flow (about four hours)
+  and has not run.
 - A double error in an invalid exact way makes that way valid with
   saturated levels, so a stale key can stay red until a flush
   (specification, Errors).
