@@ -1,4 +1,4 @@
-// Behavioural model of the kit's SLVT ICGx1 clock gate, as the RVT one: a latch open while the clock is low, then an AND.
+// The kit's SLVT ICGx1 clock gate, which behaves as the RVT one.
 module ICGx1_ASAP7_75t_SL (
   input  logic CLK,
   input  logic ENA,
@@ -6,14 +6,11 @@ module ICGx1_ASAP7_75t_SL (
   output logic GCLK
 );
 
-  logic enable_latched;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latched = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latched;
+  ICGx1_ASAP7_75t_R u_gate (
+    .CLK  (CLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .GCLK (GCLK)
+  );
 
 endmodule
