@@ -65,6 +65,28 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates to LVT: $swapped"
 
+# SRAM CLOCK GATES
+# A gate whose only load is an SRAM's clock pin drives the pin's 25 fF
+# itself. As ICGx1 it took 148.5 ps at 315 ps of slew into the exact
+# table's state read clock, was moved up onto its column's root for it,
+# and the pin came 52 ps after the target at global route (run R50). These
+# gates take the kit's ICGx3 in LVT, as the row's bank gates do, and are
+# brought to the target like every other gate.
+set sram_gate_cell ICGx3_ASAP7_75t_L
+set strong 0
+foreach sram $srams {
+    if {$sram in $shared} continue
+    foreach pin {clk rclk wclk} {
+        set iterm [[$block findInst $sram] findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+        replace_cell [[$driver getInst] getName] [lindex [get_lib_cells */$sram_gate_cell] 0]
+        incr strong
+    }
+}
+puts "SRAM clock gates to $sram_gate_cell: $strong"
+
 # ROW INSERTION
 # The rows' registers sit between the minimum and the maximum clock tree
 # path of the row's slow view after its pin. The pin is fed so that the

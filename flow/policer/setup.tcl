@@ -45,6 +45,11 @@ set asynchronous_inputs {rst_n s_axi_aresetn}
 # R9), and the gather's pairwise minimum took 560 ps behind the rows'
 # outputs and missed by 202 ps after the clock tree (run R23).
 set abc_read_delay_ps 300
+# The exact table's addend subtracts the drain's two halves from the
+# length in two chained adders. With the default Brent-Kung carries, the
+# mapping kept a ripple of nine MAJ cells in the second and took 714 ps of
+# cells in 24 levels (run R50). Kogge-Stone carries take it to 18 levels.
+set synth_extra_maps {+/choices/kogge-stone.v}
 set abc_delay_ps 600
 set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.9

@@ -35,7 +35,15 @@ hierarchy -check -top $top
 # State machines keep the RTL's encoding: sign-off matches each register's
 # next state to the RTL's, and found the promotion buffer's 187 re-encoded
 # state registers differing (run R28).
-synth -top $top -flatten -noabc -nofsm
+# A level may name techmap files of its own for the arithmetic
+# (synth_extra_maps in its setup).
+set synth_args {}
+if {[info exists synth_extra_maps]} {
+    foreach map $synth_extra_maps {
+        lappend synth_args -extra-map $map
+    }
+}
+synth -top $top -flatten -noabc -nofsm {*}$synth_args
 opt_clean -purge
 
 # Name every flop after the register bit it holds, so that equivalence and
