@@ -1,5 +1,5 @@
 diff --git a/model/policer_model.sv b/model/policer_model.sv
-index d380afa..f576258 100644
+index b1ac598..fcb35c1 100644
 --- a/model/policer_model.sv
 +++ b/model/policer_model.sv
 @@ -18,6 +18,9 @@ package policer_model_pkg;
@@ -21,7 +21,7 @@ index d380afa..f576258 100644
      longint result;
      result = (longint'(level) > drain) ? longint'(level) - drain : 0;
      result += length;
-@@ -409,7 +412,7 @@ package policer_model_pkg;
+@@ -423,7 +426,7 @@ package policer_model_pkg;
        longint byte_drain;
        byte_drain = class_rate[7:0] * elapsed;
        if (longint'(byte_level) < byte_drain) statistics.drained_past_empty++;
@@ -31,10 +31,10 @@ index d380afa..f576258 100644
      endfunction
  
 diff --git a/tb/policer_run_pkg.sv b/tb/policer_run_pkg.sv
-index ece44fc..62a8281 100644
+index 71d21ff..cc59be3 100644
 --- a/tb/policer_run_pkg.sv
 +++ b/tb/policer_run_pkg.sv
-@@ -1428,7 +1428,7 @@ package policer_run_pkg;
+@@ -1533,7 +1533,7 @@ package policer_run_pkg;
        repeat (18) send(sleeper, 15000, 5);
        start = cycle;
        while (cycle - start < 7400) begin
@@ -43,7 +43,7 @@ index ece44fc..62a8281 100644
          send_idle(7);
          wait_slots();
          if (!rested && cycle - start > 1500) begin
-@@ -1599,6 +1599,7 @@ package policer_run_pkg;
+@@ -1704,6 +1704,7 @@ package policer_run_pkg;
        write_seeds();
        set_class(1, 255, 0, 0, 4095, 4095, 4095);
        set_class(7, 0, 0, 3, 2, 5, 4);
@@ -51,7 +51,7 @@ index ece44fc..62a8281 100644
        set_class(4, 0, 0, 0, 4095, 0, 4095);
        set_class(9, 0, 0, 4095, 4095, 4095, 1);
        set_class(10, 200, 1, 4095, 0, 1, 4095);
-@@ -1784,21 +1785,33 @@ package policer_run_pkg;
+@@ -1889,21 +1890,33 @@ package policer_run_pkg;
        read_register(STATUS);
        if (model().sweep_backlog) error("bench: SWEEP_BACKLOG did not clear in the model");
  
@@ -93,3 +93,45 @@ index ece44fc..62a8281 100644
        cycles(100);
        read_counters();
      endtask
+diff --git a/tb/sketch_row_tb.sv b/tb/sketch_row_tb.sv
+index 3c3bddc..1e4dfc2 100644
+--- a/tb/sketch_row_tb.sv
++++ b/tb/sketch_row_tb.sv
+@@ -461,6 +461,24 @@ module sketch_row_tb;
+     idle(10);
+   endtask
+ 
++  // Two ops on an empty bucket in consecutive cycles. The first leaves the
++  // given byte level, and the second, with the first's level forwarded,
++  // drains it to one byte.
++  task automatic forward_over_drain(int level, int byte_rate, int ticks);
++    bit [127:0] key;
++    bit [10:0] index;
++    do begin
++      key = random_key();
++      index = row_index(model.seed[0], key);
++    end while (model.bucket[0][index].byte_level != 0 || model.bucket[0][index].pkt_level != 0
++               || model.bucket_flip[0][index] != 0);
++    step(packet(key, level - WIRE_OVERHEAD, 0, 0));
++    now += 12'(ticks);
++    step(packet(key, 100, byte_rate, 0));
++    if (model.bucket[0][index].byte_level != 1 + 100 + WIRE_OVERHEAD) error("bench: the forwarded level was not drained to one byte");
++    idle(10);
++  endtask
++
+   // RUN
+   initial begin
+     int seed;
+@@ -574,6 +592,12 @@ module sketch_row_tb;
+     // Mixed traffic with time jumps past 1,024 ticks
+     traffic(2500, 150);
+ 
++    // A forwarded level one byte above its drain keeps that byte, where a bit
++    // of the level read as 0 in the compare with the drain gives the charge
++    // alone. The levels 255 and 16,321 hold bits 1 to 13.
++    forward_over_drain(255, 254, 1);
++    forward_over_drain(16321, 255, 64);
++
+     // Removed time saturates at 31 units. Sweeps come back to back while time
+     // moves 3,072 ticks a pass, so each visit adds three units.
+     aged = key_at(sweep_pointer + 11'd40);
