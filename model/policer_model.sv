@@ -89,6 +89,8 @@ package policer_model_pkg;
     longint drained_past_empty;
     longint promoted_even;
     longint promoted_odd;
+    longint slot_b_errors;
+    longint frees_kept;
   } statistics_t;
 
   // HASHES
@@ -564,9 +566,12 @@ package policer_model_pkg;
     function void slot_b();
       state_t word;
       state_t ways [WAYS];
+      longint errors;
+      errors = statistics.corrected + statistics.uncorrected;
       for (int w = 0; w < WAYS; w++) begin
         ways[w] = read_state(promote_set, w);
       end
+      statistics.slot_b_errors += statistics.corrected + statistics.uncorrected - errors;
       word.valid = 1;
       word.removed = '0;
       word.stamp = now;
@@ -604,6 +609,7 @@ package policer_model_pkg;
         bit [11:0] age;
         longint elapsed;
         int removed;
+        bit drained;
         word = read_state(set, w);
         if (!word.valid) begin
           write_state(set, w, word);
@@ -612,11 +618,12 @@ package policer_model_pkg;
         age = now - word.stamp;
         elapsed = elapsed_since(word.stamp, word.removed);
         removed = word.removed;
+        drained = age >= 1024 && longint'(word.byte_level) <= free_byte_rate * elapsed
+                  && longint'(word.pkt_level) <= free_pkt_rate * elapsed;
         // A way whose word was corrected at this visit or by the access in
         // the cycle before is not freed at this visit
-        if (age >= 1024 && state_corrected_cycle[set][w] < cycle - 1
-            && longint'(word.byte_level) <= free_byte_rate * elapsed
-            && longint'(word.pkt_level) <= free_pkt_rate * elapsed) begin
+        if (drained && state_corrected_cycle[set][w] >= cycle - 1) statistics.frees_kept++;
+        if (drained && state_corrected_cycle[set][w] < cycle - 1) begin
           word.valid = 0;
           statistics.frees++;
           note($sformatf("sweep frees set %0d way %0d, age %0d elapsed %0d levels %0d %0d", set, w, age, elapsed,

@@ -1218,7 +1218,49 @@ package policer_run_pkg;
       traffic(1000);
       for (int i = 0; i < 8; i++) keys[i] = random_key();
 
+      // Slot B reads both ways and counts their errors. The set of a promoted
+      // key is read by slot A and by nothing else until slot B, so the flipped
+      // word is slot A's own write-back of the empty way 1. The INJECT write is
+      // accepted in the idle slots before slot A, after the promoted key's
+      // lookup has written the set. Its effect may come later, so every word
+      // written after slot A (the descriptors that hold slot B off, each in a
+      // set of its own, and slot B's) is read again afterwards. ECC_CORR read
+      // between slot B and those reads then shows whether slot B counted.
+      begin
+        bit [127:0] promoted_key;
+        bit [127:0] holding [16];
+        longint sent;
+        if (model().credit != 0) error("bench: the slot B case needs a spent credit");
+        corrected = model().statistics.corrected;
+        promotions = model().statistics.promotions;
+        set_class(5, 0, 0, 0, 4095, 0, 4095);
+        promoted_key = key_in_set(free_set());
+        foreach (holding[i]) holding[i] = key_in_set(free_set());
+        wait_slots();
+        sent = cycle;
+        send(promoted_key, 1000, 5, color_intent(RED));
+        send_idle(REQUEST_DELAY);
+        send_idle(3);
+        foreach (holding[i]) send(holding[i], 100, 1);
+        send_idle(40);
+        while (cycle < sent + 11) @(edge_event);
+        axi_write(INJECT, {7'd0, 1'b1, 2'd0, 2'd1, 14'd0, 6'd29});
+        $display("cycle %0d: slot B case, INJECT accepted %0d cycles after the promoted key", cycle, write_accept - sent);
+        if (write_accept < sent + 14 || write_accept > sent + REQUEST_DELAY)
+          error("bench: the INJECT write was not accepted in the idle slots before slot A");
+        wait_slots();
+        read_register(ECC_CORR);
+        $display("cycle %0d: slot B counted %0d flipped words", cycle, model().statistics.slot_b_errors);
+        foreach (holding[i]) send(holding[i], 100, 1);
+        send(promoted_key, 1000, 5, color_intent(RED, 1));
+        wait_verdicts();
+        read_counters();
+        if (model().statistics.corrected != corrected + 1 || model().statistics.promotions != promotions + 1)
+          error("bench: the word flipped at slot A should be counted once");
+      end
+
       // Single errors in each row, in data and check bits
+      corrected = model().statistics.corrected;
       for (int r = 0; r < 4; r++) begin
         inject(0, r, (r == 3) ? 60 : 9 + 13 * r, 0, 0);
         send(keys[r], 600, 1, color_intent(GREEN));
@@ -1228,7 +1270,7 @@ package policer_run_pkg;
         wait_verdicts();
       end
       read_counters();
-      if (model().statistics.corrected != 4) error("bench: expected four corrected words");
+      if (model().statistics.corrected != corrected + 4) error("bench: expected four corrected words");
 
       // A double error is read as saturated, and the minimum passes over it
       send(keys[4], 5000, 1, color_intent(YELLOW));
@@ -1495,6 +1537,62 @@ package policer_run_pkg;
         read_counters();
         if (model().statistics.corrected != corrected + 1)
           error("bench: the sweep should write back the invalid way corrected");
+      end
+
+      // A way whose word was corrected by its sweep visit, or by the lookup in
+      // the cycle before, is not freed at that visit. Two promoted keys, each
+      // in a set of its own, are older than 1,024 ticks at the visit, and
+      // FREE_RATE drains them empty, so both would be freed otherwise. A
+      // lookup of another key of each set writes the way back with a flipped
+      // bit. Descriptors of other sets then age them at a tick a cycle with no
+      // idle slot, so that no sweep reads either set before its visit.
+      begin
+        bit [127:0] kept [2];
+        bit [127:0] stranger [2];
+        bit [127:0] stream;
+        bit [6:0] sets [2];
+        int distance [2];
+        int pointer;
+        longint kept_before;
+        if (model().credit != 0) error("bench: the kept way case needs a spent credit");
+        foreach (kept[k]) begin
+          sets[k] = free_set();
+          kept[k] = key_in_set(sets[k]);
+          stranger[k] = key_in_set(sets[k]);
+          promote(kept[k], 5, 1000);
+        end
+        axi_write(FREE_RATE, 32'h0000_ffff);
+        foreach (kept[k]) begin
+          inject(1, 0, 31 + k, 0, 0);
+          send(stranger[k], 100, 1);
+          send_idle(INJECTION_WINDOW + 4);
+          wait_slots();
+        end
+        pointer = model().sweep_pointer;
+        foreach (sets[k]) distance[k] = int'(7'(sets[k] - 7'(pointer)));
+        kept_before = model().statistics.frees_kept;
+
+        repeat (1200) begin
+          do stream = random_key();
+          while (exact_set(stream) == sets[0] || exact_set(stream) == sets[1]);
+          send(stream, 64, 1);
+        end
+        cycles(4);
+        axi_write(TICK_LEN, 1);
+        wait_slots();
+
+        // Every idle slot now sweeps one set. The second set's other key is
+        // looked up in the cycle before its visit.
+        for (int visit = 0; visit <= distance[0] || visit <= distance[1]; visit++) begin
+          if (visit == distance[1]) send(stranger[1], 100, 1);
+          send_idle(1);
+        end
+        send_idle(4);
+        foreach (kept[k]) send(kept[k], 100, 5, color_intent(RED, 1));
+        wait_verdicts();
+        if (model().statistics.frees_kept != kept_before + 2)
+          error("bench: both corrected ways should have been kept at a visit that frees them otherwise");
+        read_counters();
       end
     endtask
 
