@@ -1,5 +1,5 @@
 diff --git a/model/policer_model.sv b/model/policer_model.sv
-index b1ac598..fcb35c1 100644
+index ad57c5b..20774a6 100644
 --- a/model/policer_model.sv
 +++ b/model/policer_model.sv
 @@ -18,6 +18,9 @@ package policer_model_pkg;
@@ -12,7 +12,7 @@ index b1ac598..fcb35c1 100644
    localparam bit [1:0] GREEN = 2'd0;
    localparam bit [1:0] YELLOW = 2'd1;
    localparam bit [1:0] RED = 2'd2;
-@@ -110,7 +113,7 @@ package policer_model_pkg;
+@@ -112,7 +115,7 @@ package policer_model_pkg;
    endfunction
  
    // DRAIN AND CHARGE
@@ -21,7 +21,7 @@ index b1ac598..fcb35c1 100644
      longint result;
      result = (longint'(level) > drain) ? longint'(level) - drain : 0;
      result += length;
-@@ -423,7 +426,7 @@ package policer_model_pkg;
+@@ -425,7 +428,7 @@ package policer_model_pkg;
        longint byte_drain;
        byte_drain = class_rate[7:0] * elapsed;
        if (longint'(byte_level) < byte_drain) statistics.drained_past_empty++;
@@ -31,10 +31,10 @@ index b1ac598..fcb35c1 100644
      endfunction
  
 diff --git a/tb/policer_run_pkg.sv b/tb/policer_run_pkg.sv
-index 71d21ff..cc59be3 100644
+index 37fb00a..391e9f5 100644
 --- a/tb/policer_run_pkg.sv
 +++ b/tb/policer_run_pkg.sv
-@@ -1533,7 +1533,7 @@ package policer_run_pkg;
+@@ -1631,7 +1631,7 @@ package policer_run_pkg;
        repeat (18) send(sleeper, 15000, 5);
        start = cycle;
        while (cycle - start < 7400) begin
@@ -43,7 +43,7 @@ index 71d21ff..cc59be3 100644
          send_idle(7);
          wait_slots();
          if (!rested && cycle - start > 1500) begin
-@@ -1704,6 +1704,7 @@ package policer_run_pkg;
+@@ -1802,6 +1802,7 @@ package policer_run_pkg;
        write_seeds();
        set_class(1, 255, 0, 0, 4095, 4095, 4095);
        set_class(7, 0, 0, 3, 2, 5, 4);
@@ -51,7 +51,7 @@ index 71d21ff..cc59be3 100644
        set_class(4, 0, 0, 0, 4095, 0, 4095);
        set_class(9, 0, 0, 4095, 4095, 4095, 1);
        set_class(10, 200, 1, 4095, 0, 1, 4095);
-@@ -1889,21 +1890,33 @@ package policer_run_pkg;
+@@ -1987,21 +1988,33 @@ package policer_run_pkg;
        read_register(STATUS);
        if (model().sweep_backlog) error("bench: SWEEP_BACKLOG did not clear in the model");
  

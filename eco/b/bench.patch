@@ -1,5 +1,5 @@
 diff --git a/model/policer_model.sv b/model/policer_model.sv
-index fcb35c1..c0df200 100644
+index 20774a6..1db8752 100644
 --- a/model/policer_model.sv
 +++ b/model/policer_model.sv
 @@ -72,6 +72,7 @@ package policer_model_pkg;
@@ -10,7 +10,7 @@ index fcb35c1..c0df200 100644
    } snapshot_t;
  
    typedef struct {
-@@ -179,6 +180,7 @@ package policer_model_pkg;
+@@ -181,6 +182,7 @@ package policer_model_pkg;
      bit             flush_busy;
      longint         flush_busy_until;
      longint         promotion_counts[$];
@@ -18,7 +18,7 @@ index fcb35c1..c0df200 100644
      bit             flush_running;
      bit [7:0]       flush_set;
  
-@@ -186,6 +188,8 @@ package policer_model_pkg;
+@@ -188,6 +190,8 @@ package policer_model_pkg;
      bit [15:0] ecc_corrected;
      bit [15:0] ecc_uncorrected;
      bit [15:0] promoted;
@@ -27,7 +27,7 @@ index fcb35c1..c0df200 100644
  
      // INJECTION
      // Each row and the exact table hold one armed injection of their own
-@@ -262,6 +266,9 @@ package policer_model_pkg;
+@@ -264,6 +268,9 @@ package policer_model_pkg;
        ecc_uncorrected = '0;
        promoted = '0;
        promotion_counts.delete();
@@ -37,7 +37,7 @@ index fcb35c1..c0df200 100644
        for (int r = 0; r < ROWS; r++) begin
          inject_row_armed[r] = 0;
          inject_row_mask[r] = '0;
-@@ -300,6 +307,9 @@ package policer_model_pkg;
+@@ -302,6 +309,9 @@ package policer_model_pkg;
          ecc_uncorrected = '0;
        end else if (address == 12'h018) begin
          promoted = '0;
@@ -47,7 +47,7 @@ index fcb35c1..c0df200 100644
        end else if (address == 12'h020) begin
          bit [63:0] mask;
          mask = 64'd1 << data[5:0];
-@@ -554,6 +564,7 @@ package policer_model_pkg;
+@@ -556,6 +566,7 @@ package policer_model_pkg;
          promote_phase = PROMOTE_SETTLE;
          slot_a_cycle = cycle;
          statistics.refusals++;
@@ -55,7 +55,7 @@ index fcb35c1..c0df200 100644
          note($sformatf("slot A, key %h refused, set %0d full", promote_buffer.key, set));
          return;
        end
-@@ -687,6 +698,13 @@ package policer_model_pkg;
+@@ -694,6 +705,13 @@ package policer_model_pkg;
          if (promoted != 16'hffff) promoted++;
        end
  
@@ -69,7 +69,7 @@ index fcb35c1..c0df200 100644
        // The outcome of a dropped or refused slot A is known four cycles later
        if (promote_phase == PROMOTE_SETTLE && cycle >= slot_a_cycle + 4) promote_phase = PROMOTE_EMPTY;
  
-@@ -740,6 +758,7 @@ package policer_model_pkg;
+@@ -747,6 +765,7 @@ package policer_model_pkg;
        snapshot.ecc_corrected = {16'd0, ecc_corrected};
        snapshot.ecc_uncorrected = {16'd0, ecc_uncorrected};
        snapshot.promoted = {16'd0, promoted};
@@ -77,7 +77,7 @@ index fcb35c1..c0df200 100644
        history[cycle % HISTORY] = snapshot;
      endfunction
  
-@@ -754,6 +773,7 @@ package policer_model_pkg;
+@@ -761,6 +780,7 @@ package policer_model_pkg;
          12'h010: value = snapshot.ecc_corrected;
          12'h014: value = snapshot.ecc_uncorrected;
          12'h018: value = snapshot.promoted;
@@ -85,7 +85,7 @@ index fcb35c1..c0df200 100644
          12'h01c: value = snapshot.now_word;
          default: return 0;
        endcase
-@@ -776,6 +796,8 @@ package policer_model_pkg;
+@@ -783,6 +803,8 @@ package policer_model_pkg;
            || slot_a_cycle != other.slot_a_cycle)) return 0;
        if (ecc_corrected != other.ecc_corrected || ecc_uncorrected != other.ecc_uncorrected
            || promoted != other.promoted) return 0;
@@ -95,7 +95,7 @@ index fcb35c1..c0df200 100644
            || inject_exact_armed != other.inject_exact_armed || inject_exact_way != other.inject_exact_way
            || inject_exact_mask != other.inject_exact_mask) return 0;
 diff --git a/tb/policer_run_pkg.sv b/tb/policer_run_pkg.sv
-index cc59be3..53fb4cc 100644
+index 391e9f5..5c28d3d 100644
 --- a/tb/policer_run_pkg.sv
 +++ b/tb/policer_run_pkg.sv
 @@ -16,6 +16,7 @@ package policer_run_pkg;
@@ -146,7 +146,7 @@ index cc59be3..53fb4cc 100644
                     12'h210, 12'h2fc, 12'h400, 12'h800, 12'hffc};
        foreach (unmapped[i]) begin
          axi_write(unmapped[i], 32'h0001_0201);
-@@ -1738,6 +1742,9 @@ package policer_run_pkg;
+@@ -1836,6 +1840,9 @@ package policer_run_pkg;
          bit [127:0] follower;
          bit [127:0] ways [3];
          bit [6:0] set;
@@ -156,7 +156,7 @@ index cc59be3..53fb4cc 100644
          present = random_key();
          follower = random_key();
          send(present, 1000, 4, color_intent(RED));
-@@ -1763,6 +1770,58 @@ package policer_run_pkg;
+@@ -1861,6 +1868,58 @@ package policer_run_pkg;
          send(ways[2], 100, 4, color_intent(RED));
          wait_verdicts();
          if (model().statistics.refusals == 0 || model().statistics.promote_present == 0) error("bench: no drop or refusal at slot A");
