@@ -36,8 +36,9 @@ synthesis removes it. The ECO adds it back:
        charge ahead of the adder, so the whole addend is rebuilt
 
 The bench patch (``bench.patch``) carries the reference model's charge,
-the top bench's cases at the byte edges, and a row bench case in which a
-forwarded level one byte above its drain keeps that byte.
+the top bench's cases at the byte edges, and a case in the row bench and
+one in the top bench's directed run in which a forwarded level one byte
+above its drain keeps that byte.
 ``make eco-a`` applies the patches to ``build/eco_a/src`` and builds both
 levels; ``signoff/sketch_row_eco_a.toml`` and ``signoff/policer_eco_a.toml``
 sign them off.

@@ -31,7 +31,7 @@ index ad57c5b..20774a6 100644
      endfunction
  
 diff --git a/tb/policer_run_pkg.sv b/tb/policer_run_pkg.sv
-index 37fb00a..391e9f5 100644
+index 37fb00a..45134c0 100644
 --- a/tb/policer_run_pkg.sv
 +++ b/tb/policer_run_pkg.sv
 @@ -1631,7 +1631,7 @@ package policer_run_pkg;
@@ -51,7 +51,7 @@ index 37fb00a..391e9f5 100644
        set_class(4, 0, 0, 0, 4095, 0, 4095);
        set_class(9, 0, 0, 4095, 4095, 4095, 1);
        set_class(10, 200, 1, 4095, 0, 1, 4095);
-@@ -1987,21 +1988,33 @@ package policer_run_pkg;
+@@ -1987,21 +1988,58 @@ package policer_run_pkg;
        read_register(STATUS);
        if (model().sweep_backlog) error("bench: SWEEP_BACKLOG did not clear in the model");
  
@@ -88,6 +88,31 @@ index 37fb00a..391e9f5 100644
 +      if (model().exact_key[exact_set(key)][0] != key) error("bench: the promoted key is not in way 0");
 +      send(key, 1023 - model().state[exact_set(key)][0].byte_level - WIRE_OVERHEAD, 7, color_intent(GREEN, 1));
 +      send(key, 0, 7, color_intent(YELLOW, 1));
++      wait_verdicts();
++
++      // A forwarded level one byte above its drain keeps that byte. Two
++      // descriptors of a key whose buckets are empty come in consecutive
++      // cycles across a tick: the first leaves 255 bytes, and the second
++      // drains 254 of them and ends at 256, over the committed edge. A bit of
++      // the forwarded level read as 0 in the compare with the drain would give
++      // the charge alone and a green verdict.
++      set_class(11, 254, 0, 0, 4095, 4095, 4095);
++      begin
++        bit empty;
++        do begin
++          key = random_key();
++          empty = 1;
++          for (int r = 0; r < 4; r++) begin
++            int index;
++            index = row_index(model().seed[r], key);
++            if (model().bucket[r][index].byte_level != 0 || model().bucket_flip[r][index] != 0) empty = 0;
++          end
++        end while (!empty);
++      end
++      wait_slots();
++      while (model().tick_count != 1) @(edge_event);
++      send(key, 255 - WIRE_OVERHEAD, 11, color_intent(GREEN));
++      send(key, 256 - 1 - WIRE_OVERHEAD, 11, color_intent(YELLOW));
 +      wait_verdicts();
 +
        cycles(100);
