@@ -1,0 +1,118 @@
+Bench cases for the surviving mutants
+=====================================
+
+Two mutants survived the benches: a bank read clock gate whose enable is
+stuck at 1 in the base row, and a bit of the forward compare in the row of
+revision a. The reference model also held two rules that no bench case
+reached. We added cases for all four and ran
+``signoff run CONFIG --only bench,coverage,mutants -j 3`` on the base row
+and top, with ``design`` added on the patched copies of revision a (row
+and top) and of revisions a and b (top). Before is commit 70eef09. After
+is dda6d8a for the base and 8ec0b8e for the revisions, whose later commits
+change only the ECO (a) bench patch.
+
+Cases
+-----
+
+* Base row, ``clock_gate.sv:9``: ``read_enable_s2[14]`` stuck at 1 at the
+  enable of bank 14's read gate. The extra edges read nothing, so no port
+  shows them. The row bench binds a monitor to every register file macro,
+  which counts the edges at ``rclk`` and ``wclk``. A bank's read clock
+  must pass an edge exactly at the edge that ends *k* + 2 of an op on that
+  bank, and its write clock exactly at the edge that ends *k* + 8
+  (Specification, Bank clock gates). From the second cycle of a reset
+  until ``res_ready`` rises no bank reads, and every write edge is the
+  clear's, on all 16 banks at once, 128 times. A bind is used instead of a
+  path into the row, since the mutant runs simulate the row as a flattened
+  netlist in which ``g_bank[b]`` is part of an escaped instance name. The
+  monitor takes the bank number from its own instance path, which holds
+  ``g_bank[b]`` in both forms.
+* Revision a's row, ``row_update.sv:26``: ``level_s8[5]`` stuck at 0 in
+  the compare of the forwarded level with the drain. A bit of that compare
+  matters only when the op right behind another on its bucket drains to
+  between the forwarded level with the bit cleared and the level itself.
+  With the 20 bytes of ECO (a) on every charge, no random op landed there.
+  The ECO (a) bench patch adds two ops on an empty bucket in consecutive
+  cycles to the row bench, the second draining the forwarded level to one
+  byte (255 at 254 bytes a tick for one tick, then 16,321 at 255 bytes a
+  tick for 64 ticks, which covers bits 1 to 13). The top bench's directed
+  run does the same across a tick: the second verdict is yellow at 256
+  bytes and would be green at the charge alone.
+* Slot B's error count. A flipped word can reach slot B only as slot A's
+  own write-back, so the ecc run accepts an INJECT write in the idle slots
+  between a promoted key's lookup and its slot A, holds slot B off with 16
+  descriptors in sets of their own, and reads ECC_CORR after slot B. The
+  interface gives no cycle for an INJECT write to take effect, so the
+  bench's candidates also fire it on each later write, and every word
+  written after slot A is read again before the count is checked.
+* A way corrected at a sweep visit, or by the lookup in the cycle before,
+  is not freed there. Two promoted keys, each in a set of its own, get a
+  flipped bit from a lookup of another key of their set, are aged past
+  1,024 ticks by descriptors of other sets at a tick a cycle (no idle
+  slot, so no sweep), and are then visited with FREE_RATE at 255. The
+  second set's other key is looked up in the cycle before its visit. Both
+  keys must still hit afterwards.
+
+The last two cases were checked on edited copies of the RTL, not kept: with
+slot B's errors left out of the count, the ecc run fails ("the word
+flipped at slot A should be counted once"), and with ``fast_error_s4`` left
+out of the free decision it fails on the first kept key's verdict. The
+bench of 70eef09 passed both copies in the ecc run, and the second also in
+the sweep, exact and directed runs (the others were not run on them).
+
+Results
+-------
+
+Mutants are caught of the draw of 30 and of 20 in control logic; coverage
+is lines and branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - before
+     - after
+   * - ``sketch_row``, base
+     - 29 of 30, 20 of 20; 100% / 100%
+     - 30 of 30, 20 of 20; 100% / 100%
+   * - ``policer``, base
+     - 29 of 30, 20 of 20; 99.9% / 99.5%
+     - 29 of 30, 20 of 20; 99.9% / 99.5%
+   * - ``sketch_row-eco_a``
+     - 28 of 30, 20 of 20; 100% / 100%
+     - 30 of 30, 20 of 20; 100% / 100%
+   * - ``policer-eco_a``
+     - 29 of 30, 20 of 20; 99.9% / 99.5%
+     - 29 of 30, 20 of 20; 99.9% / 99.5%
+   * - ``policer-eco_b``
+     - 29 of 30, 20 of 20; 99.9% / 99.5%
+     - 29 of 30, 20 of 20; 99.9% / 99.5%
+
+The recorded bench cycles (the workload's run) stay at 4,552 in the base
+and revision a and 4,564 in revision b, with 2,546 to 40,962 cycles over
+the runs (2,558 to 40,974 in revision b). The ecc run grew from 5,468 to
+7,418 cycles and the directed run of revision a from 6,638 to 6,768 (of
+revision b from 10,506 to 10,636). Mutants 4 and 10 of revision a's row
+are caught by the directed run and by the row bench, and the share that
+the top's bench catches alone, which is what counts at a release, rose
+from 86.7% to 90.0% there.
+
+* The survivor at the top in every revision is ``exact_product.sv:15``,
+  bit 7 of the elapsed time inverted in row 7 of way 0's packet free
+  product. That row counts only when FREE_RATE's packet rate has bit 7
+  set, and then the product of an old way (elapsed 1,024 or more) is at
+  least 131,072, over any 16-bit packet level. The inverted bit moves it
+  by 16,384, so the free decision cannot change. Signoff's proof did not
+  finish in its time, and no bench case can catch it.
+* The ECO (b) bench still prints where a refusal racing a REFUSED clear
+  is counted: "REFUSED counts a refusal whose slot A trails the clear's
+  acceptance by -3 cycles or more, and loses it at -4 or fewer". The
+  interface fixes the count in cycle A + 5 and that a refusal counted in
+  the clear's cycle counts after it, but not the cycle in which a clear
+  takes effect after the write's acceptance, so the bench checks only
+  that the outcome follows the distance.
+* The bank clock monitor is in the row bench alone, since no port of
+  either level shows an edge that does no access. At a release the base
+  row's mutant 10 therefore counts as a survivor, and the top's bench
+  alone catches 27 of 30 there (90.0%).
+* Not run: gatesim, and the whole sign-off of any configuration.
