@@ -16,17 +16,12 @@ Cases
 
 * Base row, ``clock_gate.sv:9``: ``read_enable_s2[14]`` stuck at 1 at the
   enable of bank 14's read gate. The extra edges read nothing, so no port
-  shows them. The row bench binds a monitor to every register file macro,
-  which counts the edges at ``rclk`` and ``wclk``. A bank's read clock
-  must pass an edge exactly at the edge that ends *k* + 2 of an op on that
-  bank, and its write clock exactly at the edge that ends *k* + 8
-  (Specification, Bank clock gates). From the second cycle of a reset
-  until ``res_ready`` rises no bank reads, and every write edge is the
-  clear's, on all 16 banks at once, 128 times. A bind is used instead of a
-  path into the row, since the mutant runs simulate the row as a flattened
-  netlist in which ``g_bank[b]`` is part of an escaped instance name. The
-  monitor takes the bank number from its own instance path, which holds
-  ``g_bank[b]`` in both forms.
+  shows them. A monitor bound to every register file macro, which counted
+  the edges at ``rclk`` and ``wclk`` against the ops on each bank
+  (Specification, Bank clock gates), caught it in a trial, but it was
+  taken out again before landing: a bench that binds into the macros
+  reaches inside the design under test, which the sign-off's function
+  rules exclude. The mutant stays a listed survivor (power only).
 * Revision a's row, ``row_update.sv:26``: ``level_s8[5]`` stuck at 0 in
   the compare of the forwarded level with the drain. A bit of that compare
   matters only when the op right behind another on its bucket drains to
@@ -74,13 +69,14 @@ is lines and branches.
      - after
    * - ``sketch_row``, base
      - 29 of 30, 20 of 20; 100% / 100%
-     - 30 of 30, 20 of 20; 100% / 100%
+     - 29 of 30, 20 of 20; 100% / 100% (30 of 30 with the monitor, taken out)
    * - ``policer``, base
      - 29 of 30, 20 of 20; 99.9% / 99.5%
      - 29 of 30, 20 of 20; 99.9% / 99.5%
    * - ``sketch_row-eco_a``
      - 28 of 30, 20 of 20; 100% / 100%
-     - 30 of 30, 20 of 20; 100% / 100%
+     - 29 of 30, 20 of 20 expected without the monitor (30 of 30 measured
+       with it); 100% / 100%
    * - ``policer-eco_a``
      - 29 of 30, 20 of 20; 99.9% / 99.5%
      - 29 of 30, 20 of 20; 99.9% / 99.5%
@@ -92,10 +88,11 @@ The recorded bench cycles (the workload's run) stay at 4,552 in the base
 and revision a and 4,564 in revision b, with 2,546 to 40,962 cycles over
 the runs (2,558 to 40,974 in revision b). The ecc run grew from 5,468 to
 7,418 cycles and the directed run of revision a from 6,638 to 6,768 (of
-revision b from 10,506 to 10,636). Mutants 4 and 10 of revision a's row
-are caught by the directed run and by the row bench, and the share that
-the top's bench catches alone, which is what counts at a release, rose
-from 86.7% to 90.0% there.
+revision b from 10,506 to 10,636). Mutant 4 of revision a's row is caught
+by the directed run and by the row bench. The runs of the "after" column
+had the bank clock monitor in the row bench; without it mutant 10 of the
+base row and of revision a's row survives again (not run again after the
+monitor was taken out).
 
 * The survivor at the top in every revision is ``exact_product.sv:15``,
   bit 7 of the elapsed time inverted in row 7 of way 0's packet free
@@ -111,8 +108,4 @@ from 86.7% to 90.0% there.
   the clear's cycle counts after it, but not the cycle in which a clear
   takes effect after the write's acceptance, so the bench checks only
   that the outcome follows the distance.
-* The bank clock monitor is in the row bench alone, since no port of
-  either level shows an edge that does no access. At a release the base
-  row's mutant 10 therefore counts as a survivor, and the top's bench
-  alone catches 27 of 30 there (90.0%).
 * Not run: gatesim, and the whole sign-off of any configuration.

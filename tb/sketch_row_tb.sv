@@ -122,26 +122,6 @@ module sketch_row_tb;
 
   bit [127:0]   pool [12];
 
-  // BANK CLOCKS
-  // A gated bank clock that passes an edge with no access changes no port, so
-  // a monitor bound to every bank macro counts the edges at its clock pins.
-  // An op in cycle k reads its bank at the edge that ends k + 2 and writes it
-  // at the edge that ends k + 8, and each clear cycle writes all 16 banks.
-  int           read_edges [16];
-  int           write_edges [16];
-  int           read_counted [16];
-  int           write_counted [16];
-  bit [15:0]    read_due [16];
-  bit [15:0]    write_due [16];
-  bit           clocks_known;
-  longint       clear_edges;
-  bit           was_clearing;
-
-  bind fakeregfile_128x64 bank_clock_monitor u_clock_monitor (
-    .rclk (rclk),
-    .wclk (wclk)
-  );
-
   function void error(string text);
     errors++;
     $display("ERROR: cycle %0d: %s", cycle, text);
@@ -220,8 +200,6 @@ module sketch_row_tb;
   task automatic step(op_t op);
     op_t late;
     result_t result;
-    bit [10:0] bank;
-    bit clearing;
     @(negedge clk);
     late = issued[(cycle + 14) % 16];
     op_valid = op.valid;
@@ -237,13 +215,7 @@ module sketch_row_tb;
     cfg_addr = (write_request || read_request) ? request_address : 3'($urandom);
     cfg_wdata = write_request ? request_data : $urandom;
     issued[cycle % 16] = op;
-    bank = op.valid ? row_index(model.seed[0], op.key)
-                    : sweep_pointer;
     expected[cycle % 16] = apply(op);
-    if (expected[cycle % 16].known && (op.valid || op.sweep)) begin
-      read_due[(cycle + 2) % 16] |= 16'd1 << bank[10:7];
-      write_due[(cycle + 8) % 16] |= 16'd1 << bank[10:7];
-    end
 
     // Configuration takes effect for later ops
     if (write_request) begin
@@ -262,9 +234,7 @@ module sketch_row_tb;
     read_request = 0;
 
     #(period_ns / 4.0);
-    clearing = in_reset || !was_ready;
     check();
-    check_clocks(clearing);
     @(posedge clk);
     cycle++;
   endtask
@@ -319,51 +289,6 @@ module sketch_row_tb;
     if (read_known && cfg_rdata !== read_expected) begin
       error($sformatf("cfg_rdata 0x%08h, expected 0x%08h from the read in cycle %0d", cfg_rdata, read_expected, read_cycle));
     end
-  endfunction
-
-  // Edges counted since the last check are those of the edge that ended the
-  // cycle before. The row registers rst_n, so the two edges after it falls
-  // may still carry accesses of earlier ops, or may not. From then until
-  // res_ready rises no bank reads, and the clear writes all 16 banks at once.
-  function void check_clocks(bit clearing);
-    bit [15:0] reads;
-    bit [15:0] writes;
-    longint edge_cycle;
-    edge_cycle = cycle - 1;
-    for (int b = 0; b < 16; b++) begin
-      if (read_edges[b] - read_counted[b] > 1 || write_edges[b] - write_counted[b] > 1)
-        error($sformatf("bank %0d clock passed more than one edge in cycle %0d", b, edge_cycle));
-      reads[b] = read_edges[b] != read_counted[b];
-      writes[b] = write_edges[b] != write_counted[b];
-      read_counted[b] = read_edges[b];
-      write_counted[b] = write_edges[b];
-    end
-
-    if (clearing && edge_cycle >= reset_fall + 2) begin
-      if (reads != 16'd0) error($sformatf("bank read clocks 0x%04h passed an edge in reset or clear", reads));
-      if (writes != 16'd0 && writes != 16'hffff)
-        error($sformatf("bank write clocks 0x%04h passed an edge in reset or clear, not all 16 banks", writes));
-      if (writes == 16'hffff) clear_edges++;
-    end else if (clearing && clocks_known) begin
-      if ((reads & ~read_due[edge_cycle % 16]) != 16'd0 || (writes & ~write_due[edge_cycle % 16]) != 16'd0)
-        error($sformatf("bank clocks passed an edge with no access as the reset fell (read 0x%04h, write 0x%04h)", reads, writes));
-    end else if (clocks_known) begin
-      if (reads != read_due[edge_cycle % 16])
-        error($sformatf("bank read clocks 0x%04h passed an edge in cycle %0d, expected 0x%04h",
-                        reads, edge_cycle, read_due[edge_cycle % 16]));
-      if (writes != write_due[edge_cycle % 16])
-        error($sformatf("bank write clocks 0x%04h passed an edge in cycle %0d, expected 0x%04h",
-                        writes, edge_cycle, write_due[edge_cycle % 16]));
-    end
-    read_due[edge_cycle % 16] = '0;
-    write_due[edge_cycle % 16] = '0;
-
-    if (was_clearing && !clearing) begin
-      if (clear_edges != 128) error($sformatf("the post-reset clear wrote all banks in %0d cycles, expected 128", clear_edges));
-      clocks_known = 1;
-      clear_edges = 0;
-    end
-    was_clearing = clearing;
   endfunction
 
   // SCENARIO PRIMITIVES
@@ -497,17 +422,6 @@ module sketch_row_tb;
     read_request = 0;
     read_known = 0;
     read_cycle = -10;
-    clocks_known = 0;
-    clear_edges = 0;
-    was_clearing = 0;
-    for (int b = 0; b < 16; b++) begin
-      read_edges[b] = 0;
-      write_edges[b] = 0;
-      read_counted[b] = 0;
-      write_counted[b] = 0;
-      read_due[b] = '0;
-      write_due[b] = '0;
-    end
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     model = new;
     for (int i = 0; i < 16; i++) begin
@@ -618,44 +532,6 @@ module sketch_row_tb;
     $display("ERROR: watchdog: simulated time passed 200 us");
     $display("BENCH FAIL");
     $finish;
-  end
-
-endmodule
-
-// Counts the edges at one bank macro's clock pins for the row bench.
-module bank_clock_monitor (
-  input logic rclk,
-  input logic wclk
-);
-
-  // The bank's number is read from the instance path, which holds
-  // g_bank[b] both in the RTL and in a flattened netlist.
-  int bank;
-
-  initial begin
-    string path;
-    int digits;
-    path = $sformatf("%m");
-    bank = -1;
-    for (int i = 0; i + 7 <= path.len(); i++) begin
-      if (path.substr(i, i + 6) == "g_bank[") begin
-        digits = i + 7;
-        bank = 0;
-        while (digits < path.len() && path[digits] >= "0" && path[digits] <= "9") begin
-          bank = 10 * bank + (path[digits] - "0");
-          digits++;
-        end
-      end
-    end
-    if (bank < 0 || bank > 15) $error("bank_clock_monitor: no bank number in %s", path);
-  end
-
-  always @(posedge rclk) begin
-    if (bank >= 0 && bank < 16) sketch_row_tb.read_edges[bank]++;
-  end
-
-  always @(posedge wclk) begin
-    if (bank >= 0 && bank < 16) sketch_row_tb.write_edges[bank]++;
   end
 
 endmodule
