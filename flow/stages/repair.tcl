@@ -146,7 +146,9 @@ drive {
             error "hold, slew or capacitance still missed after $max_rounds repair rounds"
         }
     }
+    # A copy keeps the old date, which make would take for a stale stage.
     file copy -force $database $out/8_eco.odb
+    file mtime $out/8_eco.odb [clock seconds]
 }
 
 cells {
