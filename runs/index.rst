@@ -549,3 +549,58 @@ standard-cell area without taps, in um2.
      - n/r
      - 6,092.3 (global route)
      - R50: the top on the re-shaped row
+   * - R59
+     - 70eef09
+     - policer (R58's global route)
+     - detailed route, stopped by hand in its third pass
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - 2,011 (third pass)
+     - n/r
+     - R50: the top on the re-shaped row
+   * - R60
+     - bbce60d
+     - policer
+     - global route
+     - -52.5
+     - -120.5
+     - -4.0 (FF)
+     - 0
+     - n/r
+     - n/r
+     - R60 to R63: the top's setup misses of R50
+   * - R61
+     - 8f5776d
+     - policer
+     - global route
+     - -8.0
+     - -13.2
+     - +9.6
+     - 0
+     - n/r
+     - n/r
+     - R60 to R63: the top's setup misses of R50
+   * - R62
+     - 8f5776d (write gates ICGx1)
+     - policer (R61's placement)
+     - global route
+     - -10.8
+     - -10.8
+     - -1.0 (FF)
+     - 0
+     - n/r
+     - n/r
+     - R60 to R63: the top's setup misses of R50
+   * - R63
+     - bbce60d (write gates ICGx1)
+     - policer (R60's placement)
+     - global route
+     - -30.9
+     - -78.2
+     - -3.4 (FF)
+     - 0
+     - n/r
+     - n/r
+     - R60 to R63: the top's setup misses of R50

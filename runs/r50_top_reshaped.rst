@@ -105,3 +105,13 @@ the name of an instance; in R58's none do (a query of every net's name
 against the instances). R58 was not routed in detail, since its route
 (about 1 h 46 min) and the stages after it could not end within this
 round.
+
+R59: R58's detailed route, stopped
+----------------------------------
+
+R59 routed R58's global route in detail (commit 70eef09, 8 threads). Its
+first three passes gave R50's counts (15,701, 2,812 and 2,011 violations).
+It was stopped by hand after 1 h 29 min, in the fourth pass, when R61
+(runs/r60_top_setup.rst) came out at -8.0 ps of setup at global route
+against R58's -41.5 ps: both routes at once do not fit the machine's
+memory, and R61 is the one routed next (R64).
