@@ -28,3 +28,18 @@ sketch_row,setup_slack_ns,0.007121
 sketch_row,synth_cells,10032
 sketch_row,timed_endpoints,8220
 sketch_row,wire_length_um,132845
+sketch_row-eco_a,bench_cycles,4552
+sketch_row-eco_a,bench_throughput_gpps,1.25
+sketch_row-eco_a,cell_area_um2,1779.43
+sketch_row-eco_a,cells_moved_percent,0
+sketch_row-eco_a,core_area_um2,12933
+sketch_row-eco_a,die_area_um2,13436.9
+sketch_row-eco_a,excepted_endpoints,0
+sketch_row-eco_a,exceptions,2
+sketch_row-eco_a,hold_slack_ns,0.008287
+sketch_row-eco_a,period_ns,0.8
+sketch_row-eco_a,power_mw,58.2941
+sketch_row-eco_a,setup_slack_ns,0.007133
+sketch_row-eco_a,synth_cells,10102
+sketch_row-eco_a,timed_endpoints,8224
+sketch_row-eco_a,wire_length_um,133189
