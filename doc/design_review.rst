@@ -198,9 +198,10 @@ one that stands.
      - moderate
      - Add the 20 bytes where the charge enters the addend, outside the
        loop. The base carries the length 14 bits wide and synthesis removes
-       the row's bit 14, so the ECO adds one flop a row and one in the exact
-       table (specification, Late changes).
-     - ECO (a) sign-off run (not run yet)
+       the row's bit 14, so the ECO adds one flop a row and two in the exact
+       table (specification, ECOs).
+     - ECO (a) sign-off runs: the row SIGNOFF PASS (R66), the top not run
+       yet
    * - DR-17
      - With an equality compare, lowering the tick length below the
        counter's value stalls ticks until the counter wraps.

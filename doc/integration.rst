@@ -427,8 +427,8 @@ three, and new flops join existing clock leaves and scan chains.
      - a packet's byte charge is its ``desc_len``
    * - base with ECO (a)
      - the rows and the exact table charge the length plus 20 bytes of
-       preamble and inter-frame gap, where the charge enters the drain
-       stage's addend
+       preamble and inter-frame gap, added to the charge ahead of the
+       drain stage's addend
      - byte levels rise by 20 more per packet, so byte thresholds and
        rates count line bytes; no port, register or budget changes
    * - base with both ECOs

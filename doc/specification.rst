@@ -284,8 +284,8 @@ unchanged. The exact table has the same loop on its state words. The
 length is carried 14 bits wide from the descriptor to the row ports and
 through the exact table. A row's registers from its input registers to
 the update stage are 15 bits wide, but bit 14 is zero from the input
-registers on, so synthesis removes it. The 20 bytes of ECO (a) join where
-the charge enters the addend, outside the loop (DR-16), and the sum needs
+registers on, so synthesis removes it. The 20 bytes of ECO (a) join the
+charge ahead of the addend, outside the loop (DR-16), and the sum needs
 the 15th bit (16,383 plus 20 is 16,403).
 
 Sweep and tracked time
@@ -886,10 +886,9 @@ new flops join existing clock leaves and scan chains. The base is built so
 that both fit.
 
 * ECO (a) charges the length plus 20 bytes of preamble and gap, in the
-  rows and the exact table. The 20 bytes are added where the charge enters
-  the addend in the drain stage, outside the loop (DR-16). The update
-  stages keep some free placement space beside the bank mux. The ECO
-  adds these flops:
+  rows and the exact table. The 20 bytes are added ahead of the addend,
+  outside the loop (DR-16). The update stages keep some free placement
+  space beside the bank mux. The ECO adds these flops:
 
   * In each row, one: bit 14 of the registered charge
     (``byte_charge_s7``). The row adds 20 to the length in ``row_drain``
@@ -897,16 +896,21 @@ that both fit.
     alone. Bits 13 to 0 of the charge and the 25-bit addend are already
     registered, and the length registers before the add stay 14 bits in
     the netlist.
-  * In the exact table, one: bit 14 of ``length_s6``, which then holds
-    the length plus 20, formed once in the drain stage for the addend and
-    the charge alone. The table's ``length_s1`` to ``length_s5``, the
-    descriptor input and the rows' ``op_len`` stay 14 bits. The update's
-    overflow split (``CHARGE`` = 15) already allows a 15-bit charge.
-    Adding 20 again after ``length_s6`` would save the flop but put a
+  * In the exact table, two: bit 14 of ``length_s5`` and of
+    ``length_s6``. The table adds 20 to the length as it enters
+    ``length_s5``, a stage ahead of the drain stage, where the length has
+    no other load. The addend and, through ``length_s6``, the charge
+    alone then read the sum from registers. The table's ``length_s1`` to
+    ``length_s4``, the descriptor input and the rows' ``op_len`` stay 14
+    bits. The update's overflow split (``CHARGE`` = 15) already allows a
+    15-bit charge. An add in the drain stage would make the length and
+    the drain product's sum and carry one sum, with no net that carries
+    the charge ahead of the addend, so the ECO would rebuild the whole
+    addend. Adding 20 after ``length_s6`` would save a flop but put a
     second adder before the select of the charge alone.
   * At the top outside the exact table, none.
 
-  That is one flop in the row's netlist (four in the block) and one in
+  That is one flop in the row's netlist (four in the block) and two in
   the top's own netlist. Each is clocked by its stage's existing clock
   gate and joins an existing scan chain.
 * ECO (b) adds a sticky flag and an 8-bit saturating count of promotions

@@ -22,8 +22,8 @@ gds = "build/eco_a/policer/final.gds"
 [frozen]
 start = "$start"
 keep = ["pins", "outline", "clock_tree"]
-except = ["u_exact_table.length_s6[14]", "u_exact_table.byte_charge[0]", "u_exact_table.byte_charge[1]"]
-reason = "ECO (a) adds the exact table's charge bit 14 (u_exact_table.length_s6[14]) on the clock leaf of its neighbours; synthesis of the patched RTL names two charge registers byte_charge[0] and [1]"
+except = ["u_exact_table.length_s5[14]", "u_exact_table.length_s6[14]"]
+reason = "ECO (a) adds bit 14 of the exact table's charged length in its two registers ahead of the update, each on the clock leaf of its neighbours"
 
 [[goal]]
 figure = "cells_added"

@@ -30,7 +30,7 @@ index 4a05f96..6816a1f 100644
    (``op_charge`` low).
  * A miss charges the rows. The verdict is colored from the minimum byte
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 7f36ac1..b5f680d 100644
+index 9dede79..6ce249b 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -245,7 +245,8 @@ Update rule and loop
@@ -43,44 +43,52 @@ index 7f36ac1..b5f680d 100644
  the packet level takes the same rule with a charge of 1. The drain comes
  first, so a bucket drained past empty still gets the whole charge (DR-1).
  A clamp of level plus (charge minus drain) at zero is wrong: level 10,
-@@ -822,7 +823,8 @@ most 1% of instances a level. Macros, pins and clock buffers stay, and
+@@ -885,10 +886,11 @@ most 1% of instances a level. Macros, pins and clock buffers stay, and
  new flops join existing clock leaves and scan chains. The base is built so
  that both fit.
  
 -* ECO (a) charges the length plus 20 bytes of preamble and gap, in the
+-  rows and the exact table. The 20 bytes are added ahead of the addend,
+-  outside the loop (DR-16). The update stages keep some free placement
+-  space beside the bank mux. The ECO adds these flops:
 +* ECO (a), applied in this revision, charges the length plus 20 bytes of
-+  preamble and gap, in the
-   rows and the exact table. The 20 bytes are added where the charge enters
-   the addend in the drain stage, outside the loop (DR-16). The update
-   stages keep some free placement space beside the bank mux. The ECO
++  preamble and gap, in the rows and the exact table. The 20 bytes are
++  added ahead of the addend, outside the loop (DR-16). The update stages
++  keep some free placement space beside the bank mux. The ECO adds these
++  flops:
+ 
+   * In each row, one: bit 14 of the registered charge
+     (``byte_charge_s7``). The row adds 20 to the length in ``row_drain``
 diff --git a/rtl/exact_table.sv b/rtl/exact_table.sv
-index a255eb5..b2d4848 100644
+index a255eb5..3639211 100644
 --- a/rtl/exact_table.sv
 +++ b/rtl/exact_table.sv
-@@ -727,16 +727,22 @@ module exact_table (
-     pkt_carry_s5 <= pkt_carry;
-   end
+@@ -672,7 +672,7 @@ module exact_table (
+   logic             clear_s5;
+   logic [2:1]       same_s5;
+   logic             clk_s5;
+-  logic [13:0]      length_s5;
++  logic [14:0]      length_s5;                // charged length
+   logic             target_s5;
+   logic [1:0][39:0] level_s5;
+   logic             clk_lookup_s5;
+@@ -704,9 +704,15 @@ module exact_table (
+     .gated_clk   (clk_s5)
+   );
  
 +  // Each packet is charged its length on the line: the frame plus 8 bytes
-+  // of preamble and 12 of inter-frame gap.
++  // of preamble and 12 of inter-frame gap. The 20 bytes are added a stage
++  // ahead of the addend, where the length has no other load, so that the
++  // addend keeps its form and only its upper bits change.
 +  localparam logic [14:0] LINE_OVERHEAD = 15'd20;
 +
-   // Final adds of the drain and the signed addends of the update
-   // A drain of 2^16 packets or more empties any packet level, so only its
-   // low bits and an overflow flag go on.
-+  logic [14:0] byte_charge;
-   logic [23:0] byte_drain;
-   logic [24:0] byte_addend;
-   logic [22:0] pkt_total;
-   logic [16:0] pkt_addend;
- 
-+  assign byte_charge = {1'b0, length_s5} + LINE_OVERHEAD;
-   assign byte_drain = 24'(byte_sum_s5) + 24'(byte_carry_s5);
--  assign byte_addend = 25'(length_s5) - 25'(byte_sum_s5) - 25'(byte_carry_s5);
-+  assign byte_addend = 25'(byte_charge) - 25'(byte_sum_s5) - 25'(byte_carry_s5);
-   assign pkt_total = pkt_sum_s5 + pkt_carry_s5;
-   assign pkt_addend = 17'd1 - 17'(pkt_sum_s5) - 17'(pkt_carry_s5);
- 
+   always_ff @(posedge clk_s5) begin
+     set_s5 <= set_s4;
+-    length_s5 <= length_s4;
++    length_s5 <= 15'(length_s4) + LINE_OVERHEAD;
+     target_s5 <= target_s4;
+     meta_s5 <= meta_s4;
+     valid_s5 <= valid_next;
 @@ -778,7 +784,7 @@ module exact_table (
  
    logic             hit_s6;
@@ -90,15 +98,6 @@ index a255eb5..b2d4848 100644
    logic             target_s6;
    logic [1:0]       forward_s6;
    logic [1:0]       charged_s6;
-@@ -809,7 +815,7 @@ module exact_table (
- 
-   always_ff @(posedge clk_s6) begin
-     set_s6 <= set_s5;
--    length_s6 <= length_s5;
-+    length_s6 <= byte_charge;
-     target_s6 <= target_s5;
-     forward_s6 <= forward_s5;
-     charged_s6 <= charged_s5;
 @@ -832,7 +838,7 @@ module exact_table (
    logic [39:0] target_forward_s7;
    logic [39:0] level_update;

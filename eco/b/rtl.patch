@@ -28,11 +28,11 @@ index 6816a1f..72da606 100644
    while ``now`` and the credit of a tick are shown at once.
  * SWEEP_BACKLOG sets in every cycle in which ``credit`` is 1,024 or more.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index b5f680d..2279073 100644
+index 6ce249b..c53b31a 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -848,12 +848,16 @@ that both fit.
-   That is one flop in the row's netlist (four in the block) and one in
+@@ -915,12 +915,16 @@ that both fit.
+   That is one flop in the row's netlist (four in the block) and two in
    the top's own netlist. Each is clocked by its stage's existing clock
    gate and joins an existing scan chain.
 -* ECO (b) adds a sticky flag and an 8-bit saturating count of promotions
