@@ -293,6 +293,17 @@ proc eco_plan {new_logic db_logic functions new_values_name db_values_name} {
     set roots {}
     set removed {}
 
+    # The tree builder clones clock gates (NAME_cloneN), which the new
+    # netlist lacks. A clone stays and takes its original's changed inputs.
+    # Taken for a register gone, it would stop the patch, which takes out
+    # only flops (R58's top holds 157 clones).
+    set clones {}
+    dict for {name cell} $db_cells {
+        if {[regexp {^(.*)_clone[0-9]+$} $name -> original] && [dict exists $new_cells $original]} {
+            dict lappend clones $original $name
+        }
+    }
+
     # changed and new cut cells
     dict for {name cell} $new_cells {
         lassign $cell master pins
@@ -313,11 +324,17 @@ proc eco_plan {new_logic db_logic functions new_values_name db_values_name} {
                 }
             }
             lappend roots [list $name $pin $net]
+            if {[dict exists $clones $name]} {
+                foreach clone [dict get $clones $name] {
+                    lappend roots [list $clone $pin $net]
+                }
+            }
         }
     }
+    set cloned [concat {*}[dict values $clones]]
     dict for {name cell} $db_cells {
         lassign $cell master pins
-        if {[dict get $functions $master] ne "cut"} continue
+        if {[dict get $functions $master] ne "cut" || $name in $cloned} continue
         if {![dict exists $new_cells $name]} {
             lappend removed $name
         }
