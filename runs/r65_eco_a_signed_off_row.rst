@@ -1,4 +1,4 @@
-R65 to R70: ECO (a) on the signed-off row, and the top's plan
+R65 to R75: ECO (a) on the signed-off row, and the top's plan
 =============================================================
 
 R65 and R66: the row
@@ -72,7 +72,7 @@ Two mutants survive, as listed before: ``row_update.sv`` line 26
 (``level_s8[5]`` stuck at 0 in the forward compare) and a bank read
 gate's enable stuck at 1, which costs only power.
 
-R67 to R70: the top's plan
+R67 to R72: the top's plan
 --------------------------
 
 With the 20 bytes added in the exact table's drain stage, synthesis makes
@@ -121,10 +121,72 @@ out only flops. The stage now leaves clones in place and gives them their
 original's changed inputs. R70 ran the plan of the new form again with
 that change: 0 registers gone, the same 28 changed inputs and 95 cells.
 
+R71 and R72 ran the stage on R58's top with the new form up to its
+placement, clock leaves and scan chains, without routing (a copy of
+``eco_function.tcl`` cut before its routing section, in the build
+folder). R71 added 95 cells and swept 102, placed them at most 1.1 um from
+their targets (the global route's database holds no fill), put
+``length_s5[14]`` on a ``clk_s5`` leaf 46.6 um away and ``length_s6[14]``
+on a ``clk_s6`` leaf 9.7 um away, and spliced both into chains. Timed
+without routed parasitics, the addend's bit 23 fell from +55.0 ps in the
+base to +2.3 ps: the rebuilt bits read the base's carry at the far end of
+two repair buffers (``rebuffer8947``, ``place5008``, 46.7 ps), where the
+carry's own net was free of them. The stage now takes, of the database
+nets that carry a value, the one with the fewest buffers ahead of it.
+R72, with that choice, gave the same 95 cells and +28.4 ps on that path
+(the design's worst then, the base's worst being +47.5 ps on
+``meta_s4[13]``).
+
+R73 to R75: the row again
+-------------------------
+
+The two changes of the stage (clock gate clones, nearest nets) are inputs
+of the row's ECO, so R73 ran it again on R32's row (2 threads). It gave
+the same counts (117 added, 66 swept) with other database nets, placed
+the cells at most 18.7 um from their targets, put the new register on the
+``clk_s7`` leaf of ``byte_addend_s7[1]`` 5.1 um away and routed in 32
+minutes with 0 violations. Setup was -53.4 ps before the swaps and +5.2
+ps after 28 of them. R75 is the sign-off of R73 (``-j 4``, no record):
+``SIGNOFF PASS``, 30 passed, the record check within its 2% of R66's row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R66 (R65's database)
+     - R75 (R73's database)
+   * - cells added / removed / resized / moved
+     - 117 / 66 / 17 / 0
+     - 117 / 66 / 14 / 0
+   * - nets rerouted
+     - 409
+     - 411
+   * - setup at SS / hold at FF
+     - +7.1 ps / +8.3 ps
+     - +5.2 ps / +6.6 ps
+   * - worst setup path
+     - the base's ``syndrome_s4[3]`` to ``time_s5[16]``
+     - ``length_s6[2]`` to ``byte_addend_s7[23]``
+   * - DRC (stock markers not judged)
+     - 0 (19,415)
+     - 0 (19,419)
+   * - skew, latency, IR drop, power
+     - 30.5 ps, 226.3 ps, 0.594%, 58.3 mW
+     - 30.5 ps, 226.3 ps, 0.594%, 58.3 mW
+   * - verdict
+     - PASS, 29 passed
+     - PASS, 30 passed
+
+R74 ran design, bench, coverage and mutants on revision b with the new
+form of ECO (a) underneath: all pass, 99.9% of lines, 99.5% of branches,
+29 of 30 mutants (the same survivor as in R69).
+
 What was not run
 ----------------
 
-* The top's ECO stage was not placed or routed. The base top is not
-  signed off, and its routed database (R59) did not exist when the plans
-  ran.
+* The top's ECO stage was not routed, and no top revision was signed
+  off. The base top is not signed off, and R59's route of it stopped
+  before it wrote a database.
+* ``runs/signoff.csv`` holds R66's figures for the row of revision a;
+  R75's lie within 2% of them.
 * ECO (b) was not rerun. Its patch changed only in its context lines.

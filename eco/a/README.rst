@@ -27,9 +27,9 @@ synthesis removes it. The ECO adds it back:
      - cells
    * - ``sketch_row``
      - ``byte_charge_s7[14]``, on the ``clk_s7`` leaf of
-       ``byte_addend_s7[3]``
-     - 117 added, 66 swept and none moved on R32's row (run R65), signed
-       off in run R66: the charge's adder of the 20 bytes
+       ``byte_addend_s7[1]``
+     - 117 added, 66 swept and none moved on R32's row (run R73), signed
+       off in run R75: the charge's adder of the 20 bytes
        (``byte_charge[2]`` to ``[13]``) and the result's bit 14 (50 cells),
        the addend's bits 10 to 24 (65), an inverter and the new register
    * - ``policer``
@@ -38,7 +38,9 @@ synthesis removes it. The ECO adds it back:
      - not routed yet. The stage's plan against the globally routed top of
        run R58 gives 95 cells: the addend's bits 14 to 24 and the forward
        level's bit 14 rebuilt (66), the add of 20 (27 copied) and the two
-       registers
+       registers. Placed on R58's database without routing (run R72), the
+       addend's bit 23 had 28.4 ps of setup slack on estimated wires,
+       against 55.0 ps in the base
 
 The first form of this patch added the 20 bytes in the exact table's drain
 stage, beside the addend. Synthesis then makes the length and the drain

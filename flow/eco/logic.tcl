@@ -396,6 +396,7 @@ proc eco_index {new_cells new_ports db_cells db_values_name} {
     }
 
     set ::eco_db_tie {}
+    set ::eco_db_buffered {}
     dict for {name cell} $db_cells {
         lassign $cell master pins
         if {[string match TIE* $master]} {
@@ -403,8 +404,36 @@ proc eco_index {new_cells new_ports db_cells db_values_name} {
                 dict set ::eco_db_tie $net $name
             }
         }
+        if {[regexp {^(BUF|HB)} $master] && [dict exists $pins A] && [dict exists $pins Y]} {
+            dict set ::eco_db_buffered [dict get $pins Y] [dict get $pins A]
+        }
     }
+}
 
+# Buffers between a database net and the logic that drives it.
+proc eco_buffer_depth {net} {
+    set depth 0
+    while {[dict exists $::eco_db_buffered $net] && $depth < 64} {
+        set net [dict get $::eco_db_buffered $net]
+        incr depth
+    }
+    return $depth
+}
+
+# Of the database nets that carry one value, the one with the fewest
+# buffers ahead of it. The first found could be a repair buffer's output
+# at the far end of a chain: in R58's top the addend's new bits hung behind
+# two buffers, 47 ps later than the net that feeds them.
+proc eco_nearest {candidates value values_name} {
+    upvar 1 $values_name values
+    set best ""
+    foreach candidate $candidates {
+        if {$values($candidate) != $value} continue
+        if {$best eq "" || [eco_buffer_depth $candidate] < [eco_buffer_depth $best]} {
+            set best $candidate
+        }
+    }
+    return $best
 }
 
 # The database net (db:NAME) or new net (new:NAME) that carries a net of
@@ -460,22 +489,20 @@ proc eco_need {net new_cells db_cells db_ports functions new_values_name db_valu
     } elseif {[eco_informative $value]} {
         set key [expr {$value & 0x3fffffffffffffff}]
         if {[info exists ::eco_by_key($key)]} {
-            foreach candidate $::eco_by_key($key) {
-                if {$db_values($candidate) == $value} {
-                    dict set ::eco_map $net db:$candidate
-                    return db:$candidate
-                }
+            set candidate [eco_nearest $::eco_by_key($key) $value db_values]
+            if {$candidate ne ""} {
+                dict set ::eco_map $net db:$candidate
+                return db:$candidate
             }
         }
         set inverse [expr {~$value & $::eco_ones}]
         set key [expr {$inverse & 0x3fffffffffffffff}]
         if {[info exists ::eco_by_key($key)]} {
-            foreach candidate $::eco_by_key($key) {
-                if {$db_values($candidate) == $inverse} {
-                    lappend ::eco_inverted [list $candidate $net]
-                    dict set ::eco_map $net new:$net
-                    return new:$net
-                }
+            set candidate [eco_nearest $::eco_by_key($key) $inverse db_values]
+            if {$candidate ne ""} {
+                lappend ::eco_inverted [list $candidate $net]
+                dict set ::eco_map $net new:$net
+                return new:$net
             }
         }
     }
