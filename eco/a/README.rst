@@ -38,9 +38,9 @@ synthesis removes it. The ECO adds it back:
      - not routed yet. The stage's plan against the globally routed top of
        run R58 gives 95 cells: the addend's bits 14 to 24 and the forward
        level's bit 14 rebuilt (66), the add of 20 (27 copied) and the two
-       registers. Placed on R58's database without routing (run R72), the
-       addend's bit 23 had 28.4 ps of setup slack on estimated wires,
-       against 55.0 ps in the base
+       registers. Placed on R58's database and timed without routed
+       parasitics (run R72), the addend's bit 23 had 28.4 ps of setup
+       slack, against 55.0 ps in the base
 
 The first form of this patch added the 20 bytes in the exact table's drain
 stage, beside the addend. Synthesis then makes the length and the drain
