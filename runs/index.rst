@@ -604,3 +604,91 @@ standard-cell area without taps, in um2.
      - n/r
      - n/r
      - R60 to R63: the top's setup misses of R50
+   * - R64
+     - 247e219 (flow of f9036c8)
+     - policer (R61's global route)
+     - detailed route
+     - -42.2 (route stage)
+     - n/r
+     - n/r
+     - 0
+     - 0 (router)
+     - n/r
+     - R60 to R63: the top's setup misses of R50
+   * - R65
+     - 70eef09 (ECO a, first form)
+     - sketch_row (R32), ECO (a)
+     - ECO stage
+     - +7.1
+     - n/r
+     - +8.3
+     - 0
+     - 0
+     - n/r
+     - R65 to R75: ECO (a) on the signed-off row
+   * - R66
+     - 01b572c
+     - sketch_row (R32), ECO (a)
+     - sign-off, SIGNOFF PASS (29)
+     - +7.1
+     - n/r
+     - +8.3
+     - 0
+     - 0
+     - n/r
+     - R65 to R75: ECO (a) on the signed-off row
+   * - R67
+     - e8a9cb6
+     - policer (R58), ECO (a)
+     - plan only: 95 cells (180 in the first form)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - R65 to R75: ECO (a) on the signed-off row
+   * - R71
+     - abc5943
+     - policer (R58), ECO (a)
+     - ECO stage to placement, no routing
+     - +2.3 (bit 23, estimated wires)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - R65 to R75: ECO (a) on the signed-off row
+   * - R72
+     - 6072f82
+     - policer (R58), ECO (a)
+     - ECO stage to placement, no routing
+     - +28.4 (bit 23, estimated wires)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - R65 to R75: ECO (a) on the signed-off row
+   * - R73
+     - 6072f82
+     - sketch_row (R32), ECO (a)
+     - ECO stage
+     - +5.2
+     - n/r
+     - +6.6
+     - 0
+     - 0
+     - n/r
+     - R65 to R75: ECO (a) on the signed-off row
+   * - R75
+     - 6072f82
+     - sketch_row (R32), ECO (a)
+     - sign-off, SIGNOFF PASS (30)
+     - +5.2
+     - n/r
+     - +6.6
+     - 0
+     - 0
+     - n/r
+     - R65 to R75: ECO (a) on the signed-off row

@@ -119,10 +119,10 @@ index 37fb00a..45134c0 100644
        read_counters();
      endtask
 diff --git a/tb/sketch_row_tb.sv b/tb/sketch_row_tb.sv
-index 3c3bddc..1e4dfc2 100644
+index d7cc19e..7981d57 100644
 --- a/tb/sketch_row_tb.sv
 +++ b/tb/sketch_row_tb.sv
-@@ -461,6 +461,24 @@ module sketch_row_tb;
+@@ -386,6 +386,24 @@ module sketch_row_tb;
      idle(10);
    endtask
  
@@ -147,7 +147,7 @@ index 3c3bddc..1e4dfc2 100644
    // RUN
    initial begin
      int seed;
-@@ -574,6 +592,12 @@ module sketch_row_tb;
+@@ -488,6 +506,12 @@ module sketch_row_tb;
      // Mixed traffic with time jumps past 1,024 ticks
      traffic(2500, 150);
  
