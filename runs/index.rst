@@ -692,3 +692,14 @@ standard-cell area without taps, in um2.
      - 0
      - n/r
      - R65 to R75: ECO (a) on the signed-off row
+   * - R76
+     - 310f430
+     - sketch_row (R32's databases)
+     - whole sign-off, SIGNOFF PASS (27 passed, record written)
+     - +7.1
+     - n/r
+     - +8.6
+     - 0
+     - 0
+     - 1,775.1
+     - R31: the row re-shaped

@@ -23,7 +23,7 @@ sketch_row,excepted_endpoints,0
 sketch_row,exceptions,2
 sketch_row,hold_slack_ns,0.008561
 sketch_row,period_ns,0.8
-sketch_row,power_mw,58.3184
+sketch_row,power_mw,58.268
 sketch_row,setup_slack_ns,0.007121
 sketch_row,synth_cells,10032
 sketch_row,timed_endpoints,8220
