@@ -702,4 +702,4 @@ standard-cell area without taps, in um2.
      - 0
      - 0
      - 1,775.1
-     - R31: the row re-shaped
+     - R31 and R32: the row reshaped, its pins re-planned, gated bank clocks
