@@ -607,14 +607,14 @@ standard-cell area without taps, in um2.
    * - R64
      - 247e219 (flow of f9036c8)
      - policer (R61's global route)
-     - detailed route
-     - -42.2 (route stage)
-     - n/r
-     - n/r
+     - detailed route, timing ECO, repair (stopped, round 2 taken by hand), final
+     - -13.2
+     - -70.4
+     - -24.5 (FF, shift, repair's modes)
      - 0
      - 0 (router)
-     - n/r
-     - R60 to R63: the top's setup misses of R50
+     - 5,980.3
+     - R64 and R78: the top routed and signed off
    * - R65
      - 70eef09 (ECO a, first form)
      - sketch_row (R32), ECO (a)
@@ -703,3 +703,47 @@ standard-cell area without taps, in um2.
      - 0
      - 1,775.1
      - R31 and R32: the row reshaped, its pins re-planned, gated bank clocks
+   * - R77
+     - e0cff4c
+     - sketch_row (R32), ECO (a)
+     - ECO stage in main's build (117 added, 66 swept, 28 to SLVT)
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - 0 (router)
+     - n/r
+     - R65 to R75: ECO (a) on the signed-off row
+   * - R78
+     - e0cff4c
+     - policer (R64)
+     - whole sign-off, SIGNOFF FAIL (24 passed; failed clocks, electrical; open ir, slack, goals)
+     - -13.2
+     - -70.4
+     - -11.5 (FF, shift)
+     - 0
+     - 0
+     - 5,980.3
+     - R64 and R78: the top routed and signed off
+   * - R79
+     - e0cff4c
+     - sketch_row (R77), ECO (a)
+     - whole sign-off, SIGNOFF PASS (30 passed)
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - 0
+     - n/r
+     - R65 to R75: ECO (a) on the signed-off row
+   * - R80
+     - e0cff4c
+     - both levels (R76, R78)
+     - own checks: flat timing, clocks, SLVT share, utilization, scan shift
+     - -66.6 (flat)
+     - -193.6 (flat)
+     - -7.3 (FF, shift, flat)
+     - n/r
+     - n/r
+     - n/r
+     - R64 and R78: the top routed and signed off

@@ -1,19 +1,19 @@
 name,figure,value
-policer,bench_cycles,4454
+policer,bench_cycles,4552
 policer,bench_throughput_gpps,1.25
-policer,cell_area_um2,5894.96
-policer,core_area_um2,95835.6
-policer,die_area_um2,97656
-policer,excepted_endpoints,3108
+policer,cell_area_um2,5980.28
+policer,core_area_um2,80033.4
+policer,die_area_um2,81570.8
+policer,excepted_endpoints,3116
 policer,exceptions,8
-policer,hold_slack_ns,-0.009669
+policer,hold_slack_ns,-0.011502
 policer,max_delays_ns,5.8
 policer,period_ns,0.8
-policer,power_mw,708.151
-policer,setup_slack_ns,-0.04277
-policer,synth_cells,26341
-policer,timed_endpoints,30898
-policer,wire_length_um,494028
+policer,power_mw,306.008
+policer,setup_slack_ns,-0.013155
+policer,synth_cells,27156
+policer,timed_endpoints,32098
+policer,wire_length_um,487883
 sketch_row,bench_cycles,4552
 sketch_row,bench_throughput_gpps,1.25
 sketch_row,cell_area_um2,1775.1

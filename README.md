@@ -14,141 +14,135 @@ It is built in ASAP7 as a top level, `policer`, with one hardened
 partition, `sketch_row`, placed four times: about 65,000 cells and 72
 SRAMs at the first synthesis.
 
-![The placed top level: four sketch_row partitions along the north edge, the strip with the exact table's macros at the west end and the threshold macros at the east end](doc/images/policer_place.png)
+![The routed top level: four sketch_row partitions along the north edge, the strip with the exact table's macros at the west end and the threshold macros at the east end](doc/images/policer_final.png)
 
-*The placed `policer` (571.104 x 142.83 um), run R50's placement
-(commit ee69790), before its route; the four rows are drawn as their
-abstracts. The placed row (138.24 x 97.2 um, run R32) is in
-`doc/images/sketch_row_place.png`.*
+*The routed `policer` (571.104 x 142.83 um), run R64's final database
+(route at commit 247e219, flow of f9036c8), drawn from its DEF with the
+four rows as their abstracts. The placed row (138.24 x 97.2 um, run R32)
+is in `doc/images/sketch_row_place.png`, the top's placement (R50) in
+`doc/images/policer_place.png`.*
 
 ## Status
 
-The design is **not signed off**. After run R29 left the top at
-`SIGNOFF OPEN`, the block was changed at the causes of R29's misses:
+The design is **not signed off**. The row, `sketch_row`, is signed off;
+the top, `policer`, is routed on the new outline and its sign-off run
+ends `SIGNOFF FAIL` with four classes of misses left (run R78).
 
-- Every SRAM clock is gated on its own select. A row drew 158.3 mW at
-  the workload, 149.7 mW of it in its banks' clock edges, which loaded
-  the top's grid; the gated row draws 58.3 mW (R32).
-- Centre registers split the gather path at the strip's centre, so the
-  verdict comes 16 cycles after its descriptor, the requirements' limit.
-- The row is re-shaped to 138.24 x 97.2 um with its pins on the top's
-  tracks at a 0.144 um pitch (R31, R32), and the top follows it at
-  571.104 x 142.83 um, 4:1 (R41, R42). The top has eleven scan chains.
-- The top's clock tree is built to one target latency for every `clk`
-  sink of both levels (R42 to R46), without useful skew.
-- The timing ECO leaves the clock network alone, and a repair stage after
-  routing fixes hold, slew and capacitance with the touched nets routed
-  again (R35 to R39, on R29's database).
-
-The row, `sketch_row`, was rebuilt with these changes and is **signed
-off** again: `SIGNOFF PASS`, 28 passed (run R32, commit 65fb4c5). On the
-landing tree its whole run failed only `record`, because the bench's new
-cases moved its cycle count; that figure was recorded (a530c96).
-
-The top, `policer`, was built on the new row as run R50 (commit
-ee69790): placed at -17.6 ps, clock tree stage at -29.0 ps of setup and
-+3.4 ps of hold, global route with no overflow at -41.5 ps and +1.0 ps,
-and a detailed route that ended with 0 violations after 1 h 46 min. The
-route stage then stopped on the project's parasitics check: the tree's
-pad buffers and their nets shared names, so the SPEF reader lost those
-nets' parasitics. The fix is in e6a7fc7 (R58 rebuilt the tree and the
-global route with it, at R50's figures and with no net named like an
-instance), but make deleted the routed database with the failed stage,
-so the top has **no routed figures and no sign-off verdict on the new
-outline**. Its last sign-off is R29's
-`SIGNOFF OPEN` on the old outline. R51 and R52 tried a gather region and
-buffers at the SRAM clock pins and were worse at global route.
+- `sketch_row`: **SIGNOFF PASS**, 27 passed and its figures recorded
+  (run R76, commit 310f430, on R32's databases): setup +7.1 ps at SS,
+  hold +8.6 ps at FF, IR 0.595% against 0.6%, 58.27 mW.
+- `sketch_row` with ECO (a): **SIGNOFF PASS**, 30 passed (run R79 on
+  R77, main's build at e0cff4c): 117 cells added, 66 swept, none moved,
+  equivalence proved, setup +5.2 ps, hold +6.6 ps.
+- `policer`: R61 took the top's global route from -41.5 ps to -8.0 ps of
+  setup (Kogge-Stone carries in the top's synthesis for the exact table's
+  addend, ICGx3 gates at the SRAM clock pins). R64 routed it with 0
+  violations; the SLVT swaps left -13.2 ps. The repair stage stopped on
+  its own check (its session and the modes disagree on input-port hold),
+  and its second round's database was taken by hand for the final stage
+  (`runs/r64_top_routed.rst`). R78's sign-off: setup -13.2 ps (7
+  endpoints), hold -11.5 ps at FF in shift (5 endpoints), 7 slew pins at
+  SS and 2 to 3 at TT and FF, IR 2.71% against 2.4%, die area 81,571 um2
+  against 72,200; port skew, DRC, LVS, equivalence, bench, coverage,
+  mutants and gate simulation pass, and power at the workload is 306.0 mW
+  (708.2 mW in R29).
+- The top's ECOs are not applied: they wait for a signed-off base. The
+  plan of ECO (a) at the top is 95 cells against R58's netlist (R67),
+  after the exact table's 20 bytes moved to the length's register.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | at least 1.25 Gpps | 1.25 Gpps | bench run workload, `signoff --only bench`, 14984f4 |
-| verdict latency | at most 16 cycles | 16 cycles, every verdict checked | all bench runs, 14984f4 |
-| bench (RTL) | every run passes, at most 12 runs, 40 s | 12 runs at the top and the row's own bench, all pass | CI at cea6d37 |
-| coverage | 90% of lines and branches | policer 99.9% / 99.5%, sketch_row 100% / 100% | CI at cea6d37 |
-| mutants, policer | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | CI at cea6d37 |
-| mutants, sketch_row | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (the survivor changes only a bank's clock power) | CI at cea6d37 |
-| sketch_row sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed | R32, `signoff run signoff/sketch_row.toml --record`, 65fb4c5 |
-| setup / hold, sketch_row routed (sign-off) | met | +7.1 ps at SS / +8.6 ps at FF | R32, 65fb4c5 |
+| throughput | at least 1.25 Gpps | 1.25 Gpps | R78, e0cff4c |
+| verdict latency | at most 16 cycles | 16 cycles, every verdict checked | all bench runs, R78 |
+| bench (RTL) | every run passes, at most 12 runs, 40 s | 12 runs at the top and the row's own bench, all pass | R76, R78 |
+| coverage | 90% of lines and branches | policer 99.9% / 99.5%, sketch_row 100% / 100% | R76, R78 |
+| mutants, policer | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | R78 |
+| mutants, sketch_row | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (the survivor changes only a bank's clock power) | R76 |
+| sketch_row sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 passed, record written | R76, 310f430 (R32's databases, 65fb4c5) |
+| setup / hold, sketch_row routed (sign-off) | met | +7.1 ps at SS / +8.6 ps at FF | R76 |
 | clock, sketch_row (SS) | skew 50 ps in the row | 226.1 ps latency, 30.8 ps skew, clock slew 27.8 ps | R32, 65fb4c5 |
-| IR drop, sketch_row | 0.6% | 0.596% VSS, 0.400% VDD; power 58.3 mW (158.3 in R22) | R32, 65fb4c5 |
-| row outline, utilization | 46% at the start | 138.24 x 97.2 um, 47.9% placed, 49.6% routed | R31, R32 |
-| outline | about 4:1 | 571.104 x 142.83 um, 4.00:1 | R42, R50 |
-| die area (goal) | at most 72,200 um2 | 81,571 um2 (misses; least die with upright 33.6 um macros 78,795 at 4.14:1) | R41, R42, R50 |
+| IR drop, sketch_row | 0.6% | 0.595% VSS, 0.400% VDD; power 58.27 mW | R76 |
+| row outline, utilization | 46% at the start | 138.24 x 97.2 um, 47.9% placed, 49.6% routed | R31, R32, R80 |
+| outline | about 4:1 | 571.104 x 142.83 um, 4.00:1 | R42, R64 |
+| die area (goal) | at most 72,200 um2 | 81,571 um2 (misses; least die with upright 33.6 um macros 78,795 at 4.14:1) | R41, R78 |
 | channels | at most 10 um | 5.184 um between rows, 9.87 um above the strip | R42 |
-| top utilization (die less rows) | 50% | 26.7% placed, 31.7% at global route (misses, DR-6) | R50 |
-| setup, policer placed (SS) | WNS no worse than -40 ps | -17.6 ps | R50, ee69790 |
-| global route, policer | no overflow, timing nearly met | overflow 0; setup -41.5 ps, hold +1.0 ps in the flow | R50, ee69790 |
-| detailed route, policer | no violations | 0 violations after seven passes (1 h 46 min, 10 threads); the database was lost with the stage's failed parasitics check | R50, ee69790 |
-| policer sign-off | SIGNOFF PASS | not run on the new outline; on the old outline SIGNOFF OPEN, 25 passed | R29 (c644f13) |
-| routed timing, IR drop, clock insertion and skew across the levels, policer | met, 2.4%, 595 ps, 100 ps | not measured on the new outline; on the old outline setup -42.8 ps, hold -9.7 ps, IR 6.6%, insertion 721.3 ps, skew 348.5 ps | R29 |
-| hold and slew after the repair stage | met | hold +10.4 ps at FF in func and shift, no slew or capacitance miss, 0 router violations (on R29's database) | R38, d726453 |
+| top utilization (die less rows) | 50% | 31.3% routed (misses, DR-6) | R80 |
+| setup, policer placed (SS) | WNS no worse than -40 ps | +0.1 ps | R61, f9036c8 |
+| global route, policer | no overflow, timing nearly met | overflow 0; setup -8.0 ps, hold +9.6 ps | R61, f9036c8 |
+| detailed route, policer | no violations | 0 violations after eight passes (1 h 22 min, 10 threads) | R64, 247e219 |
+| policer sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 24 passed; failed clocks (a pending row with nothing under it, since removed) and electrical (slew at TT and FF); open ir, slack, goals | R78, e0cff4c |
+| setup / hold, policer (sign-off) | met | -13.2 ps at SS / -11.5 ps at FF in shift | R78 |
+| slew, policer | 320 ps | 7 pins over at SS, worst 441.7 ps at a cloned gate's scan enable | R78 |
+| port skew, policer | 40 ps (clk), 80 ps (axi_clk) | 21.7 ps, 3.0 ps | R78 |
+| IR drop, policer | 2.4% | 2.53% VDD, 2.71% VSS at the south-east threshold macro | R78 |
+| power, policer | at the workload | 306.0 mW, 277.9 of it in the macros | R78 |
+| flat timing across the levels (own) | met | setup -66.6 ps at SS (row 3's input enable, not seen by sign-off), hold -7.3 ps at FF in shift | R80 |
+| clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | clk 634.1 ps, 90.6 ps across, 73.8 ps at the top; axi_clk 615.2 ps against 714, 5.0 ps | R80 |
+| hold and slew after the repair stage | met | stage stopped after three rounds on R64 (hold -10.0 ps in func and -24.5 ps in shift at FF in its modes); on R29's database hold +10.4 ps, no slew miss (R38) | R64, R38 |
 | scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,166 flops | R32, 2309177 |
-| cells | about 102,000 and 72 SRAMs | 10,032 a row and 29,539 at the top placed (69,667) and 72 SRAMs | R32, R50 |
-| ECO revisions, RTL | bench, coverage, mutants pass | base plus (a): policer 99.9% / 99.5%, 29 of 30; row 100% / 100%, 28 of 30; base plus both: policer 99.9% / 99.5%, 29 of 30 | patched copies of cea6d37, `signoff --only design,bench,coverage,mutants` |
+| cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,156 at the top synthesized, 38,359 at the top routed, 72 SRAMs | R78, R80 |
+| ECO revisions, RTL | bench, coverage, mutants pass | base plus (a): policer 99.9% / 99.5%, 29 of 30 (R69); row 100% / 100%, 29 of 30 (R79); base plus both: policer 29 of 30 (R74) | R69, R74, R79 |
+| ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 30 passed; 117 added, 0 moved | R79 on R77 |
+| ECO (a) and (b), policer | SIGNOFF PASS | not applied: the base top is not signed off; plans 95 cells for (a) (R67), 121 for (b) (R29's top) | R67 |
 
 ## Open items
 
 Each sign-off miss is in `signoff/pending` with its figure and cause.
-The records of this round are `runs/r31_row_reshape.rst`,
+The records of this round are `runs/r60_top_setup.rst`,
+`runs/r64_top_routed.rst`, `runs/r65_eco_a_signed_off_row.rst` and
+`runs/bench_mutant_cases.rst`; of the rounds before, `runs/r31_row_reshape.rst`,
 `runs/r35_routed_repair.rst`, `runs/r41_top_outline_and_clock.rst`,
-`runs/r50_top_reshaped.rst` and `runs/r55_eco_a_trial.rst`.
+`runs/r50_top_reshaped.rst`, `runs/r51_top_setup.rst` and
+`runs/r55_eco_a_trial.rst`.
 
-- The top on the new outline (R50) has no routed figures and no sign-off
-  run yet: setup, hold, slew, port skew, IR drop and the clock limits
-  across the levels are not measured on it. R29's misses (setup -42.8
-  ps, hold -9.7 ps, 15 slew pins, port skew 91 ps, IR 5.6% and 6.6%,
-  insertion 721 ps, skew 348 ps) were on the old outline.
-- Setup at global route (R50, -41.5 ps at SS), causes read in R51:
-  the gather registers of rows 0 and 1 follow their loads east to
-  x = 234 to 271 um, so row 0's outputs cross 140 um before a compare of
-  twelve cells (a region at the pins' midpoint mends them but moves the
-  compare onto the exact table's place, R51); the state SRAMs' read-clock
-  gates (ICGx1) drive the 25 fF macro pins themselves (148.5 ps, 314.6 ps
-  of slew), which is R3-2 at the top; and the exact table's addend from
-  `byte_drain` to `byte_addend_s6` is 714 ps of cells in 24 levels, all
-  SLVT, which only its synthesis mapping can shorten.
-- The route stage writes its database before its parasitics check, and
-  make deletes a failed stage's target, which cost R50's route. Writing
-  it under another name until the check passes changes an input of the
-  row's stages too, so it waits for the row's next rebuild.
-- Clocks: the designed tree met the limits on estimated wires (R42: about
-  579 ps of insertion and 87 ps of skew across the levels at SS), but on
-  globally routed wires the top's registers came at 597 to 713 ps (R44)
-  against 595, with 116 ps of spread against 50. The trunk and H-tree
-  take about 400 ps once routed against 315 estimated.
+- The top is not signed off (R78). Setup -13.2 ps at SS: row 0's packet
+  level into the gather registers of rows 0 and 1, with the row's pin fed
+  at 434.3 ps and the gather registers at 555.7 ps. Flat, across the
+  levels, `u_exact_table.sweep_s3` into row 3's clock gate enable misses
+  by 66.6 ps through a 44 fF wire and the row's input hold buffer, which
+  the row's timing view does not show; sign-off reads it as met (R80).
+- The repair stage stopped after three rounds on R64: its own session
+  read +6.3 ps of hold while the modes read -10.0 ps (func) and -24.5 ps
+  (shift) at FF on scan and AXI input ports timed from a port register's
+  clock. Its second round's database was copied to `8_eco.odb` by hand
+  to reach the final stage, so `make` from a clean build stops at the
+  repair stage. R78's hold miss (-11.5 ps at FF in shift) and its slew
+  misses (the scan enable into `u_desc_in.u_gate_launch_s2`'s three clones,
+  whose driver has no stronger size) are this stage's.
+- Clocks across the levels (R80): `clk` insertion 634.1 ps against 595
+  and 73.8 ps of skew at the top against 50; across the levels 90.6 ps
+  against 100 passes, and port skew passes in sign-off (21.7 ps).
+- IR drop at the top: 2.71% on VSS and 2.53% on VDD against 2.4%, at the
+  threshold macro in the strip's south-east corner (R78).
 - Die area: 81,571 um2 against the goal of 72,200. Four rows over the
   33.6 um state macros span 72,327 um2 before any channel; the least die
   is 78,795 um2 at 4.14:1 (R41), which overflowed above the strip.
-- The top's utilization is 26.7% placed against 50% (DR-6).
-- The row's IR drop is 0.596% on VSS against 0.6% (R32): the worst point
+- The top's utilization is 31.3% routed against 50% (DR-6).
+- The route stage writes its database before its parasitics check, and
+  make deletes a failed stage's target. Writing it under another name
+  until the check passes changes an input of the row's stages too, so it
+  waits for the row's next rebuild, as do the top's clock procs in
+  `flow/lib/clock_structure.tcl` that belong in `flow/lib/clocks.tcl`.
+- The row's IR drop is 0.595% on VSS against 0.6% (R76): the worst point
   is a bank clock buffer in a 5.8 um gap fed by one via stack.
-- The top's new procs for its clock tree (`load_pins` among them, which
-  serves the loops that collected a net's load pins) stand in
-  `flow/lib/clock_structure.tcl` and not in `flow/lib/clocks.tcl`, so
-  that the signed-off row's stage hashes stand. They move there with the
-  row's next rebuild.
-- ECOs: neither is applied to a signed-off base, since the base top is
-  not signed off. On R22's row ECO (a) took 95 cells, proved equal to
-  its RTL and missed setup by 27.2 ps (R57). At the top the plan of (a)
-  is 174 cells against 150, because the exact table's adder has no
-  register of the charge alone and is copied whole; (b) plans 121 cells.
-  The patched RTL passes bench, coverage and mutants in both revisions,
-  but a mutant survives in revision (a)'s row (`row_update.sv` line 26,
-  `level_s8[5]` stuck at 0 in the forward compare) and needs a better
-  test.
-- A mutant survives in the base row: a bank read gate's enable stuck at
-  1 costs power only, and no port shows it.
-- Slew into the rows' input pins reached 444 ps at SS on R29's top; the
-  rows' views carry no limit there, so sign-off does not judge it.
+- ECOs: (a) is signed off on the row (R79) but not applied at the top,
+  whose base is not signed off; its plan there is 95 cells (R67), and the
+  stage's first placement without routing left the addend's bit 23 at
+  +28.4 ps on estimated wires (R72). (b) plans 121 cells on R29's top and
+  has not been planned on the new netlist. `flow/eco.mk`'s rules go by
+  file dates, not content hashes.
+- Mutants: the base row's bank read gate enable stuck at 1 survives (power
+  only; a bench monitor of the macros' clock pins caught it but reached
+  inside the design under test and was taken out); the top's
+  `exact_product.sv:15` survivor in every revision cannot change a free
+  decision (`runs/bench_mutant_cases.rst`).
+- The ECO (b) bench prints where a refusal racing a REFUSED clear is
+  counted, since the interface does not give the cycle in which a clear
+  acts.
 - Capture mode (`test_mode` high, `scan_en` low) is not a mode of the
   constraints and is untimed.
-- The reference model holds two rules that no bench case reaches: a way
-  corrected at a visit is not freed there, and slot B's error count.
-  The ECO (b) bench prints where a refusal racing a clear is counted,
-  since the interface does not give the cycle in which a clear acts.
-- The integration notes carry R29's figures, marked as such, until the
-  top of the new outline is signed off; `make handoff` ran on R22's row
-  and R29's top, not on R32 and R50.
+- The integration notes carry R29's figures, marked as such; R78's are in
+  this README and `runs/r64_top_routed.rst`.
 - `make signoff` has not run from a clean checkout.
 - The first synthesis gave 65,350 cells where the plan had 102,000.
   `BUCKETS` stays 2,048 (specification, Sizes from the first synthesis).
