@@ -356,25 +356,29 @@ one that stands.
      - serious
      - A clock gate on each bank's read and write clock and on each of the
        top's SRAM clocks, enabled by the macro's own enable.
-     - row sign-off R32 (58.3 mW a row, IR 0.596% against 0.6%); the top's
-       IR on the new outline is not measured (R50 stopped after its route)
+     - row sign-off R32 and R76 (58.3 mW a row, IR 0.595% against 0.6%);
+       the top at 306.0 mW against 708.2 mW in R29, IR 2.71% against 2.4%
+       at the south-east threshold macro (R78): open
    * - S-2
      - R29 missed setup by 42.8 ps on both sides of the gather of rows 0
        and 1, one cycle carrying the pairwise minimum 400 um east behind a
        12-cell compare.
      - serious
      - Centre registers at the strip's centre, verdict latency 16.
-     - bench (every verdict at 16 cycles); R50's global route reads the
-       gather's far hop off the worst paths, but row 0 into the gather
-       misses by 41.5 ps there: open
+     - bench (every verdict at 16 cycles); the gather's far hop is off the
+       worst paths. With the exact table's addend and the SRAM gates
+       mended (R61) row 0 into the gather misses by 13.2 ps in sign-off
+       (R78), the row's pins fed about 120 ps before the gather registers:
+       open
    * - S-3
      - R29's clock tree had no target: 721 ps of insertion and 348 ps of
        skew across the levels at SS.
      - serious
      - A designed tree with one target latency for every sink of both
        levels, no useful skew (R41 to R46, R50).
-     - R42 on estimated wires (about 579 ps and 87 ps); on globally routed
-       wires 597 to 713 ps at the top's registers (R44): open
+     - R42 on estimated wires (about 579 ps and 87 ps); routed (R80):
+       634.1 ps of insertion, 90.6 ps across the levels against 100, 73.8
+       ps at the top against 50; port skew 21.7 ps against 40 (R78): open
    * - S-4
      - R29's repair after routing stopped on DRT-1231 at
        ``u_row1/res_byte_level[18]``: the row's abstract blocked every
@@ -384,12 +388,16 @@ one that stands.
        below the obstructions (R31, R32), and a repair stage after routing.
      - R37 and R38 on R29's database (hold +10.4 ps at FF in both modes,
        no slew or capacitance miss, 0 violations); 1,806 via access points
-       on the new abstract (R32); R50's route of the new pins: 0 violations
+       on the new abstract (R32); R50's and R64's routes of the new pins:
+       0 violations. On R64 the repair stage stopped on its own check
+       (its session and the modes disagree on input-port hold), with one
+       DRT-1231 retried: open
    * - S-5
      - R29's timing ECO gave a clock gate its SLVT twin.
      - moderate
      - The ECO finds the clock network from the clock nets and skips it.
-     - R35 on R29's database: no gate or clock buffer changed master
+     - R35 on R29's database and R64's timing ECO (206 swaps): no gate or
+       clock buffer changed master
    * - S-6
      - R29's die was 97,656 um2 against the goal of 72,200.
      - moderate
