@@ -177,7 +177,9 @@ row 3 input as met. This is the open item of the rows' input slew, now
 with a figure. The gather paths come next at -18.8 ps flat.
 
 The failing cases of each own check failed as they must. The scan shift
-simulation's result on the final netlists is in the README.
+simulation on the final netlists of both levels passed: the top's 35
+chains hold all 12,574 flops of the top and the four rows, the row's 6
+chains its 1,352.
 
 What is open
 ------------

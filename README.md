@@ -79,7 +79,7 @@ ends `SIGNOFF FAIL` with four classes of misses left (run R78).
 | flat timing across the levels (own) | met | setup -66.6 ps at SS (row 3's input enable, not seen by sign-off), hold -7.3 ps at FF in shift | R80 |
 | clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | clk 634.1 ps, 90.6 ps across, 73.8 ps at the top; axi_clk 615.2 ps against 714, 5.0 ps | R80 |
 | hold and slew after the repair stage | met | stage stopped after three rounds on R64 (hold -10.0 ps in func and -24.5 ps in shift at FF in its modes); on R29's database hold +10.4 ps, no slew miss (R38) | R64, R38 |
-| scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,166 flops | R32, 2309177 |
+| scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,166 flops; scan shift on the final netlists passes, 35 chains with all 12,574 flops | R32, R80 |
 | cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,156 at the top synthesized, 38,359 at the top routed, 72 SRAMs | R78, R80 |
 | ECO revisions, RTL | bench, coverage, mutants pass | base plus (a): policer 99.9% / 99.5%, 29 of 30 (R69); row 100% / 100%, 29 of 30 (R79); base plus both: policer 29 of 30 (R74) | R69, R74, R79 |
 | ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 30 passed; 117 added, 0 moved | R79 on R77 |
