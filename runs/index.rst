@@ -747,3 +747,14 @@ standard-cell area without taps, in um2.
      - n/r
      - n/r
      - R64 and R78: the top routed and signed off
+   * - R81
+     - e0cff4c
+     - both levels (R64, R32)
+     - make handoff: GDS, LEF, Liberty and SPEF per corner, netlists, DEF, SDC per mode
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - R64 and R78: the top routed and signed off

@@ -213,8 +213,10 @@ target builds no database and stops on the first missing input, so run
 
 `REVISION=eco_a` or `REVISION=eco_b` reads `build/REVISION/LEVEL/` and
 writes `build/handoff/REVISION/LEVEL/`. `make handoff-sketch_row` and
-`make handoff-policer` write one level. On R29's files the top took 5.5
-minutes on 2 threads and the row about 2 minutes.
+`make handoff-policer` write one level. On R64's top and R32's row (run
+R81, `make THREADS=4 handoff`, commit e0cff4c's tree) both levels took
+5 min 39 s and wrote every view in the table; the top's views are of a
+design that is not signed off.
 
 | folder | contents |
 |---|---|
