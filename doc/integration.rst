@@ -10,34 +10,36 @@ test, resets, the three revisions and the delivered views. Port and
 register behaviour is in the Interface document, and the structure and
 its derivations are in the Specification.
 
-The figures below are from run R29 (top built at commit c644f13, its
-sign-off and our own checks run at commit 5603281) and, for the row, from
-run R22. **R29 is not signed off**: its ``signoff run`` gives SIGNOFF
-OPEN, with the misses listed under Open items. Every figure will be
-replaced by those of the signed-off revisions, and each table names the
-run that gave it.
+The figures below are from the top routed on the new outline, run R64
+(route at commit 247e219), its sign-off run R78 at commit e0cff4c, our own
+checks R80 on R78's folder and the row's, the row's sign-off R76 (on R32's
+databases) and the views that ``make handoff`` wrote of R64 and of R32's
+row in run R81. **The top is not signed off**: R78 gives SIGNOFF FAIL, with the
+misses listed under Open items. The row is signed off (R76, SIGNOFF PASS).
+Each table names the run that gave each figure. A figure that no run on
+the new outline measured again is marked as R29's (the top on the old
+outline, 626 x 156 um) where it stands.
 
-R29 predates the changes made after the RTL freeze, so three of its
-figures no longer describe the design. The verdict now comes 16 cycles
-after its descriptor (Interface, section Descriptor and verdict). The die
-is 571.104 x 142.83 um with 138.24 x 97.2 um rows (Specification, section
-Outline with the re-shaped row). The block has 35 scan chains on
-``scan_in[34:0]`` and ``scan_out[34:0]``, chains 24 to 34 being the
-top's. Pin positions, clock and power figures below are R29's until the
-routed top of the new outline replaces them.
+The verdict comes 16 cycles after its descriptor (Interface, section
+Descriptor and verdict). The die is 571.104 x 142.83 um with 138.24 x
+97.2 um rows (Specification, section Outline with the re-shaped row). The
+block has 35 scan chains on ``scan_in[34:0]`` and ``scan_out[34:0]``,
+chains 24 to 34 being the top's.
 
 Outline and pins
 ----------------
 
-The block is 626 x 156 um. Its four ``sketch_row`` partitions sit along
-the north and its own logic and macros in a strip along the south
-(Specification, section Floorplan). Signals use M1 to M7 at the top and
-M1 to M6 in the rows. M8 and M9 carry only power, so the chip routes
-nothing over the block.
+The block is 571.104 x 142.83 um (81,571 um², R78). Its four
+``sketch_row`` partitions sit along the north and its own logic and
+macros in a strip along the south (Specification, section Floorplan).
+Signals use M1 to M7 at the top and M1 to M6 in the rows, as R64's and
+the row's final DEF route them. M8 and M9 carry only power, so the chip
+routes nothing over the block.
 
 Every signal pin is 0.024 x 0.24 um on a 0.192 um pitch, at the die edge.
-The positions below are pin centres read from R29's final DEF. The exact
-shapes are in the delivered LEF.
+The positions below are pin centres read from R64's final DEF. The exact
+shapes are in the delivered LEF (R81). Its 335 signal pins have the same
+layers and centres as the DEF's.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +47,7 @@ shapes are in the delivered LEF.
    * - ports
      - edge
      - layer
-     - position (um)
+     - position (um), R64
    * - ``clk``, ``rst_n``
      - south, at the west corner
      - M5
@@ -54,8 +56,9 @@ shapes are in the delivered LEF.
        ``desc_class[5:0]``
      - west
      - M4
-     - y 19.548 (``desc_valid``) to 47.964, the key's bits upward from
-       ``desc_key[0]`` at 19.740
+     - y 8.508 (``desc_valid``) to 36.924, the key's bits upward from
+       ``desc_key[0]`` at 8.700, then the length from 33.276 and the
+       class from 35.964
    * - ``verd_valid``, ``verd_color[1:0]``, ``verd_exact``
      - east
      - M4
@@ -63,47 +66,53 @@ shapes are in the delivered LEF.
    * - ``s_axi_aclken``, ``s_axi_aresetn`` and the AXI4-Lite channels
      - south
      - M5
-     - x 300.540 to 321.084
+     - x 272.892 to 293.436
    * - ``scan_en``, ``test_mode``
      - south
      - M5
-     - x 321.276 and 321.468
+     - x 293.628 and 293.820
    * - ``scan_in``, ``scan_out`` of chains 0 to 5, 6 to 11, 12 to 17,
        18 to 23 (rows 0 to 3)
      - south
      - M5
-     - x 76.332 to 78.444, 233.340 to 235.452, 390.348 to 392.460,
-       547.356 to 549.468
-   * - ``scan_in``, ``scan_out`` of chains 24 to 33 (top)
+     - x 69.276 to 71.388, 212.700 to 214.812, 356.124 to 358.236,
+       499.548 to 501.660
+   * - ``scan_in``, ``scan_out`` of chains 24 to 34 (top)
      - south
      - M5
-     - x 321.660 to 325.308
+     - x 294.012 to 298.044
    * - ``VDD``, ``VSS``
      - whole die
      - M9
-     - 78 straps of each net, 1.8 um wide and 153.6 um tall, VDD
-       centred at x = 4 + 8\ *k* and VSS at x = 8 + 8\ *k*
+     - 71 straps of each net, 1.8 um wide and about 140.7 um tall (y 1.071
+       to 141.76), VDD centred at x = 4 + 8\ *k* and VSS at
+       x = 8 + 8\ *k*, *k* from 0 to 70
 
-Each row has its 301 signal pins on M5 at the centre of its own south
-edge (x 42.780 to 100.380 in the row) and its supply pins as 16 shapes of
-each net on M6. The chip reaches only the top's pins.
+Each row has its 301 signal pins on M5 along its own south edge (x 44.076
+to 87.276 in the row, each 0.024 x 0.72 um) and its supply pins as 18
+shapes of each net on M6, read from the row's final DEF as R81 delivered
+it. The chip reaches only the top's pins.
 
 Clocks
 ------
 
-``clk`` enters at the ``clk`` pin at the southwest corner, where the
-chip's spine ends. It is the core clock, 1.25 GHz in ``func`` and 100 MHz
-in ``shift``. The block builds its own trunk from the pin, on M6 in LVT
-clock buffers, to its centre and the rows (Specification, section Clock
-tree). ``axi_clk`` is ``clk`` passed by one clock gate in every other
-cycle, so it runs at 625 MHz and shares its rising edges with ``clk``.
-The block has no divider of its own.
+``clk`` enters at the ``clk`` pin on the south edge at the west corner (x
+2.988 um, R64), where the chip's spine ends. It is the core clock,
+1.25 GHz in ``func`` and 100 MHz in ``shift``. The block builds its own
+trunk from the pin, on M6 in LVT clock buffers, to its centre and the
+rows (Specification, section Clock tree). Once routed, the trunk and the
+H-tree take 369.2 ps to the branch buffers at SS (R80). ``axi_clk`` is
+``clk`` passed by one clock gate in every other cycle, so it runs at
+625 MHz and shares its rising edges with ``clk``. The block has no divider
+of its own.
 
 The limits count from the ``clk`` pin: at most 595 ps of insertion on
 ``clk`` and 714 ps on ``axi_clk``, so that the chip can match the parser
 and the marker on the same spine, and at most 100 ps of skew per domain
 across both levels (50 ps at the top and 50 ps in each row). The top's
-Liberty view carries the latency to its port registers.
+Liberty view carries the latency to its port registers. Our own flat
+check (R80) times both levels together in ``func`` and ``shift`` and gives
+the same clock figures in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -115,54 +124,75 @@ Liberty view carries the latency to its port registers.
      - source, run
    * - ``clk`` insertion, latest sink of both levels
      - 595 ps
-     - 721.3 ps
-     - 484.1 ps
-     - own flat check, R29
+     - 634.1 ps
+     - 450.5 ps
+     - own flat check, R80
    * - ``clk`` mean arrival at the top's registers
      -
-     - 499.6 ps
-     - 326.8 ps (TT 389.2)
-     - sign-off, R29
-   * - ``clk`` latency in the top's Liberty view, earliest to latest
+     - 587.6 ps
+     - 418.7 ps (TT 480.6)
+     - sign-off, R78
+   * - ``clk`` clock tree arcs in the top's Liberty view, min and max
+       path, rise and fall
      -
-     - 359.5 to 722.6 ps
-     - 240.3 to 486.3 ps (TT 283.9 to 571.6)
-     - ``make handoff``, R29
+     - min 522.9 and 571.1 ps, max 402.0 and 433.8 ps
+     - min 374.4 and 412.9 ps, max 451.3 and 504.4 ps (TT min 429.2 and
+       471.9, max 511.3 and 564.4)
+     - ``make handoff``, R81
    * - ``clk`` skew across both levels
      - 100 ps
-     - 348.5 ps
-     - 236.4 ps
-     - own flat check, R29
+     - 90.6 ps
+     - 64.7 ps
+     - own flat check, R80
+   * - ``clk`` skew at the top
+     - 50 ps
+     - 73.8 ps
+     - 64.7 ps
+     - own flat check, R80
    * - ``clk`` skew inside each row
      - 50 ps
-     - 31.3 ps
-     - 23.2 ps
-     - own flat check, R29 (sign-off R22)
+     - 32.9 ps
+     - 24.9 ps
+     - own flat check, R80 (sign-off of the row alone 30.8 ps, R76)
    * - ``clk`` port registers from their mean
      - 30 ps (sign-off 40)
-     - 91.2 ps
-     - 46.0 ps
-     - sign-off, R29
+     - 21.7 ps
+     - 19.5 ps (TT 20.4)
+     - sign-off, R78
    * - ``axi_clk`` insertion
      - 714 ps
-     - 486.4 ps
-     - 322.7 ps
-     - own flat check, R29
+     - 615.2 ps
+     - 445.7 ps
+     - own flat check, R80
+   * - ``axi_clk`` mean arrival at the top's registers
+     -
+     - 613.2 ps
+     - 443.8 ps (TT 506.1)
+     - sign-off, R78
    * - ``axi_clk`` skew
      - 100 ps
-     - 5.3 ps
-     - 3.7 ps
-     - own flat check, R29
+     - 5.0 ps
+     - 4.5 ps
+     - own flat check, R80
    * - ``axi_clk`` port registers from their mean
      - 30 ps (sign-off 80)
-     - 2.8 ps
-     - 2.1 ps
-     - sign-off, R29
+     - 3.0 ps
+     - 2.5 ps (TT 2.7)
+     - sign-off, R78
    * - clock slew at register pins, TT
      - 60 ps
-     - 48.9 ps at the top, 38.1 ps in the row
+     - 49.0 ps at the top, 27.8 ps in the row
      -
-     - sign-off, R29 and R22
+     - sign-off, R78 and R76
+
+The SS view's clock tree arcs do not read as the other two do: its min
+path is later than its max path, and its max path is earlier than the TT
+view's and than R78's mean arrival at SS. We have not traced this, so
+the chip should not take the SS latency from that view until it is
+explained. It stands under Open items.
+
+In ``shift`` the port registers of ``clk`` lie 27.4 ps from their mean at
+SS (sign-off limit 500 ps, R78).
 
 Driving ``s_axi_aclken``
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,7 +226,8 @@ The chip meets that by clocking the parser, the marker and the fabric at
 the block's insertion on the same spine.
 
 The slack is that of the worst endpoint whose worst path starts or ends
-at the port group, in ``func``. Setup is worst at SS and hold at FF.
+at the port group, read from R78's timing reports of each mode and corner.
+Setup is worst at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -210,63 +241,71 @@ at the port group, in ``func``. Setup is worst at SS and hold at FF.
    * - ``desc_*``
      - ``clk``
      - input 320 ps, 0
-     - 86.0 ps
-     - 15.8 ps
-     - R29
+     - 78.8 ps
+     - 16.1 ps
+     - R78
    * - ``verd_*``
      - ``clk``
      - output 400 ps, 0
-     - 137.0 ps
-     - 64.5 ps
-     - R29
+     - 102.9 ps
+     - 60.2 ps
+     - R78
    * - ``s_axi_aclken``
      - ``clk``
      - input 200 ps, 0
-     - 312.8 ps
-     - 33.3 ps
-     - R29
+     - 235.6 ps
+     - 32.6 ps
+     - R78
    * - AXI4-Lite inputs
      - ``axi_clk``
      - input 880 ps, 0
-     - 145.1 ps
-     - 58.9 ps
-     - R29
+     - 115.2 ps
+     - 76.8 ps in ``func``, **-11.5 ps** in ``shift``
+     - R78
    * - AXI4-Lite outputs
      - ``axi_clk``
      - output 880 ps, 0
-     - 403.9 ps
-     - 58.2 ps
-     - R29
+     - 403.0 ps
+     - 58.5 ps
+     - R78
    * - ``rst_n``, ``s_axi_aresetn``
      -
      - 800 ps from the pin to the first synchronizer stage, no hold
-     - 495.2 ps
+     - 589.6 ps
      -
-     - R29
+     - R78
    * - ``scan_in`` in ``func``
      - ``clk``
      - input 300 ps, 0
-     - 82.1 ps
-     - 7.5 ps
-     - R29
+     - 62.7 ps
+     - 2.3 ps
+     - R78
    * - ``scan_out`` in ``func``
      - ``clk``
      - output 300 ps, 0
-     - 87.5 ps
-     - 59.6 ps
-     - R29
+     - 122.8 ps
+     - 66.6 ps
+     - R78
    * - ``scan_in`` in ``shift``
      - ``clk``, 10 ns
      - input 2,000 ps, 0
-     - 7,582.4 ps
-     - 7.4 ps
-     - R29
+     - 7,563.3 ps
+     - 3.0 ps
+     - R78
    * - ``scan_out`` in ``shift``
      - ``clk``, 10 ns
      - output 2,000 ps, 0
-     - 7,587.2 ps
-     - 59.6 ps
-     - R29
+     - 7,622.2 ps
+     - 65.9 ps
+     - R78
+
+The AXI4-Lite inputs miss hold in ``shift`` at FF on 5 endpoints, all of
+them ``s_axi_wdata`` bits into ``u_axi_regs.registers.request_wdata``, by
+7.4 to 11.5 ps (bits 27 and 14, R78). In R64's record the budget of these
+inputs is timed from a port register's clock and the capturing registers
+hang later, and the repair stage's own session did not see the miss (Open
+items). The closest hold at the
+ports in ``func`` is ``scan_in[27]`` into ``promotion_key[24]`` at 2.3 ps.
 
 The rows' budgets are internal to the block. Each row input and output is
 registered at the row's edge, and the row's constraints give the top's
@@ -275,17 +314,18 @@ share of each path across the channel.
 Power and IR drop
 -----------------
 
-The block is fed from bumps on M9 at a 40 um pitch, each on the centre of
-a strap of its net (64 points for VDD and 60 for VSS in the analysis).
-The drop ahead of the bumps is the chip's. Static IR drop is at most 3%
-per rail, of which 2.4% is the top's, from the bumps to each row's M6
-pins, and 0.6% each row's.
+The block is fed from bumps on M9 on a 40 um grid, each on the centre of
+a strap of its net, in four rows centred on the die's height (56 points
+for VDD and 56 for VSS in the analysis, R78). The drop ahead of the bumps
+is the chip's. Static IR drop is at most 3% per rail, of which 2.4% is
+the top's, from the bumps to each row's M6 pins, and 0.6% each row's.
 
 Power is that of the bench's sustained workload at 1.25 Gpps, at TT with
 extracted parasitics. Each row counts with its own run's power, and each
 SRAM with its Liberty power plus 2.5 mW for a two-port and 1.5 mW for a
 single-port macro. The SRAMs have only typical views, so both figures are
-estimates.
+estimates. The activity comes from a run without cell delays, so glitch
+power is left out.
 
 .. list-table::
    :header-rows: 1
@@ -296,40 +336,54 @@ estimates.
      - run
    * - block power at the workload
      -
-     - 708.2 mW
-     - R29 sign-off
+     - 306.0 mW (708.2 mW in R29, before the SRAM clocks were gated)
+     - R78 sign-off
+   * - of which the macros, the four rows included
+     -
+     - 277.9 mW
+     - R78 sign-off
    * - of which the four rows
      -
-     - 633.2 mW (158.3 mW each, 149.7 mW of it the 16 banks)
-     - R22 sign-off
+     - 233.1 mW (58.27 mW each)
+     - R76 sign-off
    * - of which the top's 8 SRAMs
      -
-     - 48.7 mW
-     - R29 sign-off
+     - 44.8 mW, the macros' 277.9 mW less the rows' 233.1 (30.8 mW of it
+       Liberty power in R78's instance report)
+     - R78 sign-off
    * - of which the top's clock, sequential and combinational cells
      -
-     - 9.9, 10.0 and 6.4 mW
-     - R29 sign-off
-   * - IR drop, VDD, bumps to row pins
+     - 11.6, 10.4 and 6.1 mW
+     - R78 sign-off
+   * - IR drop, VDD, at the top
      - 2.4%
-     - 5.62% (39.3 mV), at ``u_row0``
-     - R29 sign-off
-   * - IR drop, VSS, bumps to row pins
+     - 2.53% (17.7 mV), at ``u_color.u_threshold_committed``
+       (542.7, 4.2 um)
+     - R78 sign-off
+   * - IR drop, VSS, at the top
      - 2.4%
-     - 6.62% (46.3 mV), at ``u_row3``
-     - R29 sign-off
-   * - IR drop inside a row, VDD and VSS
+     - 2.71% (19.0 mV), at ``u_color.u_threshold_committed``
+       (542.7, 3.8 um)
+     - R78 sign-off
+   * - IR drop inside a row, VDD
      - 0.6%
-     - 0.53% (3.7 mV)
-     - R22 sign-off
+     - 0.400% (2.8 mV)
+     - R76 sign-off
+   * - IR drop inside a row, VSS
+     - 0.6%
+     - 0.595% (4.16 mV), at a bank clock buffer
+     - R76 sign-off
+
+The top's worst points are at the threshold macro in the strip's
+south-east corner, not at the rows' pins as in R29.
 
 Scan and test mode
 ------------------
 
-The block has full scan with SDFH flops stitched by location, 34 chains
-on ``scan_in[33:0]`` and ``scan_out[33:0]``. Chains 0 to 23 are the
+The block has full scan with SDFH flops stitched by location, 35 chains
+on ``scan_in[34:0]`` and ``scan_out[34:0]``. Chains 0 to 23 are the
 rows' own, six each in row order (0 to 5 in ``u_row0``), and chains 24 to
-33 are the top's. The kit's SDFH flops have only an inverted output, so a
+34 are the top's. The kit's SDFH flops have only an inverted output, so a
 chain passes a bit through unchanged or inverted, as the table gives. The
 chain order is in the delivered netlist. The block has no memory test, and the SRAMs are
 on no chain.
@@ -344,23 +398,23 @@ on no chain.
    * - 0, 1, 3, 4 of each row (0, 1, 3, 4, 6, 7, ... 22)
      - 225
      - inverted
-     - R29 scan shift simulation
+     - R80 scan shift simulation
    * - 2 and 5 of each row (2, 5, 8, ... 23)
      - 226
      - true
-     - R29 scan shift simulation
-   * - 24 to 32
-     - 692
-     - true
-     - R29 scan shift simulation
-   * - 33
-     - 693
+     - R80 scan shift simulation
+   * - 24, 25, 27, 29, 31, 33
+     - 651
      - inverted
-     - R29 scan shift simulation
-   * - all 34
-     - 12,329
+     - R80 scan shift simulation
+   * - 26, 28, 30, 32, 34
+     - 652
+     - true
+     - R80 scan shift simulation
+   * - all 35
+     - 12,574 (5,408 in the rows, 7,166 at the top)
      -
-     - R29 scan shift simulation
+     - R80 scan shift simulation
 
 The test sequence:
 
@@ -369,7 +423,7 @@ The test sequence:
    not change during shift.
 2. Set ``test_mode`` high. It bypasses both reset synchronizers and opens
    the AXI clock gate on every edge, so ``clk`` alone clocks every flop.
-3. Set ``scan_en`` high and shift at 100 MHz, 693 cycles for the longest
+3. Set ``scan_en`` high and shift at 100 MHz, 652 cycles for the longest
    chain. Inputs change and outputs are sampled within the budgets above.
 4. Take ``scan_en`` low for the capture cycles, with ``test_mode`` still
    high, then shift the response out while the next pattern goes in.
@@ -380,7 +434,9 @@ Only ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both
 high) are timed. A capture cycle, with ``test_mode`` high and
 ``scan_en`` low, is not a mode of the constraints and has not been
 timed. The scan shift simulation (every chain flushed, measured and
-checked with a random pattern) passes on R29's final netlists.
+checked with a random pattern) passes on the final netlists of R64 and
+the row (R80): the 35 chains hold all 12,574 flops of the top and the
+four rows, and the row's own 6 chains its 1,352.
 
 Resets
 ------
@@ -439,8 +495,31 @@ three, and new flops join existing clock leaves and scan chains.
        with OKAY; its address and fields join the Interface document with
        the ECO
 
-Neither ECO revision has been built yet. Their databases will stand
-beside the base's, and their views are made the same way (below).
+The state of each revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``sketch_row``
+     - ``policer``
+   * - base
+     - SIGNOFF PASS, 27 passed (R76, on R32's databases)
+     - routed (R64), SIGNOFF FAIL (R78)
+   * - base with ECO (a)
+     - built on R32's row (R77) and SIGNOFF PASS, 30 passed (R79): 117
+       cells added, 66 removed, 0 moved, equivalence proved, setup +5.2 ps
+       at SS, hold +6.6 ps at FF
+     - not applied, since the base is not signed off. The plan is 95
+       cells against R58's netlist (R67). Placed without routing, the
+       addend's bit 23 had +28.4 ps on estimated wires (R72)
+   * - base with both ECOs
+     - not applied
+     - not applied. The plan is 121 cells on R29's top (the R55 round),
+       not made again on the new netlist
+
+The ECO databases stand beside the base's, and their views are made the
+same way (below). No view of an ECO revision has been written yet.
 
 Delivered views
 ---------------
@@ -485,7 +564,10 @@ reference pin for every corner, the register nearest the mean arrival at
 all three, where the sign-off sessions choose one for each corner. Their
 source, with the reason for each exception, is ``constraints/``.
 
-Each view was compared with what the flow and sign-off wrote or read:
+R81 wrote the 13 views of each level, the top's from R64 and the row's
+from R32's databases, and both ``SHA256SUMS`` files check against them.
+We compared the views with what the flow and sign-off wrote or read, file
+against file:
 
 .. list-table::
    :header-rows: 1
@@ -495,30 +577,40 @@ Each view was compared with what the flow and sign-off wrote or read:
      - result
      - run
    * - Liberty, row
-     - the row's views that the top was built and signed off with
+     - the row's views that R78 timed the top with
      - equal at SS, TT and FF
-     - R22
+     - R81
    * - SPEF, both levels
-     - the flow's final SPEF and the sign-off extraction
+     - the flow's final SPEF and R78's and R76's extraction
      - equal but for the date line, at every corner
-     - R22, R29
+     - R81
    * - netlist without supplies, both levels
-     - the netlist that sign-off wrote
+     - the netlist that sign-off wrote (R78, R76)
      - equal
-     - R22, R29
+     - R81
+   * - netlist with supplies, both levels
+     - the powered netlist that sign-off wrote (R78, R76)
+     - equal but for the fill, tap and decap cells, which only the view
+       holds
+     - R81
    * - DEF and GDS, both levels
      - the flow's final DEF and GDS
      - equal
-     - R22, R29
+     - R81
    * - SDC, row, read back alone at each corner and mode
      - the row's sign-off slack
-     - setup and hold within 0.3 ps
+     - not read back on R32's row. On R22's row setup and hold came
+       within 0.3 ps
      - R22
    * - SDC, top
-     - not read back, since the top's database was opened once, for the
-       views
+     - not read back
      -
-     - R29
+     - R81
+   * - Liberty, top
+     - not compared with a flat timing of the top. The SS view's clock
+       tree arcs are not consistent (section Clocks)
+     -
+     - R81
 
 The kit's clock gates carry a condition on their falling clock arc, so
 under the ``shift`` mode's case analysis the timer passes no clock through
@@ -560,8 +652,8 @@ software watches SWEEP_BACKLOG and the error and promotion counters.
 Open items
 ----------
 
-Each item below is open in R29 and stands in the project's pending list
-or its run records.
+Each item below is open on R64's top and stands in the project's pending
+list or its run records.
 
 .. list-table::
    :header-rows: 1
@@ -570,47 +662,107 @@ or its run records.
      - limit
      - figure
      - run
-   * - setup, ``func``, SS (gather registers of row 0 and the color stage)
+   * - setup, ``func``, SS (row 0's packet level into the gather registers
+       of rows 0 and 1)
      - 0
-     - -42.8 ps, 38 endpoints, -785.9 ps in all
-     - R29 sign-off and flat timing
-   * - hold, every mode (a scan path of the rate table)
+     - -13.2 ps, 7 endpoints, -70.4 ps in all (-42.8 ps in R29)
+     - R78 sign-off
+   * - setup across the levels, ``func``, SS
+       (``u_exact_table.sweep_s3`` into row 3's clock gate enable through
+       a 44 fF wire and the row's input hold buffer, which the row's
+       timing view does not show)
      - 0
-     - -9.7 ps at FF, -7.6 at TT, -6.0 at SS
-     - R29 sign-off and flat timing
-   * - slew at SS
+     - -66.6 ps, -193.6 ps in all
+     - R80 own flat timing
+   * - hold, ``shift``, FF (``s_axi_wdata[14]`` into ``request_wdata[14]``)
+     - 0
+     - -11.5 ps, 5 endpoints
+     - R78 sign-off
+   * - hold across the levels, ``shift``, FF
+     - 0
+     - -7.3 ps, -28.1 ps in all
+     - R80 own flat timing
+   * - slew (the scan enable of ``u_desc_in.u_gate_launch_s2``'s clones,
+       whose driver has no stronger size)
      - 320 ps
-     - 15 pins over, worst 369.9 ps
-     - R29 sign-off
-   * - ``clk`` port registers from their mean, SS
-     - 40 ps
-     - 91.2 ps (``lookup_s1`` and five more)
-     - R29 sign-off
+     - 7 pins over at SS, 2 at TT, 3 at FF, worst 441.7 ps
+     - R78 sign-off
    * - ``clk`` insertion across the levels, SS
      - 595 ps
-     - 721.3 ps
-     - R29 own flat check
-   * - ``clk`` skew across the levels and at the top, SS
-     - 100 and 50 ps
-     - 348.5 ps
-     - R29 own flat check
+     - 634.1 ps
+     - R80 own flat check
+   * - ``clk`` skew at the top
+     - 50 ps
+     - 73.8 ps at SS, 64.7 ps at FF (across the levels 90.6 ps, which
+       passes)
+     - R80 own flat check
    * - IR drop at the top
      - 2.4%
-     - 5.62% VDD, 6.62% VSS
-     - R29 sign-off
+     - 2.53% VDD, 2.71% VSS at the south-east threshold macro
+     - R78 sign-off
    * - die area
      - 72,200 um²
-     - 97,656 um²
-     - R29
+     - 81,571 um² (least die with the upright 33.6 um macros 78,795 um²
+       at 4.14:1, R41)
+     - R78
    * - top utilization, die less the rows
      - 50%
-     - 19.3% (design review DR-6)
-     - R29 own script
+     - 31.3% routed (design review DR-6)
+     - R80 own script
+   * - repair stage after routing
+     - ends on its own
+     - stopped after three rounds (its session read +6.3 ps of hold, the
+       modes -10.0 ps in ``func`` and -24.5 ps in ``shift`` at FF), and its
+       second round's database was taken for the final stage outside the
+       flow, so ``make`` from a clean build stops there
+     - R64
+   * - SS clock tree arcs of the top's Liberty view
+     - consistent with the other corners
+     - min path 522.9 ps later than max path 402.0 ps (rise), not traced
+     - R81
+   * - IR drop inside a row, VSS
+     - 0.6%
+     - 0.595% (passes, at a bank clock buffer fed by one via stack)
+     - R76 sign-off
    * - capture cycle (``test_mode`` high, ``scan_en`` low)
      - timed
      - not timed
      -
-   * - ECO revisions
+   * - ECO (a) at the top
      - signed off
-     - not built
+     - not applied, plan 95 cells
+     - R67
+   * - ECO (b)
+     - signed off
+     - not applied at either level, plan 121 cells on R29's top, not
+       made again on the new netlist
+     - R29's top (the plans of the R55 round)
+   * - ``make signoff`` from a clean checkout
+     - runs
+     - not run
      -
+
+Items of the flow, the bench and the design that change nothing at the
+block's boundary are open too:
+
+* The route stage writes its database before its parasitics check, so
+  make deletes a failed route. The fix changes an input of the row's
+  stages and waits for the row's next rebuild, as does moving the top's
+  clock procs into ``flow/lib/clocks.tcl``.
+* The rules of ``flow/eco.mk`` go by file dates, not content hashes.
+* ECO (b)'s bench prints where a refusal racing a REFUSED clear is
+  counted, since the Interface document does not give the cycle in which
+  a clear acts.
+* Mutants: in the base row a bank read gate's enable stuck at 1 survives
+  and changes only power (R76). At the top ``exact_product.sv`` line 15
+  survives in every revision and cannot change a free decision (29 of 30
+  killed, R78).
+* The first synthesis gave 65,350 cells where the plan had 102,000, and
+  ``BUCKETS`` stays 2,048 (Specification, section Sizes from the first
+  synthesis).
+* A double error in an invalid exact way makes that way valid with
+  saturated levels, so a stale key can stay red until a flush
+  (Specification, section Errors).
+* The row's error injection fields feed only row word 5's read data,
+  which the top never reads. An injection shows at the top in ECC_CORR
+  and ECC_UNCORR.
