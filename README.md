@@ -141,8 +141,12 @@ The records of this round are `runs/r60_top_setup.rst`,
   acts.
 - Capture mode (`test_mode` high, `scan_en` low) is not a mode of the
   constraints and is untimed.
-- The integration notes carry R29's figures, marked as such; R78's are in
-  this README and `runs/r64_top_routed.rst`.
+- The integration notes carry R64, R76, R78, R80 and R81's figures. In the
+  top's slow timing view written by `make handoff` (R81) the shortest
+  clock path to the registers is longer than the longest (522.9 against
+  402.0 ps on rise), below the typical view's and R78's arrivals; the
+  cause was not traced, and the notes tell the chip team not to take the
+  slow clock latency from that view.
 - `make signoff` has not run from a clean checkout.
 - The first synthesis gave 65,350 cells where the plan had 102,000.
   `BUCKETS` stays 2,048 (specification, Sizes from the first synthesis).
