@@ -758,3 +758,14 @@ standard-cell area without taps, in um2.
      - n/r
      - n/r
      - R64 and R78: the top routed and signed off
+   * - R83
+     - 4392bca
+     - policer (R64), ECO (a)
+     - plan only against R64's final database
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - R65 to R75: ECO (a) on the signed-off row

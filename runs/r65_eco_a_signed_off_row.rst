@@ -190,3 +190,16 @@ What was not run
 * ``runs/signoff.csv`` holds R66's figures for the row of revision a;
   R75's lie within 2% of them.
 * ECO (b) was not rerun. Its patch changed only in its context lines.
+
+R83: the top's plan on R64
+--------------------------
+
+R83 ran the stage's plan (``PLAN_ONLY=1``) of revision a's top netlist
+against R64's final database, the routed top of R61's synthesis (commit
+4392bca). It counts 139 cells: 109 that rebuild named nets (106 and 3 in
+two rounds, the addend's bits 14 to 24 and ``target_forward_next[14]``),
+27 copied, 2 new registers and 1 inverter, with no register gone. R67's
+95 cells were counted against R58's netlist, whose addend had Brent-Kung
+carries; the Kogge-Stone carries of R61 take more cells to rebuild. The
+plan stays under the 150 allowed, with 11 to spare. The stage was not run
+past its plan.

@@ -83,7 +83,7 @@ ends `SIGNOFF FAIL` with four classes of misses left (run R78).
 | cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,156 at the top synthesized, 38,359 at the top routed, 72 SRAMs | R78, R80 |
 | ECO revisions, RTL | bench, coverage, mutants pass | base plus (a): policer 99.9% / 99.5%, 29 of 30 (R69); row 100% / 100%, 29 of 30 (R79); base plus both: policer 29 of 30 (R74) | R69, R74, R79 |
 | ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 30 passed; 117 added, 0 moved | R79 on R77 |
-| ECO (a) and (b), policer | SIGNOFF PASS | not applied: the base top is not signed off; plans 95 cells for (a) (R67), 121 for (b) (R29's top) | R67 |
+| ECO (a) and (b), policer | SIGNOFF PASS | not applied: the base top is not signed off; plan of (a) 139 cells on R64's top (R83; 95 on R58, R67), of (b) 121 on R29's top | R83, R67 |
 
 ## Open items
 
@@ -126,9 +126,12 @@ The records of this round are `runs/r60_top_setup.rst`,
 - The row's IR drop is 0.595% on VSS against 0.6% (R76): the worst point
   is a bank clock buffer in a 5.8 um gap fed by one via stack.
 - ECOs: (a) is signed off on the row (R79) but not applied at the top,
-  whose base is not signed off; its plan there is 95 cells (R67), and the
-  stage's first placement without routing left the addend's bit 23 at
-  +28.4 ps on estimated wires (R72). (b) plans 121 cells on R29's top and
+  whose base is not signed off. Its plan against R64's routed top is 139
+  cells of the 150 allowed (R83: 109 rebuilding named nets, 27 copied, 2
+  registers, 1 inverter), against 95 on R58's netlist (R67): the
+  Kogge-Stone addend of R61's synthesis takes more cells to rebuild in
+  its bits 14 to 24. On R58 the stage's placement without routing left
+  the addend's bit 23 at +28.4 ps on estimated wires (R72). (b) plans 121 cells on R29's top and
   has not been planned on the new netlist. `flow/eco.mk`'s rules go by
   file dates, not content hashes.
 - Mutants: the base row's bank read gate enable stuck at 1 survives (power
