@@ -510,9 +510,10 @@ The state of each revision:
      - built on R32's row (R77) and SIGNOFF PASS, 30 passed (R79): 117
        cells added, 66 removed, 0 moved, equivalence proved, setup +5.2 ps
        at SS, hold +6.6 ps at FF
-     - not applied, since the base is not signed off. The plan is 95
-       cells against R58's netlist (R67). Placed without routing, the
-       addend's bit 23 had +28.4 ps on estimated wires (R72)
+     - not applied, since the base is not signed off. The plan is 139
+       cells against R64's routed top (R83; 95 against R58's netlist,
+       R67). Placed without routing on R58, the addend's bit 23 had
+       +28.4 ps on estimated wires (R72)
    * - base with both ECOs
      - not applied
      - not applied. The plan is 121 cells on R29's top (the R55 round),
@@ -730,8 +731,8 @@ list or its run records.
      -
    * - ECO (a) at the top
      - signed off
-     - not applied, plan 95 cells
-     - R67
+     - not applied, plan 139 cells against R64
+     - R83
    * - ECO (b)
      - signed off
      - not applied at either level, plan 121 cells on R29's top, not
