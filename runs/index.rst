@@ -769,3 +769,14 @@ standard-cell area without taps, in um2.
      - n/r
      - n/r
      - R65 to R75: ECO (a) on the signed-off row
+   * - R82
+     - d3d43ff
+     - policer (R64)
+     - whole sign-off, SIGNOFF OPEN (26 passed; open ir, slack, electrical, goals)
+     - -13.2
+     - -70.4
+     - -11.5 (FF, shift)
+     - 0
+     - 0
+     - 5,980.3
+     - R64 and R78: the top routed and signed off

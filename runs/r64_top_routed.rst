@@ -181,6 +181,15 @@ simulation on the final netlists of both levels passed: the top's 35
 chains hold all 12,574 flops of the top and the four rows, the row's 6
 chains its 1,352.
 
+R82: sign-off again with the pending list mended
+-------------------------------------------------
+
+R82 ran ``signoff run signoff/policer.toml -j 6`` on the same databases
+with the port-skew row taken out and the slew row naming every corner
+(commit d3d43ff, 23 min 29 s): ``SIGNOFF OPEN``, 26 passed; open ir,
+slack, electrical and goals, with R78's figures, and its record check
+passed against R78's recorded figures.
+
 What is open
 ------------
 

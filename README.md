@@ -26,7 +26,9 @@ is in `doc/images/sketch_row_place.png`, the top's placement (R50) in
 
 The design is **not signed off**. The row, `sketch_row`, is signed off;
 the top, `policer`, is routed on the new outline and its sign-off run
-ends `SIGNOFF FAIL` with four classes of misses left (run R78).
+ends `SIGNOFF OPEN`, 26 passed, with setup, hold, slew, IR drop and die
+area open (run R82, on R64's databases at commit d3d43ff; R78 before it
+gave `SIGNOFF FAIL` on two pending rows that no longer matched).
 
 - `sketch_row`: **SIGNOFF PASS**, 27 passed and its figures recorded
   (run R76, commit 310f430, on R32's databases): setup +7.1 ps at SS,
@@ -70,7 +72,7 @@ ends `SIGNOFF FAIL` with four classes of misses left (run R78).
 | setup, policer placed (SS) | WNS no worse than -40 ps | +0.1 ps | R61, f9036c8 |
 | global route, policer | no overflow, timing nearly met | overflow 0; setup -8.0 ps, hold +9.6 ps | R61, f9036c8 |
 | detailed route, policer | no violations | 0 violations after eight passes (1 h 22 min, 10 threads) | R64, 247e219 |
-| policer sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 24 passed; failed clocks (a pending row with nothing under it, since removed) and electrical (slew at TT and FF); open ir, slack, goals | R78, e0cff4c |
+| policer sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 26 passed; open ir, slack, electrical, goals; record within its limits of R78's figures (R78 before the pending list's fix: SIGNOFF FAIL, 24 passed) | R82, d3d43ff; R78, e0cff4c |
 | setup / hold, policer (sign-off) | met | -13.2 ps at SS / -11.5 ps at FF in shift | R78 |
 | slew, policer | 320 ps | 7 pins over at SS, worst 441.7 ps at a cloned gate's scan enable | R78 |
 | port skew, policer | 40 ps (clk), 80 ps (axi_clk) | 21.7 ps, 3.0 ps | R78 |
@@ -95,7 +97,7 @@ The records of this round are `runs/r60_top_setup.rst`,
 `runs/r50_top_reshaped.rst`, `runs/r51_top_setup.rst` and
 `runs/r55_eco_a_trial.rst`.
 
-- The top is not signed off (R78). Setup -13.2 ps at SS: row 0's packet
+- The top is not signed off (R82: `SIGNOFF OPEN`). Setup -13.2 ps at SS: row 0's packet
   level into the gather registers of rows 0 and 1, with the row's pin fed
   at 434.3 ps and the gather registers at 555.7 ps. Flat, across the
   levels, `u_exact_table.sweep_s3` into row 3's clock gate enable misses
