@@ -197,7 +197,14 @@ What is open
   (-66.6 ps). The row's pins are fed at 434.3 ps and the gather registers
   at 555.7 ps, so a path from a row to the top has about 120 ps less than
   a cycle before its logic. A repeater at row 3's input and the row pins'
-  feed are the next steps; no useful skew was tried.
+  feed are the next steps; no useful skew was tried. Read on R64's final
+  database in a timing session of its own: the paths out of the gather
+  registers have 352 ps of setup slack at SS and their data inputs 89 ps
+  of hold at FF, but their scan inputs only 12.9 ps
+  (``gather_byte_level_s12[0]/SI``), so a clock delay of the 13.2 ps
+  needed would take hold buffers on that scan path with it. A trial that
+  inserts such a delay did not run (the script found no clock root by the
+  name it looked for).
 * The repair stage's view of hold on input ports, the scan enable's slew
   into the cloned gates, and the stage's stop.
 * Insertion 634.1 ps against 595 and top skew 73.8 ps against 50 on the
