@@ -595,16 +595,25 @@ levels.
   latency *T*, and each row's pin to *T* less the row's own insertion,
   the middle of the clock tree arcs of the row's slow view. The gated
   registers are the slowest branch, so *T* is the median of the gates'
-  registers' mean arrival, and every other group is delayed to it by
-  buffers in front of its root. The arrivals are read on wires estimated
-  on M5 (run R50). Reading them on globally routed wires in the tree
+  registers' mean arrival, raised by at most 15 ps to the latest gate
+  that no pad can bring in, and every other group is delayed to it by
+  buffers in front of its root. The rows are padded first, since their
+  pads unload the branch nets. Each register root is padded until its
+  latest leaf reaches *T*, and the earlier leaves and the gates get pads
+  of their own, fitted in whole buffers and then in the pad buffers'
+  masters. A register more than 50 um from its leaf hangs, through a
+  buffer beside it, one level up. The arrivals are read on wires
+  estimated on M6 and M7, the layers of the long nets: on M5 the gate
+  roots' loads moved 24 ps apart from the estimate to the global route
+  (runs HC13 to HC16). Reading them on globally routed wires in the tree
   stage, with a buffer beside each SRAM clock pin behind its own gate,
   was tried in run R44 (commit d4694f4) and is not in the flow, since its
   global route came out at -56.3 ps against R50's -41.5 ps and still
   missed the insertion limit.
 * Clock gates are fed in two levels from their root and sit beside their
   registers: a gate whose registers lie more than 25 um apart along the
-  strip is cloned for each group. The gates are LVT, like the clock
+  strip is cloned for each group, and a gate more than 25 um from its
+  registers moves beside them. The gates are LVT, like the clock
   buffers. The AXI clock gate stays one cell, since ``axi_clk`` is defined
   on its output.
 * One use of useful skew at the top: the two gather gates

@@ -129,6 +129,215 @@ proc pad_by_step {pin now target step buffer name} {
     return [expr {max($count, 0)}]
 }
 
+# The pad that drives a pin is tried in each of some masters, and the one
+# that brings the mean arrival at some sinks nearest to a target is kept.
+# A pin without a pad in front of it is left. Returns the master kept.
+proc tune_last_pad {sinks pin target masters} {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match *_pad* [[$driver getInst] getName]]} {
+        return ""
+    }
+    set inst [[$driver getInst] getName]
+    set best ""
+    set best_error 1e9
+    foreach master $masters {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        estimate_parasitics -placement
+        set error [expr {abs([mean_arrival $sinks] - $target)}]
+        if {$error < $best_error} {
+            set best $master
+            set best_error $error
+        }
+    }
+    replace_cell $inst [lindex [get_lib_cells */$best] 0]
+    estimate_parasitics -placement
+    return $best
+}
+
+# The clock input of a gate, or of a buffer of a tree.
+proc clock_input {inst_name} {
+    if {[[[ord::get_db_block] findInst $inst_name] findITerm CLK] ne "NULL"} {
+        return CLK
+    }
+    return A
+}
+
+# The change in the mean arrival behind a pad when the pad takes each of
+# some masters, the median over a few pads in front of gates, in ps. Only
+# a pad that another pad drives is sampled, since a pad on a shared net
+# also moves its neighbours. Every pad goes back to its own master.
+proc pad_master_deltas {gate_sinks masters count} {
+    set block [ord::get_db_block]
+    set samples {}
+    dict for {gate sinks} $gate_sinks {
+        set driver [[[$block findInst $gate] findITerm [clock_input $gate]] getNet]
+        set driver [$driver getFirstOutput]
+        if {$driver eq "NULL" || ![string match *_pad* [[$driver getInst] getName]]} continue
+        set above [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+        if {$above ne "NULL" && [string match *_pad* [[$above getInst] getName]]} {
+            lappend samples [list [[$driver getInst] getName] $sinks]
+        }
+        if {[llength $samples] >= $count} break
+    }
+    set changes {}
+    foreach sample $samples {
+        lassign $sample inst sinks
+        set own [[[$block findInst $inst] getMaster] getName]
+        estimate_parasitics -placement
+        set before [mean_arrival $sinks]
+        foreach master $masters {
+            replace_cell $inst [lindex [get_lib_cells */$master] 0]
+            estimate_parasitics -placement
+            dict lappend changes $master [expr {[mean_arrival $sinks] - $before}]
+        }
+        replace_cell $inst [lindex [get_lib_cells */$own] 0]
+    }
+    estimate_parasitics -placement
+    set deltas {}
+    dict for {master values} $changes {
+        set values [lsort -real $values]
+        dict set deltas $master [lindex $values [expr {[llength $values] / 2}]]
+    }
+    return $deltas
+}
+
+# Each gate, or buffer of a register tree, gets the pads and pad masters
+# whose measured changes in delay bring its registers' mean arrival
+# nearest to a target: its own pads, one more or one fewer, each pad but
+# the first taking in turn the master that leaves the least error. The
+# first pad stays the buffer's master, since it loads a net that other
+# gates share: changing every pad's master moved whole feeds, and two
+# passes left the gates 29 ps apart (run HC15). Every mean is read before
+# the first change. Returns the numbers of pads added, removed and given
+# another master.
+proc fit_gate_pads {gate_sinks target step deltas buffer name} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set plans {}
+    dict for {gate sinks} $gate_sinks {
+        set pads 0
+        set need [expr {$target - [mean_arrival $sinks]}]
+        set pin [[$block findInst $gate] findITerm [clock_input $gate]]
+        while {1} {
+            set driver [[$pin getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match ${name}_pad* [[$driver getInst] getName]]} break
+            incr pads
+            set master [[[$driver getInst] getMaster] getName]
+            if {[dict exists $deltas $master]} {
+                set need [expr {$need + [dict get $deltas $master]}]
+            }
+            set pin [[$driver getInst] findITerm A]
+        }
+        set best_error 1e9
+        foreach count [list $pads [expr {$pads + 1}] [expr {$pads - 1}]] {
+            if {$count < 0} continue
+            set rest [expr {$need - ($count - $pads) * $step}]
+            set masters {}
+            for {set index 1} {$index < $count} {incr index} {
+                set choice ""
+                set choice_error 1e9
+                dict for {master delta} $deltas {
+                    if {abs($rest - $delta) < $choice_error} {
+                        set choice $master
+                        set choice_error [expr {abs($rest - $delta)}]
+                    }
+                }
+                if {$choice eq ""} break
+                lappend masters $choice
+                set rest [expr {$rest - [dict get $deltas $choice]}]
+            }
+            if {$count > 0} {
+                lappend masters $buffer
+            }
+            if {abs($rest) < $best_error - 0.5} {
+                set best_error [expr {abs($rest)}]
+                set best [list $count $masters]
+            }
+        }
+        lappend plans [list $gate $pads {*}$best]
+    }
+
+    set added 0
+    set removed 0
+    set changed 0
+    foreach plan $plans {
+        lassign $plan gate pads count masters
+        set clock_iterm [[$block findInst $gate] findITerm [clock_input $gate]]
+        if {$count < $pads} {
+            set pad_net [$clock_iterm getNet]
+            set pad [[$pad_net getFirstOutput] getInst]
+            set above [[$pad findITerm A] getNet]
+            $clock_iterm disconnect
+            $clock_iterm connect $above
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $pad_net
+            incr removed
+        }
+    }
+    estimate_parasitics -placement
+    foreach plan $plans {
+        lassign $plan gate pads count masters
+        if {$count > $pads} {
+            incr added [pad_by_step [sta::find_pin $gate/[clock_input $gate]] 0.0 $step $step $buffer $name]
+        }
+    }
+    foreach plan $plans {
+        lassign $plan gate pads count masters
+        set pin [[$block findInst $gate] findITerm [clock_input $gate]]
+        foreach master $masters {
+            set pad [[[$pin getNet] getFirstOutput] getInst]
+            if {[[$pad getMaster] getName] ne $master} {
+                replace_cell [$pad getName] [lindex [get_lib_cells */$master] 0]
+                incr changed
+            }
+            set pin [$pad findITerm A]
+        }
+    }
+    estimate_parasitics -placement
+    return [list $added $removed $changed]
+}
+
+# Gates whose registers' mean arrival is more than half a step from a
+# target get pads added in front of their clock pin, or lose pads that an
+# earlier pass put there, by the rounded number of steps. Returns the
+# numbers of pads added and removed.
+proc trim_gate_pads {gate_sinks target step buffer name} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set counts {}
+    dict for {gate sinks} $gate_sinks {
+        dict set counts $gate [expr {int(round(($target - [mean_arrival $sinks]) / $step))}]
+    }
+
+    # Removals first, since the resizer inserts only on fresh estimates
+    set removed 0
+    dict for {gate count} $counts {
+        set clock_iterm [[$block findInst $gate] findITerm [clock_input $gate]]
+        while {$count < 0} {
+            set pad_net [$clock_iterm getNet]
+            set pad [$pad_net getFirstOutput]
+            if {$pad eq "NULL" || ![string match ${name}_pad* [[$pad getInst] getName]]} break
+            set pad [$pad getInst]
+            set above [[$pad findITerm A] getNet]
+            $clock_iterm disconnect
+            $clock_iterm connect $above
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $pad_net
+            incr removed
+            incr count
+        }
+    }
+    estimate_parasitics -placement
+    set added 0
+    dict for {gate count} $counts {
+        if {$count > 0} {
+            incr added [pad_by_step [sta::find_pin $gate/[clock_input $gate]] 0.0 [expr {$count * $step}] $step $buffer $name]
+        }
+    }
+    estimate_parasitics -placement
+    return [list $added $removed]
+}
+
 # Each macro's detached clock pins get a buffer beside them, on the net
 # that feeds the leaf buffer nearest to them under the net that they came
 # from, or on that net itself where it has no buffer. Every buffer under
@@ -182,7 +391,7 @@ proc hang_on_leaves {detached buffer name} {
 # clone for each further group of them within that span, at the group's
 # centre, with the same clock, enable and test enable. The gate keeps the
 # group nearest to it and moves to that group's centre. The gates named in
-# keep are left whole. Returns the number of clones.
+# keep are left whole. Returns the numbers of clones and of gates moved.
 proc clone_far_gates {master_pattern span keep} {
     set block [ord::get_db_block]
     set limit [ord::microns_to_dbu $span]
@@ -193,6 +402,7 @@ proc clone_far_gates {master_pattern span keep} {
         }
     }
     set clones 0
+    set moved 0
     foreach gate $gates {
         set output [[$gate findITerm GCLK] getNet]
         if {$output eq "NULL"} continue
@@ -216,7 +426,24 @@ proc clone_far_gates {master_pattern span keep} {
             lappend group $sink
         }
         lappend groups $group
-        if {[llength $groups] < 2} continue
+
+        # A gate with one group moves beside it when it sits further away
+        # than the span: one placed at 287 um, 68 um from its registers,
+        # took the column east of theirs (R111's placement, run HC13).
+        if {[llength $groups] < 2} {
+            set x 0.0
+            set y 0.0
+            foreach sink $group {
+                set x [expr {$x + [lindex $sink 0] / double([llength $group])}]
+                set y [expr {$y + [lindex $sink 1] / double([llength $group])}]
+            }
+            lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
+            if {abs($x - $gate_x) + abs($y - $gate_y) > $limit} {
+                $gate setLocation [expr {round($x)}] [expr {round($y)}]
+                incr moved
+            }
+            continue
+        }
 
         # Group centres
         lassign [$gate getLocation] gate_x gate_y
@@ -263,7 +490,7 @@ proc clone_far_gates {master_pattern span keep} {
             incr clones
         }
     }
-    return $clones
+    return [list $clones $moved]
 }
 
 # The timer's pins in groups along x, each within a span and of at most a

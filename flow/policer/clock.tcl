@@ -50,7 +50,8 @@ detach_clock_pins $rows {clk}
 # R41). Each group of a gate's registers within 25 um gets a gate of its
 # own beside it. The AXI clock gate stays whole, since the constraints
 # define axi_clk on its output.
-puts "clock gates cloned: [clone_far_gates ICG* 25.0 {u_clock_reset.axi_clock_gate.u_cell}]"
+lassign [clone_far_gates ICG* 25.0 {u_clock_reset.axi_clock_gate.u_cell}] clones moved
+puts "clock gates cloned: $clones, moved beside their registers: $moved"
 
 # LVT GATES
 # The gates pass the clock, so they take the clock buffers' flavour.
@@ -223,6 +224,33 @@ foreach row $rows column $columns {
     [[$block findInst $row] findITerm clk] connect [$block findNet [dict get $branch_nets $column]]
 }
 set_propagated_clock [all_clocks]
+
+# FAR REGISTERS
+# A register more than 50 um from the leaf buffer that the builder gave it
+# hangs, through a buffer beside it, on the net that feeds that leaf. The
+# verdict register at the east end sat 82 um from its leaf at 105 ps of
+# slew, 21 ps after its column's registers (R111's placement, run HC13).
+set far_span [ord::microns_to_dbu 50.0]
+set far 0
+foreach column $columns {
+    set root [$block findInst [dict get $root_buffers $column registers]]
+    foreach sink [tree_sinks [[$root findITerm Y] getNet] BUF*] {
+        set pin [sta::find_pin $sink]
+        set iterm [sta::sta_to_db_pin $pin]
+        set leaf [[[$iterm getNet] getFirstOutput] getInst]
+        if {$leaf eq $root} continue
+        lassign [$iterm getAvgXY] found x y
+        lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
+        if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $far_span} continue
+        $iterm disconnect
+        $iterm connect [[$leaf findITerm A] getNet]
+        estimate_parasitics -placement
+        insert_buffer -buffer_cell $clock_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
+            -location [beside_pin [$iterm getInst] $iterm] -buffer_name clock_far_register -net_name clock_far_register_net
+        incr far
+    }
+}
+puts "far registers hung one level up: $far"
 estimate_parasitics -placement
 
 # ONE LATENCY
@@ -233,6 +261,13 @@ estimate_parasitics -placement
 # earlier group is then delayed by buffers in front of its root until it
 # is within half a buffer of the target. All arrivals are the slow
 # corner's, late, with estimated wires.
+# The balance and the rest of the stage estimate the clock wires on M6
+# and M7. The long nets below go there, and estimated on M5 the gate
+# roots' far loads came 7 ps later and their near loads 5 ps earlier than
+# at global route, 24 ps apart over the gates' groups (R111). The trees
+# below the gates are short, so their wires' layer matters little.
+set_wire_rc -clock -layers {M6 M7}
+estimate_parasitics -placement
 set gate_sinks {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -244,9 +279,16 @@ foreach inst [$block getInsts] {
     }
 }
 set register_sinks {}
+set leaf_sinks {}
 foreach column $columns {
     set root [$block findInst [dict get $root_buffers $column registers]]
     dict set register_sinks $column [tree_sinks [[$root findITerm Y] getNet] BUF*]
+    set groups {}
+    foreach sink [dict get $register_sinks $column] {
+        set leaf [[[[sta::sta_to_db_pin [sta::find_pin $sink]] getNet] getFirstOutput] getInst]
+        dict lappend groups [$leaf getName] $sink
+    }
+    dict set leaf_sinks $column $groups
 }
 set gate_latencies {}
 dict for {gate sinks} $gate_sinks {
@@ -272,19 +314,63 @@ dict for {gate sinks} $gate_sinks {
 }
 puts "clock gates moved one level up: $moved"
 
-set steps {}
-dict for {column sinks} $register_sinks {
-    set root [sta::find_pin [dict get $root_buffers $column registers]/A]
-    lassign [pad_to_target $sinks $root $target $clock_buffer clock_registers_${column} 15.0] count step
-    lappend steps $step
-    puts "column $column registers: $count pad buffers"
+# Pads only delay, so a gate left after the target raises it, by at most
+# the 15 ps that a gate may keep without moving. Such a gate came 13 ps
+# after the median, 68 um from its feed (R111's placement, run HC13).
+# Uncapped, one gate raised the target by 35 ps (run HC14).
+estimate_parasitics -placement
+set latest_gate ""
+set latest [expr {$target - 1.0}]
+dict for {gate sinks} $gate_sinks {
+    if {[mean_arrival $sinks] > $latest} {
+        set latest_gate $gate
+        set latest [mean_arrival $sinks]
+    }
 }
+set target [expr {min(max($target, $latest), $target + 15.0)}]
+puts [format "clock target latency %.1f ps after the moves, latest gate %s at %.1f ps" $target $latest_gate $latest]
+
+# The last pad of each row and register root, and the pads of a gate but
+# the first, take the master whose delay lands nearest to the target. A whole pad is
+# 23 ps, so the groups were up to 12 ps off the target besides what the
+# count missed.
+set pad_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Rows first, since a pad in front of a row pin unloads its branch net:
+# padded after the register roots, the rows left every column's ungated
+# registers 12 to 29 ps under the target (R111's tree).
 foreach row $rows {
-    lassign [pad_to_target [list $row/clk] [sta::find_pin $row/clk] [expr {$target - $row_latency}] $clock_buffer clock_row 15.0] count step
-    puts "$row: $count pad buffers"
+    set pin [sta::find_pin $row/clk]
+    lassign [pad_to_target [list $row/clk] $pin [expr {$target - $row_latency}] $clock_buffer clock_row 15.0] count
+    set master [tune_last_pad [list $row/clk] $pin [expr {$target - $row_latency}] $pad_masters]
+    puts [format "%s: %d pad buffers, last %s, pin at %.1f ps" $row $count $master [arrival $row/clk]]
 }
 
-# The gates are delayed by the mean step measured on the registers' roots.
+# Each column's root is padded until its latest leaf buffer's registers
+# reach the target, and the earlier leaves are padded below as the gates
+# are. The builder's leaves under one root came up to 30 ps apart, a leaf
+# of 6 registers beside one of 15 over 110 um in column 3 (R111).
+set steps {}
+dict for {column sinks} $register_sinks {
+    set latest_leaf {}
+    set latest_mean -1e9
+    dict for {leaf leaf_registers} [dict get $leaf_sinks $column] {
+        if {[mean_arrival $leaf_registers] > $latest_mean} {
+            set latest_leaf $leaf_registers
+            set latest_mean [mean_arrival $leaf_registers]
+        }
+    }
+    set root [sta::find_pin [dict get $root_buffers $column registers]/A]
+    lassign [pad_to_target $latest_leaf $root $target $clock_buffer clock_registers_${column} 15.0] count step
+    lappend steps $step
+    set master [tune_last_pad $latest_leaf $root $target $pad_masters]
+    puts [format "column %s registers: %d pad buffers, last %s, latest leaf %.1f ps, mean %.1f ps" $column $count $master \
+        [mean_arrival $latest_leaf] [mean_arrival $sinks]]
+}
+
+# The gates are delayed by the mean step measured on the registers' roots,
+# then timed again and set to the nearest step twice, since a pad in front
+# of one gate changes the load on its neighbours' feed.
 set step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
 estimate_parasitics -placement
 set early {}
@@ -297,6 +383,49 @@ dict for {gate now} $early {
 }
 estimate_parasitics -placement
 puts [format "clock gates: %d pad buffers of %.1f ps" $padded $step]
+foreach pass {1 2} {
+    lassign [trim_gate_pads $gate_sinks $target $step $clock_buffer clock_gate] added removed
+    puts "clock gates, pass $pass: $added pad buffers added, $removed removed"
+}
+set deltas [pad_master_deltas $gate_sinks $pad_masters 4]
+puts "pad masters' change in delay: $deltas"
+foreach pass {1 2} {
+    lassign [fit_gate_pads $gate_sinks $target $step $deltas $clock_buffer clock_gate] added removed changed
+    puts "clock gates, fit $pass: $added pad buffers added, $removed removed, $changed of another master"
+}
+set means {}
+dict for {gate sinks} $gate_sinks {
+    lappend means [mean_arrival $sinks]
+}
+puts [format "clock gates: registers' means %.1f to %.1f ps" [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+
+set leaves {}
+dict for {column leaf_groups} $leaf_sinks {
+    dict for {leaf sinks} $leaf_groups {
+        if {$leaf ne [dict get $root_buffers $column registers]} {
+            dict set leaves $leaf $sinks
+        }
+    }
+}
+estimate_parasitics -placement
+set early {}
+dict for {leaf sinks} $leaves {
+    dict set early $leaf [mean_arrival $sinks]
+}
+set padded 0
+dict for {leaf now} $early {
+    incr padded [pad_by_step [sta::find_pin $leaf/A] $now $target $step $clock_buffer clock_leaf]
+}
+puts "register leaves: $padded pad buffers"
+foreach pass {1 2} {
+    lassign [fit_gate_pads $leaves $target $step $deltas $clock_buffer clock_leaf] added removed changed
+    puts "register leaves, fit $pass: $added pad buffers added, $removed removed, $changed of another master"
+}
+set means {}
+dict for {leaf sinks} $leaves {
+    lappend means [mean_arrival $sinks]
+}
+puts [format "register leaves: means %.1f to %.1f ps" [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 
 # SRAMS ON THE TREE
 # Each SRAM's clock pins hang, through a buffer beside them, on the net
