@@ -603,9 +603,9 @@ levels.
   of their own, fitted in whole buffers and then in the pad buffers'
   masters. A register more than 50 um from its leaf hangs, through a
   buffer beside it, one level up. The arrivals are read on wires
-  estimated on M6 and M7, the layers of the long nets: on M5 the gate
-  roots' loads moved 24 ps apart from the estimate to the global route
-  (runs HC13 to HC16). Reading them on globally routed wires in the tree
+  estimated on M6 and M7, the layers of the long nets, since on M5 the
+  gate roots' loads moved 24 ps apart between the estimate and the
+  global route (runs HC13 to HC16). Reading them on globally routed wires in the tree
   stage, with a buffer beside each SRAM clock pin behind its own gate,
   was tried in run R44 (commit d4694f4) and is not in the flow, since its
   global route came out at -56.3 ps against R50's -41.5 ps and still

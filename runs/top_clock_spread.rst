@@ -1,4 +1,4 @@
-HC13 to HC16: the spread of the top's clock sinks
+HC13 to HC17: the spread of the top's clock sinks
 =================================================
 
 The project's clock check limits the spread of ``clk`` arrivals over the
@@ -182,8 +182,8 @@ earlier records.
   gates' means spread over 493.3 to 522.7 ps (late), since a pad on a
   shared feed moves its neighbours too.
 - HC16: HC15 with the first pad of each gate kept as it is and the far
-  gates moved beside their registers (ten of them). This is the flow as
-  committed.
+  gates moved beside their registers (ten of them). HC17 is the same
+  flow with comments edited.
 
 .. list-table:: SS, midpoint, ``clk`` at the top (ps); setup and hold from the stages' summaries
    :header-rows: 1
@@ -258,8 +258,9 @@ about 20 minutes against R111's 10, most of it in timing each master of
 the rows' and register roots' last pads and of the sampled gate pads.
 
 The comments and one variable's name in ``flow/policer/clock.tcl`` were
-edited after HC16, so HC16's database was made by the committed flow but
-its hash in our build no longer matches the file. We rewrote no hash.
+edited after HC16. HC17 ran both stages again with the flow as committed
+and gave HC16's figures to the last digit (27.2 ps at global route,
+setup +2.2 ps, hold +7.5 ps), so no hash was rewritten by hand.
 
 Not run or not checked
 ----------------------
