@@ -178,6 +178,20 @@ eco-scan-a-top eco-scan-b-top: eco-scan-%-top: build/eco_%/policer/9_final.odb b
 eco-scan: eco-scan-a-row eco-scan-a-top eco-scan-b-top
 .PHONY: eco-scan eco-scan-a-row eco-scan-a-top eco-scan-b-top
 
+# CLOCK LEAF CHECK
+# The ECO stage stops when a new register is off the clock leaves. It must
+# do so for ECO (a)'s register of the exact table moved to the input net
+# of the nearest clock gate.
+ECO_CLOCK_CASE_DB ?= build/eco_a/policer/9_final.odb
+ECO_CLOCK_CASE := build/eco_case
+eco-clock-fails: $(ECO_CLOCK_CASE_DB) $(ECO_ROW_VIEWS) $(KIT_LIBS)
+	rm -rf $(ECO_CLOCK_CASE) && mkdir -p $(ECO_CLOCK_CASE)
+	! LEVEL=policer DB=$(ECO_CLOCK_CASE_DB) REGISTER='u_exact_table.length_s5\[14\]' ROW_VIEWS=build/eco_a/sketch_row/abstract \
+		$(OPENROAD) -log $(ECO_CLOCK_CASE)/clock_leaf.log tests/cases/eco_clock/gate_input.tcl > $(ECO_CLOCK_CASE)/clock_leaf.out 2>&1
+	grep 'length_s5.*is no register leaf, it feeds .* of the clock network' $(ECO_CLOCK_CASE)/clock_leaf.out
+	@echo "the ECO stage's clock leaf check fails on a new register at a clock gate's input, as it must"
+.PHONY: eco-clock-fails
+
 # SIGN-OFF OF THE ECO REVISIONS
 eco-signoff: eco
 	status=0; \

@@ -931,21 +931,31 @@ proc eco_free_run {freed target_x target_y width margin} {
 }
 
 # CLOCK AND SCAN
-# A new register takes the clock leaf of the nearest register that shares
-# its clock in the new netlist.
+# A new register takes the clock leaf of the nearest register of the
+# database that shares its clock in the new netlist. A leaf is a net that a
+# cell of the clock network drives and whose loads are registers alone. A
+# clock gate shares the ungated clock in the new netlist too, and taking
+# its input net put three registers of ECO (b) on the net that feeds a
+# gate, ahead of every leaf (run HE15).
 proc eco_clock {new_cells} {
     set block [ord::get_db_block]
+    set network [dict create]
+    foreach name [clock_network_cells] {
+        dict set network $name 1
+    }
     dict for {name clock} $::eco_new_flops {
         set inst [$block findInst $name]
         lassign [$inst getLocation] x y
         set best ""
         set best_distance 1e18
         dict for {other cell} $new_cells {
-            if {$other eq $name} continue
+            if {$other eq $name || [dict exists $network $other]} continue
             set pins [lindex $cell 1]
             if {![dict exists $pins CLK] || [dict get $pins CLK] ne $clock} continue
             set sibling [$block findInst $other]
             if {$sibling eq "NULL" || [dict exists $::eco_new_flops $other]} continue
+            set sibling_clock [$sibling findITerm CLK]
+            if {$sibling_clock eq "NULL" || [eco_leaf_fault [$sibling_clock getNet] $network] ne ""} continue
             lassign [$sibling getLocation] other_x other_y
             set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
             if {$distance < $best_distance} {
@@ -954,13 +964,62 @@ proc eco_clock {new_cells} {
             }
         }
         if {$best eq ""} {
-            error "$name: no register of the database shares its clock $clock"
+            error "$name: no register of the database on a clock leaf shares its clock $clock"
         }
         set leaf [[$best findITerm CLK] getNet]
         [$inst findITerm CLK] connect $leaf
         dict set ::eco_touched [$leaf getName] 1
         puts "eco: $name on clock leaf [$leaf getName] of [$best getName], [format %.1f [ord::dbu_to_microns [expr {int($best_distance)}]]] um away"
     }
+}
+
+# Why a net is no register clock leaf, or nothing if it is one: a cell of
+# the clock network (the names in network) drives it, and every load is a
+# register's clock pin.
+proc eco_leaf_fault {net network} {
+    if {$net eq "NULL"} {
+        return "no net"
+    }
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver [$inst getName]
+        } elseif {[dict exists $network [$inst getName]]} {
+            return "it feeds [$inst getName] ([[$inst getMaster] getName]) of the clock network"
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            incr registers
+        }
+    }
+    if {$driver eq "" || ![dict exists $network $driver]} {
+        return "no cell of the clock network drives it"
+    }
+    if {!$registers} {
+        return "it reaches no register"
+    }
+    return ""
+}
+
+# Every new register must sit on a clock leaf; the stage stops otherwise.
+proc eco_check_clock_leaves {names} {
+    set block [ord::get_db_block]
+    set network [dict create]
+    foreach name [clock_network_cells] {
+        dict set network $name 1
+    }
+    set faults {}
+    foreach name $names {
+        set net [[[$block findInst $name] findITerm CLK] getNet]
+        set fault [eco_leaf_fault $net $network]
+        if {$fault ne ""} {
+            lappend faults "$name: clock net [expr {$net eq "NULL" ? "none" : [$net getName]}] is no register leaf, $fault"
+        }
+    }
+    if {[llength $faults]} {
+        error "new registers off the clock leaves:\n[join $faults \n]"
+    }
+    puts "eco: [llength $names] new registers on register clock leaves"
 }
 
 # A new register is spliced into the chain after the nearest chained

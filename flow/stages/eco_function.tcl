@@ -81,6 +81,7 @@ puts "eco: [llength $created] cells added, $swept cells swept"
 # PLACEMENT, CLOCK AND SCAN
 set fill_taken [eco_place $created $eco_anchor]
 eco_clock [lindex $eco_new_logic 0]
+eco_check_clock_leaves [dict keys $::eco_new_flops]
 eco_scan
 
 # HOLD OF THE NEW PATHS
