@@ -1023,8 +1023,11 @@ proc eco_check_clock_leaves {names} {
 }
 
 # A new register is spliced into the chain after the nearest chained
-# register: it takes that register's output as its scan input and hands
-# its own output to the scan inputs that read it.
+# register of the database: it takes that register's output as its scan
+# input and hands its own output to the scan inputs that read it. New
+# registers that pick the same register follow it in the order of the
+# plan, each after the one before; spliced each right after the register,
+# five of ECO (b) stood in the chain in reverse order (run HE15).
 proc eco_scan {} {
     set block [ord::get_db_block]
     set chained {}
@@ -1039,6 +1042,7 @@ proc eco_scan {} {
             }
         }
     }
+    set groups [dict create]
     dict for {name clock} $::eco_new_flops {
         set inst [$block findInst $name]
         lassign [$inst getLocation] x y
@@ -1052,7 +1056,12 @@ proc eco_scan {} {
                 set best $other
             }
         }
-        set previous [[$best findITerm QN] getNet]
+        set after $best
+        if {[dict exists $groups [$best getName]]} {
+            set after [$block findInst [lindex [dict get $groups [$best getName]] end]]
+        }
+        dict lappend groups [$best getName] $name
+        set previous [[$after findITerm QN] getNet]
         set output [[$inst findITerm QN] getNet]
         if {$output eq "NULL"} {
             set output [pin_net $inst QN]
@@ -1070,7 +1079,7 @@ proc eco_scan {} {
         # The scan enable port's own net reached both new registers of the
         # top, placed by their logic, at 326.4 and 325.5 ps at SS (limit
         # 320 ps, run HE8), where their neighbours read a buffered branch.
-        # A new register takes the scan enable of the register before it.
+        # A new register takes the scan enable of the chained register.
         set enable [[$best findITerm SE] getNet]
         set old_enable [[$inst findITerm SE] getNet]
         if {$enable ne "NULL" && $old_enable ne "NULL" && [$enable getName] ne [$old_enable getName]} {
@@ -1079,7 +1088,30 @@ proc eco_scan {} {
             dict set ::eco_touched [$old_enable getName] 1
             dict set ::eco_touched [$enable getName] 1
         }
-        puts "eco: $name spliced into the chain after [$best getName], scan enable [[[$inst findITerm SE] getNet] getName]"
+        puts "eco: $name spliced into the chain after [$after getName], scan enable [[[$inst findITerm SE] getNet] getName]"
+    }
+
+    # chain order as stitched
+    dict for {base names} $groups {
+        set order [list $base]
+        set net [[[$block findInst $base] findITerm QN] getNet]
+        for {set k 0} {$k <= [llength $names]} {incr k} {
+            set next {}
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    lappend next [[$iterm getInst] getName]
+                }
+            }
+            if {[llength $next] != 1} {
+                error "the chain after $base reaches [llength $next] scan inputs at [$net getName]"
+            }
+            lappend order [lindex $next 0]
+            set net [[[$block findInst [lindex $next 0]] findITerm QN] getNet]
+        }
+        if {[lrange $order 1 end-1] ne $names} {
+            error "the chain after $base runs [join $order { -> }], not in the order spliced"
+        }
+        puts "eco: chain [join $order { -> }]"
     }
 }
 
