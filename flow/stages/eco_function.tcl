@@ -250,6 +250,22 @@ foreach inst $created {
         }
     }
 }
+
+# Stubs that the base's route left over pins are routed again. The pin is
+# connected anew, which marks the net for the incremental global route.
+foreach stub [pin_stub_nets] {
+    lassign $stub name pin x y layer
+    dict set eco_touched $name 1
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "no pin $pin in the database"
+    }
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    puts "eco: $name routed again, its wire ends at ($x, $y) um on $layer over $pin"
+}
+
 dict for {name -} $eco_touched {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
