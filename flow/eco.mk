@@ -192,6 +192,18 @@ eco-clock-fails: $(ECO_CLOCK_CASE_DB) $(ECO_ROW_VIEWS) $(KIT_LIBS)
 	@echo "the ECO stage's clock leaf check fails on a new register at a clock gate's input, as it must"
 .PHONY: eco-clock-fails
 
+# CHAIN ORDER CHECK
+# The ECO stage stops when its new registers do not follow their chained
+# register in the order spliced. It must do so for two registers of a
+# chain given in reverse order.
+eco-scan-order-fails: $(ECO_CLOCK_CASE_DB)
+	rm -rf $(ECO_CLOCK_CASE)/scan && mkdir -p $(ECO_CLOCK_CASE)/scan
+	! DB=$(ECO_CLOCK_CASE_DB) $(OPENROAD) -log $(ECO_CLOCK_CASE)/scan/order.log tests/cases/eco_scan/reverse_order.tcl \
+		> $(ECO_CLOCK_CASE)/scan/order.out 2>&1
+	grep 'runs .*, not in the order spliced' $(ECO_CLOCK_CASE)/scan/order.out
+	@echo "the ECO stage's chain order check fails on two registers in reverse order, as it must"
+.PHONY: eco-scan-order-fails
+
 # SIGN-OFF OF THE ECO REVISIONS
 eco-signoff: eco
 	status=0; \

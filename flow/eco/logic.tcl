@@ -1091,7 +1091,14 @@ proc eco_scan {} {
         puts "eco: $name spliced into the chain after [$after getName], scan enable [[[$inst findITerm SE] getNet] getName]"
     }
 
-    # chain order as stitched
+    eco_check_chain_order $groups
+}
+
+# Each chained register of the database (a key of groups) must be followed
+# in its chain by its new registers in the order given, then by the
+# register that followed it before; the stage stops otherwise.
+proc eco_check_chain_order {groups} {
+    set block [ord::get_db_block]
     dict for {base names} $groups {
         set order [list $base]
         set net [[[$block findInst $base] findITerm QN] getNet]
