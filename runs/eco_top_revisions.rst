@@ -389,3 +389,187 @@ What was not run
   check compared nothing.
 * The longest chain of revision a's row holds 227 flops (base 226); we
   did not run the project's placement and scan target script on it.
+
+HE17 onward: the ECO stage's three faults
+=========================================
+
+We mended the three faults that HE15 showed in the ECO stage and started
+both revisions again on R106, the top that is signed off to ``SIGNOFF
+OPEN`` (R109). The base's final database and SPEF were copied from R106's
+build into ``build/base/policer/start.*``, R76's row into
+``build/sketch_row``, and the row's own sign-off runs (R76, HE9) into
+``build/signoff``, as for HE9 to HE16. The row's timing views of revision
+a were written again by the present abstract stage (port tables of the
+row timed with its derates), one corner a session. Neither top revision
+reached a database: the top's ECO stage needs about 21 GB in its detailed
+route, and both starts were stopped beside other routed tops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - base
+     - what
+   * - HE17
+     - R106
+     - top ECO (a) with the stage of befe4f3, ``make eco-scan-a-top``;
+       killed for memory in its detailed route
+   * - HE18
+     - HE13
+     - HE15's stage again up to its route, on the same inputs, then the
+       mended stage on the same inputs up to its route
+   * - HE19
+     - R76's row
+     - row ECO (a) with the mended stage (f17b4e3),
+       ``make eco-scan-a-row`` and the row's views
+   * - HE20
+     - R106
+     - top ECO (a) with the mended stage (f17b4e3),
+       ``make eco-scan-a-top``; stopped in its detailed route
+
+HE17: ECO (a) on R106, stopped
+------------------------------
+
+Up to its route the stage made HE13's patch on R106: 139 cells placed at
+most 2.5 um from their targets, the same clock leaves, splices and scan
+enable nets, one HB1xp67 at ``length_s5[14]/SI`` (2.4 ps, 28.3 ps once
+placed), 140 cells added and 357 nets routed again. The kernel's
+out-of-memory killer stopped the session in the first pass of its
+detailed route at 21.2 GB resident, beside R111's route (21 GB) and a
+row's route (7 GB) of other builds; the session had been given the
+higher out-of-memory score, so that R111's route was kept. Since the
+stage had to run again, we mended it first.
+
+HE18: the three faults
+----------------------
+
+The stage of HE15 (the same scripts, logic, start and row views) was run
+again up to the line before its detailed route, with the database written
+there. Its lines up to that point equal HE15's.
+
+*Clock leaves.* ``eco_clock`` took the nearest cell whose ``CLK`` pin
+shares the new register's clock in the new netlist. The clock gate of
+``u_desc_in.g_key_delay[13]`` has such a pin, so three registers took its
+input net ``clock_gate_feed_1_net9036``, which feeds fifteen clock gates
+and no register. A new register now takes the leaf of the nearest register
+whose clock net is driven by a cell of the clock network
+(``clock_network_cells``) and reaches registers alone, and
+``eco_check_clock_leaves`` stops the stage when a new register is
+elsewhere. On HE15's state the check stops the session::
+
+   Error: check_he15.tcl, 6 new registers off the clock leaves:
+   u_axi_regs.registers.refused_count\[7\]: clock net clock_gate_feed_1_net9036 is no register leaf, it feeds u_promotion_buffer.u_gate_buffer.u_cell_clone4 (ICGx1_ASAP7_75t_L) of the clock network
+
+(the same line for ``refused_flag`` and ``select_refused``), and so it
+does in ``make eco-clock-fails``, which moves ECO (a)'s
+``length_s5[14]`` onto the input net of the nearest clock gate
+(``tests/cases/eco_clock/gate_input.tcl``, run on HE13's top)::
+
+   u_exact_table.length_s5\[14\]: clock net clock_gate_pad_net9205 is no register leaf, it feeds u_desc_in.u_gate_launch_s2.u_cell_clone3 (ICGx1_ASAP7_75t_L) of the clock network
+
+*Scan splices.* Each new register was spliced right after the nearest
+chained register, so five that chose ``key_held[60]`` stood behind it in
+reverse order. A register that picks a register already taken now
+follows the last new register spliced there, and the stage walks each
+chain from the chained register and stops if it does not meet them in
+that order.
+
+*DRT-1231 at* ``cfg_wdata[19]/SE``. Neither the register nor any of its
+nets was moved or taken by the ECO, and no new or delay cell sits within
+3 um of it in its row or the rows beside it. The register's scan enable
+net ``net8938``, a net of R102's base, reaches the pin's M2 shape (x
+352.237 to 353.255 um) with a stub that ends at x = 352.260 um, 23 nm
+inside it::
+
+   NEW M2 ( 352161 30825 ) ( 352260 * 0 )
+
+x = 352.260 um is gcell line 618 (0.57 um gcells), an edge of every
+worker of the router's second optimization iteration, whose workers are
+seven gcells wide from an offset of -5. A worker after the first pass is
+routed only if it holds markers, and the one from x = 348.27 to 352.26
+um and y = 29.07 to 33.06 um held at least five new cells of ECO (b)
+(``eco_b_5``, ``eco_b_49``, ``eco_b_80``, ``eco_b_86``, ``eco_b_87``).
+The router took the pin into that worker through the stub's end, found
+none of the pin's access points inside the worker and stopped. HE13's
+route passed the same stub without stopping, so that worker had no
+marker to route then. The stage now routes again, before the detailed
+route, every net whose wire ends on a line of the global routing grid
+inside the box of one of its own cell pins (``pin_stub_nets``, 4 s on
+the top). On HE15's state it finds ``net8938`` and five others
+(``_00339_``, ``net8880``, ``net8890``, ``net10362`` and
+``u_exact_table.target_forward_next[32]``).
+
+The mended stage on HE15's inputs, up to its route::
+
+   eco: u_axi_regs.registers.refused_count\[7\] on clock leaf clknet_leaf_37_clock_registers_2_net9039 of u_color.g_class_delay\[14\].u_gate.enable, 7.6 um away
+   eco: u_axi_regs.registers.refused_flag on clock leaf clknet_3_7__leaf_clock_registers_1_net9030 of flush_start, 11.3 um away
+   eco: u_axi_regs.registers.select_refused on clock leaf clknet_3_7__leaf_clock_registers_1_net9030 of flush_start, 11.4 um away
+   eco: 11 new registers on register clock leaves
+   eco: chain u_desc_in.g_key_delay\[12\].key_held\[60\] -> refused -> u_axi_regs.registers.refused_count\[1\] -> u_axi_regs.registers.refused_count\[2\] -> u_axi_regs.registers.refused_count\[3\] -> u_axi_regs.registers.refused_count\[4\] -> u_desc_in.flush_pending
+   eco: 2 delay cells, 132 cells added, 18 left of the specification's 150
+
+The other eight registers keep HE15's leaves. The delay cells moved with
+the chains: HE15's four at three ``key_held`` scan inputs and
+``refused_count[4]/SI`` became two, at ``refused/SI`` and
+``refused_count[5]/SI``. Its route was not run on HE13's top.
+
+HE19: ECO (a) in the row again
+------------------------------
+
+The mended stage gave HE9's row exactly: the same leaf and splice, no
+stub found, 117 cells added, 290 nets routed again, 38 SLVT swaps, and a
+final DEF and netlist byte for byte equal to HE9's, so the GDS was not
+streamed again and HE9's sign-off run (``SIGNOFF PASS``, 30 passed)
+stands for it. The scan shift simulation passes (6 chains, 1,353 flops).
+
+HE20: ECO (a) on R106 with the mended stage, stopped
+----------------------------------------------------
+
+Up to its route the stage repeated HE17, and found on R106 the same six
+stubs as on HE13's top::
+
+   eco: 2 new registers on register clock leaves
+   eco: chain u_exact_table.byte_drain_s6\[9\] -> u_exact_table.length_s5\[14\] -> u_exact_table.byte_addend_s6\[10\]
+   eco: chain u_exact_table.byte_addend_s6\[19\] -> u_exact_table.length_s6\[14\] -> u_exact_table.byte_addend_s6\[18\]
+   eco: 1 delay cells, 140 cells added, 10 left of the specification's 150
+   eco: net8938 routed again, its wire ends at (352.26, 30.825) um on M2 over cfg_wdata\[19\]/SE
+   eco: 363 nets routed again
+
+The first pass of the detailed route left 992 markers (HE13 975, HE15
+1,789). The session was held whenever less than 6 GB of memory was free,
+from 09:05 to 09:38 and from 09:54, at 21.7 GB resident, beside other
+builds' routed tops (a detailed route, then a repair), and it was killed
+(SIGKILL, with no out-of-memory record) in its second pass at about
+10:07. No database was written, and neither ``make eco-scan-a-top`` nor
+the rest ran.
+
+The chain check was then made a proc of its own (dab7c35), with the same
+output, and given a failing case: ``make eco-scan-order-fails`` gives it
+two registers of a chain in reverse order, and it stops the session on
+HE13's top::
+
+   Error: reverse_order.tcl, 32 the chain after cfg_rd\[2\] runs cfg_rd\[2\] -> u_axi_regs.registers.read_word\[7\] -> cfg_wdata\[14\] -> row_rst_n\[0\], not in the order spliced
+
+``make eco-clock-fails`` passes in the same way (both with
+``ECO_CLOCK_CASE_DB`` set to HE13's top, since HE20 wrote none). A make
+of this commit runs the ECO stages of both levels again, because their
+scripts changed.
+
+What was not run
+----------------
+
+* HE20's detailed route past its second pass, its finish, and the scan
+  shift simulation of revision a on R106.
+* The sign-off of revision a on R106 (``signoff run
+  signoff/policer_eco_a.toml --out build/signoff/policer-eco_a_h_eco4``),
+  and all of revision b: its stage, scan shift and sign-off.
+* A detailed route of the mended stage on HE15's inputs. That the stub
+  search removes DRT-1231 rests on the geometry of HE15's stop (the stub
+  found is the pin and the worker edge of the error); no route has shown
+  it.
+* The top's revisions on R111, the base built against the corrected row
+  views, which was not ready.
+* The top's ECO stage needs about 21 GB in its detailed route (HE15,
+  HE17, HE20), as much as a routed top's own route, so it cannot run
+  beside one on this machine; the router loads the whole top, although
+  only workers with markers are routed after the first pass.
