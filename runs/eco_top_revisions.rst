@@ -507,11 +507,16 @@ The mended stage on HE15's inputs, up to its route::
    eco: 11 new registers on register clock leaves
    eco: chain u_desc_in.g_key_delay\[12\].key_held\[60\] -> refused -> u_axi_regs.registers.refused_count\[1\] -> u_axi_regs.registers.refused_count\[2\] -> u_axi_regs.registers.refused_count\[3\] -> u_axi_regs.registers.refused_count\[4\] -> u_desc_in.flush_pending
    eco: 2 delay cells, 132 cells added, 18 left of the specification's 150
+   eco: net8938 routed again, its wire ends at (352.26, 30.825) um on M2 over cfg_wdata\[19\]/SE
+   eco: 400 nets routed again
 
 The other eight registers keep HE15's leaves. The delay cells moved with
 the chains: HE15's four at three ``key_held`` scan inputs and
 ``refused_count[4]/SI`` became two, at ``refused/SI`` and
-``refused_count[5]/SI``. Its route was not run on HE13's top.
+``refused_count[5]/SI``. On estimated wires the worst hold is +7.2 ps
+(HE15 +4.5 ps) and the worst setup -56.1 ps, as in HE15, before the
+finish stage's swaps. These lines are from the stage of dab7c35; its
+route was not run on HE13's top.
 
 HE19: ECO (a) in the row again
 ------------------------------
