@@ -931,21 +931,31 @@ proc eco_free_run {freed target_x target_y width margin} {
 }
 
 # CLOCK AND SCAN
-# A new register takes the clock leaf of the nearest register that shares
-# its clock in the new netlist.
+# A new register takes the clock leaf of the nearest register of the
+# database that shares its clock in the new netlist. A leaf is a net that a
+# cell of the clock network drives and whose loads are registers alone. A
+# clock gate shares the ungated clock in the new netlist too, and taking
+# its input net put three registers of ECO (b) on the net that feeds a
+# gate, ahead of every leaf (run HE15).
 proc eco_clock {new_cells} {
     set block [ord::get_db_block]
+    set network [dict create]
+    foreach name [clock_network_cells] {
+        dict set network $name 1
+    }
     dict for {name clock} $::eco_new_flops {
         set inst [$block findInst $name]
         lassign [$inst getLocation] x y
         set best ""
         set best_distance 1e18
         dict for {other cell} $new_cells {
-            if {$other eq $name} continue
+            if {$other eq $name || [dict exists $network $other]} continue
             set pins [lindex $cell 1]
             if {![dict exists $pins CLK] || [dict get $pins CLK] ne $clock} continue
             set sibling [$block findInst $other]
             if {$sibling eq "NULL" || [dict exists $::eco_new_flops $other]} continue
+            set sibling_clock [$sibling findITerm CLK]
+            if {$sibling_clock eq "NULL" || [eco_leaf_fault [$sibling_clock getNet] $network] ne ""} continue
             lassign [$sibling getLocation] other_x other_y
             set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
             if {$distance < $best_distance} {
@@ -954,7 +964,7 @@ proc eco_clock {new_cells} {
             }
         }
         if {$best eq ""} {
-            error "$name: no register of the database shares its clock $clock"
+            error "$name: no register of the database on a clock leaf shares its clock $clock"
         }
         set leaf [[$best findITerm CLK] getNet]
         [$inst findITerm CLK] connect $leaf
@@ -963,9 +973,61 @@ proc eco_clock {new_cells} {
     }
 }
 
+# Why a net is no register clock leaf, or nothing if it is one: a cell of
+# the clock network (the names in network) drives it, and every load is a
+# register's clock pin.
+proc eco_leaf_fault {net network} {
+    if {$net eq "NULL"} {
+        return "no net"
+    }
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver [$inst getName]
+        } elseif {[dict exists $network [$inst getName]]} {
+            return "it feeds [$inst getName] ([[$inst getMaster] getName]) of the clock network"
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            incr registers
+        }
+    }
+    if {$driver eq "" || ![dict exists $network $driver]} {
+        return "no cell of the clock network drives it"
+    }
+    if {!$registers} {
+        return "it reaches no register"
+    }
+    return ""
+}
+
+# Every new register must sit on a clock leaf; the stage stops otherwise.
+proc eco_check_clock_leaves {names} {
+    set block [ord::get_db_block]
+    set network [dict create]
+    foreach name [clock_network_cells] {
+        dict set network $name 1
+    }
+    set faults {}
+    foreach name $names {
+        set net [[[$block findInst $name] findITerm CLK] getNet]
+        set fault [eco_leaf_fault $net $network]
+        if {$fault ne ""} {
+            lappend faults "$name: clock net [expr {$net eq "NULL" ? "none" : [$net getName]}] is no register leaf, $fault"
+        }
+    }
+    if {[llength $faults]} {
+        error "new registers off the clock leaves:\n[join $faults \n]"
+    }
+    puts "eco: [llength $names] new registers on register clock leaves"
+}
+
 # A new register is spliced into the chain after the nearest chained
-# register: it takes that register's output as its scan input and hands
-# its own output to the scan inputs that read it.
+# register of the database: it takes that register's output as its scan
+# input and hands its own output to the scan inputs that read it. New
+# registers that pick the same register follow it in the order of the
+# plan, each after the one before; spliced each right after the register,
+# five of ECO (b) stood in the chain in reverse order (run HE15).
 proc eco_scan {} {
     set block [ord::get_db_block]
     set chained {}
@@ -980,6 +1042,7 @@ proc eco_scan {} {
             }
         }
     }
+    set groups [dict create]
     dict for {name clock} $::eco_new_flops {
         set inst [$block findInst $name]
         lassign [$inst getLocation] x y
@@ -993,7 +1056,12 @@ proc eco_scan {} {
                 set best $other
             }
         }
-        set previous [[$best findITerm QN] getNet]
+        set after $best
+        if {[dict exists $groups [$best getName]]} {
+            set after [$block findInst [lindex [dict get $groups [$best getName]] end]]
+        }
+        dict lappend groups [$best getName] $name
+        set previous [[$after findITerm QN] getNet]
         set output [[$inst findITerm QN] getNet]
         if {$output eq "NULL"} {
             set output [pin_net $inst QN]
@@ -1011,7 +1079,7 @@ proc eco_scan {} {
         # The scan enable port's own net reached both new registers of the
         # top, placed by their logic, at 326.4 and 325.5 ps at SS (limit
         # 320 ps, run HE8), where their neighbours read a buffered branch.
-        # A new register takes the scan enable of the register before it.
+        # A new register takes the scan enable of the chained register.
         set enable [[$best findITerm SE] getNet]
         set old_enable [[$inst findITerm SE] getNet]
         if {$enable ne "NULL" && $old_enable ne "NULL" && [$enable getName] ne [$old_enable getName]} {
@@ -1020,7 +1088,37 @@ proc eco_scan {} {
             dict set ::eco_touched [$old_enable getName] 1
             dict set ::eco_touched [$enable getName] 1
         }
-        puts "eco: $name spliced into the chain after [$best getName], scan enable [[[$inst findITerm SE] getNet] getName]"
+        puts "eco: $name spliced into the chain after [$after getName], scan enable [[[$inst findITerm SE] getNet] getName]"
+    }
+
+    eco_check_chain_order $groups
+}
+
+# Each chained register of the database (a key of groups) must be followed
+# in its chain by its new registers in the order given, then by the
+# register that followed it before; the stage stops otherwise.
+proc eco_check_chain_order {groups} {
+    set block [ord::get_db_block]
+    dict for {base names} $groups {
+        set order [list $base]
+        set net [[[$block findInst $base] findITerm QN] getNet]
+        for {set k 0} {$k <= [llength $names]} {incr k} {
+            set next {}
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    lappend next [[$iterm getInst] getName]
+                }
+            }
+            if {[llength $next] != 1} {
+                error "the chain after $base reaches [llength $next] scan inputs at [$net getName]"
+            }
+            lappend order [lindex $next 0]
+            set net [[[$block findInst [lindex $next 0]] findITerm QN] getNet]
+        }
+        if {[lrange $order 1 end-1] ne $names} {
+            error "the chain after $base runs [join $order { -> }], not in the order spliced"
+        }
+        puts "eco: chain [join $order { -> }]"
     }
 }
 

@@ -81,6 +81,7 @@ puts "eco: [llength $created] cells added, $swept cells swept"
 # PLACEMENT, CLOCK AND SCAN
 set fill_taken [eco_place $created $eco_anchor]
 eco_clock [lindex $eco_new_logic 0]
+eco_check_clock_leaves [dict keys $::eco_new_flops]
 eco_scan
 
 # HOLD OF THE NEW PATHS
@@ -249,6 +250,22 @@ foreach inst $created {
         }
     }
 }
+
+# Stubs that the base's route left over pins are routed again. The pin is
+# connected anew, which marks the net for the incremental global route.
+foreach stub [pin_stub_nets] {
+    lassign $stub name pin x y layer
+    dict set eco_touched $name 1
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "no pin $pin in the database"
+    }
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    puts "eco: $name routed again, its wire ends at ($x, $y) um on $layer over $pin"
+}
+
 dict for {name -} $eco_touched {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
