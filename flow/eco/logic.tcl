@@ -1216,3 +1216,46 @@ proc eco_behind {net start candidates new_cells functions} {
     }
     return 0
 }
+
+# Nets whose wire ends on a line of the global routing grid inside the
+# bounding box of one of their own cell pins, each as net, pin, end and
+# layer. Such an end is a stub that an earlier detailed route cut at a
+# worker's edge and left over the pin, away from its access points. The
+# router's workers have edges on those lines, and one that holds markers
+# takes the pin in through the stub and stops if none of its access points
+# lies inside: DRT-1231 at cfg_wdata[19]/SE in run HE15, where the base's
+# stub ends at x = 352.26 um, the east edge of a worker of the second
+# optimization iteration (seven gcells of 0.57 um from an offset of -5)
+# that held new cells of ECO (b).
+proc pin_stub_nets {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set lines_x [dict create]
+    set lines_y [dict create]
+    foreach x [$grid getGridX] {
+        dict set lines_x $x 1
+    }
+    foreach y [$grid getGridY] {
+        dict set lines_y $y 1
+    }
+    set decoder [odb::dbWireDecoder]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+        $decoder begin [$net getWire]
+        for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+            if {$op != $odb::dbWireDecoder_POINT_EXT} continue
+            lassign [$decoder getPoint_ext] x y extension
+            if {$extension != 0 || (![dict exists $lines_x $x] && ![dict exists $lines_y $y])} continue
+            foreach iterm [$net getITerms] {
+                if {![[[$iterm getInst] getMaster] isCore]} continue
+                set box [$iterm getBBox]
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    lappend found [list [$net getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+                        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [[$decoder getLayer] getName]]
+                }
+            }
+        }
+    }
+    return $found
+}
