@@ -7,7 +7,7 @@ YOSYS := yosys -q
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 SIGNOFF := signoff run -j $(THREADS)
 
-.PHONY: all kit synth floorplan place abstract picture early ci ci-function ci-flow check-targets check-targets-fails clean-flow FORCE
+.PHONY: all kit synth floorplan place abstract picture early ci ci-function ci-flow check-targets check-targets-fails row-bus-registers row-bus-registers-fails clean-flow FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -173,7 +173,20 @@ check-targets-fails: build/sketch_row/5_place.odb
 	grep -q "FAIL  scan_chains" build/ci/check_targets_bad.log
 	@echo "check_targets fails on the bad settings, as it must"
 
-ci: ci-function ci-flow check-targets check-targets-fails simulation-ci early
+# Every row's op, reset and configuration pins come from the row bus
+# register of that row, never from a merged one (run SY4).
+row-bus-registers: build/policer/1_synth.v
+	python3 scripts/row_bus_registers.py $< sketch_row
+
+row-bus-registers-fails: build/policer/1_synth.v
+	@mkdir -p build/ci
+	sed -f tests/cases/row_bus_registers/merged_op_valid.sed $< > build/ci/row_bus_merged.v
+	! cmp -s $< build/ci/row_bus_merged.v
+	! python3 scripts/row_bus_registers.py build/ci/row_bus_merged.v sketch_row > build/ci/row_bus_merged.log
+	grep -q "register op_valid\[0\] drives rows u_row0 u_row1 u_row2 u_row3" build/ci/row_bus_merged.log
+	@echo "row_bus_registers fails on rows that share a register, as it must"
+
+ci: ci-function ci-flow check-targets check-targets-fails row-bus-registers row-bus-registers-fails simulation-ci early
 
 clean-flow:
 	rm -rf build/sketch_row build/policer

@@ -50,6 +50,16 @@ set abc_read_delay_ps 300
 # mapping kept a ripple of nine MAJ cells in the second and took 714 ps of
 # cells in 24 levels (run R50). Kogge-Stone carries take it to 18 levels.
 set synth_extra_maps {+/choices/kogge-stone.v}
+# The row bus has a valid, sweep, charge and reset register for each row,
+# so that each is placed by its row. With the same input and clock, the
+# four copies were merged into one register, and the valid and sweep ones
+# further into u_color's and u_exact_table's registers of the same input:
+# row 3's op_valid then came from u_color through six buffers and missed
+# setup by 7.8 ps (run R111). These sixteen are kept as written.
+set synth_keep_registers {
+    w:u_row_bus.op_valid w:u_row_bus.op_sweep w:u_row_bus.op_charge w:u_row_bus.row_rst_n
+    %u %u %u %ci1:+[Q] t:$dff %i
+}
 set abc_delay_ps 600
 set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.9

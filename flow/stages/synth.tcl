@@ -31,6 +31,22 @@ foreach file $::env(RTL_FILES) {
 read_slang --top $top {*}$files
 hierarchy -check -top $top
 
+# A level may name registers that synthesis must not merge
+# (synth_keep_registers in its setup, a selection that must match). Two
+# kept cells are never merged, but opt_merge still merges a cell that is
+# not kept into a kept one with the same inputs. So the kept registers and
+# their reset muxes sit in a module of their own until synthesis ends, and
+# every other register is optimised as before.
+if {[info exists synth_keep_registers]} {
+    opt_clean
+    select -assert-any {*}$synth_keep_registers
+    select -set kept {*}$synth_keep_registers
+    setattr -set keep 1 @kept
+    select -set kept_muxes @kept %ci1:+\[D\] %ci1:+\[Y\] t:\$mux %i
+    submod -hidden -name kept_registers @kept @kept_muxes
+    setattr -mod -set keep_hierarchy 1 kept_registers
+}
+
 # GENERIC SYNTHESIS
 # State machines keep the RTL's encoding: sign-off matches each register's
 # next state to the RTL's, and found the promotion buffer's 187 re-encoded
@@ -44,6 +60,10 @@ if {[info exists synth_extra_maps]} {
     }
 }
 synth -top $top -flatten -noabc -nofsm {*}$synth_args
+if {[info exists synth_keep_registers]} {
+    setattr -mod -unset keep_hierarchy kept_registers
+    flatten
+}
 opt_clean -purge
 
 # Name every flop after the register bit it holds, so that equivalence and
