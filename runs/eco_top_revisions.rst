@@ -544,8 +544,8 @@ The first pass of the detailed route left 992 markers (HE13 975, HE15
 1,789). The session was held whenever less than 6 GB of memory was free,
 from 09:05 to 09:38 and from 09:54, at 21.7 GB resident, beside other
 builds' routed tops (a detailed route, then a repair), and it was killed
-(SIGKILL, with no out-of-memory record) in its second pass at about
-10:07. No database was written, and neither ``make eco-scan-a-top`` nor
+(SIGKILL) in its second pass at about 10:07, to give its memory to
+R113's detailed route. No database was written, and neither ``make eco-scan-a-top`` nor
 the rest ran.
 
 The chain check was then made a proc of its own (dab7c35), with the same

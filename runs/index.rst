@@ -1100,13 +1100,79 @@ standard-cell area without taps, in um2.
      - n/r
      - HC6 to HC12: the top's long clock nets on M6 and M7
    * - R111
-     - 5c9ce84
+     - 5c9ce84, befe4f3 from the detailed route
      - policer (R106's placement), the corrected row views, long clock nets on M6/M7
-     - tree and global route stages: setup -143.1 ps before the tree stage's repair, -4.6 ps after; global route -11.8 ps, all nine long nets on M6/M7
-     - -11.8
-     - -48.7
-     - +7.7 (FF)
+     - tree and global route stages (-11.8 ps); detailed route, 0 violations in 2 h 27 min, nine long nets still on M6/M7; repair stage stopped at setup -7.8 ps at ``u_row3/op_valid``, no SLVT twin left
+     - -7.8
+     - -7.8
+     - +3.7 (FF, shift)
+     - 0
+     - 0
+     - 5,972.6
+     - R111 to R116: the top against the corrected row views
+   * - R112
+     - befe4f3
+     - policer, R111's second repair round taken on by hand
+     - whole sign-off: SIGNOFF FAIL on setup (op_valid), port skew 45.2 ps, levels (row's GDS streamed again) and record (rows' power left out); flat check: setup -6.9 ps, clk insertion 550.4 ps, top skew 76.7 ps
+     - -7.8
+     - -7.8
+     - +12.0 (FF)
+     - 0
+     - pass
+     - 5,972.6
+     - R111 to R116: the top against the corrected row views
+   * - HC17
+     - 4b8e043 (h_clock4 series)
+     - policer (R111's placement), the tree stage's balance
+     - tree and global route stages: top spread 27.2 ps at global route (R111 53.7), insertion 522.1 ps
+     - +2.2
+     - n/r
+     - +7.5 (FF)
      - 0
      - n/r
+     - 6,084.9
+     - runs/top_clock_spread.rst
+   * - R113
+     - c35d646
+     - policer, HC17's global route
+     - detailed route stopped in its second iteration (20,995 violations after the first), nothing written
      - n/r
-     - R102 to R107: spare hold cells and a row output's long net
+     - n/r
+     - n/r
+     - 0
+     - n/r
+     - 6,084.9
+     - R111 to R116: the top against the corrected row views
+   * - R114
+     - befe4f3
+     - sketch_row from a clean checkout
+     - final and GDS: 1_synth.v, 5_place.def and 9_final.def byte-identical to R32's; sign-off not run
+     - +7.1
+     - n/r
+     - +8.6 (FF)
+     - n/r
+     - n/r
+     - as R32
+     - R111 to R116: the top against the corrected row views
+   * - R116
+     - befe4f3
+     - policer, R112's database with the row's GDS that R76 judged put back
+     - whole sign-off: SIGNOFF FAIL, 27 passed, on setup (-7.8 ps at ``u_row3/op_valid``) and port skew (45.2 ps); IR 2.10% / 2.05% at 305.91 mW; die area open
+     - -7.8
+     - -7.8
+     - +12.0 (FF)
+     - 0
+     - pass
+     - 5,972.6
+     - R111 to R116: the top against the corrected row views
+   * - R115
+     - eb6f76d
+     - policer from synthesis (row bus registers kept, HC17's tree balance), R32's row
+     - tree stage: setup +16.6 ps, hold +8.8 ps; global route running at this record's writing
+     - -0.2 (placed)
+     - -0.2 (placed)
+     - +8.8 (tree stage)
+     - n/r
+     - n/r
+     - n/r
+     - R111 to R116: the top against the corrected row views

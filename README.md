@@ -26,17 +26,23 @@ placed row (138.24 x 97.2 um, run R32) is in
 ## Status
 
 The design is **not signed off**. The row, `sketch_row`, is signed off
-(R76). The top, `policer`, gives `SIGNOFF OPEN` with only the die area
-goal open (R109, sign-off of R106, whose flow is commit 8046a9c). The
-project's own checks still miss on that top: flat timing at row 3's
-first clock gate enable, `clk` insertion and the skew at the top. The
-row's timing views were found optimistic at every port
-(`runs/row_view_checks.rst`), and this commit writes corrected views;
-timed with them, R106's top misses setup at the same enable (R108). A
-`make` of this commit therefore builds the row's views again (the LEF
-comes out the same) and the top from its tree stage on, with the long
-clock nets on M6 and M7 (HC10); that has run only to global route
-(R111).
+(R76), and a clean checkout builds the same row (R114). The top,
+`policer`, gives `SIGNOFF OPEN` with only the die area goal open (R109,
+sign-off of R106), but R106 was built against row timing views that
+were optimistic at every port (`runs/row_view_checks.rst`). Built again
+against the corrected views (R111, `runs/r111_top_corrected_views.rst`),
+the top meets `clk` insertion for the first time (550.4 ps against 595,
+with the long clock nets on M6 and M7) and its sign-off fails on two
+items (R116): setup -7.8 ps at row 3's `op_valid`, since synthesis kept
+one register for the row bus's `op_valid` copies and the color stage's
+equal flop, in `u_color`, and port skew 45.2 ps against 40 at
+`verd_valid_reg`. The project's clock check also misses the skew at the
+top (76.7 ps against 50). This commit mends all three causes in the
+flow: the top's synthesis keeps the row bus's registers one for each row
+(SY4, `runs/row_bus_registers.rst`), and the tree stage balances the
+top's sinks to 27.2 ps at global route (HC17, `runs/top_clock_spread.rst`).
+A `make` of this commit builds the top again from its synthesis; that
+has run to global route only (R115).
 
 - `sketch_row`: **SIGNOFF PASS**, 27 passed and its figures recorded
   (run R76, commit 310f430, on R32's databases): setup +7.1 ps at SS,
@@ -96,19 +102,19 @@ clock nets on M6 and M7 (HC10); that has run only to global route
 | channels | at most 10 um | 5.184 um between rows, 9.87 um above the strip | R42 |
 | top utilization (die less rows) | 50% | 31.4% routed (misses, DR-6) | R107 (own script), 8046a9c |
 | setup, policer placed (SS) | WNS no worse than -40 ps | +0.1 ps | R61, f9036c8 |
-| global route, policer | no overflow, timing nearly met | overflow 0; R106's global route (R89) -61.2 ps from the stage's route of the clock nets (`runs/r97_top_grid_routed.rst`), repaired after routing; this commit's flow (R111): -11.8 ps, hold +7.7 ps | R89, a168346; R111, 5c9ce84 |
-| detailed route, policer | no violations | 0 violations after nine passes (57 min, 7 threads); this commit's flow not routed | R97, 06c94aa |
-| policer sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, only the die area goal open (R109); R107 the same run with two pending rows that had nothing under them (SIGNOFF FAIL, 26 passed). With the corrected row views the top misses setup (R108) | R109, R107 on R106, 8046a9c; R108 |
-| setup / hold, policer (sign-off) | met | +7.3 ps at SS / +9.0 ps at FF | R107 |
-| slew, policer | 320 ps | no pin over | R107 |
-| port skew, policer | 40 ps (clk), 80 ps (axi_clk) | 30.5 ps (clk, SS; `verd_valid_reg` early, the specification's 30 ps missed by 0.5 ps), 3.1 ps (axi_clk) | R107 |
-| IR drop, policer | 2.4% | 2.11% VDD, 2.06% VSS at 306.0 mW | R107 |
-| power, policer | at the workload | 306.0 mW, 277.9 of it in the macros and rows | R107 |
-| flat timing across the levels (own) | met | setup -75.6 ps at SS at row 3's first gate enable through `op_sweep` (the row's earlier views leave the gate's check out), -1.1 ps at `u_desc_in.class_s1[3]`; hold +8.6 ps at FF, met; shift mode met | R107 (own script), 8046a9c |
-| clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | clk 622.5 ps, 90.2 ps across, 69.2 ps at the top (SS; 59.8 at FF); axi_clk 579.7 ps against 714, 6.2 ps | R107 (own script) |
-| hold and slew after the repair stage | met | every mode and corner met after two rounds: setup +7.3 ps at SS, hold +3.6 ps at FF in shift, no slew or capacitance miss | R106, 8046a9c |
+| global route, policer | no overflow, timing nearly met | overflow 0; R111 (R106's placement, corrected views, long clock nets): -11.8 ps, hold +7.7 ps; HC17 (the tree stage's balance on the same placement): +2.2 ps, hold +7.5 ps | R111, 5c9ce84; HC17, 4b8e043 |
+| detailed route, policer | no violations | 0 violations after eight iterations (2 h 27 min, 10 threads), the nine long clock nets still on M6/M7; HC17's tree not routed (R113 stopped) | R111, befe4f3 |
+| policer sign-off | SIGNOFF PASS | R106 (built against the earlier row views): **SIGNOFF OPEN**, only the die area goal open (R109). R111 (the corrected views): SIGNOFF FAIL, 27 passed, on setup (-7.8 ps at `u_row3/op_valid`) and port skew (45.2 ps), the die area goal open (R116; R112 the same run with the row's GDS streamed again, levels and record failed) | R109 on R106, 8046a9c; R116 on R111, befe4f3 |
+| setup / hold, policer (sign-off) | met | R111: -7.8 ps at SS (`u_row3/op_valid`) / +12.0 ps at FF; R106: +7.3 ps / +9.0 ps | R116, R107 |
+| slew, policer | 320 ps | no pin over | R116, R107 |
+| port skew, policer | 40 ps (clk), 80 ps (axi_clk) | 45.2 ps (clk, SS; `verd_valid_reg` early) in R112 on R111's tree, misses; R107 30.5 ps; the specification's 30 ps missed in both | R112, R107 |
+| IR drop, policer | 2.4% | 2.10% VDD, 2.05% VSS at 305.91 mW (R116); 2.11%, 2.06% at 306.0 mW (R107) | R116, R107 |
+| power, policer | at the workload | 305.91 mW with each row at its own run's 58.27 mW (R116); 306.0 mW, 277.9 of it in the macros and rows (R107) | R116, R107 |
+| flat timing across the levels (own) | met | setup -6.9 ps at SS at row 3's first gate enable from the one register that synthesis kept for all rows' `op_valid` (kept apart since eb6f76d, not yet placed); `op_sweep` meets; hold +8.6 ps at FF, met; shift mode met | R112 (own script), befe4f3 |
+| clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | clk 550.4 ps (met), 99.4 ps across (met), 76.7 ps at the top (SS; 57.1 at FF; misses); axi_clk 513.7 ps against 714, 6.2 ps; HC17's tree 27.2 ps at the top at global route | R112 (own script); HC17 |
+| hold and slew after the repair stage | met | R111: hold +3.7 ps at FF in shift, no slew or capacitance miss after two rounds; the stage stopped on setup -7.8 ps at `u_row3/op_valid` with every cell of the path SLVT | R111, befe4f3 |
 | scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,166 flops; scan shift on the final netlists passes, 35 chains with all 12,574 flops (R92 on R88); not run on R106's netlist; on ECO (a)'s top 12,580 flops (HE13) | R32, R92, HE13 |
-| cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,156 at the top synthesized, 38,359 at the top routed, 72 SRAMs | R78, R80 |
+| cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,156 at the top synthesized (27,171 with the row bus's registers kept, SY4, 7,180 flops), 38,359 at the top routed, 72 SRAMs | R78, R80, SY4 |
 | ECO revisions, RTL | bench, coverage, mutants pass | base plus (a): policer 99.9% / 99.5%, 29 of 30 (R69); row 100% / 100%, 29 of 30 (R79); base plus both: policer 29 of 30 (R74) | R69, R74, R79 |
 | ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 30 passed; 117 added, 0 moved (R79; HE9 again with the present ECO stage, scan shift passes) | R79 on R77; HE9 |
 | ECO (a) and (b), policer | SIGNOFF PASS | (a) on R102's base (a base one repair setting before R106): 140 cells added, 0 moved, scan shift passes, equivalence proved, SIGNOFF FAIL, 28 passed, only on the base's setup (-1.2 ps at R103's three descriptor registers) and the die area goal (HE14, recorded); (b) planned at 130 cells on (a)'s top, its stage stopped on DRT-1231 in the detailed route (HE15) | HE13, HE14, HE12, HE15 |
@@ -116,9 +122,11 @@ clock nets on M6 and M7 (HC10); that has run only to global route
 ## Open items
 
 Each sign-off miss is in `signoff/pending` with its figure and cause.
-The records of this round are `runs/r102_top_spare_hold_cells.rst`,
-`runs/row_view_checks.rst` and `runs/r97_top_grid_routed.rst`; of the
-rounds before, `runs/top_clock_insertion.rst`, `runs/eco_a_top.rst`,
+The records of this round are `runs/r111_top_corrected_views.rst`,
+`runs/top_clock_spread.rst`, `runs/row_bus_registers.rst` and
+`runs/eco_top_revisions.rst`; of the rounds before,
+`runs/r102_top_spare_hold_cells.rst`, `runs/row_view_checks.rst`,
+`runs/r97_top_grid_routed.rst`, `runs/top_clock_insertion.rst`, `runs/eco_a_top.rst`,
 `runs/r85_top_repair_by_mode.rst`, `runs/ir_grid_estimate.rst`,
 `runs/r84_slow_view_clock_tree.rst`, `runs/r60_top_setup.rst`,
 `runs/r64_top_routed.rst`, `runs/r65_eco_a_signed_off_row.rst`,
@@ -133,36 +141,44 @@ rounds before, `runs/top_clock_insertion.rst`, `runs/eco_a_top.rst`,
   pin slew and up to 108 ps at 260 ps, hold up to 18 ps, outputs' early
   arrival up to 24 ps), and timed with the corrected views R106's top
   misses setup at row 3's `op_sweep` by 75.8 ps and at `op_valid` by
-  15.2 ps (R108). The top has to be built
-  again from its tree stage against the corrected views, and closed at
-  row 3's operation inputs; not done. A `make` of this commit does the
-  former; R111 ran it to global route.
-- Flat, across the levels (R107): setup -75.6 ps at SS at row 3's first
-  clock gate enable through `op_sweep`, from `u_exact_table.sweep_s3`;
-  the row's earlier view gave `op_sweep` 164.5 ps of setup where the
-  gate needs 197.5 ps at a 75 ps pin slew, so the top's flow never saw
-  the path. Named repeaters mended it on one placement (R93, R98) and
-  cost 71.4 ps on another (R97), so none are named. Also -1.1 ps at
-  `u_desc_in.class_s1[3]`, where the flat check's port budget reference
-  (the mean over both levels' registers) is later than sign-off's.
-- Clocks across the levels (R107): `clk` insertion 622.5 ps against 595
-  and 69.2 ps of skew at the top against 50 (59.8 ps at FF); across the
-  levels 90.2 ps against 100 passes. Measured by segment (HC1 to HC5,
-  `runs/top_clock_insertion.rst`), the H-tree taps come 60 to 70 ps
-  after the tree stage's estimate once routed: the router takes the
-  trunk and branch nets onto M4 and M6 with pieces on M2 to M4, without a
-  non-default rule. Raising the clock range to M5 to M7 takes 45 ps off
-  the taps at global route but takes every non-leaf clock net up and
-  costs 92 ps of setup. The nine long nets now carry a layer range of
-  their own from the tree stage, and the global route stage routes them
-  alone on M6 and M7 (`runs/top_clock_upper_layers.rst`): on R97's tree at
-  global route the taps come 56 to 73 ps earlier, insertion 519.3 ps
-  against 595.7 and setup -6.4 ps against -61.2 (HC10, HC12); the top's
-  spread is 53.7 ps, still over 50. Detailed routing with it has not run
-  to its end, so whether the router keeps those layers is not known.
-- Port registers: sign-off's port skew is 30.5 ps at SS against its
-  40 ps limit (R107), but the specification puts the port registers
-  within 30 ps of the mean; `verd_valid_reg` is 30.5 ps early.
+  15.2 ps (R108). Built again from its tree stage against the corrected
+  views (R111, `runs/r111_top_corrected_views.rst`), the top routes
+  without violations and its repair stage stops at setup -7.8 ps at
+  `u_row3/op_valid`, with every cell of the path already SLVT.
+- Synthesis keeps one register for equal flops. The row bus's per-row
+  `op_valid[r] <= valid_s2` and the color stage's `valid_stage[3]` end
+  as one register in `u_color`, which drives all four rows' `op_valid`
+  through six SLVT buffers to row 3; `op_sweep[r] <= sweep_s2` likewise
+  ends in `u_exact_table.sweep_s3`, the start of R107's flat miss. Since
+  eb6f76d the top's synthesis keeps the row bus's valid, sweep, charge
+  and reset registers as written, one for each row (SY4,
+  `runs/row_bus_registers.rst`, checked by `make row-bus-registers`),
+  which makes 14 more flops. The top of that netlist is built to its
+  global route in R115; it has not been routed or timed past that.
+- Flat, across the levels (R112, on R111): setup -6.9 ps at SS at row
+  3's first clock gate enable, from the merged `op_valid` register named
+  above; `op_sweep`, R107's miss of 75.6 ps, now meets, since the
+  corrected views show the path to the top's flow. Hold and the shift
+  mode meet.
+- Clocks across the levels (R112, on R111): `clk` insertion 550.4 ps
+  meets 595 (R107 622.5 ps), and across the levels 99.4 ps meets 100, but
+  the skew at the top is 76.7 ps against 50 (57.1 ps at FF). The
+  H-tree taps came 60 to 70 ps after the tree stage's estimate once routed (HC1 to HC5,
+  `runs/top_clock_insertion.rst`). The nine long nets of the structure
+  now route alone on M6 and M7 (`runs/top_clock_upper_layers.rst`), and
+  they stay there after the detailed route (R111: at most 3.3 um of each
+  on M2 to M5). The tree stage now balances the top's sinks below the
+  taps (`runs/top_clock_spread.rst`, HC13 to HC17): the spread at global
+  route is 27.2 ps at SS against R111's 53.7 (24.4 at FF), insertion
+  522.1 ps, at the cost of 412 more pad buffers. R113, its detailed
+  route, was stopped in its second iteration (the session's end, and the
+  netlist superseded); R115 builds the tree on the new netlist. Neither
+  has been routed, extracted or checked by the project's clock check.
+- Port registers: sign-off's port skew on R111's tree is 45.2 ps at SS
+  against its 40 ps limit (R112; R107 30.5 ps), `verd_valid_reg` early at
+  the east end, and the specification puts the port registers within
+  30 ps of the mean. HC17's balance hangs registers far from their leaf
+  one level up (`verd_exact_reg` sat 82 um from its leaf); not routed.
 - The spare hold cells come off the descriptor's inputs because the
   tree stage and the global route stage repair hold against an estimated
   clock that puts those registers later than the routed tree does. The
@@ -170,7 +186,7 @@ rounds before, `runs/top_clock_insertion.rst`, `runs/eco_a_top.rst`,
 - The repair stage's comment on the gap between the flow's views and
   sign-off at the descriptor's inputs says up to 10 ps; R103 read about
   13 ps. Left as it is, since the stage's text is an input of R106's
-  database.
+  and R111's databases.
 - The repair after routing sets the non-default rule of the clock nets
   aside while it routes, so the clock nets it routes again (the two
   useful-skew nets among them) have no double spacing; not measured.
@@ -186,21 +202,24 @@ rounds before, `runs/top_clock_insertion.rst`, `runs/eco_a_top.rst`,
 - The row's IR drop is 0.595% on VSS against 0.6% (R76): the worst point
   is a bank clock buffer in a 5.8 um gap fed by one via stack.
 - ECOs (`runs/eco_top_revisions.rst`): (a) is signed off on the row (R79,
-  HE9 again with the present stage). At the top, (a) on R102's base
+  HE9 again with the present stage; HE19 with the mended stage gives
+  HE9's DEF and netlist byte for byte). At the top, (a) on R102's base
   (HE13) added 140 cells of the 150 allowed, moved none, passes scan shift
   and equivalence, and its sign-off (HE14) fails only where R102's own
   does (setup -1.2 ps at the descriptor's registers) and on the die area
-  goal; the scan enable slews of HE8 are mended. It has not run on R106,
-  the base that is signed off to `SIGNOFF OPEN`. (b) is planned at 130
-  cells on (a)'s top (HE12; bench of the patched RTL passes). Its stage
-  on R102's (a) stopped in the detailed route on DRT-1231 at
-  `cfg_wdata[19]/SE`, a pin whose net the ECO did not touch (HE15, cause
-  not found), so it has no database, scan shift or sign-off. In its
-  placement three new registers took their clock from the ungated net
-  that feeds a clock gate, not from a register leaf, and five were
-  spliced after one chain register in reverse order; both are open. The
-  ECO stage no longer stops on a rewiring round that builds no cell
-  (5068474). Both revisions have to be taken again on the top that the
+  goal. HE15's three faults in (b) are mended in the stage (HE17 to
+  HE20): a new register joins a register clock leaf, never a clock
+  gate's input, registers spliced after one chain register go in the
+  plan's order, and stubs of the base's route that end over a pin on a
+  router worker's edge are routed again before the detailed route (the
+  cause of DRT-1231 at `cfg_wdata[19]/SE`). Each of the two new checks
+  fails on its case (`make eco-clock-fails`, `make eco-scan-order-fails`).
+  Up to its route on HE13's top, (b) now takes 132 cells (HE18); no route
+  has yet shown that the stub fix removes DRT-1231. Both starts of (a) on
+  R106 ended in their detailed route, where the stage needs about 21 GB:
+  the kernel killed HE17 for memory, and HE20 was stopped to free memory
+  for R113's route. So neither top revision has a database,
+  scan shift or sign-off. Both have to be taken on the top that the
   corrected row views give.
 - Mutants: the base row's bank read gate enable stuck at 1 survives (power
   only; a bench monitor of the macros' clock pins caught it but reached
