@@ -430,4 +430,7 @@ below is the one that stands.
        (``make row-views``).
      - HM2: every port within 1 ps at SS, TT and FF. R106's top, timed
        with the new views, misses setup by 75.8 ps at row 3's
-       ``op_sweep`` (R108); the top is not yet built against them: open
+       ``op_sweep`` (R108). Built against them (R111), ``op_sweep`` meets
+       in sign-off and the flat check; ``op_valid`` misses by 7.8 ps from a
+       register that synthesis shared with ``u_color`` (R116), kept apart
+       since SY4, not yet routed: open
