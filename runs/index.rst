@@ -1168,11 +1168,11 @@ standard-cell area without taps, in um2.
    * - R115
      - eb6f76d
      - policer from synthesis (row bus registers kept, HC17's tree balance), R32's row
-     - tree stage: setup +16.6 ps, hold +8.8 ps; global route running at this record's writing
-     - -0.2 (placed)
-     - -0.2 (placed)
-     - +8.8 (tree stage)
-     - n/r
+     - tree stage: setup +16.6 ps, hold +8.8 ps; global route -16.8 ps (``free_pkt_rate[4]`` into the exact table's free sum), overflow 0
+     - -16.8
+     - -136.4
+     - +7.0 (FF)
+     - 0
      - n/r
      - n/r
      - R111 to R116: the top against the corrected row views

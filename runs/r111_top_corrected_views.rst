@@ -184,7 +184,12 @@ The tree stage (HC17's balance on this placement)::
    clock gates: registers' means 507.9 to 524.7 ps
 
 and setup +16.6 ps, hold +8.8 ps after its repair (R111 -4.6 ps and
--6.1 ps). Its global route stage was running when this was written.
+-6.1 ps). Global route: overflow 0, setup -16.8 ps at SS (TNS
+-136.4 ps, ``free_pkt_rate[4]`` into ``u_exact_table.free_pkt_sum_s4[32]``,
+then ``free_byte_rate[3]`` into ``free_byte_sum_s4[8]`` at -11.6 ps),
+hold +7.0 ps. The placement differs from R111's (new netlist), so these
+paths are not HC17's. The top's spread was not measured on R115, and its
+detailed route did not start.
 
 R114: the row from a clean checkout
 -----------------------------------

@@ -42,7 +42,8 @@ flow: the top's synthesis keeps the row bus's registers one for each row
 (SY4, `runs/row_bus_registers.rst`), and the tree stage balances the
 top's sinks to 27.2 ps at global route (HC17, `runs/top_clock_spread.rst`).
 A `make` of this commit builds the top again from its synthesis; that
-has run to global route only (R115).
+has run to global route only (R115: overflow 0, setup -16.8 ps, hold
++7.0 ps, not routed).
 
 - `sketch_row`: **SIGNOFF PASS**, 27 passed and its figures recorded
   (run R76, commit 310f430, on R32's databases): setup +7.1 ps at SS,
@@ -102,7 +103,7 @@ has run to global route only (R115).
 | channels | at most 10 um | 5.184 um between rows, 9.87 um above the strip | R42 |
 | top utilization (die less rows) | 50% | 31.4% routed (misses, DR-6) | R107 (own script), 8046a9c |
 | setup, policer placed (SS) | WNS no worse than -40 ps | +0.1 ps | R61, f9036c8 |
-| global route, policer | no overflow, timing nearly met | overflow 0; R111 (R106's placement, corrected views, long clock nets): -11.8 ps, hold +7.7 ps; HC17 (the tree stage's balance on the same placement): +2.2 ps, hold +7.5 ps | R111, 5c9ce84; HC17, 4b8e043 |
+| global route, policer | no overflow, timing nearly met | overflow 0; R111 (R106's placement, corrected views, long clock nets): -11.8 ps, hold +7.7 ps; HC17 (the tree stage's balance on the same placement): +2.2 ps, hold +7.5 ps; R115 (this commit's flow from synthesis): -16.8 ps, hold +7.0 ps | R111, 5c9ce84; HC17, 4b8e043; R115, eb6f76d |
 | detailed route, policer | no violations | 0 violations after eight iterations (2 h 27 min, 10 threads), the nine long clock nets still on M6/M7; HC17's tree not routed (R113 stopped) | R111, befe4f3 |
 | policer sign-off | SIGNOFF PASS | R106 (built against the earlier row views): **SIGNOFF OPEN**, only the die area goal open (R109). R111 (the corrected views): SIGNOFF FAIL, 27 passed, on setup (-7.8 ps at `u_row3/op_valid`) and port skew (45.2 ps), the die area goal open (R116; R112 the same run with the row's GDS streamed again, levels and record failed) | R109 on R106, 8046a9c; R116 on R111, befe4f3 |
 | setup / hold, policer (sign-off) | met | R111: -7.8 ps at SS (`u_row3/op_valid`) / +12.0 ps at FF; R106: +7.3 ps / +9.0 ps | R116, R107 |
