@@ -16,12 +16,13 @@ SRAMs at the first synthesis.
 
 ![The routed top level: four sketch_row partitions along the north edge, the strip with the exact table's macros at the west end and the threshold macros at the east end](doc/images/policer_final.png)
 
-*The routed `policer` (571.104 x 142.83 um), run R106's final database
-(R97's route on the grid of the IR estimate, repair stage of commit
-8046a9c), drawn from its DEF with the four rows as their abstracts. The
-placed row (138.24 x 97.2 um, run R32) is in
-`doc/images/sketch_row_place.png`, the top's placement (R50) in
-`doc/images/policer_place.png`.*
+*The routed `policer` (571.104 x 142.83 um), run R111's final database
+(commit befe4f3's flow against the corrected row views: detailed route
+with 0 violations, the repair stage's second round taken on by hand, as
+signed off in R116), drawn from its DEF with the four rows as their
+abstracts by `make doc/images/policer_final.png`. The placed row
+(138.24 x 97.2 um, run R32) is in `doc/images/sketch_row_place.png`, the
+top's placement (R50) in `doc/images/policer_place.png`.*
 
 ## Status
 
