@@ -2,10 +2,13 @@
 # Row 0's packet level reaches the gather registers of rows 0 and 1 through
 # the row's 487 ps from its clock pin and a compare of 14 cells, and missed
 # setup by 13.2 ps at the slow corner once routed (run R64), while the
-# gather registers' own paths out had 352 ps to spare. Both gather gates
-# take one clock buffer more in the repair after routing, about 20 ps; the
-# repair then pads their scan inputs, which had 12.9 ps of hold.
-set routed_useful_skew {u_row_bus.g_gather*u_gate_gather*}
+# gather registers' own paths out had 352 ps to spare. The gate of rows 0
+# and 1 takes one clock buffer more in the repair after routing, about
+# 20 ps (R117: 9.9 ps of setup left with it). The gate of rows 2 and 3 had
+# one too until R117, where its paths in kept 35.4 ps with the buffer and
+# its 40 registers stood 34.5 ps above the top's mean, past the clock
+# tree's skew limit at the top.
+set routed_useful_skew {u_row_bus.g_gather?0?.u_gate_gather*}
 set routed_useful_skew_buffer BUFx12_ASAP7_75t_L
 
 # REPEATERS AFTER ROUTING
