@@ -375,7 +375,11 @@ below is the one that stands.
        (R78), the row's pins fed about 120 ps before the gather registers.
        One named useful skew, a clock buffer before each gather gate in
        the repair after routing (R88): setup +4.0 ps in sign-off (R90);
-       +7.3 ps on R106 (R107), the worst path now in the exact table
+       +7.3 ps on R106 (R107), the worst path now in the exact table.
+       On R115's route the gate of rows 2 and 3 kept 35.4 ps without
+       needing its buffer, which put its registers past the top's skew
+       limit (R117); the buffer stays on the gate of rows 0 and 1 alone
+       (cb72546), +9.9 ps there, setup +7.5 ps in sign-off (R119): closed
    * - S-3
      - R29's clock tree had no target: 721 ps of insertion and 348 ps of
        skew across the levels at SS.
@@ -387,7 +391,10 @@ below is the one that stands.
        634.1 ps of insertion, 90.6 ps across the levels against 100, 73.8
        ps at the top against 50; port skew 21.7 ps against 40 (R78). On
        R106 (R107): 622.5 ps, 90.2 ps across, 69.2 ps at the top, port
-       skew 30.5 ps: open
+       skew 30.5 ps. HC17's balance of the top's sinks, routed (R115)
+       with the useful skew on one gather gate (R118): 589.4 ps of
+       insertion, 57.6 ps across the levels, 36.6 ps at the top, port
+       skew 17.8 ps in sign-off (R119): closed
    * - S-4
      - R29's repair after routing stopped on DRT-1231 at
        ``u_row1/res_byte_level[18]``: the row's abstract blocked every
@@ -433,4 +440,5 @@ below is the one that stands.
        ``op_sweep`` (R108). Built against them (R111), ``op_sweep`` meets
        in sign-off and the flat check; ``op_valid`` misses by 7.8 ps from a
        register that synthesis shared with ``u_color`` (R116), kept apart
-       since SY4, not yet routed: open
+       since SY4. With the registers kept (R115), setup is +7.5 ps in
+       sign-off and +7.1 ps in the flat check (R119): closed

@@ -1168,11 +1168,44 @@ standard-cell area without taps, in um2.
    * - R115
      - eb6f76d
      - policer from synthesis (row bus registers kept, HC17's tree balance), R32's row
-     - tree stage: setup +16.6 ps, hold +8.8 ps; global route -16.8 ps (``free_pkt_rate[4]`` into the exact table's free sum), overflow 0
-     - -16.8
-     - -136.4
-     - +7.0 (FF)
+     - tree stage: setup +16.6 ps, hold +8.8 ps; global route -16.8 ps (``free_pkt_rate[4]`` into the exact table's free sum), overflow 0; detailed route 0 violations (2 h 49 min, 10 threads); swaps -10.9 ps; repair in one round: every mode and corner met in the flow's views
+     - +7.5
      - 0
-     - n/r
-     - n/r
-     - R111 to R116: the top against the corrected row views
+     - +5.7 (FF)
+     - 0
+     - pass (R117)
+     - 6,234.2 (sign-off)
+     - R111 to R116: the top against the corrected row views; R115 to R119: the top with the row bus's registers kept
+   * - R117
+     - eb6f76d
+     - policer, R115's final databases
+     - whole sign-off: SIGNOFF OPEN, 28 passed, only the die area goal open; port skew 17.9 ps; IR 2.11% / 2.05% at 310.8 mW; own flat check: timing met, clk insertion 596.0 ps and top skew 52.5 ps at SS miss (the second gather gate's useful skew buffer)
+     - +7.5
+     - 0
+     - +6.5 (FF)
+     - 0
+     - pass
+     - 6,234.2 (sign-off)
+     - R115 to R119: the top with the row bus's registers kept
+   * - R118
+     - cb72546
+     - policer, R115's route and swaps, the repair stage again with useful skew on the gather gate of rows 0 and 1 alone
+     - repair in one round: 61 hold buffers, 59 long-net buffers, 1 useful skew buffer, every mode and corner met in the flow's views
+     - +7.5
+     - 0
+     - +8.5 (FF)
+     - 0
+     - pass (R119)
+     - 6,233.9 (sign-off)
+     - R115 to R119: the top with the row bus's registers kept
+   * - R119
+     - cb72546
+     - policer, R118's final databases
+     - whole sign-off: SIGNOFF OPEN, 28 passed, only the die area goal open; port skew 17.8 ps; IR 2.11% / 2.05% at 310.8 mW; own flat check: every item met (setup +7.1 ps, hold +4.9 ps, clk insertion 589.4 ps, top skew 36.6 ps, 57.6 ps across the levels)
+     - +7.5
+     - 0
+     - +6.3 (FF)
+     - 0
+     - pass
+     - 6,233.9 (sign-off)
+     - R115 to R119: the top with the row bus's registers kept

@@ -16,35 +16,28 @@ SRAMs at the first synthesis.
 
 ![The routed top level: four sketch_row partitions along the north edge, the strip with the exact table's macros at the west end and the threshold macros at the east end](doc/images/policer_final.png)
 
-*The routed `policer` (571.104 x 142.83 um), run R111's final database
-(commit befe4f3's flow against the corrected row views: detailed route
-with 0 violations, the repair stage's second round taken on by hand, as
-signed off in R116), drawn from its DEF with the four rows as their
-abstracts by `make doc/images/policer_final.png`. The placed row
+*The routed `policer` (571.104 x 142.83 um), run R118's final database
+(commit cb72546's flow: the top from its synthesis with the row bus's
+registers kept and the tree stage's balance, routed with 0 violations in
+R115, signed off as R119), drawn from its DEF with the four rows as
+their abstracts by `make doc/images/policer_final.png`. The placed row
 (138.24 x 97.2 um, run R32) is in `doc/images/sketch_row_place.png`, the
 top's placement (R50) in `doc/images/policer_place.png`.*
 
 ## Status
 
-The design is **not signed off**. The row, `sketch_row`, is signed off
-(R76), and a clean checkout builds the same row (R114). The top,
-`policer`, gives `SIGNOFF OPEN` with only the die area goal open (R109,
-sign-off of R106), but R106 was built against row timing views that
-were optimistic at every port (`runs/row_view_checks.rst`). Built again
-against the corrected views (R111, `runs/r111_top_corrected_views.rst`),
-the top meets `clk` insertion for the first time (550.4 ps against 595,
-with the long clock nets on M6 and M7) and its sign-off fails on two
-items (R116): setup -7.8 ps at row 3's `op_valid`, since synthesis kept
-one register for the row bus's `op_valid` copies and the color stage's
-equal flop, in `u_color`, and port skew 45.2 ps against 40 at
-`verd_valid_reg`. The project's clock check also misses the skew at the
-top (76.7 ps against 50). This commit mends all three causes in the
-flow: the top's synthesis keeps the row bus's registers one for each row
-(SY4, `runs/row_bus_registers.rst`), and the tree stage balances the
-top's sinks to 27.2 ps at global route (HC17, `runs/top_clock_spread.rst`).
-A `make` of this commit builds the top again from its synthesis; that
-has run to global route only (R115: overflow 0, setup -16.8 ps, hold
-+7.0 ps, not routed).
+The design is **not signed off**: the top's die area goal is open. The
+row, `sketch_row`, is signed off (R76), and a clean checkout builds the
+same row (R114). The top, `policer`, gives `SIGNOFF OPEN` with only the
+die area goal open (R119, commit cb72546, on R118: the top built from
+its synthesis with every row pin on its own register and the tree
+stage's balance, routed with 0 violations, `runs/r117_top_kept_registers.rst`),
+and the project's flat timing and clock checks pass in both modes at SS
+and FF on it: setup +7.1 ps, hold +4.9 ps, `clk` insertion 589.4 ps,
+skew 36.6 ps at the top and 57.6 ps across the levels. The ECO
+revisions have run at the top only on the earlier base R111, where
+they inherit that base's two misses (HE21 to HE24), and `make signoff`
+has not run from a clean checkout.
 
 - `sketch_row`: **SIGNOFF PASS**, 27 passed and its figures recorded
   (run R76, commit 310f430, on R32's databases): setup +7.1 ps at SS,
@@ -52,7 +45,22 @@ has run to global route only (R115: overflow 0, setup -16.8 ps, hold
 - `sketch_row` with ECO (a): **SIGNOFF PASS**, 30 passed (run R79 on
   R77, main's build at e0cff4c): 117 cells added, 66 swept, none moved,
   equivalence proved, setup +5.2 ps, hold +6.6 ps.
-- `policer`: R106 is R97's route (R89's global route on the grid of the
+- `policer`: R115 is eb6f76d's top from its synthesis (7,180 flops,
+  every row pin on its own row's register, HC17's tree): detailed route
+  0 violations in 2 h 49 min, 473 flavour swaps, and one round of the
+  repair stage met every mode and corner in the flow's views. Its
+  sign-off R117 gives `SIGNOFF OPEN` with only the die area goal open
+  (setup +7.5 ps, hold +6.5 ps, port skew 17.9 ps, IR 2.11% / 2.05% at
+  310.8 mW), but the flat clock check missed insertion by 1.0 ps and the
+  top's skew by 2.5 ps at the 40 registers of the second gather gate,
+  which carried a useful skew buffer that its paths no longer need
+  (35.4 ps of setup with it). R118 runs the repair stage again with the
+  buffer on the first gate alone (cb72546), and R119 signs it off:
+  `SIGNOFF OPEN`, 28 passed, only the die area goal open, setup +7.5 ps
+  at SS, hold +6.3 ps at FF, port skew 17.8 ps (the specification's
+  30 ps met), IR 2.11% on VDD and 2.05% on VSS at 310.8 mW, and every
+  item of the flat check met.
+- Earlier top: R106 is R97's route (R89's global route on the grid of the
   IR estimate, 0 violations) through the flavour swaps and the repair
   stage of 8046a9c, which now takes a spare hold cell off the paths
   within 20 ps of setup and buffers long nets that a row drives
@@ -104,19 +112,19 @@ has run to global route only (R115: overflow 0, setup -16.8 ps, hold
 | channels | at most 10 um | 5.184 um between rows, 9.87 um above the strip | R42 |
 | top utilization (die less rows) | 50% | 31.4% routed (misses, DR-6) | R107 (own script), 8046a9c |
 | setup, policer placed (SS) | WNS no worse than -40 ps | +0.1 ps | R61, f9036c8 |
-| global route, policer | no overflow, timing nearly met | overflow 0; R111 (R106's placement, corrected views, long clock nets): -11.8 ps, hold +7.7 ps; HC17 (the tree stage's balance on the same placement): +2.2 ps, hold +7.5 ps; R115 (this commit's flow from synthesis): -16.8 ps, hold +7.0 ps | R111, 5c9ce84; HC17, 4b8e043; R115, eb6f76d |
-| detailed route, policer | no violations | 0 violations after eight iterations (2 h 27 min, 10 threads), the nine long clock nets still on M6/M7; HC17's tree not routed (R113 stopped) | R111, befe4f3 |
-| policer sign-off | SIGNOFF PASS | R106 (built against the earlier row views): **SIGNOFF OPEN**, only the die area goal open (R109). R111 (the corrected views): SIGNOFF FAIL, 27 passed, on setup (-7.8 ps at `u_row3/op_valid`) and port skew (45.2 ps), the die area goal open (R116; R112 the same run with the row's GDS streamed again, levels and record failed) | R109 on R106, 8046a9c; R116 on R111, befe4f3 |
-| setup / hold, policer (sign-off) | met | R111: -7.8 ps at SS (`u_row3/op_valid`) / +12.0 ps at FF; R106: +7.3 ps / +9.0 ps | R116, R107 |
-| slew, policer | 320 ps | no pin over | R116, R107 |
-| port skew, policer | 40 ps (clk), 80 ps (axi_clk) | 45.2 ps (clk, SS; `verd_valid_reg` early) in R112 on R111's tree, misses; R107 30.5 ps; the specification's 30 ps missed in both | R112, R107 |
-| IR drop, policer | 2.4% | 2.10% VDD, 2.05% VSS at 305.91 mW (R116); 2.11%, 2.06% at 306.0 mW (R107) | R116, R107 |
-| power, policer | at the workload | 305.91 mW with each row at its own run's 58.27 mW (R116); 306.0 mW, 277.9 of it in the macros and rows (R107) | R116, R107 |
-| flat timing across the levels (own) | met | setup -6.9 ps at SS at row 3's first gate enable from the one register that synthesis kept for all rows' `op_valid` (kept apart since eb6f76d, not yet placed); `op_sweep` meets; hold +8.6 ps at FF, met; shift mode met | R112 (own script), befe4f3 |
-| clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | clk 550.4 ps (met), 99.4 ps across (met), 76.7 ps at the top (SS; 57.1 at FF; misses); axi_clk 513.7 ps against 714, 6.2 ps; HC17's tree 27.2 ps at the top at global route | R112 (own script); HC17 |
-| hold and slew after the repair stage | met | R111: hold +3.7 ps at FF in shift, no slew or capacitance miss after two rounds; the stage stopped on setup -7.8 ps at `u_row3/op_valid` with every cell of the path SLVT | R111, befe4f3 |
+| global route, policer | no overflow, timing nearly met | overflow 0; R111 (R106's placement, corrected views, long clock nets): -11.8 ps, hold +7.7 ps; R115 (eb6f76d's flow from synthesis): -16.8 ps, hold +7.0 ps | R111, 5c9ce84; R115, eb6f76d |
+| detailed route, policer | no violations | 0 violations after eight iterations (2 h 49 min, 10 threads), the nine long clock nets still on M6/M7 (at most 5.5 um of each on M2 to M5) | R115, eb6f76d |
+| policer sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 28 passed, only the die area goal open (R119 on R118; R117 on R115 the same, its flat clock check missed). Earlier: R111 SIGNOFF FAIL on setup and port skew (R116), R106 SIGNOFF OPEN against the earlier row views (R109) | R119 on R118, cb72546; R117 on R115, eb6f76d |
+| setup / hold, policer (sign-off) | met | +7.5 ps at SS (`u_desc_in.key_s1[18]` to `u_exact_table.meta_forward_s2`) / +6.3 ps at FF (shift) | R119, cb72546 |
+| slew, policer | 320 ps | no pin over (worst 304.7 ps at SS) | R119 |
+| port skew, policer | 40 ps (clk), 80 ps (axi_clk); the specification's 30 ps | 17.8 ps (clk, SS, `verd_exact_reg`), 4.3 ps (axi_clk) | R119, cb72546 |
+| IR drop, policer | 2.4% | 2.11% VDD, 2.05% VSS at 310.8 mW | R119 |
+| power, policer | at the workload | 310.8 mW with each row at its own run's 58.27 mW, 277.9 mW of it in the macros and rows | R119 |
+| flat timing across the levels (own) | met | setup +7.1 ps at SS, hold +4.9 ps at FF (shift), +7.5 ps (func); func and shift at SS and FF all met (TT is not among the check's corners) | R119 (own script), cb72546 |
+| clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | clk 589.4 ps, 57.6 ps across, 36.6 ps at the top (SS; 397.9, 40.2 and 29.7 ps at FF), each row 33.0 ps; axi_clk 561.4 ps against 714, 8.4 ps; all met. R117 (both gather gates skewed): 596.0 ps and 52.5 ps, missed | R119 (own script), cb72546; R117 |
+| hold and slew after the repair stage | met | R118: one round, every mode and corner met in the flow's views (setup +7.5 ps at SS, hold +8.5 ps at FF), no slew or capacitance miss | R118, cb72546 |
 | scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,166 flops; scan shift on the final netlists passes, 35 chains with all 12,574 flops (R92 on R88); not run on R106's netlist; on ECO (a)'s top 12,580 flops (HE13) | R32, R92, HE13 |
-| cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,156 at the top synthesized (27,171 with the row bus's registers kept, SY4, 7,180 flops), 38,359 at the top routed, 72 SRAMs | R78, R80, SY4 |
+| cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,156 at the top synthesized (27,171 with the row bus's registers kept, SY4, 7,180 flops), 39,871 at the top routed (R119), 72 SRAMs | R78, R80, SY4 |
 | ECO revisions, RTL | bench, coverage, mutants pass | base plus (a): policer 99.9% / 99.5%, 29 of 30 (R69); row 100% / 100%, 29 of 30 (R79); base plus both: policer 29 of 30 (R74) | R69, R74, R79 |
 | ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 30 passed; 117 added, 0 moved (R79; HE9 again with the present ECO stage, scan shift passes) | R79 on R77; HE9 |
 | ECO (a) and (b), policer | SIGNOFF PASS | (a) on R102's base (a base one repair setting before R106): 140 cells added, 0 moved, scan shift passes, equivalence proved, SIGNOFF FAIL, 28 passed, only on the base's setup (-1.2 ps at R103's three descriptor registers) and the die area goal (HE14, recorded); (b) planned at 130 cells on (a)'s top, its stage stopped on DRT-1231 in the detailed route (HE15) | HE13, HE14, HE12, HE15 |
@@ -124,9 +132,10 @@ has run to global route only (R115: overflow 0, setup -16.8 ps, hold
 ## Open items
 
 Each sign-off miss is in `signoff/pending` with its figure and cause.
-The records of this round are `runs/r111_top_corrected_views.rst`,
-`runs/top_clock_spread.rst`, `runs/row_bus_registers.rst` and
+The records of this round are `runs/r117_top_kept_registers.rst` and
 `runs/eco_top_revisions.rst`; of the rounds before,
+`runs/r111_top_corrected_views.rst`, `runs/top_clock_spread.rst`,
+`runs/row_bus_registers.rst`,
 `runs/r102_top_spare_hold_cells.rst`, `runs/row_view_checks.rst`,
 `runs/r97_top_grid_routed.rst`, `runs/top_clock_insertion.rst`, `runs/eco_a_top.rst`,
 `runs/r85_top_repair_by_mode.rst`, `runs/ir_grid_estimate.rst`,
@@ -137,58 +146,23 @@ The records of this round are `runs/r111_top_corrected_views.rst`,
 `runs/r50_top_reshaped.rst`, `runs/r51_top_setup.rst` and
 `runs/r55_eco_a_trial.rst`.
 
-- The top is `SIGNOFF OPEN` with the die area goal open (R109), against
-  the row views that R106 was built with. Those views were optimistic at
-  every port of the row (HM1: inputs' setup up to 25 ps short at a 35 ps
-  pin slew and up to 108 ps at 260 ps, hold up to 18 ps, outputs' early
-  arrival up to 24 ps), and timed with the corrected views R106's top
-  misses setup at row 3's `op_sweep` by 75.8 ps and at `op_valid` by
-  15.2 ps (R108). Built again from its tree stage against the corrected
-  views (R111, `runs/r111_top_corrected_views.rst`), the top routes
-  without violations and its repair stage stops at setup -7.8 ps at
-  `u_row3/op_valid`, with every cell of the path already SLVT.
-- Synthesis keeps one register for equal flops. The row bus's per-row
-  `op_valid[r] <= valid_s2` and the color stage's `valid_stage[3]` end
-  as one register in `u_color`, which drives all four rows' `op_valid`
-  through six SLVT buffers to row 3; `op_sweep[r] <= sweep_s2` likewise
-  ends in `u_exact_table.sweep_s3`, the start of R107's flat miss. Since
-  eb6f76d the top's synthesis keeps the row bus's valid, sweep, charge
-  and reset registers as written, one for each row (SY4,
-  `runs/row_bus_registers.rst`, checked by `make row-bus-registers`),
-  which makes 14 more flops. The top of that netlist is built to its
-  global route in R115; it has not been routed or timed past that.
-- Flat, across the levels (R112, on R111): setup -6.9 ps at SS at row
-  3's first clock gate enable, from the merged `op_valid` register named
-  above; `op_sweep`, R107's miss of 75.6 ps, now meets, since the
-  corrected views show the path to the top's flow. Hold and the shift
-  mode meet.
-- Clocks across the levels (R112, on R111): `clk` insertion 550.4 ps
-  meets 595 (R107 622.5 ps), and across the levels 99.4 ps meets 100, but
-  the skew at the top is 76.7 ps against 50 (57.1 ps at FF). The
-  H-tree taps came 60 to 70 ps after the tree stage's estimate once routed (HC1 to HC5,
-  `runs/top_clock_insertion.rst`). The nine long nets of the structure
-  now route alone on M6 and M7 (`runs/top_clock_upper_layers.rst`), and
-  they stay there after the detailed route (R111: at most 3.3 um of each
-  on M2 to M5). The tree stage now balances the top's sinks below the
-  taps (`runs/top_clock_spread.rst`, HC13 to HC17): the spread at global
-  route is 27.2 ps at SS against R111's 53.7 (24.4 at FF), insertion
-  522.1 ps, at the cost of 412 more pad buffers. R113, its detailed
-  route, was stopped in its second iteration (the session's end, and the
-  netlist superseded); R115 builds the tree on the new netlist. Neither
-  has been routed, extracted or checked by the project's clock check.
-- Port registers: sign-off's port skew on R111's tree is 45.2 ps at SS
-  against its 40 ps limit (R112; R107 30.5 ps), `verd_valid_reg` early at
-  the east end, and the specification puts the port registers within
-  30 ps of the mean. HC17's balance hangs registers far from their leaf
-  one level up (`verd_exact_reg` sat 82 um from its leaf); not routed.
+- The top's base is R118 (`SIGNOFF OPEN`, only the die area goal open,
+  R119). Its hand-off views have not been written (`make handoff`), and
+  the integration notes still quote R106, R107 and R110.
+- The project's flat check runs SS and FF in both modes; TT is not among
+  its corners (sign-off times all three).
+- The useful skew on the gather gate of rows 0 and 1 stays (R64's
+  reason, +9.9 ps with it on R118); the gate of rows 2 and 3 has none
+  since cb72546. The one buffer is named with its reason in the level's
+  repair settings.
 - The spare hold cells come off the descriptor's inputs because the
   tree stage and the global route stage repair hold against an estimated
   clock that puts those registers later than the routed tree does. The
   repair after routing mends it; the estimate is unchanged.
 - The repair stage's comment on the gap between the flow's views and
   sign-off at the descriptor's inputs says up to 10 ps; R103 read about
-  13 ps. Left as it is, since the stage's text is an input of R106's
-  and R111's databases.
+  13 ps. Left as it is, since the stage's text is an input of R118's
+  database.
 - The repair after routing sets the non-default rule of the clock nets
   aside while it routes, so the clock nets it routes again (the two
   useful-skew nets among them) have no double spacing; not measured.
@@ -205,24 +179,20 @@ The records of this round are `runs/r111_top_corrected_views.rst`,
   is a bank clock buffer in a 5.8 um gap fed by one via stack.
 - ECOs (`runs/eco_top_revisions.rst`): (a) is signed off on the row (R79,
   HE9 again with the present stage; HE19 with the mended stage gives
-  HE9's DEF and netlist byte for byte). At the top, (a) on R102's base
-  (HE13) added 140 cells of the 150 allowed, moved none, passes scan shift
-  and equivalence, and its sign-off (HE14) fails only where R102's own
-  does (setup -1.2 ps at the descriptor's registers) and on the die area
-  goal. HE15's three faults in (b) are mended in the stage (HE17 to
-  HE20): a new register joins a register clock leaf, never a clock
-  gate's input, registers spliced after one chain register go in the
-  plan's order, and stubs of the base's route that end over a pin on a
-  router worker's edge are routed again before the detailed route (the
-  cause of DRT-1231 at `cfg_wdata[19]/SE`). Each of the two new checks
-  fails on its case (`make eco-clock-fails`, `make eco-scan-order-fails`).
-  Up to its route on HE13's top, (b) now takes 132 cells (HE18); no route
-  has yet shown that the stub fix removes DRT-1231. Both starts of (a) on
-  R106 ended in their detailed route, where the stage needs about 21 GB:
-  the kernel killed HE17 for memory, and HE20 was stopped to free memory
-  for R113's route. So neither top revision has a database,
-  scan shift or sign-off. Both have to be taken on the top that the
-  corrected row views give.
+  HE9's DEF and netlist byte for byte). At the top the stage now runs
+  end to end, but only on R111, the base before the row bus's registers
+  were kept (from a checkout of b57f8c2, whose synthesis gives R111's
+  netlist): (a) adds 140 cells and moves none, routes to 0 violations
+  and passes scan shift (HE21); (b) on it adds 132 cells, moves none,
+  routes to 0 violations with no DRT-1231 and passes scan shift (HE23).
+  Their sign-offs (HE22, HE24) fail on R111's two misses, made worse
+  (setup -12.7 and -14.8 ps at `u_row3/op_valid`, port skew 48.0 and
+  48.5 ps; (b) also 40.3 ps at TT), and on the die area goal. Two ECO
+  nets took the M6 track beside the clock trunk net
+  `clock_trunk_net9019` (3.5 fF more coupling, about 4 ps later at
+  `u_color`'s register): nothing keeps the ECO route off the tracks
+  beside the long clock nets. Neither revision has run on R118, the
+  signed-off base.
 - Mutants: the base row's bank read gate enable stuck at 1 survives (power
   only; a bench monitor of the macros' clock pins caught it but reached
   inside the design under test and was taken out); the top's
@@ -240,8 +210,9 @@ The records of this round are `runs/r111_top_corrected_views.rst`,
   integration notes give the slow latency to use, 512.4 to 611.3 ps on
   rise (554.8 to 666.0 ps on fall).
 - R108 reads -15.2 ps at row 3's `op_valid` with the corrected row views,
-  where flat timing on R107 has no path under +7.1 ps but the two named
-  above; the difference is not looked into.
+  where flat timing on R107 has no path under +7.1 ps but `op_sweep` and
+  `class_s1`; the difference was not looked into (the register that
+  caused it is gone since SY4).
 - `make signoff` has not run from a clean checkout.
 - The first synthesis gave 65,350 cells where the plan had 102,000.
   `BUCKETS` stays 2,048 (specification, Sizes from the first synthesis).
