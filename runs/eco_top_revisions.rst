@@ -578,3 +578,187 @@ What was not run
   HE17, HE20), as much as a routed top's own route, so it cannot run
   beside one on this machine; the router loads the whole top, although
   only workers with markers are routed after the first pass.
+
+HE21 onward: both revisions on R111
+===================================
+
+We ran ECO (a) and then ECO (b) at the top on R111's routed and repaired
+top, the database that R116 judged (``SIGNOFF FAIL`` on setup -7.8 ps at
+``u_row3/op_valid`` and port skew 45.2 ps). The rows are revision a's row
+of HE19.
+
+Base and overrides
+------------------
+
+R111's netlist is the top's synthesis before SY4. Since eb6f76d the top's
+synthesis keeps the row bus's registers one for each row (7,180 flops
+against R111's 7,166), so the patched copy of the present tree would hand
+the ECO stage fourteen registers and their rewiring that belong to
+neither ECO. We therefore ran the ECO targets from a checkout of b57f8c2,
+the last commit before SY4. Its ECO scripts, patches, RTL, constraints
+and sign-off configurations equal those of 4cda8dd, and the patched
+copy's synthesis gives 7,168 flops, R111's 7,166 and ECO (a)'s two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy in ``build/``
+     - from
+   * - ``sketch_row/`` (whole folder, hash files included)
+     - R111's build, R32's row
+   * - ``base/policer/start.odb``, ``.spef``, ``.def``, ``.lefs``
+     - R111's ``9_final.*``
+   * - ``base/sketch_row/start.odb``, ``.spef``
+     - the row's ``9_final.*``, the same files as HE19's start
+   * - ``eco_a/sketch_row/`` (whole folder, hash files included)
+     - HE19
+   * - ``eco_a/src/build/sketch_row``, ``eco_a/src/build/policer``
+     - the patched copy's synthesis of HE19 and HE20 (its hash matched)
+   * - ``signoff/sketch_row``, ``signoff/sketch_row-eco_a``
+     - R111's build (the row's run), HE9
+
+The row's ECO stage hashes still named ``pin_stub_nets`` in
+``flow/lib/eco.tcl``, which b57f8c2 moved to ``flow/eco/logic.tcl`` with
+the same text, so make would have run the row's ECO (a) again. We
+recorded the present inputs as built with ``make -t`` on the row's
+targets alone, so the row is HE19's files. ``make -n`` then listed only
+the top's netlist session, ECO stage, finish, GDS, design files and scan
+shift simulation. Every make had ``ECO_START_a_sketch_row`` and
+``ECO_START_a_policer`` pointed at the copies, as for HE9 to HE20, and the
+sign-off had ``-D start=build/base/policer/start.odb``. The sign-off ran
+from a checkout of 4cda8dd on the same build folder, for the present
+pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - base
+     - what
+   * - HE21
+     - R111
+     - top ECO (a), ``make THREADS=4 eco-a eco-scan-a-top``
+   * - HE22
+     - R111
+     - ``signoff run signoff/policer_eco_a.toml -j 4 --record --out
+       build/signoff/policer-eco_a_h_eco5`` on HE21
+   * - HE23
+     - HE21
+     - top ECO (b), ``make THREADS=4 eco-b eco-scan-b-top``
+   * - HE24
+     - HE21
+     - ``signoff run signoff/policer_eco_b.toml -j 4 --out
+       build/signoff/policer-eco_b_h_eco5`` on HE23
+
+HE21: ECO (a) on R111
+---------------------
+
+Up to its route the stage made HE20's patch, with one cell more swept
+(129) and six stubs of R111's route found over pins::
+
+   eco: round 1, 106 cells rebuild named nets; 30963 logic cells simulated again
+   eco: 139 cells added, 129 cells swept
+   eco: 139 new cells placed, at most 1.7 um from their targets
+   eco: 2 new registers on register clock leaves
+   eco: chain u_exact_table.byte_drain_s6\[9\] -> u_exact_table.length_s5\[14\] -> u_exact_table.byte_addend_s6\[10\]
+   eco: chain u_exact_table.byte_addend_s6\[19\] -> u_exact_table.length_s6\[14\] -> u_exact_table.byte_addend_s6\[18\]
+   eco: hold at u_exact_table.length_s5[14]/SI 28.3 ps once placed
+   eco: 1 delay cells, 140 cells added, 10 left of the specification's 150
+   eco: 363 nets routed again
+
+The stubs were on ``_00339_``, ``net8362``, ``net8379``, ``net8451``,
+``net8880`` and ``net11444``. The detailed route took five passes (975,
+160, 123, 1 and 0 markers) to ``routing violations 0``, with a peak of
+21.3 GB. The finish stage's session read setup -92.4 ps at SS before 67
+SLVT swaps and -12.7 ps after them (``u_row3/op_valid``), hold +7.1 ps.
+The scan shift simulation passes: ``SCAN SHIFT PASS``, 35 chains with
+12,580 flops.
+
+The make ran from 12:57 to 16:03 UTC. The memory guard held the session
+in its first detailed route pass from 13:24:47 to 15:43:09 (2 h 18 min),
+at 21.2 GB resident, beside another build's detailed route of the top, so
+the stage ran for about 48 min in all.
+
+HE22: sign-off of revision a
+----------------------------
+
+::
+
+   SIGNOFF FAIL policer-eco_a (not signed off): 27 passed; failed: slack, clocks, goals; not applicable: antenna, rebuilt, faults, record
+
+The pending rows of the base are keyed ``policer:``, which does not
+cover ``policer-eco_a``, so the base's misses count as failures here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - fail: setup -12.7 ps at SS in func,
+       ``u_color.g_class_delay[4].u_gate.enable`` to ``u_row3/op_valid``,
+       1 of 15,977 endpoints, the base's miss (R116 -7.8 ps on the same
+       path). Hold passes in every mode and corner
+   * - clocks
+     - fail: port skew 48.0 ps at SS on ``clk`` against 40,
+       ``verd_valid_reg`` at 454.3 ps against a mean of 502.3 ps, 2 of 172
+       port registers over (R116 45.2 ps, mean 499.5 ps, 1 over)
+   * - goals
+     - fail: die area 81,571 um2 against 72,200, the base's listed goal.
+       cells_added 140 of 150 and cells_moved 0% pass
+   * - record
+     - not applicable: ``--record`` wrote the revision's figures
+   * - equiv, frozen, electrical, ir, levels, drc, lvs and the rest
+     - pass
+
+Equivalence proved 45 of 45 outputs, 7,178 of 7,178 registers' next
+states and 1,546 of 1,546 macro inputs. Frozen found no change of pins,
+outline or clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R116 (base)
+     - HE22
+   * - cells added, removed, resized, moved
+     -
+     - 140, 129, 49, 0 of 38,281
+   * - setup at SS
+     - -7.8 ps
+     - -12.7 ps
+   * - hold at FF, TT, SS (func)
+     - +12.0, +19.4, +26.8 ps
+     - +7.1, +11.3, +19.7 ps
+   * - port skew, clock skew (SS)
+     - 45.2, 76.7 ps
+     - 48.0, 81.1 ps
+   * - mean clk arrival at SS, axi_clk latency
+     - 499.5, 510.3 ps
+     - 502.3, 514.8 ps
+   * - IR drop, power
+     - 2.10%, 305.91 mW
+     - 2.10%, 306.05 mW
+
+The worst hold is now ``byte_addend_s6[15]`` into
+``fast_elapsed_s3[7]/SI`` at FF.
+
+Both misses grew because the clock reaches the registers under
+``clock_branch_09031`` about 4.7 ps later. The ECO did not move that
+buffer or change the wires of the nine long clock nets (their DEF
+routes are equal to R111's), but two of its nets took the M6 track
+next to the trunk net ``clock_trunk_net9019`` (y = 38.736 um, 64 nm
+apart): ``eco_a_net_126`` (``eco_a_14`` to ``length_s5[12]/D``, x 153.1
+to 177.9 um) and ``eco_a_1_named_net_95`` (x 180.6 to 186.8 um). In the
+extracted parasitics they add 2.8 fF and 0.7 fF of coupling to that net,
+whose total goes from 63.5 to 65.2 fF. The delay from
+``clock_trunk9030/Y`` through ``clock_branch_09031`` grows from 98.8 to
+103.5 ps at SS, so ``u_color``'s register launches at 529.8 ps against
+525.7 ps. ``u_row3/clk`` is under ``clock_branch_19032``, and
+``verd_valid_reg`` arrives at 454.3 ps as in R116, while the mean of the
+port registers moves up. The long clock nets carry no
+non-default rule, and the ECO's route may use M6 and M7 for the nets it
+routes again, so nothing keeps its wires off the tracks beside them. Not
+mended in this round (see below).
+
+Sign-off folder: ``build/signoff/policer-eco_a_h_eco5``.

@@ -16,20 +16,20 @@ policer,timed_endpoints,32100
 policer,wire_length_um,489955
 policer-eco_a,bench_cycles,4552
 policer-eco_a,bench_throughput_gpps,1.25
-policer-eco_a,cell_area_um2,6007.31
+policer-eco_a,cell_area_um2,5975.5
 policer-eco_a,cells_moved_percent,0
 policer-eco_a,core_area_um2,80033.4
 policer-eco_a,die_area_um2,81570.8
 policer-eco_a,excepted_endpoints,3116
 policer-eco_a,exceptions,8
-policer-eco_a,hold_slack_ns,0.008875
+policer-eco_a,hold_slack_ns,0.007116
 policer-eco_a,max_delays_ns,5.8
 policer-eco_a,period_ns,0.8
-policer-eco_a,power_mw,306.131
-policer-eco_a,setup_slack_ns,-0.001193
+policer-eco_a,power_mw,306.051
+policer-eco_a,setup_slack_ns,-0.012693
 policer-eco_a,synth_cells,27172
 policer-eco_a,timed_endpoints,32108
-policer-eco_a,wire_length_um,491013
+policer-eco_a,wire_length_um,488037
 sketch_row,bench_cycles,4552
 sketch_row,bench_throughput_gpps,1.25
 sketch_row,cell_area_um2,1775.1
