@@ -762,3 +762,130 @@ routes again, so nothing keeps its wires off the tracks beside them. Not
 mended in this round (see below).
 
 Sign-off folder: ``build/signoff/policer-eco_a_h_eco5``.
+
+HE23: ECO (b) on HE21
+---------------------
+
+The plan is HE15's (20 changed inputs, 11 new registers, 118 cells
+copied, 130 cells). Up to its route::
+
+   eco: 130 cells added, 79 cells swept
+   eco: anchor u_promotion_buffer.*, 48 cells
+   eco: 130 new cells placed, at most 22.3 um from their targets
+   eco: u_axi_regs.registers.refused_count\[7\] on clock leaf clknet_leaf_37_clock_registers_2_net9039 of u_color.g_class_delay\[14\].u_gate.enable, 7.6 um away
+   eco: 11 new registers on register clock leaves
+   eco: chain key_s17\[63\] -> refused -> u_axi_regs.registers.refused_count\[0\] -> u_axi_regs.registers.refused_count\[1\] -> u_desc_in.g_key_delay\[14\].key_held\[46\]
+   eco: chain u_desc_in.g_key_delay\[15\].key_held\[102\] -> u_axi_regs.registers.refused_count\[5\] -> u_axi_regs.registers.refused_count\[6\] -> u_desc_in.g_key_delay\[13\].key_held\[116\]
+   eco: hold at u_axi_regs.registers.refused_count[4]/SI 14.0 ps once placed
+   eco: hold at u_axi_regs.registers.refused_count[5]/SI 16.2 ps once placed
+   eco: 2 delay cells, 132 cells added, 18 left of the specification's 150
+   eco: 398 nets routed again
+
+The other ten registers took ``clknet_3_7__leaf_clock_registers_1_net9030``,
+the promotion buffer's leaf, as in HE18. The eleven were spliced into
+seven chains, each run in the order spliced. Two stubs were found
+(``net8451``, ``net11444``, both also in HE21). The detailed route took
+five passes (1,702, 259, 220, 5 and 0 markers) to ``routing violations
+0``, with a peak of 20.9 GB, so the first detailed route of ECO (b) at
+the top ends without DRT-1231. The finish stage's session read setup
+-102.6 ps at SS before 357 SLVT swaps (200 endpoints within 3 ps in the
+first round) and -14.8 ps after them, again at ``u_row3/op_valid``, and
+hold +6.8 ps. The scan shift simulation passes: ``SCAN SHIFT PASS``, 35
+chains with 12,591 flops.
+
+The make ran from 16:04 to 16:57 UTC, beside HE22, and the memory guard
+held it from 16:23:45 to 16:32:54 (9 min) in its first detailed route
+pass.
+
+At ``u_row3/op_valid`` ``u_color``'s register now launches at 531.9 ps
+(HE21 529.8 ps). Ten new registers hang on the leaf below
+``clock_registers_1``, the buffer that also feeds ``u_color``'s
+register, and ``clkbuf_0_clock_registers_1_net9030`` drives 9.6 fF
+against 8.2 fF.
+
+HE24: sign-off of revision b
+----------------------------
+
+::
+
+   SIGNOFF FAIL policer-eco_b (not signed off): 27 passed; failed: slack, clocks, goals; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - fail: setup -14.8 ps at SS in func, the same path to
+       ``u_row3/op_valid``, 1 of 15,999 endpoints. Hold passes in every
+       mode and corner
+   * - clocks
+     - fail: port skew on ``clk`` 48.5 ps at SS (2 of 172 over) and
+       40.3 ps at TT (1 over) against 40, ``verd_valid_reg`` early in
+       both. The TT item is new: HE22 read 40.0 ps there and passed
+   * - goals
+     - fail: die area, the base's listed goal. cells_added 132 of 150
+       and cells_moved 0% pass
+   * - record
+     - not applicable: ``--record`` wrote the revision's first figures
+   * - equiv, frozen, electrical, ir, levels, drc, lvs and the rest
+     - pass
+
+Equivalence proved 45 of 45 outputs, 7,189 of 7,189 registers' next
+states and 1,546 of 1,546 macro inputs. The bench of the patched RTL
+passes (15 of 15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - HE22 (a)
+     - HE24 (b)
+   * - cells added, removed, resized, moved
+     - 140, 129, 49, 0 of 38,281
+     - 132, 79, 356, 0 of 38,334
+   * - setup at SS
+     - -12.7 ps
+     - -14.8 ps
+   * - hold at FF, TT, SS (func)
+     - +7.1, +11.3, +19.7 ps
+     - +6.8, +11.3, +19.7 ps
+   * - port skew at SS, clock skew
+     - 48.0, 81.1 ps
+     - 48.5, 81.1 ps
+   * - IR drop, power
+     - 2.10%, 306.05 mW
+     - 2.10%, 306.13 mW
+
+The worst hold of revision b is ``u_axi_regs.registers.read_word[26]``
+into ``request_wdata[7]/SI`` at FF. Sign-off folder:
+``build/signoff/policer-eco_b_h_eco5``.
+
+Failing cases on HE21
+---------------------
+
+``make eco-clock-fails`` and ``make eco-scan-order-fails`` ran with their
+default database, HE21's top, for the first time. Both stop the session
+as they must, with the lines of HE20 (``clock_gate_pad_net9205`` for the
+moved ``length_s5[14]``, and the chain after ``cfg_rd[2]``).
+
+What was not run
+----------------
+
+* A fix of the coupling onto the clock trunk. The ECO's route could keep
+  the nets that it routes again off M6 and M7, the long clock nets'
+  layers, or off the tracks beside those nets. Neither was tried, since a
+  detailed route of the top is needed to show it, and revision b starts
+  from HE21's database.
+* The row's ECO (a) with the scripts of b57f8c2. Its hashes were written
+  again with ``make -t``, on the grounds that the moved procedure has the
+  same text and the row's session sources both files.
+* Both revisions on the base of SY4 (R115 onward). A make of 4cda8dd
+  synthesizes the patched copies with the row bus's registers kept
+  apart, so its ECO stage must start from a top built on that netlist.
+* The GDS of either revision streamed again from a clean checkout, and
+  the project's own flat timing and clock checks on either revision.
+* Neither revision of the top is signed off. Their misses are the
+  base's setup and port skew at larger figures, and revision b adds the
+  TT port skew item. The base's pending rows are keyed ``policer:``, which
+  does not cover ``policer-eco_a`` or ``policer-eco_b``.
