@@ -127,7 +127,7 @@ has not run from a clean checkout.
 | cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,156 at the top synthesized (27,171 with the row bus's registers kept, SY4, 7,180 flops), 39,871 at the top routed (R119), 72 SRAMs | R78, R80, SY4 |
 | ECO revisions, RTL | bench, coverage, mutants pass | base plus (a): policer 99.9% / 99.5%, 29 of 30 (R69); row 100% / 100%, 29 of 30 (R79); base plus both: policer 29 of 30 (R74) | R69, R74, R79 |
 | ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 30 passed; 117 added, 0 moved (R79; HE9 again with the present ECO stage, scan shift passes) | R79 on R77; HE9 |
-| ECO (a) and (b), policer | SIGNOFF PASS | (a) on R102's base (a base one repair setting before R106): 140 cells added, 0 moved, scan shift passes, equivalence proved, SIGNOFF FAIL, 28 passed, only on the base's setup (-1.2 ps at R103's three descriptor registers) and the die area goal (HE14, recorded); (b) planned at 130 cells on (a)'s top, its stage stopped on DRT-1231 in the detailed route (HE15) | HE13, HE14, HE12, HE15 |
+| ECO (a) and (b), policer | SIGNOFF PASS | not on the signed-off base R118. On R111 (the base before SY4): (a) 140 cells added, 0 moved, 0 routing violations, scan shift passes, SIGNOFF FAIL on R111's setup (-12.7 ps at `u_row3/op_valid`) and port skew (48.0 ps) and the die area goal (HE21, HE22); (b) on it 132 cells added, 0 moved, 0 routing violations, scan shift passes, SIGNOFF FAIL on setup -14.8 ps, port skew 48.5 ps (40.3 ps at TT) and the die area goal (HE23, HE24) | HE21 to HE24, 4cda8dd's sign-off files |
 
 ## Open items
 
