@@ -30,6 +30,32 @@ each figure. A figure that no run on the present outline measured again
 is marked as R29's (the top on the old outline, 626 x 156 um) where it
 stands.
 
+**The top has been built again since** (commit cb72546): run R115 takes
+the top from its synthesis with every row pin on its own register and
+the balanced clock tree, R118 is its repair after routing, and R119
+signs it off with SIGNOFF OPEN, 28 passed, only the die area goal open.
+The sections below still quote R106, R107 and R110 and have not been
+read against R118. Its main figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - R118 (sign-off R119, own flat check on R119's folder)
+   * - setup, hold
+     - +7.5 ps at SS, +6.3 ps at FF (sign-off); flat +7.1 ps, +4.9 ps
+   * - ``clk`` insertion, skew
+     - 589.4 ps at SS, 397.9 ps at FF; 36.6 ps at the top, 57.6 ps
+       across the levels (flat)
+   * - ``axi_clk`` insertion, skew
+     - 561.4 ps at SS, 8.4 ps (flat)
+   * - port registers from the mean
+     - 17.8 ps on ``clk`` at SS, 4.3 ps on ``axi_clk`` (sign-off)
+   * - power, IR drop
+     - 310.8 mW at the workload, 2.11% on VDD and 2.05% on VSS (sign-off)
+   * - cells
+     - 39,871 placed at the top, 7,180 flops
+
 The verdict comes 16 cycles after its descriptor (Interface, section
 Descriptor and verdict). The die is 571.104 x 142.83 um with 138.24 x
 97.2 um rows (Specification, section Outline with the re-shaped row). The
