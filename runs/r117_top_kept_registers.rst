@@ -219,38 +219,46 @@ coverage, mutants and gate simulation pass. The die area goal is the
 only item open.
 
 The project's flat check on R119's folder (``make flat-timing``, func
-and shift at SS and FF; TT is not among the check's corners), every item
-passed:
+and shift at SS and FF, then both modes at TT with ``FLAT_RUNS`` set to
+the two TT runs at cb72546's scripts; TT is in the check's list since
+e7df93d), every item passed:
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - func SS
+     - func TT
      - func FF
-     - shift SS, FF
+     - shift SS, TT, FF
    * - setup
      - +7.1 ps
+     - +146.0 ps
      - +221.9 ps
-     - +3,871.3 ps, met
+     - met
    * - hold
      - +25.1 ps
+     - +14.4 ps
      - +7.5 ps
-     - +25.1 ps, +4.9 ps
+     - +25.1 ps, +14.4 ps, +4.9 ps
    * - ``clk`` insertion
      - 589.4 ps (595), ``u_row1``'s latest sink
+     - 465.4 ps
      - 397.9 ps
      - as func
    * - ``clk`` skew at the top
      - 36.6 ps (50)
+     - 30.6 ps
      - 29.7 ps
      - as func
    * - ``clk`` skew across the levels, each row
      - 57.6 ps (100), 32.9 to 33.0 ps
+     - 44.1 ps
      - 40.2 ps, 24.9 ps
      - as func
    * - ``axi_clk`` insertion, skew
      - 561.4 ps (714), 8.4 ps
+     - 451.8 ps, 7.1 ps
      - 388.8 ps, 6.7 ps
      - as func
 
