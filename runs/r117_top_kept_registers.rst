@@ -19,8 +19,9 @@ netlist, so none of the row's later stages ran. The hash file of the
 row's GDS was written by make from R32's final DEF, and the row's GDS
 (sha256 d5b253..., the file that R76 judged) was given a newer date, so
 that the top's GDS rule did not stream the row again. ``make -n``
-listed only the top's stages before each step below. All steps ran by
-make at 10 threads. R118 ran in the same checkout with the change that
+listed only the top's stages before each step below. The stages up to
+global route ran at 6 threads, the detailed route and every step after
+it by make at 10 threads. R118 ran in the same checkout with the change that
 is cb72546 on main; the checkout's flow files and main's at cb72546 are
 the same.
 
