@@ -1209,3 +1209,14 @@ standard-cell area without taps, in um2.
      - pass
      - 6,233.9 (sign-off)
      - R115 to R119: the top with the row bus's registers kept
+   * - R120
+     - cb72546
+     - both levels, R118's top and R32's row
+     - ``make THREADS=4 handoff``: every view of both levels in 19 min, the top's GDS the one R119 judged
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - R115 to R119: the top with the row bus's registers kept

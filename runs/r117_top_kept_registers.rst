@@ -263,17 +263,23 @@ e7df93d), every item passed:
      - 388.8 ps, 6.7 ps
      - as func
 
-With the row's sign-off (R76, ``SIGNOFF PASS``) this is the first base
-where both levels' sign-off has only the die area goal open and the
-project's flat timing and clock checks pass. The top's own utilization
-check still misses (31.4%, DR-6), as listed.
+With the row's sign-off (R76, ``SIGNOFF PASS``), R118 is the first top
+whose sign-off has only the die area goal open while the project's flat
+timing and clock checks pass. The top's own utilization check still
+misses (31.4%, DR-6, not run on R119), as listed.
+
+R120: hand-off views
+--------------------
+
+``make THREADS=4 handoff`` in R115's checkout on R118's top and R32's
+row wrote every view of both levels in 19 min. The top's GDS has the
+sha256 of the one R119 judged. The views were not read against R119.
 
 What was not run
 ----------------
 
 - ``make signoff`` from a clean checkout of this flow.
-- The hand-off views of R118, and the project's row view check
-  (``make row-views``) in R115's build (the row's views are R32's, as in
-  R111).
+- The project's row view check (``make row-views``) in R115's build
+  (the row's views are R32's, as in R111).
 - The ECO revisions on this base (they ran on R111's top, HE21 onward in
   ``runs/eco_top_revisions.rst``).

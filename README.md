@@ -147,8 +147,9 @@ The records of this round are `runs/r117_top_kept_registers.rst` and
 `runs/r55_eco_a_trial.rst`.
 
 - The top's base is R118 (`SIGNOFF OPEN`, only the die area goal open,
-  R119). Its hand-off views have not been written (`make handoff`), and
-  the integration notes still quote R106, R107 and R110.
+  R119). Its hand-off views are written (R120) but not read against it,
+  and the integration notes quote R106, R107 and R110 beyond a table of
+  R118's main figures.
 - R115 ran its stages up to global route at 6 threads and the detailed
   route and repair at 10, while make's default is 4. Whether the top's
   result depends on the thread count has not been checked (the row's
@@ -207,7 +208,8 @@ The records of this round are `runs/r117_top_kept_registers.rst` and
 - Capture mode (`test_mode` high, `scan_en` low) is not a mode of the
   constraints and is untimed.
 - The top's slow timing view written by `make handoff` has its max
-  clock tree path below its min (R110: 390.4 against 512.4 ps on rise):
+  clock tree path below its min (R110: 390.4 against 512.4 ps on rise;
+  R120's not read):
   `write_timing_model` picks the latest sink with a row's own latency and
   writes the row pin's arrival without it (R84, a fault of the tool). The
   integration notes give the slow latency to use, 512.4 to 611.3 ps on
@@ -288,12 +290,14 @@ target builds no database and stops on the first missing input, so run
 
 `REVISION=eco_a` or `REVISION=eco_b` reads `build/REVISION/LEVEL/` and
 writes `build/handoff/REVISION/LEVEL/`. `make handoff-sketch_row` and
-`make handoff-policer` write one level. On R106's top and R32's row (run
-R110, `make THREADS=4 handoff` at commit 429988d's tree) both levels
-took 21 min and wrote every view in the table. The row's Liberty views
+`make handoff-policer` write one level. On R118's top and R32's row (run
+R120, `make THREADS=4 handoff` in R115's checkout, the flow of cb72546)
+both levels took 19 min and wrote every view in the table; the top's
+GDS is the file that R119 judged (same sha256). The row's Liberty views
 carry the row's own port tables (`runs/row_view_checks.rst`); the top's
-are `write_timing_model`'s, timed with those row views, and the top is
-`SIGNOFF OPEN` (R109), not signed off.
+are `write_timing_model`'s, timed with those row views, and were not
+read against R119's figures. The top is `SIGNOFF OPEN` with only the
+die area goal open (R119), not signed off.
 
 | folder | contents |
 |---|---|
