@@ -77,7 +77,7 @@ has not run from a clean checkout.
   missed by 1.3 ps, and the row's GDS, streamed again for a fresh
   checkout's dates, was not the one the row's run had judged. The final
   GDS is now made on content (429988d).
-- Flat timing on R107 (own check): setup -75.6 ps at SS at row 3's
+- Flat timing on R107 (own check, the earlier top): setup -75.6 ps at SS at row 3's
   `u_gate_s1` enable through `op_sweep`, -1.1 ps at
   `u_desc_in.class_s1[3]`; hold met; `clk` insertion 622.5 ps, skew at
   the top 69.2 ps (59.8 at FF), 90.2 ps across the levels; `axi_clk`
@@ -92,7 +92,8 @@ has not run from a clean checkout.
 - Clock tree (HC6 to HC12, `runs/top_clock_upper_layers.rst`): the nine
   long nets of the structure now route alone on M6 and M7; at global
   route on R97's tree, `clk` insertion 519.3 ps against 595.7 and setup
-  -6.4 ps against -61.2. Not yet routed in detail or signed off.
+  -6.4 ps against -61.2. Routed in detail in R111 and R115, where they
+  stay on M6 and M7.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
