@@ -266,7 +266,8 @@ e7df93d), every item passed:
 With the row's sign-off (R76, ``SIGNOFF PASS``), R118 is the first top
 whose sign-off has only the die area goal open while the project's flat
 timing and clock checks pass. The top's own utilization check still
-misses (31.4%, DR-6, not run on R119), as listed.
+misses (32.3% against 50% on R119's folder, 31.4% on R107's; DR-6), as
+listed.
 
 R120: hand-off views
 --------------------

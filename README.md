@@ -111,7 +111,7 @@ has not run from a clean checkout.
 | outline | about 4:1 | 571.104 x 142.83 um, 4.00:1 | R42, R64 |
 | die area (goal) | at most 72,200 um2 | 81,571 um2 (misses; least die with upright 33.6 um macros 78,795 at 4.14:1) | R41, R78 |
 | channels | at most 10 um | 5.184 um between rows, 9.87 um above the strip | R42 |
-| top utilization (die less rows) | 50% | 31.4% routed (misses, DR-6) | R107 (own script), 8046a9c |
+| top utilization (die less rows) | 50% | 32.3% routed (misses, DR-6); 31.4% on R106 | R119 (own script), cb72546; R107 |
 | setup, policer placed (SS) | WNS no worse than -40 ps | +0.1 ps | R61, f9036c8 |
 | global route, policer | no overflow, timing nearly met | overflow 0; R111 (R106's placement, corrected views, long clock nets): -11.8 ps, hold +7.7 ps; R115 (eb6f76d's flow from synthesis): -16.8 ps, hold +7.0 ps | R111, 5c9ce84; R115, eb6f76d |
 | detailed route, policer | no violations | 0 violations after eight iterations (2 h 49 min, 10 threads), the nine long clock nets still on M6/M7 (at most 5.5 um of each on M2 to M5) | R115, eb6f76d |
@@ -174,7 +174,8 @@ The records of this round are `runs/r117_top_kept_registers.rst` and
 - Die area: 81,571 um2 against the goal of 72,200. Four rows over the
   33.6 um state macros span 72,327 um2 before any channel; the least die
   is 78,795 um2 at 4.14:1 (R41), which overflowed above the strip.
-- The top's utilization is 31.4% routed against 50% (DR-6, R107).
+- The top's utilization is 32.3% routed against 50% (DR-6, own script on
+  R119's folder; R107 31.4%).
 - The route stage writes its database before its parasitics check, and
   make deletes a failed stage's target. Writing it under another name
   until the check passes changes an input of the row's stages too, so it
