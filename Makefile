@@ -15,8 +15,9 @@ all: place
 
 # KIT
 # Run-time copies of the kit's gzipped Liberty, every flavour and corner.
+CORNERS := SS TT FF
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-KIT_LIBS := $(foreach corner,SS TT FF,$(foreach vt,LVT RVT SLVT,\
+KIT_LIBS := $(foreach corner,$(CORNERS),$(foreach vt,LVT RVT SLVT,\
 	build/kit/lib/asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib \
 	build/kit/lib/asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib \
 	build/kit/lib/asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib \

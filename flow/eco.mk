@@ -70,7 +70,7 @@ ECO_FINISH_FILES := $(addprefix flow/lib/,kit.tcl session.tcl checks.tcl report.
 # flow/eco/views.tcl), as its sign-off reads them, not against the base's
 # that flow/lib/kit.tcl names.
 eco_row_lef = $(if $(filter policer,$(2)),$(ECO_ROW_$(1))/abstract/sketch_row.lef)
-eco_row_libs = $(if $(filter policer,$(2)),$(foreach corner,SS TT FF,$(ECO_ROW_$(1))/abstract/sketch_row_$(corner).lib))
+eco_row_libs = $(if $(filter policer,$(2)),$(foreach corner,$(CORNERS),$(ECO_ROW_$(1))/abstract/sketch_row_$(corner).lib))
 eco_row_views = $(if $(filter policer,$(2)),ROW_VIEWS=$(ECO_ROW_$(1))/abstract)
 
 # eco_level: revision, level. The copy's synthesis is run by the copy's

@@ -5,7 +5,7 @@
 # builds a database: a missing input stops the target with its name.
 REVISION ?= base
 HANDOFF_LEVELS := sketch_row policer
-HANDOFF_CORNERS := SS TT FF
+HANDOFF_CORNERS := $(CORNERS)
 HANDOFF_MODES := func shift
 
 ifeq ($(REVISION),base)

@@ -7,9 +7,9 @@ SIGNOFF_OUT_policer ?= build/signoff/policer
 STA := sta -no_init -no_splash -threads $(THREADS) -exit
 CHECK_LOGS := build/project_checks
 
-FLAT_RUNS := flat-func-SS flat-func-TT flat-func-FF flat-shift-SS flat-shift-TT flat-shift-FF
+FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,$(CORNERS),flat-$(mode)-$(corner)))
 UTILIZATION_RUNS := utilization-sketch_row utilization-policer
-ROW_VIEW_RUNS := row-views-SS row-views-TT row-views-FF
+ROW_VIEW_RUNS := $(addprefix row-views-,$(CORNERS))
 CHECK_CASES := flat-timing-fails clock-tree-fails vt-share-fails utilization-fails row-views-fails
 
 .PHONY: project-checks project-checks-fail flat-timing vt-share utilization row-views \
@@ -23,7 +23,7 @@ project-checks-fail: $(CHECK_CASES)
 # the shift mode's case analysis the timer then passes no clock through a
 # gate, so the flat sessions read copies of the sequential views without
 # that condition. The arc and its tables stay.
-SEQ_COPIES := $(foreach corner,SS TT FF,$(foreach vt,LVT RVT SLVT,\
+SEQ_COPIES := $(foreach corner,$(CORNERS),$(foreach vt,LVT RVT SLVT,\
 	build/kit/seq/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
 build/kit/seq/%.lib: $(PLATFORM_LIB)/%.lib
