@@ -4,7 +4,20 @@ export FLOW_HOME
 export TMPDIR := /tmp
 
 YOSYS := yosys -q
-OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD = openroad -no_init -no_splash -exit -threads $(or $(STAGE_THREADS),$(THREADS))
+
+# The top's stages run at fixed thread counts, the ones of the run that
+# made the signed-off base (R115: 6 threads up to global route, 10 from
+# detailed route on), so that make builds that database again whatever
+# THREADS says. Whether the top's result depends on the thread count has
+# not been checked; the row's stages run at THREADS (R114 at 4 gave R32's
+# row byte for byte). A stage's thread count is not a hash input.
+TOP_PLACE_THREADS := 6
+TOP_ROUTE_THREADS := 10
+$(foreach stage,2_floorplan 3_pdn 4_gpl 5_place 6_cts 7_grt,build/policer/$(stage).odb): \
+	private STAGE_THREADS := $(TOP_PLACE_THREADS)
+$(foreach stage,8_route 8_swap 8_eco 9_final,build/policer/$(stage).odb): \
+	private STAGE_THREADS := $(TOP_ROUTE_THREADS)
 SIGNOFF := signoff run -j $(THREADS)
 
 .PHONY: all kit synth floorplan place abstract picture early ci ci-function ci-flow check-targets check-targets-fails row-bus-registers row-bus-registers-fails clean-flow FORCE

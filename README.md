@@ -152,10 +152,11 @@ The records of this round are `runs/r117_top_kept_registers.rst` and
   and the integration notes quote R106, R107 and R110 beyond a table of
   R118's main figures.
 - R115 ran its stages up to global route at 6 threads and the detailed
-  route and repair at 10, while make's default is 4. Whether the top's
-  result depends on the thread count has not been checked (the row's
-  does not at 4, R114), so a clean `make signoff` may not give R118's
-  database.
+  route and repair at 10. The Makefile now pins the top's stages at those
+  counts, whatever `THREADS` says (the row's stages run at `THREADS`).
+  Whether the top's result depends on the thread count has not been
+  checked (the row's does not at 4, R114), and a clean `make signoff`
+  has not yet shown that it gives R118's database.
 - The useful skew on the gather gate of rows 0 and 1 stays (R64's
   reason, +9.9 ps with it on R118); the gate of rows 2 and 3 has none
   since cb72546. The one buffer is named with its reason in the level's
