@@ -9,6 +9,9 @@ set tag $::env(TAG)
 
 # Where the new cells go, if not beside their nets
 set eco_anchor ""
+# The signal layers of the nets that the ECO routes again, if not the
+# level's own range
+set eco_signal_layers ""
 if {[info exists ::env(SETTINGS)] && $::env(SETTINGS) ne ""} {
     source $::env(SETTINGS)
 }
@@ -36,6 +39,10 @@ puts "eco: [eco_simulate {*}$db_logic $functions db_values] logic cells simulate
 # The global router records what the edits below change.
 if {![info exists ::env(PLAN_ONLY)]} {
     source flow/$::env(LEVEL)/routing.tcl
+    if {$eco_signal_layers ne ""} {
+        set_routing_layers -signal $eco_signal_layers -clock M4-M7
+        puts "eco: nets routed again on $eco_signal_layers"
+    }
     global_route -start_incremental
 }
 
