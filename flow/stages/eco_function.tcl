@@ -285,6 +285,12 @@ dict for {name -} $eco_touched {
 puts "eco: $rerouted nets routed again"
 global_route -end_incremental
 
+# The detailed route reads every net's guide, so it takes the level's own
+# range back (DRT-0155 on a guide of the base's on M6 otherwise).
+if {$eco_signal_layers ne ""} {
+    source flow/$::env(LEVEL)/routing.tcl
+}
+
 # The clock nets' non-default rules are set aside for the route, as in
 # the repair stage (run HE2).
 route_without_clock_rules $out/reports/eco_route_drc.rpt $out/eco_markers.odb
