@@ -99,16 +99,22 @@ build/%/1_synth.v: build/%/1_synth.$(HASH)
 
 HASH_2_floorplan = flow/$*/floorplan.tcl $(SESSION)
 $(eval $(call openroad_stage,2_floorplan,1_synth.v,floorplan))
-build/policer/2_floorplan.$(HASH): build/sketch_row/abstract/sketch_row.lef
+build/policer/2_floorplan.$(HASH): $(ABSTRACT)
 
 HASH_3_pdn = flow/$*/pdn.tcl $(SESSION)
 $(eval $(call openroad_stage,3_pdn,2_floorplan.odb,pdn))
 
+# The top's sessions read the row's timing views from the floorplan on,
+# and its placement is timing-driven, so they are inputs of both placement
+# stages. A make with -j2 found the floorplan waiting on the LEF alone.
+PLACE_VIEWS_sketch_row :=
+PLACE_VIEWS_policer := $(filter %.lib,$(ABSTRACT))
+
 # A level's regions, if it has any, are made in this stage.
-HASH_4_gpl = $(SESSION) $(wildcard flow/$*/regions.tcl)
+HASH_4_gpl = $(SESSION) $(wildcard flow/$*/regions.tcl) $(PLACE_VIEWS_$*)
 $(eval $(call openroad_stage,4_gpl,3_pdn.odb,gpl))
 
-HASH_5_place = $(SESSION)
+HASH_5_place = $(SESSION) $(PLACE_VIEWS_$*)
 $(eval $(call openroad_stage,5_place,4_gpl.odb,place))
 
 # A picture of the placement, from its DEF.
