@@ -10,51 +10,58 @@ test, resets, the three revisions and the delivered views. Port and
 register behaviour is in the Interface document, and the structure and
 its derivations are in the Specification.
 
-The figures below are from run R106, the top on the grid of the IR
-estimate: R97's detailed route, then the flavour swaps and the repair
-after routing of commit 8046a9c. R107 ran sign-off on R106's databases
-and failed only on two pending rows that had nothing under them. R109 is
-the same run with those rows taken out. Our own checks ran on R107's
-folder and the row's. The row's figures are from its sign-off R76 (on
-R32's databases). The views are from ``make handoff`` at commit 429988d
-on R106's top and R32's row, run R110.
+The base is R118: the top of commit cb72546's flow, routed in R115 and
+repaired after routing in R118. Its figures come from these runs:
 
-**The top is not signed off.** R109 gives SIGNOFF OPEN, 28 passed, with
-only the die area goal open, and the same figures as R107. But R107 and
-R109 time the rows by their earlier timing views, which were optimistic
-at every port of the row (section Port budgets and slack). Timed with
-the corrected views, R106's top misses setup by 75.8 ps at SS into row
-3's ``op_sweep`` (R108), as our flat timing does (-75.6 ps, R107). The
-row is signed off (R76, SIGNOFF PASS). Each table names the run that gave
-each figure. A figure that no run on the present outline measured again
-is marked as R29's (the top on the old outline, 626 x 156 um) where it
-stands.
+* R119, sign-off of R118's databases.
+* Our flat timing and clock checks on R119's folder, in ``func`` and
+  ``shift`` at SS, TT and FF (the record of R115 to R119, section R119).
+* R120, ``make THREADS=4 handoff`` on R118's top and R32's row.
+* HI1 to HI3, our reading of R120's views against R118 and R119, our own
+  timing sessions on R118 with those views, and the scan shift
+  simulation of R118's netlist (the record of R120).
 
-**The top has been built again since** (commit cb72546): run R115 takes
-the top from its synthesis with every row pin on its own register and
-the balanced clock tree, R118 is its repair after routing, and R119
-signs it off with SIGNOFF OPEN, 28 passed, only the die area goal open.
-The sections below still quote R106, R107 and R110 and have not been
-read against R118. Its main figures are:
+The row is R32's, and its figures are those of its own sign-off R76.
+They still hold for R118, because R118 places that row unchanged: the
+row's GDS that R119 judged, its final database and its timing views are
+the files that R76 judged or that were made from them (same sha256, HI1),
+and R119's levels check reads R76's SIGNOFF PASS.
+
+**The top is not signed off.** R119 gives SIGNOFF OPEN, 28 passed, with
+only the die area goal open (81,571 um² against 72,200 um², section Open
+items). The row is signed off (R76, SIGNOFF PASS, 27 passed).
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - R118 (sign-off R119, own flat check on R119's folder)
+     - R118
+     - run
    * - setup, hold
-     - +7.5 ps at SS, +6.3 ps at FF (sign-off); flat +7.1 ps, +4.9 ps
+     - +7.5 ps at SS (``u_desc_in.key_s1[18]`` to
+       ``u_exact_table.meta_forward_s2``), +6.3 ps at FF in ``shift``
+       (+9.0 ps in ``func``); flat +7.1 ps at SS, +4.9 ps at FF
+     - R119; own flat check
    * - ``clk`` insertion, skew
-     - 589.4 ps at SS, 397.9 ps at FF; 36.6 ps at the top, 57.6 ps
-       across the levels (flat)
+     - 589.4 ps at SS (465.4 at TT, 397.9 at FF); 36.6 ps at the top,
+       57.6 ps across the levels
+     - own flat check
    * - ``axi_clk`` insertion, skew
-     - 561.4 ps at SS, 8.4 ps (flat)
-   * - port registers from the mean
-     - 17.8 ps on ``clk`` at SS, 4.3 ps on ``axi_clk`` (sign-off)
+     - 561.4 ps at SS, 8.4 ps
+     - own flat check
+   * - port registers from their mean
+     - 17.8 ps on ``clk`` at SS, 4.3 ps on ``axi_clk``
+     - R119
    * - power, IR drop
-     - 310.8 mW at the workload, 2.11% on VDD and 2.05% on VSS (sign-off)
+     - 310.8 mW at the workload, 2.11% on VDD and 2.05% on VSS
+     - R119
    * - cells
-     - 39,871 placed at the top, 7,180 flops
+     - 39,871 placed at the top, 7,180 flops; 12,404 in each row, 1,352
+       flops
+     - R119, R76
+   * - scan shift
+     - 35 chains with 12,588 flops, passes
+     - HI3
 
 The verdict comes 16 cycles after its descriptor (Interface, section
 Descriptor and verdict). The die is 571.104 x 142.83 um with 138.24 x
@@ -65,19 +72,18 @@ chains 24 to 34 being the top's.
 Outline and pins
 ----------------
 
-The block is 571.104 x 142.83 um (81,571 um², R107). Its four
+The block is 571.104 x 142.83 um (81,571 um², R119). Its four
 ``sketch_row`` partitions sit along the north and its own logic and
 macros in a strip along the south (Specification, section Floorplan).
-Signals use M1 to M7 at the top and M1 to M6 in the rows, as R106's and
-the row's final DEF route them (sign-off finds no net above M7, R107).
-M8 and M9 carry only power, so the chip routes nothing over the block.
+Signals use M1 to M7 at the top and M1 to M6 in the rows (sign-off finds
+no net above M7 and no wire on M8 or M9, R119). M8 and M9 carry only
+power, so the chip routes nothing over the block.
 
 Every signal pin is 0.024 x 0.24 um on a 0.192 um pitch, at the die edge.
-The positions below are pin centres read from R64's final DEF. R106's
-final DEF has the same die area and the same signal pins, line for line.
-Its supply pins changed with the grid of the IR estimate: the M9 straps
-are 2.0 um wide where R64's were 1.8 um, at the same centres. The exact
-shapes are in the delivered LEF (R110, of R106).
+The positions below are pin centres read from R118's final DEF (HI1).
+They are the same as R64's and R106's, line for line, and the delivered
+LEF has the same 335 signal pins with the same layers and shapes (section
+Delivered views).
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +91,7 @@ shapes are in the delivered LEF (R110, of R106).
    * - ports
      - edge
      - layer
-     - position (um), R64 and R106
+     - position (um), R118
    * - ``clk``, ``rst_n``
      - south, at the west corner
      - M5
@@ -104,7 +110,8 @@ shapes are in the delivered LEF (R110, of R106).
    * - ``s_axi_aclken``, ``s_axi_aresetn`` and the AXI4-Lite channels
      - south
      - M5
-     - x 272.892 to 293.436
+     - x 272.892 (``s_axi_aclken``), 273.084 (``s_axi_aresetn``), then
+       the channels from 273.276 to 293.436
    * - ``scan_en``, ``test_mode``
      - south
      - M5
@@ -122,14 +129,14 @@ shapes are in the delivered LEF (R110, of R106).
    * - ``VDD``, ``VSS``
      - whole die
      - M9
-     - 71 straps of each net, 2.0 um wide (R106), VDD from y 1.071 to
-       141.759 and VSS from 1.071 to 141.877, VDD centred at
-       x = 4 + 8\ *k* and VSS at x = 8 + 8\ *k*, *k* from 0 to 70
+     - 71 straps of each net, 2.0 um wide, VDD from y 1.071 to 141.759
+       and VSS from 1.071 to 141.877, VDD centred at x = 4 + 8\ *k* and
+       VSS at x = 8 + 8\ *k*, *k* from 0 to 70
 
 Each row has its 301 signal pins on M5 along its own south edge (x 44.076
 to 87.276 in the row, each 0.024 x 0.72 um) and its supply pins as 18
-shapes of each net on M6, read from the row's final DEF (R32's, as R110
-delivered it). The chip reaches only the top's pins.
+shapes of each net on M6, read from R32's final DEF (HI1). The chip
+reaches only the top's pins.
 
 Clocks
 ------
@@ -138,10 +145,11 @@ Clocks
 2.988 um), where the chip's spine ends. It is the core clock, 1.25 GHz in
 ``func`` and 100 MHz in ``shift``. The block builds its own trunk from
 the pin, on M6 in LVT clock buffers, to its centre and the rows
-(Specification, section Clock tree). Once routed, the root and the trunk
-take 232.5 ps and the branch buffers come at 341.1 and 356.3 ps at SS, as
-late arrivals in the flat setup report of our own check on R107, where
-the specification's segment budget puts the branch buffers at 315 ps.
+(Specification, section Clock tree). In the flat setup report of our own
+check at SS (late arrivals, with derates) the root buffer's output comes
+at 36.2 ps, the two trunk buffers' at 102.0 and 204.5 ps and the branch
+buffer of rows 0 and 1 at 311.2 ps, where the specification's segment
+budget puts the trunk's end at 230 ps and the branch buffers at 315 ps.
 ``axi_clk`` is ``clk`` passed by one clock gate in every other cycle, so
 it runs at 625 MHz and shares its rising edges with ``clk``. The block
 has no divider of its own.
@@ -149,10 +157,11 @@ has no divider of its own.
 The limits count from the ``clk`` pin: at most 595 ps of insertion on
 ``clk`` and 714 ps on ``axi_clk``, so that the chip can match the parser
 and the marker on the same spine, and at most 100 ps of skew per domain
-across both levels (50 ps at the top and 50 ps in each row). The top's
-Liberty view carries the latency to its port registers. Our own flat
-check on R107's folder times both levels together in ``func`` and
-``shift`` and gives the same clock figures in both modes.
+across both levels (50 ps at the top and 50 ps in each row). Our flat
+check times both levels together, reads every sink midway between its
+early and late arrival (so the derates drop out) and gives the same clock
+figures in ``func`` and ``shift``. Sign-off reads the top alone, with the
+rows as their timing views.
 
 .. list-table::
    :header-rows: 1
@@ -160,134 +169,142 @@ check on R107's folder times both levels together in ``func`` and
    * - figure
      - limit
      - SS
+     - TT
      - FF
-     - source, run
+     - source
    * - ``clk`` insertion, latest sink of both levels
      - 595 ps
-     - **622.5 ps** (row 2)
-     - 435.9 ps
-     - own flat check, R107
+     - 589.4 ps (row 1)
+     - 465.4 ps
+     - 397.9 ps
+     - own flat check
+   * - ``clk`` earliest sink of both levels
+     -
+     - 531.8 ps (row 0)
+     - 421.3 ps
+     - 357.7 ps
+     - own flat check
    * - ``clk`` mean arrival at the top's registers
      -
-     - 566.4 ps
-     - 400.1 ps (TT 460.9)
-     - sign-off, R107
-   * - ``clk`` clock tree arcs in the top's Liberty view, min and max
-       path, rise and fall
-     -
-     - min 512.4 and 554.8 ps, max 390.4 and 420.8 ps (with the row's
-       internal latency 611.3 and 666.0 ps, own session on R110's inputs)
-     - min 365.1 and 400.7 ps, max 437.3 and 486.5 ps (TT min 419.9 and
-       460.9, max 496.8 and 546.0)
-     - ``make handoff``, R110
+     - 561.4 ps
+     - 447.0 ps
+     - 381.3 ps
+     - R119
    * - ``clk`` skew across both levels
      - 100 ps
-     - 90.2 ps
-     - 59.8 ps
-     - own flat check, R107
+     - 57.6 ps
+     - 44.1 ps
+     - 40.2 ps
+     - own flat check
    * - ``clk`` skew at the top
      - 50 ps
-     - **69.2 ps**
-     - **59.8 ps**
-     - own flat check, R107
+     - 36.6 ps
+     - 30.6 ps
+     - 29.7 ps
+     - own flat check
    * - ``clk`` skew inside each row
      - 50 ps
-     - 32.9 ps
+     - 32.9 to 33.0 ps
+     - 26.6 ps
      - 24.9 ps
-     - own flat check, R107 (sign-off of the row alone 30.8 ps, R76)
+     - own flat check (the row alone 30.8 ps at SS, R76)
    * - ``clk`` port registers from their mean
      - 30 ps (sign-off 40)
-     - **30.5 ps**
-     - 21.1 ps (TT 24.6)
-     - sign-off, R107
+     - 17.8 ps
+     - 13.8 ps
+     - 11.4 ps
+     - R119
    * - ``axi_clk`` insertion
      - 714 ps
-     - 579.7 ps
-     - 414.5 ps
-     - own flat check, R107
+     - 561.4 ps
+     - 451.8 ps
+     - 388.8 ps
+     - own flat check
    * - ``axi_clk`` mean arrival at the top's registers
      -
-     - 576.5 ps
-     - 411.6 ps (TT 472.1)
-     - sign-off, R107
+     - 557.0 ps
+     - 448.1 ps
+     - 385.2 ps
+     - R119
    * - ``axi_clk`` skew
-     - 100 ps
-     - 6.2 ps
-     - 5.2 ps
-     - own flat check, R107
+     - 100 ps (50 at the top)
+     - 8.4 ps
+     - 7.1 ps
+     - 6.7 ps
+     - own flat check
    * - ``axi_clk`` port registers from their mean
      - 30 ps (sign-off 80)
-     - 3.1 ps
-     - 2.8 ps (TT 2.8)
-     - sign-off, R107
-   * - clock slew at register pins, TT
+     - 4.3 ps
+     - 3.7 ps
+     - 3.5 ps
+     - R119
+   * - clock slew at register pins
      - 60 ps
-     - 59.5 ps at the top (``verd_exact_reg``), 27.8 ps in the row
      -
-     - sign-off, R107 and R76
+     - 47.1 ps at the top (``thr_rdata[1]``), 27.8 ps in the row
+     -
+     - R119, R76
+   * - ``clk`` clock tree arcs of the top's Liberty view, min and max
+       path, rise and fall
+     -
+     - min 326.8 and 349.0 ps, max 574.7 and 374.1 ps
+     - min 270.9 and 297.2 ps, max 461.9 and 499.8 ps
+     - min 237.9 and 264.6 ps, max 397.4 and 433.5 ps
+     - R120 (see below)
 
-At SS the clock sinks of the four rows have their mean arrival at 588.4,
-591.6, 605.7 and 599.3 ps from row 0 to row 3, and the top's sinks run
-from 532.4 to 601.6 ps (own flat check, R107). The insertion misses its
-limit at row 2's latest sink. The top's skew runs from
-``u_color.fill_count`` at the east end (532.4 ps) to the row
-configuration registers (``row_cfg_wdata``, 601.6 ps), as R107's timing
-facts give them.
+At SS the clock sinks of the four rows have their mean arrival at 547.9,
+572.5, 558.7 and 570.9 ps from row 0 to row 3, and the top's sinks run
+from 543.6 to 580.2 ps with their mean at 561.4 ps (own flat check). The
+insertion is set by row 1's latest sink, 5.6 ps inside its limit. The
+top's earliest sink is ``verd_exact_reg`` (543.6 ps in R119) and its
+latest ``gather_pkt_level_s12[15]`` (580.2 ps), a register of the gather
+gate of rows 0 and 1.
 
 The top has one use of useful skew (Specification, section Clock tree).
-Each gather gate, ``u_row_bus.g_gather[*].u_gate_gather``, takes one
-BUFx12 more in front of its clock pin in the repair after routing, so the
-gather registers of rows 0 and 1 and of rows 2 and 3 capture later than
-the registers around them. In R106 there are three such buffers, one for
-each gate and one for the copy of the gate of rows 2 and 3
-(``u_cell_clone2``). Their delay was not read again on R106 (R92 read
-21.7 ps early and 24.7 ps late at SS on R88's netlist). The gather
-registers come at
-592.3 to 593.4 ps at SS where the top's mean is 566.4 ps, and the worst
-path into them, from row 2's ``res_pkt_level[1]`` into
-``gather_pkt_level_s12[16]``, has 16.8 ps at SS (R107).
+The gather gate of rows 0 and 1, ``u_row_bus.g_gather[0].u_gate_gather``,
+takes one BUFx12 more in front of its clock pin in the repair after
+routing (``useful_skew17150``, ``BUFx12_ASAP7_75t_L``, in R118's DEF,
+HI1), so its 40 gather registers capture later than the registers around
+them. The gate of rows 2 and 3 has none since commit cb72546. In the
+record's probe of R118 at SS the registers of rows 0 and 1 come at 577.8
+to 580.2 ps with +9.9 ps of setup on their worst path in, and those of
+rows 2 and 3 at 571.1 to 574.0 ps with +14.6 ps (the record of R115 to
+R119, section R118).
 
-Sign-off reads ``verd_valid_reg`` at 536.0 ps against a mean of 566.4 ps
-at SS, 30.5 ps early, within sign-off's 40 ps but over the
-specification's 30 ps (R107). Read from the clock arrivals in R107's
-timing facts (``sta.tsv`` of ``func`` at SS), the other verdict registers
-lie within 22.6 ps of the mean, the 149 descriptor registers from 547.6
-to 572.4 ps (within 18.8 ps), and the two gather registers that head or
-end a scan chain, ``gather_byte_level_s12[5]`` and
-``gather_pkt_level_s12[9]``, 27.0 and 25.9 ps late.
+Sign-off reads ``verd_exact_reg`` at 543.6 ps against a mean of 561.4 ps
+at SS, 17.8 ps early, and no port register of the 173 on ``clk`` or the
+82 on ``axi_clk`` over its limit (R119). The specification's 30 ps is
+met at every corner. In ``shift`` the port registers of ``clk`` lie
+within 17.7 ps of their mean at SS (sign-off limit 500 ps, R119).
 
-The top's Liberty views are the plain output of OpenSTA's
-``write_timing_model``, written in R110 with the corrected row views as
-the rows' models. At SS the view's max clock tree path is again below its
-min path (390.4 against 512.4 ps on rise), as R84 read on R81's view
-(402.0 against 522.9 ps). R84 found the cause in the tool: it picks the
-latest sink of ``clk`` by its latency with the internal clock latency
-that a hardened block's own view gives (the row's max clock tree path,
-221.0 ps at SS, the same in the corrected views), but writes only the
-latency to that sink's pin. We read R110's SS view the same way, in a
-session of our own on its inputs (R106's final database, R110's SS SPEF,
-the corrected row views and the constraints without the driving cell,
-with the derates unset; not a flow stage and not sign-off).
-``report_clock_latency -include_internal_latency`` names
-``u_color.fill_count[4]`` as the earliest sink at 512.4 ps and row 2's
-clock pin as the latest at 390.4 ps, 611.3 ps with the row's 221.0 ps.
-On fall the latency runs from 554.8 to 666.0 ps. At TT and FF the view's
-max path lies above its min path. The chip should take the SS latency
-from these figures, 512.4 to 611.3 ps on rise, and not from the view.
-Our flat check, which reads every ``clk`` sink midway between its early
-and late arrival and so also leaves the derates out, gives 532.4 ps at
-the top's earliest sink to 622.5 ps at row 2's latest at SS, and 376.2
-to 435.9 ps at FF, on rise (R107). It stands under Open items.
+The chip should take the block's latency from the flat figures above,
+531.8 to 589.4 ps at SS, 421.3 to 465.4 ps at TT and 357.7 to 397.9 ps at
+FF on rise, and not from the clock tree arcs of the top's Liberty view.
+The view is OpenSTA's ``write_timing_model``, written in R120 with the
+row views as the rows' models. Timed in our own sessions on the same
+inputs (HI2: R118's final database, R120's SPEF and row views, the
+constraints without the driving cell), ``report_clock_latency`` gives the
+view's figures exactly once the derates are unset, and shows what each
+arc measures:
 
-In ``shift`` the port registers of ``clk`` lie 30.6 ps from their mean at
-SS (sign-off limit 500 ps, R107).
+* The min path is row 0's clock pin at every corner (326.8 ps on rise at
+  SS), without the row's own tree. With the row view's internal latency
+  (179.7 to 221.0 ps on rise at SS) the earliest row register comes at
+  506.5 ps.
+* The max path on rise is a top register at every corner
+  (``gather_pkt_level_s12[15]`` at SS, ``rate_table[266]`` at TT and FF),
+  so it is complete. On fall at SS it is row 1's clock pin at 374.1 ps,
+  619.3 ps with the row's 245.2 ps.
+
+R84 found the same fault of the tool on R81's view, where it showed on
+the max path. It stands under Open items.
 
 Driving ``s_axi_aclken``
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``s_axi_aclken`` is the phase of the chip's divided AXI clock. It drives
 the enable of the AXI clock gate (``u_clock_reset.axi_clock_gate``, an
-``ICGx1_ASAP7_75t_L`` in R106), whose latch is open while ``clk`` is
+``ICGx1_ASAP7_75t_L`` in R118), whose latch is open while ``clk`` is
 low. When ``s_axi_aclken`` is high in cycle *n*, edge *n* is an
 ``axi_clk`` edge.
 
@@ -296,7 +313,9 @@ low. When ``s_axi_aclken`` is high in cycle *n*, edge *n* is an
   rises at edge *n*. The fabric then launches and samples AXI4-Lite
   signals on the same edges as the block.
 * It is timed as an input on ``clk``, at most 200 ps and at least 0 after
-  the block's mean clock arrival (table below).
+  the block's mean clock arrival. R119 reads +324.5 ps of setup and
+  +67.4 ps of hold at SS at the gate's enable, and +21.1 ps of hold at FF
+  (section Port budgets and slack).
 * Keep it toggling through both resets, so that the AXI slave sees edges
   while its own reset is asserted.
 * In ``shift`` mode ``test_mode`` opens the gate on every edge, and
