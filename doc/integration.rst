@@ -325,19 +325,18 @@ Port budgets and slack
 ----------------------
 
 The budgets count from the mean clock arrival at the block's registers
-(the constraints name a register pin near that mean, at every corner),
-with 24 ps of setup and 10 ps of hold uncertainty and 5% derates. Every
-input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loads 10 fF.
-The minimum delay outside is 0 everywhere. An input may therefore change,
-and an output be sampled, no earlier than the block's mean clock arrival.
-The chip meets that by clocking the parser, the marker and the fabric at
-the block's insertion on the same spine.
+(the constraints name a register pin near that mean), with 24 ps of setup
+and 10 ps of hold uncertainty and 5% derates. Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output loads 10 fF. The minimum delay
+outside is 0 everywhere. An input may therefore change, and an output be
+sampled, no earlier than the block's mean clock arrival. The chip meets
+that by clocking the parser, the marker and the fabric at the block's
+insertion on the same spine.
 
 The slack is that of the worst endpoint whose worst path starts or ends
-at the port group, read from the slack of every endpoint in R107's timing
-facts of each mode and corner (``timing/MODE/CORNER/sta.tsv`` in its
-folder). Each cell gives SS, TT and FF in that order, in ps. A row
-without a mode is read in ``func``.
+at the port group, read from the slack of every endpoint in R119's timing
+facts of each mode and corner. Each cell gives SS, TT and FF in that
+order, in ps. A row without a mode is read in ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -351,123 +350,98 @@ without a mode is read in ``func``.
    * - ``desc_*``
      - ``clk``
      - input 320 ps, 0
-     - 11.7, 155.9, 212.0
-     - 74.6, 47.0, 27.5
-     - R107
+     - 69.2, 190.0, 247.0
+     - 66.4, 44.0, 31.9
+     - R119
    * - ``verd_*``
      - ``clk``
      - output 400 ps, 0
-     - 75.3, 164.7, 217.4
-     - 126.7, 86.1, 64.5
-     - R107
+     - 150.9, 218.1, 255.6
+     - 133.4, 88.3, 62.1
+     - R119
    * - ``s_axi_aclken``
      - ``clk``
      - input 200 ps, 0
-     - 231.1, 333.4, 387.1
-     - 126.5, 77.6, 47.2
-     - R107
+     - 324.5, 396.6, 434.9
+     - 67.4, 38.1, 21.1
+     - R119
    * - AXI4-Lite inputs
      - ``axi_clk``
      - input 880 ps, 0
-     - 84.1, 295.3, 399.2
-     - 159.9, 104.4, 73.1 in ``func``; 78.0, 33.2, 9.0 in ``shift``
-     - R107
+     - 97.0, 292.8, 386.9
+     - 117.9, 77.0, 54.5 in ``func``; 57.4, 24.1, 6.3 in ``shift``
+     - R119
    * - AXI4-Lite outputs
      - ``axi_clk``
      - output 880 ps, 0
-     - 335.2, 450.7, 515.3
-     - 112.6, 74.7, 52.7
-     - R107
+     - 381.5, 482.6, 537.8
+     - 119.7, 79.8, 56.0
+     - R119
    * - ``rst_n``, ``s_axi_aresetn``
      -
      - 800 ps from the pin to the first synchronizer stage, no hold
-     - 570.0, 620.4, 651.1
+     - 575.6, 624.1, 652.0
      -
-     - R107
+     - R119
    * - ``scan_in`` in ``func``
      - ``clk``
      - input 300 ps, 0
-     - 33.6, 173.2, 246.6
-     - 64.1, 39.0, 21.0
-     - R107
+     - 73.6, 197.4, 238.6
+     - 53.2, 24.7, 9.0
+     - R119
    * - ``scan_out`` in ``func``
      - ``clk``
      - output 300 ps, 0
-     - 145.1, 221.2, 272.3
-     - 131.0, 87.8, 65.1
-     - R107
+     - 49.2, 172.7, 246.0
+     - 129.2, 84.4, 58.9
+     - R119
    * - ``scan_in`` in ``shift``
      - ``clk``, 10 ns
      - input 2,000 ps, 0
-     - 7,534.1, 7,670.6, 7,746.0
-     - 64.9, 36.6, 20.7
-     - R107
+     - 7,574.2, 7,697.4, 7,738.6
+     - 53.6, 24.8, 9.1
+     - R119
    * - ``scan_out`` in ``shift``
      - ``clk``, 10 ns
      - output 2,000 ps, 0
-     - 7,644.6, 7,723.9, 7,772.9
-     - 130.2, 90.2, 65.3
-     - R107
+     - 7,548.7, 7,672.7, 7,746.0
+     - 128.7, 84.3, 58.8
+     - R119
 
-Every port group meets its budget in both modes at every corner (R107).
-The closest setup at a port is ``desc_class[3]`` into
-``u_desc_in.class_s1[3]``, 11.7 ps at SS. Our flat timing reads the same
-path at -1.1 ps (R107), because its budget's reference, the mean over
-both levels' registers, is later than sign-off's. The closest hold is
-``s_axi_wdata[26]`` into ``u_axi_regs.registers.request_wdata[26]``,
-9.0 ps in ``shift`` at FF, which is also the top's worst hold. The
-shift mode counts these inputs from ``clk``'s registers. In ``func`` it
-is ``scan_in[11]`` into row 1's ``scan_in[5]`` pin at 21.0 ps, then
-``desc_key[22]`` into ``u_desc_in.key_s1[22]`` at 27.5 ps.
+Every port group meets its budget in both modes at every corner (R119).
+The closest setup at a functional port is ``desc_key[45]`` into
+``u_desc_in.key_s1[45]``, 69.2 ps at SS, and at any port ``scan_out[24]``
+from ``u_exact_table.g_encode[1].encoded[45]``, 49.2 ps in ``func``. The
+closest hold is ``s_axi_awaddr[9]`` into
+``u_axi_regs.registers.request_address[7]``, 6.3 ps in ``shift`` at FF,
+which is also the top's worst hold. The shift mode counts these inputs
+from ``clk``'s registers with an 880 ps budget. In ``func`` it is
+``scan_in[28]`` into ``u_desc_in.g_key_delay[9].key_held[61]`` at 9.0 ps,
+then ``desc_valid`` into the enable of ``u_desc_in.u_gate_s1`` at
+31.9 ps.
 
 The rows' budgets are internal to the block. Each row input and output is
 registered at the row's edge, and the row's constraints give the top's
 share of each path across the channel. Some inputs also reach a clock
 gate's enable in the row: ``op_sweep`` and ``op_valid`` enable the row's
-first gate, ``u_gate_s1``, behind the row's input hold buffers. The row's
-timing views that R106 was built with and that R107 and R109 time the
-rows by came from ``write_timing_model`` without the derates and with
-every pin at a step, so every input's setup and hold and every output's
-earliest arrival fell short of the row (``op_sweep`` 164.5 ps of setup
-where the row needs 197.5 ps at a 75 ps pin slew, record HM1 to HM4). The
-abstract stage now writes each input's setup and hold as tables over the
-pin slews and each output a latest and an earliest arc, from the row
-timed with its derates, and ``make row-views`` finds every port within
-1 ps of the row at SS, TT and FF (HM2). Timed with these views (R108,
-sign-off's timing checks alone on R106's databases), the top reads:
-
-.. list-table::
-   :header-rows: 1
-
-   * - paths
-     - earlier views (R107)
-     - corrected views (R108)
-   * - setup at SS, worst of the top
-     - +7.3 ps, inside the exact table
-     - **-75.8 ps** at ``u_row3/op_sweep`` from ``u_exact_table.sweep_s3``,
-       then **-15.2 ps** at ``u_row3/op_valid``; 2 endpoints, 91 ps in all
-   * - setup at TT, worst of the top
-     - +144.5 ps
-     - +117.9 ps at ``u_row3/op_sweep``
-   * - hold at FF, worst of the top
-     - +9.0 ps in ``shift``
-     - +9.0 ps in ``shift``
-   * - hold of ``scan_in`` into the rows, FF, ``func`` and ``shift``
-     - +21.0 and +20.7 ps
-     - +14.8 and +14.5 ps
-
-The top's flow has not been run against the corrected views, so R106
-was closed against the earlier ones. The port groups of the block are
-the same in both readings but for ``scan_in``.
+first gate, ``u_gate_s1``, behind the row's input hold buffers. Since
+R111 the top is built against the row views of the abstract stage, which
+give each input's setup and hold as tables over the pin slews and each
+output a latest and an earliest arc, from the row timed with its derates
+(record HM1 to HM4). R119 times the rows by these views and our flat
+check times them as their netlists, and both meet (setup +7.5 and
++7.1 ps at SS). Every row pin has its own register at the top since the
+synthesis of R115, so the path into row 3's ``op_valid`` that missed in
+R116 is gone.
 
 Power and IR drop
 -----------------
 
 The block is fed from bumps on M9 on a 40 um grid, each on the centre of
 a strap of its net, in four rows centred on the die's height (56 points
-for VDD and 56 for VSS in the analysis, R107). The drop ahead of the bumps
-is the chip's. Static IR drop is at most 3% per rail, of which 2.4% is
-the top's, from the bumps to each row's M6 pins, and 0.6% each row's.
+for VDD and 56 for VSS in the analysis, R119). The drop ahead of the
+bumps is the chip's. Static IR drop is at most 3% per rail, of which 2.4%
+is the top's, from the bumps to each row's M6 pins, and 0.6% each row's.
 
 Power is that of the bench's sustained workload at 1.25 Gpps, at TT with
 extracted parasitics. Each row counts with its own run's power, and each
@@ -485,49 +459,47 @@ power is left out.
      - run
    * - block power at the workload
      -
-     - 306.0 mW (708.2 mW in R29, before the SRAM clocks were gated)
-     - R107 sign-off
+     - 310.8 mW
+     - R119
    * - of which the macros, the four rows included
      -
      - 277.9 mW
-     - R107 sign-off
+     - R119
    * - of which the four rows
      -
      - 233.1 mW (58.27 mW each)
-     - R76 sign-off
+     - R76
    * - of which the top's 8 SRAMs
      -
-     - 44.8 mW, the macros' 277.9 mW less the rows' 233.1 (30.8 mW of it
-       Liberty power in R107's instance report)
-     - R107 sign-off
+     - 44.8 mW, the macros' 277.9 mW less the rows' 233.1 mW (30.8 mW of
+       it Liberty power in R119's instance report)
+     - R119
    * - of which the top's clock, sequential and combinational cells
      -
-     - 11.4, 10.4 and 6.2 mW
-     - R107 sign-off
+     - 16.2, 10.4 and 6.3 mW
+     - R119
    * - IR drop, VDD, at the top
      - 2.4%
      - 2.11% (14.7 mV), at ``u_exact_table.u_state_way1``
        (43.62, 18.048 um)
-     - R107 sign-off
+     - R119
    * - IR drop, VSS, at the top
      - 2.4%
-     - 2.06% (14.4 mV), at ``u_exact_table.u_state_way0``
+     - 2.05% (14.3 mV), at ``u_exact_table.u_state_way0``
        (25.26, 17.664 um)
-     - R107 sign-off
+     - R119
    * - IR drop inside a row, VDD
      - 0.6%
-     - 0.400% (2.8 mV)
-     - R76 sign-off
+     - 0.400% (2.8 mV), at a clock buffer of the row's registers
+     - R76
    * - IR drop inside a row, VSS
      - 0.6%
      - 0.595% (4.16 mV), at a bank clock buffer
-     - R76 sign-off
+     - R76
 
-The top's worst points are at the exact table's two state macros at the
-strip's west end. On R64's grid they were at the threshold macro in the
-south-east corner (2.53% on VDD and 2.71% on VSS, R90). The grid of the
-IR estimate (M5 pairs over the threshold macros, M7 straps on the strip
-macros' centre lines, wider M8 and M9) took both rails under 2.4%.
+The drops of the two levels add to at most 2.51% on VDD and 2.64% on VSS,
+within the 3%. The top's worst points are at the exact table's two state
+macros at the strip's west end, the same points that R107 found on R106.
 
 Scan and test mode
 ------------------
@@ -537,8 +509,8 @@ on ``scan_in[34:0]`` and ``scan_out[34:0]``. Chains 0 to 23 are the
 rows' own, six each in row order (0 to 5 in ``u_row0``), and chains 24 to
 34 are the top's. The kit's SDFH flops have only an inverted output, so a
 chain passes a bit through unchanged or inverted, as the table gives. The
-chain order is in the delivered netlist. The block has no memory test, and the SRAMs are
-on no chain.
+chain order is in the delivered netlist. The block has no memory test,
+and the SRAMs are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -550,23 +522,29 @@ on no chain.
    * - 0, 1, 3, 4 of each row (0, 1, 3, 4, 6, 7, ... 22)
      - 225
      - inverted
-     - R92 scan shift simulation (R88)
+     - HI3
    * - 2 and 5 of each row (2, 5, 8, ... 23)
      - 226
      - true
-     - R92 scan shift simulation (R88)
-   * - 24, 25, 27, 29, 31, 33
-     - 651
-     - inverted
-     - R92 scan shift simulation (R88)
-   * - 26, 28, 30, 32, 34
+     - HI3
+   * - 24, 27, 31
      - 652
      - true
-     - R92 scan shift simulation (R88)
+     - HI3
+   * - 25, 26, 28, 29, 30, 32, 33, 34
+     - 653
+     - inverted
+     - HI3
    * - all 35
-     - 12,574 (5,408 in the rows, 7,166 at the top)
+     - 12,588 (5,408 in the rows, 7,180 at the top)
      -
-     - R92 scan shift simulation (R88)
+     - HI3
+
+HI3 is the project's scan shift simulation on R118's final netlist with
+R32's row netlist linked in (every chain flushed, measured and checked
+with a random pattern): ``SCAN SHIFT PASS``, 35 chains with 12,588
+flops of 12,588. The top's chains grew from 7,166 flops (R88's netlist)
+to 7,180 when the row bus's registers were kept one for each row.
 
 The test sequence:
 
@@ -575,7 +553,7 @@ The test sequence:
    not change during shift.
 2. Set ``test_mode`` high. It bypasses both reset synchronizers and opens
    the AXI clock gate on every edge, so ``clk`` alone clocks every flop.
-3. Set ``scan_en`` high and shift at 100 MHz, 652 cycles for the longest
+3. Set ``scan_en`` high and shift at 100 MHz, 653 cycles for the longest
    chain. Inputs change and outputs are sampled within the budgets above.
 4. Take ``scan_en`` low for the capture cycles, with ``test_mode`` still
    high, then shift the response out while the next pattern goes in.
@@ -585,15 +563,8 @@ The test sequence:
 Only ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both
 high) are timed. A capture cycle, with ``test_mode`` high and
 ``scan_en`` low, is not a mode of the constraints and has not been
-timed. The scan shift simulation (every chain flushed, measured and
-checked with a random pattern) passes on the final netlists of R88 and
-the row (R92): the 35 chains hold all 12,574 flops of the top and the
-four rows, and the row's own 6 chains its 1,352. It has not run on
-R106's netlist. R106's repair added and took out buffers and hold cells
-but no flop, and R107 finds the same 7,166 register clock pins at the
-top.
-Sign-off's equivalence check compares the netlists with ``scan_en`` low
-only, so it does not cover the chains.
+timed. Sign-off's equivalence check compares the netlists with
+``scan_en`` low only, so it does not cover the chains (R119).
 
 Resets
 ------
@@ -606,7 +577,8 @@ on ``axi_clk`` for the slave. The rules for the chip:
 * Hold each reset low for at least 16 ``clk`` cycles, with ``clk``
   running and ``s_axi_aclken`` toggling. A shorter reset may be missed.
 * The wire from each pin to its first synchronizer stage is bounded by
-  one ``clk`` cycle (800 ps). No hold check applies.
+  one ``clk`` cycle (800 ps), met with 575.6 ps to spare at SS (R119).
+  No hold check applies.
 * After ``rst_n`` rises the block clears its tables and sets
   STATUS.READY, within 150 cycles. Descriptors before then get no verdict,
   so the parser may send and the marker sees ``verd_valid`` low.
