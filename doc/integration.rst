@@ -596,64 +596,99 @@ What each reset clears is in Interface, section Resets.
 Revisions
 ---------
 
-The block is delivered in three revisions. Each ECO adds at most 150
-cells and moves at most 1% of the instances of each level. Macros, pins
-and clock buffers stay, so the LEF outline and pins are the same in all
-three, and new flops join existing clock leaves and scan chains.
+The block is delivered in three revisions: the base, the base with ECO
+(a), and the base with both ECOs. Each ECO adds at most 150 cells and
+moves at most 1% of the instances of each level. Macros, pins and clock
+buffers stay, so the LEF outline and pins are the same in all three, and
+new flops join existing clock leaves and scan chains (Specification,
+section ECOs).
 
 .. list-table::
    :header-rows: 1
 
    * - revision
-     - change
+     - function
      - what the chip sees
    * - base
      - as specified
      - a packet's byte charge is its ``desc_len``
    * - base with ECO (a)
-     - the rows and the exact table charge the length plus 20 bytes of
-       preamble and inter-frame gap, added to the charge ahead of the
-       drain stage's addend
+     - the rows and the exact table charge the frame's length plus 8
+       bytes of preamble and 12 of inter-frame gap, added to the charge
+       ahead of the update's addend, outside the loop
      - byte levels rise by 20 more per packet, so byte thresholds and
        rates count line bytes; no port, register or budget changes
    * - base with both ECOs
-     - ECO (a), and a sticky flag with an 8-bit saturating count of
-       promotions refused with both ways full, read and cleared over
-       AXI4-Lite
+     - ECO (a), and REFUSED at AXI4-Lite address 0x024: bits 7:0 a
+       saturating count of the promotions refused with both ways full,
+       bit 8 a sticky flag. It is read-only, and any write clears both
      - one register at an address that the other revisions read as zero
-       with OKAY; its address and fields join the Interface document with
-       the ECO
+       with OKAY. A refusal in the cycle in which the clear takes effect
+       is counted after it, so the register then reads 1 with the flag
+       set
 
-The state of each revision:
+The physical changes, as the ECO notes and the runs of the ECO stage give
+them:
+
+* ECO (a) in the row adds one register, ``byte_charge_s7[14]``, on the
+  ``clk_s7`` leaf of its neighbours, and the adder of the 20 bytes with
+  the addend's upper bits: 117 cells added, 66 swept, 17 resized and none
+  moved of 12,455 on R32's row (HE9, as R77). The row's ports, outline,
+  pins and clock tree are the base's.
+* ECO (a) at the top adds ``u_exact_table.length_s5[14]`` and
+  ``length_s6[14]``, each on a clock leaf of its stage's gate, and the add
+  of 20 to the length as it enters ``length_s5``: 140 cells added (one a
+  hold delay cell), 129 swept, none moved (HE21 on R111).
+* ECO (b) changes only the top. It adds eleven registers (``refused``,
+  ``select_refused``, ``refused_count[7:0]``, ``refused_flag``) on
+  ungated register clock leaves, ten of them the promotion buffer's,
+  spliced into seven existing chains, with the count's increment and clear, the decode and the read
+  select: 132 cells added (two of them hold delay cells), 79 swept, none
+  moved (HE23 on HE21). Scan shift then holds 12,591 flops in the 35
+  chains on R111's netlists.
+* Both top revisions are timed against revision (a)'s row views, and
+  revision (b) keeps revision (a)'s rows.
+
+**The ECO figures at the top are from HE21 to HE24, on the older base
+R111, until the runs of both revisions on R118 land.** R111 is the top
+before its synthesis kept the row bus's registers one for each row
+(7,166 flops against R118's 7,180), so its ECO databases are not the
+released base plus an ECO. On R111 both sign-offs fail on R111's own two
+misses, made worse by two ECO nets on the M6 track beside the clock trunk
+net ``clock_trunk_net9019``, and on the die area goal: revision (a) with
+setup -12.7 ps at ``u_row3/op_valid`` and port skew 48.0 ps (HE22),
+revision (b) with -14.8 ps and 48.5 ps, and 40.3 ps at TT (HE24). The
+``op_valid`` miss came from a register that synthesis had merged into
+``u_color``'s, which R118 keeps apart, and R118 meets both items in its
+own sign-off (setup +7.5 ps, port skew 17.8 ps). What either ECO does to
+R118 is not known until the runs of both revisions on R118 (HE25 onward)
+land.
+
+The row's revision (a) is signed off on R32's row: SIGNOFF PASS, 30
+passed (R79 on R77, and HE9 again with the present ECO stage), and HE19
+gives HE9's DEF and netlist byte for byte.
+
+State of the top's revisions (to be filled as the runs on R118 land):
 
 .. list-table::
    :header-rows: 1
 
    * - revision
-     - ``sketch_row``
-     - ``policer``
+     - run
+     - verdict
    * - base
-     - SIGNOFF PASS, 27 passed (R76, on R32's databases)
-     - R97's route on the grid of the IR estimate, repaired after routing
-       (R106, commit 8046a9c): SIGNOFF OPEN, 28 passed, only the die
-       area goal open (R109). R107, the same run with two pending rows
-       that had nothing under them, is SIGNOFF FAIL with 26 passed. Both
-       time the rows by their earlier views. With the corrected views
-       setup misses by 75.8 ps (R108)
-   * - base with ECO (a)
-     - built on R32's row (R77) and SIGNOFF PASS, 30 passed (R79): 117
-       cells added, 66 removed, 0 moved, equivalence proved, setup +5.2 ps
-       at SS, hold +6.6 ps at FF
-     - not signed off. Runs of the ECO stage on the base's routed top
-       (R102's and R106's databases) are being made; their figures stand
-       in the README's targets table
-   * - base with both ECOs
-     - not applied
-     - not signed off. Runs on R102's and R106's databases are being
-       made, as for ECO (a)
+     - R119 on R118
+     - SIGNOFF OPEN, 28 passed, only the die area goal open
+   * - a
+     - HE21 to HE24 on R111 (not the released base)
+     - SIGNOFF FAIL (HE22)
+   * - b
+     - HE21 to HE24 on R111 (not the released base)
+     - SIGNOFF FAIL (HE24)
 
 The ECO databases stand beside the base's, and their views are made the
-same way (below). No view of an ECO revision has been written yet.
+same way (section Delivered views). No view of an ECO revision has been
+written yet.
 
 Delivered views
 ---------------
