@@ -740,16 +740,20 @@ reference pin for every corner, the register nearest the mean arrival at
 all three, where the sign-off sessions choose one for each corner. Their
 source, with the reason for each exception, is ``constraints/``.
 
-R110 (``make handoff`` at commit 429988d, on R106's top and R32's row,
-with ``-threads 4`` in its sessions) wrote the 13 views of each level in
-about 21 minutes, 04:42 to 05:03 UTC by its files' times. The row took
-16 minutes of it, most in its three Liberty views (3.5 to 5.6 minutes a
-corner, the port tables' timing), and the top 5 minutes. Both
-``SHA256SUMS`` files check against the views. The top's views are of a
-design that is not signed off (R108).
+R120 (``make THREADS=4 handoff`` in R115's checkout, whose hand-off
+scripts, setup files and constraints have the same sha256 as those of the
+present tree) wrote the 13 views of each level in 19 minutes, 17:36 to
+17:55 UTC by its files' times: the row in 12 minutes, most of them in its
+three Liberty views (3.5 to 4 minutes a corner), and the top in 6. Both
+``SHA256SUMS`` files check against the views. Its inputs are the files
+that R119 judged: R118's final database and GDS, the row's GDS, the row
+views and the top's constraints have the sha256 that R119's report
+lists. The top's views are of a design that is not signed off (R119,
+the die area goal).
 
-We compared the views with what the flow and sign-off wrote or read, file
-against file:
+In HI1 we read every view against what R118's build and sign-off wrote
+or read, file against file, with small scripts of our own (not
+project checks):
 
 .. list-table::
    :header-rows: 1
@@ -757,48 +761,101 @@ against file:
    * - view
      - compared with
      - result
-     - run
-   * - Liberty, row
-     - the corrected row views of the abstract stage, which R108 timed
-       the top with
-     - equal at SS, TT and FF. Against the row itself, ``make row-views``
-       finds every port within 1 ps (HM2, on the same row)
-     - R110, R108
+   * - GDS, both levels
+     - the GDS files in R119's inputs
+     - the same sha256 (30717a4e... at the top, d5b25307... in the row,
+       the one that R76 judged)
+   * - DEF, both levels
+     - the final DEF of R118 and of R32's row
+     - equal byte for byte
    * - LEF, top
-     - the final DEF's pins
-     - the same 335 signal pins, layers and centres
-     - R110
-   * - SPEF, both levels
-     - the flow's final SPEF
-     - equal but for the date line, at every corner
-     - R110
-   * - netlist without supplies, both levels
-     - the netlist that sign-off wrote (R107, R76)
-     - equal
-     - R110
+     - R118's final DEF
+     - the same 337 pins (335 signal, ``VDD``, ``VSS``) with the same
+       direction, use, layer and shapes, every position equal, and the
+       same outline (571.104 x 142.83 um). The obstructions cover M1 to
+       M9 and the threshold layers from (0, 0) to (571.104, 141.877), so
+       they also cover every signal pin (section Open items)
+   * - LEF, row
+     - R32's final DEF, and the row's LEF of the abstract stage that
+       R118's flow and R119 read
+     - the same 303 pins, directions, layers and shapes as the DEF. The
+       abstract stage's LEF has the same pins, but its obstructions on
+       M1 to M6 start 0.5 um above the south edge and end at 96.143 um,
+       where the view's start at the edge and end at 96.365 um
+   * - netlist without supplies, top
+     - R118's database (cell count by master, own OpenROAD session) and
+       the netlist that R119 wrote
+     - 39,883 instances (39,871 cells, 8 SRAMs and 4 rows) of 144
+       masters, the database's 537,751 less its 497,868 fill and tap
+       cells and every other master's count equal; equal byte for byte
+       to R119's
+   * - netlist without supplies, row
+     - R32's database and the netlist that R76 wrote
+     - 12,420 instances (12,404 cells and 16 banks), the database's
+       203,793 less its fill and tap cells; equal byte for byte to R76's
    * - netlist with supplies, both levels
-     - the powered netlist that sign-off wrote (R107, R76)
-     - equal but for the fill and tap cells, which only the view holds
-     - R110
-   * - DEF and GDS, both levels
-     - the flow's final DEF and GDS
-     - equal. Both GDS files are the ones that R109 and R76 judged (same
-       SHA-256)
-     - R110
-   * - SDC, row, read back alone at each corner and mode
-     - the row's sign-off slack
-     - not read back on R32's row. On R22's row setup and hold came
-       within 0.3 ps
-     - R22
-   * - SDC, top
-     - not read back
-     -
-     - R110
+     - the databases
+     - every instance, 537,751 and 203,793, and the same count of every
+       master
+   * - SPEF, both levels
+     - the final SPEF of R118 and of R32's row
+     - equal but for the date line, at every corner; 40,886 nets at the
+       top, the loaded nets that R119's parasitics check counts, and
+       13,647 in the row, the row DEF's nets
+   * - Liberty, row
+     - the row views of the abstract stage, which R118's flow and R119
+       timed the top with
+     - the same sha256 at SS, TT and FF. Every one of the 301 signal
+       pins is present with its DEF direction, and every pin but
+       ``scan_en`` (constant in both modes) has its arcs: setup and hold
+       on ``clk`` at each input, a clock-to-output arc at each output,
+       and the clock tree arcs at ``clk``
    * - Liberty, top
-     - not compared with a flat timing of the top. The SS view's clock
-       tree arcs are not consistent (section Clocks)
-     -
-     - R110
+     - R118's pins, and the timing of R118 in our own sessions (HI2)
+     - every one of the 335 signal pins present at SS, TT and FF with its
+       DEF direction. Inputs ``desc_*``, ``s_axi_aclken`` and
+       ``scan_in`` have setup and hold on ``clk``, ``rst_n`` setup only,
+       and ``verd_*`` and ``scan_out`` a clock-to-output arc. The 65
+       AXI4-Lite inputs, the 41 AXI4-Lite outputs and ``s_axi_aresetn``
+       have no arc at all (section Open items), nor have ``scan_en`` and
+       ``test_mode``, which are constant in each mode. The clock tree
+       arcs equal
+       the latency that HI2 reads without derates and without the rows'
+       own latency (section Clocks)
+   * - SDC, both levels, each mode
+     - the constraints that R119 and R76 read, as each sign-off session
+       wrote them out at each corner
+     - the same commands line for line, once sign-off's ns are taken to
+       ps, but for three differences: the reference pin, which is one
+       for all corners here and one for each corner there, the macro
+       derates, written here once for each corner loaded, and the units.
+       At the top the reference pin
+       (``u_exact_table.free_pkt_carry_s4[19]`` on ``clk``,
+       ``s_axi_rdata[21]_reg`` on ``axi_clk``) is within 0.4 ps of
+       sign-off's at every corner, in the row (``hash_seed[60]``) within
+       0.3 ps
+
+Against the project's source constraints the views are the same
+constraints resolved: each port list is written out port by port, each
+budget's reference (the mean arrival, found by a command of the sign-off
+kit) is a named register pin, and the derates on the SRAMs name each
+macro's library cell.
+
+What was not compared:
+
+* The top's Liberty arcs number for number with R119's slack. We read
+  one input at SS: the view lets ``desc_key[45]`` fall as late as
+  248.6 ps after the edge at the ``clk`` pin, where the same path in our
+  own session with the block's driving cell, derates and uncertainty
+  allows 189.5 ps (HI2). The difference is about the 24 ps of
+  uncertainty and the 5% derates on this path's clock and data (about
+  40 ps), so the view appears to carry neither. We did not check this
+  further.
+* The top's views timed in a chip-level session, or the row's SDC read
+  back alone against the row's sign-off slack on R32's row (on R22's row
+  setup and hold came within 0.3 ps).
+* The GDS against the DEF beyond its sha256: R119's DRC and LVS read
+  this GDS against R118's database.
 
 The kit's clock gates carry a condition on their falling clock arc, so
 under the ``shift`` mode's case analysis the timer passes no clock through
