@@ -897,14 +897,12 @@ software watches SWEEP_BACKLOG and the error and promotion counters.
 Open items
 ----------
 
-Each item below is open on R106's top, the routed top after its repair
-on the grid of the IR estimate, and stands in the project's pending list
-or its run records, except the port registers' 30 ps, which we read from
-R107's reports. R106 closed the sign-off misses of R100 (setup -9.5 ps
-at the descriptor's registers and one slew pin at 331.4 ps), and the
-grid of the IR estimate closed the IR drop of R64's grid (2.71% on VSS in
-R90, 2.11% and 2.06% in R107). The repair stage after routing runs to its
-end on its own (R106).
+Each item below is open on R118, the signed-off base. The die area and
+the top's utilization stand in the project's pending list and the rest
+in its run records, except the views' items, which we read in HI1 and
+HI2. R118 closed R116's two sign-off misses (setup at row 3's
+``op_valid`` and port skew) and R117's flat clock misses (insertion and
+the top's skew).
 
 .. list-table::
    :header-rows: 1
@@ -915,87 +913,65 @@ end on its own (R106).
      - run
    * - sign-off of the top
      - SIGNOFF PASS
-     - SIGNOFF OPEN, 28 passed, only the die area goal open, timed with
-       the row's earlier views (setup +7.3 ps at SS, hold +9.0 ps at FF,
-       no slew or capacitance miss)
-     - R109, R107
-   * - setup of the top with the corrected row views, ``func``, SS
-     - 0
-     - -75.8 ps at ``u_row3/op_sweep`` from ``u_exact_table.sweep_s3``,
-       -15.2 ps at ``u_row3/op_valid``. The top has to be built again from
-       its tree stage against these views and closed at row 3's operation
-       inputs; not done
-     - R108
-   * - setup across the levels, ``func``, SS
-     - 0
-     - -75.6 ps at row 3's first clock gate enable (``u_gate_s1``) through
-       ``op_sweep`` from ``u_exact_table.sweep_s3``, then -1.1 ps at
-       ``u_desc_in.class_s1[3]`` (the flat check's port budget reference
-       is later than sign-off's); hold met (+8.6 ps at FF)
-     - R107 own flat timing
-   * - ``clk`` insertion across the levels, SS
-     - 595 ps
-     - 622.5 ps. The H-tree taps come 60 to 70 ps after the tree stage's
-       estimate once routed, on M4 and M6 with pieces on M2 to M4 and no
-       non-default rule (record HC1 to HC5)
-     - R107 own flat check
-   * - ``clk`` skew at the top
-     - 50 ps
-     - 69.2 ps at SS, 59.8 ps at FF (across the levels 90.2 ps, which
-       passes)
-     - R107 own flat check
-   * - ``clk`` port registers from their mean, SS
-     - 30 ps (sign-off 40)
-     - 30.5 ps at ``verd_valid_reg``, early
-     - R107 sign-off (passes its 40 ps)
+     - SIGNOFF OPEN, 28 passed, only the die area goal open
+     - R119
    * - die area
      - 72,200 um²
      - 81,571 um² (least die with the upright 33.6 um macros 78,795 um²
        at 4.14:1, R41)
-     - R107, open goal in R109
+     - R119
    * - top utilization, die less the rows
      - 50%
-     - 31.4% routed (design review DR-6)
-     - R107 own script
-   * - the top's delivered views
-     - of a signed-off top
-     - of R106's databases (R110), which miss setup against the
-       corrected row views (R108), so they are views of a design that is
-       not signed off
-     - R110
-   * - SS clock tree arcs of the top's Liberty view
-     - the latency to the latest register of both levels
-     - max path 390.4 ps (rise) below its own min path of 512.4 ps, as
-       R84 read on R81's view (402.0 against 522.9 ps): the latest sink
-       is row 2's clock pin, 611.3 ps with the row's internal latency,
-       which ``write_timing_model`` leaves out (a fault of the tool, not
-       of the script)
-     - R110, R84
+     - 32.3% routed (design review DR-6)
+     - own script on R119's folder
+   * - clock tree arcs of the top's Liberty view
+     - the latency to the block's earliest and latest register
+     - the min path is row 0's clock pin without the row's own tree
+       (326.8 ps on rise at SS, 506.5 ps with it), and the max path on
+       fall at SS row 1's pin (374.1 ps, 619.3 ps with it).
+       ``write_timing_model`` leaves out a hardened block's internal
+       latency (a fault of the tool, as R84 found); take the flat
+       figures of section Clocks
+     - R120, HI2
+   * - AXI4-Lite ports in the top's Liberty view
+     - timed
+     - the 106 channel ports and ``s_axi_aresetn`` carry no arc at any
+       corner, since their clock ``axi_clk`` is generated inside the
+       block. The chip times the AXI4-Lite interface with the netlist,
+       SPEF and SDC views, or to the budgets of section Port budgets and
+       slack
+     - R120, HI1
+   * - obstructions of the top's LEF
+     - pins reachable by the chip's router
+     - every layer from M1 to M9 is one obstruction from the die's
+       origin to 141.877 um, over all 335 signal pins. The row's
+       abstract stage keeps a 0.5 um band free of obstructions along its
+       pins for this reason (Specification, section Placement); the
+       top's view has none. Not tried in a chip-level route
+     - R120, HI1
    * - IR drop inside a row, VSS
      - 0.6%
      - 0.595% (passes, at a bank clock buffer in a 5.8 um gap fed by one
        via stack)
-     - R76 sign-off
+     - R76
    * - capture cycle (``test_mode`` high, ``scan_en`` low)
      - timed
      - not timed
      -
-   * - scan shift simulation on R106's netlist
-     - passes
-     - not run (passes on R88's, R92)
-     -
    * - ECO (a) at the top
      - signed off
-     - not signed off; runs on R102's and R106's databases are being
-       made (figures in the README's targets table)
-     - R102, R106
+     - not run on R118; on R111 SIGNOFF FAIL (section Revisions)
+     - HE21, HE22
    * - ECO (b)
      - signed off
-     - not signed off at the top, as ECO (a)
-     - R102, R106
+     - not run on R118; on R111 SIGNOFF FAIL (section Revisions)
+     - HE23, HE24
    * - ``make signoff`` from a clean checkout
-     - runs
-     - not run
+     - runs and gives R118's database
+     - not run. R115 ran its stages up to global route at 6 threads and
+       the rest at 10; the Makefile now runs the top's stages at those
+       counts, but whether the result depends on them has not been
+       checked
      -
 
 Items of the flow, the bench and the design that change nothing at the
@@ -1009,25 +985,29 @@ block's boundary are open too:
 * The repair stage's comment on the gap between the flow's views and
   sign-off at the descriptor's inputs says up to 10 ps, where R103 read
   about 13 ps. It stays as it is, since the stage's text is an input of
-  R106's database.
+  R118's database.
 * The route stage writes its database before its parasitics check, so
   make deletes a failed route. The fix changes an input of the row's
   stages and waits for the row's next rebuild, as does moving the top's
   clock procs into ``flow/lib/clocks.tcl``.
 * The repair after routing sets the clock nets' non-default rule (double
   spacing) aside while it routes, so the clock nets that it routes again,
-  the two useful-skew nets among them, have none. Not measured.
+  the useful-skew net among them, have none. Not measured.
 * The row's timing views are of the ``func`` mode. The top's ``shift``
   mode reads them too, and the row's own shift timing was not compared
   with them. ``scan_en`` is constant in every mode and keeps no arc
   (record HM1 to HM4).
+* The row's delivered LEF is written from its final database, so its
+  obstructions differ from those of the abstract stage's LEF that the
+  top's flow and sign-off read (section Delivered views). The chip
+  places only the top, whose GDS holds the rows.
 * ECO (b)'s bench prints where a refusal racing a REFUSED clear is
   counted, since the Interface document does not give the cycle in which
   a clear acts.
 * Mutants: in the base row a bank read gate's enable stuck at 1 survives
   and changes only power (R76). At the top ``exact_product.sv`` line 15
   survives in every revision and cannot change a free decision (29 of 30
-  killed, R107).
+  caught, R119).
 * The first synthesis gave 65,350 cells where the plan had 102,000, and
   ``BUCKETS`` stays 2,048 (Specification, section Sizes from the first
   synthesis).
