@@ -15,11 +15,11 @@ repaired after routing in R118. Its figures come from these runs:
 
 * R119, sign-off of R118's databases.
 * Our flat timing and clock checks on R119's folder, in ``func`` and
-  ``shift`` at SS, TT and FF (the record of R115 to R119, section R119).
+  ``shift`` at SS, TT and FF (record R115 to R119, section R119).
 * R120, ``make THREADS=4 handoff`` on R118's top and R32's row.
 * HI1 to HI3, our reading of R120's views against R118 and R119, our own
   timing sessions on R118 with those views, and the scan shift
-  simulation of R118's netlist (the record of R120).
+  simulation of R118's netlist (record HI1 to HI3).
 
 The row is R32's, and its figures are those of its own sign-off R76.
 They still hold for R118, because R118 places that row unchanged: the
@@ -81,9 +81,9 @@ power, so the chip routes nothing over the block.
 
 Every signal pin is 0.024 x 0.24 um on a 0.192 um pitch, at the die edge.
 The positions below are pin centres read from R118's final DEF (HI1).
-They are the same as R64's and R106's, line for line, and the delivered
-LEF has the same 335 signal pins with the same layers and shapes (section
-Delivered views).
+They are the positions that these notes gave for R64 and R106, and the
+delivered LEF has the same 335 signal pins with the same layers and
+shapes (section Delivered views).
 
 .. list-table::
    :header-rows: 1
@@ -265,11 +265,11 @@ The gather gate of rows 0 and 1, ``u_row_bus.g_gather[0].u_gate_gather``,
 takes one BUFx12 more in front of its clock pin in the repair after
 routing (``useful_skew17150``, ``BUFx12_ASAP7_75t_L``, in R118's DEF,
 HI1), so its 40 gather registers capture later than the registers around
-them. The gate of rows 2 and 3 has none since commit cb72546. In the
-record's probe of R118 at SS the registers of rows 0 and 1 come at 577.8
-to 580.2 ps with +9.9 ps of setup on their worst path in, and those of
-rows 2 and 3 at 571.1 to 574.0 ps with +14.6 ps (the record of R115 to
-R119, section R118).
+them. The gate of rows 2 and 3 has none since commit cb72546. A probe of
+R118's database at SS (record R115 to R119, section R118) puts the
+registers of rows 0 and 1 at 577.8 to 580.2 ps, with +9.9 ps of setup on
+their worst path in, and those of rows 2 and 3 at 571.1 to 574.0 ps, with
++14.6 ps.
 
 Sign-off reads ``verd_exact_reg`` at 543.6 ps against a mean of 561.4 ps
 at SS, 17.8 ps early, and no port register of the 173 on ``clk`` or the
@@ -284,7 +284,7 @@ The view is OpenSTA's ``write_timing_model``, written in R120 with the
 row views as the rows' models. Timed in our own sessions on the same
 inputs (HI2: R118's final database, R120's SPEF and row views, the
 constraints without the driving cell), ``report_clock_latency`` gives the
-view's figures exactly once the derates are unset, and shows what each
+view's figures to 0.01 ps once the derates are unset, and shows what each
 arc measures:
 
 * The min path is row 0's clock pin at every corner (326.8 ps on rise at
@@ -334,9 +334,10 @@ that by clocking the parser, the marker and the fabric at the block's
 insertion on the same spine.
 
 The slack is that of the worst endpoint whose worst path starts or ends
-at the port group, read from the slack of every endpoint in R119's timing
-facts of each mode and corner. Each cell gives SS, TT and FF in that
-order, in ps. A row without a mode is read in ``func``.
+at the port group, read by a script of our own from the slack of every
+endpoint in R119's timing facts of each mode and corner (record HI1 to
+HI3). Each cell gives SS, TT and FF in that order, in ps. A row without
+a mode is read in ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -633,8 +634,8 @@ them:
 * ECO (a) in the row adds one register, ``byte_charge_s7[14]``, on the
   ``clk_s7`` leaf of its neighbours, and the adder of the 20 bytes with
   the addend's upper bits: 117 cells added, 66 swept, 17 resized and none
-  moved of 12,455 on R32's row (HE9, as R77). The row's ports, outline,
-  pins and clock tree are the base's.
+  moved of 12,455 on R32's row (HE9, as R77). Its sign-off's frozen
+  check finds the base's pins, outline and clock tree (HE9).
 * ECO (a) at the top adds ``u_exact_table.length_s5[14]`` and
   ``length_s6[14]``, each on a clock leaf of its stage's gate, and the add
   of 20 to the length as it enters ``length_s5``: 140 cells added (one a
@@ -642,10 +643,10 @@ them:
 * ECO (b) changes only the top. It adds eleven registers (``refused``,
   ``select_refused``, ``refused_count[7:0]``, ``refused_flag``) on
   ungated register clock leaves, ten of them the promotion buffer's,
-  spliced into seven existing chains, with the count's increment and clear, the decode and the read
-  select: 132 cells added (two of them hold delay cells), 79 swept, none
-  moved (HE23 on HE21). Scan shift then holds 12,591 flops in the 35
-  chains on R111's netlists.
+  spliced into seven existing chains, with the count's increment and
+  clear, the decode and the read select: 132 cells added (two of them
+  hold delay cells), 79 swept, none moved (HE23 on HE21). Scan shift then
+  holds 12,591 flops in the 35 chains on R111's netlists.
 * Both top revisions are timed against revision (a)'s row views, and
   revision (b) keeps revision (a)'s rows.
 
@@ -773,7 +774,7 @@ project checks):
      - the same 337 pins (335 signal, ``VDD``, ``VSS``) with the same
        direction, use, layer and shapes, every position equal, and the
        same outline (571.104 x 142.83 um). The obstructions cover M1 to
-       M9 and the threshold layers from (0, 0) to (571.104, 141.877), so
+       M9 and the threshold-voltage implant layers from (0, 0) to (571.104, 141.877), so
        they also cover every signal pin (section Open items)
    * - LEF, row
      - R32's final DEF, and the row's LEF of the abstract stage that
