@@ -774,8 +774,9 @@ project checks):
      - the same 337 pins (335 signal, ``VDD``, ``VSS``) with the same
        direction, use, layer and shapes, every position equal, and the
        same outline (571.104 x 142.83 um). The obstructions cover M1 to
-       M9 and the threshold-voltage implant layers from (0, 0) to (571.104, 141.877), so
-       they also cover every signal pin (section Open items)
+       M9 and the threshold-voltage implant layers from (0, 0) to
+       (571.104, 141.877), so they also cover every signal pin (section
+       Open items)
    * - LEF, row
      - R32's final DEF, and the row's LEF of the abstract stage that
        R118's flow and R119 read
@@ -820,17 +821,16 @@ project checks):
        AXI4-Lite inputs, the 41 AXI4-Lite outputs and ``s_axi_aresetn``
        have no arc at all (section Open items), nor have ``scan_en`` and
        ``test_mode``, which are constant in each mode. The clock tree
-       arcs equal
-       the latency that HI2 reads without derates and without the rows'
-       own latency (section Clocks)
+       arcs equal the latency that HI2 reads without derates and without
+       the rows' own latency (section Clocks)
    * - SDC, both levels, each mode
      - the constraints that R119 and R76 read, as each sign-off session
        wrote them out at each corner
-     - the same commands line for line, once sign-off's ns are taken to
-       ps, but for three differences: the reference pin, which is one
-       for all corners here and one for each corner there, the macro
-       derates, written here once for each corner loaded, and the units.
-       At the top the reference pin
+     - the same commands line for line, once sign-off's ns are taken as
+       ps, but for the reference pin, which is one for all corners here
+       and one for each corner there, and the macro derates, which are
+       written here once for each corner loaded. At the top the
+       reference pin
        (``u_exact_table.free_pkt_carry_s4[19]`` on ``clk``,
        ``s_axi_rdata[21]_reg`` on ``axi_clk``) is within 0.4 ps of
        sign-off's at every corner, in the row (``hash_seed[60]``) within
