@@ -898,12 +898,12 @@ software watches SWEEP_BACKLOG and the error and promotion counters.
 Open items
 ----------
 
-Each item below is open on R118, the signed-off base. The die area and
-the top's utilization stand in the project's pending list and the rest
-in its run records, except the views' items, which we read in HI1 and
-HI2. R118 closed R116's two sign-off misses (setup at row 3's
-``op_valid`` and port skew) and R117's flat clock misses (insertion and
-the top's skew).
+Each item below is open on R118, the base that is handed off. The die
+area and the top's utilization stand in the project's pending list and
+the rest in its run records, except the views' items, which we read in
+HI1 and HI2. The top of R115 closed R116's two sign-off misses (setup at
+row 3's ``op_valid`` and port skew), and R118 closed R117's flat clock
+misses (insertion and the top's skew).
 
 .. list-table::
    :header-rows: 1
@@ -937,8 +937,8 @@ the top's skew).
    * - AXI4-Lite ports in the top's Liberty view
      - timed
      - the 106 channel ports and ``s_axi_aresetn`` carry no arc at any
-       corner, since their clock ``axi_clk`` is generated inside the
-       block. The chip times the AXI4-Lite interface with the netlist,
+       corner. Their clock, ``axi_clk``, is generated inside the block at
+       the clock gate's output. The chip times the AXI4-Lite interface with the netlist,
        SPEF and SDC views, or to the budgets of section Port budgets and
        slack
      - R120, HI1

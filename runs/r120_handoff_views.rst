@@ -1,13 +1,14 @@
 HI1 to HI3: R120's views read against R118 and R119
 ====================================================
 
-R120 wrote every hand-off view of R118's top and R32's row, but the views
-had not been read against the databases and the sign-off that they come
-from, and the integration notes still quoted R106, R107 and R110. We read
-the views (HI1), timed R118 with them in sessions of our own (HI2) and
-ran the scan shift simulation on R118's netlist (HI3), all on R115's
-build, read-only, with the outputs in a build folder of our own. None of this is a project
-check: the comparisons are one-off scripts and are not committed.
+R120 wrote every hand-off view of R118's top and R32's row, but the
+views had not been read against the databases and the sign-off that they
+come from, and the integration notes still quoted R106, R107 and R110.
+We read the views (HI1), timed R118 with them in sessions of our own
+(HI2) and ran the scan shift simulation on R118's netlist (HI3), all on
+R115's build, read-only, with the outputs in a build folder of our own.
+None of this is a project check: the comparisons are one-off scripts and
+are not committed.
 
 HI1: the views file against file
 --------------------------------
@@ -59,8 +60,9 @@ The LEF and Liberty readings found three things the chip must know:
 
 * The top's Liberty views carry no arc on the 106 AXI4-Lite channel
   ports or ``s_axi_aresetn`` at any corner (``s_axi_in {(): 65}``,
-  ``s_axi_out {(): 41}``), since ``axi_clk`` is generated inside the
-  block.
+  ``s_axi_out {(): 41}``). Their clock, ``axi_clk``, is generated inside
+  the block. Why ``write_timing_model`` leaves them out was not looked
+  into.
 * The row's delivered LEF is written from its final database, and its
   obstructions start at the south edge, where those of the abstract
   stage's LEF (which the top's flow and R119 read) start 0.5 um above it.
