@@ -973,7 +973,7 @@ misses (insertion and the top's skew).
        the rest at 10; the Makefile now runs the top's stages at those
        counts, but whether the result depends on them has not been
        checked
-     -
+     - R115
 
 Items of the flow, the bench and the design that change nothing at the
 block's boundary are open too:
