@@ -16,10 +16,18 @@ HANDOFF_FROM := build/$(REVISION)
 HANDOFF_TO := build/handoff/$(REVISION)
 endif
 
-# The top is timed with the row's views of the same revision.
+# The top's constraints are written with the row's views of the same
+# revision, and the row hands off its abstract stage's LEF, with which the
+# top was built.
 HANDOFF_BLOCK_VIEWS := $(HANDOFF_FROM)/sketch_row/abstract
-HANDOFF_INPUTS_sketch_row :=
+HANDOFF_INPUTS_sketch_row := $(HANDOFF_BLOCK_VIEWS)/sketch_row.lef
 HANDOFF_INPUTS_policer := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BLOCK_VIEWS)/sketch_row_$(corner).lib)
+
+# The top's timing model links the row's delivered netlist and parasitics
+# (flow/stages/handoff.tcl) in an sta session.
+HANDOFF_MODEL_INPUTS_sketch_row :=
+HANDOFF_MODEL_INPUTS_policer := $(HANDOFF_TO)/policer/policer.v $(HANDOFF_TO)/sketch_row/sketch_row.v \
+	$(HANDOFF_TO)/sketch_row/sketch_row_%.spef
 
 HANDOFF_SCRIPTS := flow/stages/handoff.tcl flow/lib/kit.tcl flow/lib/session.tcl flow/lib/checks.tcl flow/lib/port_timing.tcl
 
@@ -34,6 +42,10 @@ handoff_views = $(addprefix $(HANDOFF_TO)/$(1)/$(1),.gds .lef .v .pg.v .def \
 
 handoff_session = LEVEL=$(1) FINAL=$(HANDOFF_FROM)/$(1) OUT=$(HANDOFF_TO)/$(1) BLOCK_VIEWS=$(HANDOFF_BLOCK_VIEWS) \
 	VIEW=$(2) $(OPENROAD) -log $(HANDOFF_TO)/$(1)/logs/$(3).log flow/stages/handoff.tcl
+
+handoff_model_session = LEVEL=$(1) FINAL=$(HANDOFF_FROM)/$(1) OUT=$(HANDOFF_TO)/$(1) BLOCK_VIEWS=$(HANDOFF_BLOCK_VIEWS) \
+	DELIVERED=$(HANDOFF_TO) VIEW=lib $(STA) flow/stages/handoff.tcl > $(HANDOFF_TO)/$(1)/logs/$(2).log 2>&1 \
+	|| { tail -20 $(HANDOFF_TO)/$(1)/logs/$(2).log; exit 1; }
 
 # Each level's views. The inputs' hash reruns the views when a database
 # changes, and its check names the first input that is missing.
@@ -57,8 +69,8 @@ $(HANDOFF_TO)/$(1)/$(1).lef $(HANDOFF_TO)/$(1)/$(1).v $(HANDOFF_TO)/$(1)/$(1).pg
 $(HANDOFF_TO)/$(1)/$(1)_%.spef: $(HANDOFF_TO)/$(1)/inputs.hash
 	CORNER=$$* $$(call handoff_session,$(1),spef,spef_$$*)
 
-$(HANDOFF_TO)/$(1)/$(1)_%.lib: $(HANDOFF_TO)/$(1)/$(1)_%.spef
-	CORNER=$$* $$(call handoff_session,$(1),lib,lib_$$*)
+$(HANDOFF_TO)/$(1)/$(1)_%.lib: $(HANDOFF_TO)/$(1)/$(1)_%.spef $(HANDOFF_MODEL_INPUTS_$(1))
+	CORNER=$$* $$(if $(HANDOFF_MODEL_INPUTS_$(1)),$$(call handoff_model_session,$(1),lib_$$*),$$(call handoff_session,$(1),lib,lib_$$*))
 
 $(HANDOFF_TO)/$(1)/$(1).%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TO)/$(1)/$(1)_$(corner).spef)
 	MODE=$$* $$(call handoff_session,$(1),sdc,sdc_$$*)
