@@ -19,7 +19,11 @@ repaired after routing in R118. Its figures come from these runs:
 * R120, ``make THREADS=4 handoff`` on R118's top and R32's row.
 * HI1 to HI3, our reading of R120's views against R118 and R119, our own
   timing sessions on R118 with those views, and the scan shift
-  simulation of R118's netlist (record HI1 to HI3).
+  simulation of R118's netlist (record HI1 to HI3 and HO1 to HO3).
+* HO1, ``make THREADS=3 handoff`` on the same databases with the
+  hand-off stage of commit 56b05d3, which writes the delivered LEF and
+  Liberty views, and HO2 and HO3, our reading of them against R118's GDS
+  and our own flat timing sessions (same record).
 
 The row is R32's, and its figures are those of its own sign-off R76.
 They still hold for R118, because R118 places that row unchanged: the
@@ -245,12 +249,12 @@ rows as their timing views.
      -
      - R119, R76
    * - ``clk`` clock tree arcs of the top's Liberty view, min and max
-       path, rise and fall
+       path, rise
      -
-     - min 326.8 and 349.0 ps, max 574.7 and 374.1 ps
-     - min 270.9 and 297.2 ps, max 461.9 and 499.8 ps
-     - min 237.9 and 264.6 ps, max 397.4 and 433.5 ps
-     - R120 (see below)
+     - 509.7 and 583.1 ps
+     - 405.9 and 462.3 ps
+     - 346.0 and 397.4 ps
+     - HO1 (see below)
 
 At SS the clock sinks of the four rows have their mean arrival at 547.9,
 572.5, 558.7 and 570.9 ps from row 0 to row 3, and the top's sinks run
@@ -277,27 +281,24 @@ at SS, 17.8 ps early, and no port register of the 173 on ``clk`` or the
 met at every corner. In ``shift`` the port registers of ``clk`` lie
 within 17.7 ps of their mean at SS (sign-off limit 500 ps, R119).
 
-The chip should take the block's latency from the flat figures above,
-531.8 to 589.4 ps at SS, 421.3 to 465.4 ps at TT and 357.7 to 397.9 ps at
-FF on rise, and not from the clock tree arcs of the top's Liberty view.
-The view is OpenSTA's ``write_timing_model``, written in R120 with the
-row views as the rows' models. Timed in our own sessions on the same
-inputs (HI2: R118's final database, R120's SPEF and row views, the
-constraints without the driving cell), ``report_clock_latency`` gives the
-view's figures to 0.01 ps once the derates are unset, and shows what each
-arc measures:
+The clock tree arcs of the top's Liberty view carry the latency of both
+levels since HO1. The view is written with the rows linked as their
+netlists, so its min and max paths are the earliest and the latest
+register or macro clock pin of the block: at SS ``u_row0/key_s1[76]``
+at 509.7 ps and a bank of row 1 at 583.1 ps on rise (552.4 and 627.8 ps
+on fall). Each is the timer's early or late arrival without derates and
+without a driver at the ``clk`` pin, so the chip adds its own driver's
+delay. Our flat check reads 531.8 to 589.4 ps at SS. It takes each sink
+midway between its early and late arrival, 7.9 ps inside the view's
+figures at both ends, and drives the pin with the constraints' BUFx2,
+which adds 13.8 ps to every sink (and the derates' midpoint 0.4 ps more).
+At TT and FF the view gives 405.9 to 462.3 ps and 346.0 to 397.4 ps
+against the flat check's 421.3 to 465.4 ps and 357.7 to 397.9 ps (HO3,
+in the record HI1 to HI3 and HO1 to HO3).
 
-* The min path is row 0's clock pin at every corner (326.8 ps on rise at
-  SS), without the row's own tree. With the row view's internal latency
-  (179.7 to 221.0 ps on rise at SS) the earliest row register comes at
-  506.5 ps.
-* The max path on rise is a top register at every corner
-  (``gather_pkt_level_s12[15]`` at SS, ``rate_table[266]`` at TT and FF),
-  so it is complete. On fall at SS it is row 1's clock pin at 374.1 ps,
-  619.3 ps with the row's 245.2 ps.
-
-R84 found the same fault of the tool on R81's view, where it showed on
-the max path. It stands under Open items.
+R120's view, written with the rows as their timing views, had only the
+latency to a row's clock pin on its min path (326.8 ps at SS), because
+``write_timing_model`` leaves out a sink's own internal latency (R84).
 
 Driving ``s_axi_aclken``
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -335,8 +336,8 @@ insertion on the same spine.
 
 The slack is that of the worst endpoint whose worst path starts or ends
 at the port group, read by a script of our own from the slack of every
-endpoint in R119's timing facts of each mode and corner (record HI1 to
-HI3). Each cell gives SS, TT and FF in that order, in ps. A row without
+endpoint in R119's timing facts of each mode and corner (HI1, in the
+record HI1 to HI3 and HO1 to HO3). Each cell gives SS, TT and FF in that order, in ps. A row without
 a mode is read in ``func``.
 
 .. list-table::
@@ -709,8 +710,13 @@ folder lists the views.
    * - ``LEVEL.gds``
      - the full layout, the rows' included in the top's
    * - ``LEVEL.lef``
-     - outline, pins, and each layer that the level uses as one
-       obstruction over its core, from the final database
+     - outline, pins and obstructions. The top's cover each layer that it
+       uses, but for a band of 1.08 um (its core margin, where no cell
+       stands) along the west, east and south edges, where the pins are.
+       In that band they are the top's own wires, vias and supply shapes,
+       less the pins, so every pin is clear on its layer. The row's LEF is
+       the abstract stage's, with which the top was built, with its
+       obstructions from 0.5 um above the south edge
    * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
      - timing model at each corner, each written in a session with that
        corner alone and without the ports' driving cell, so that the
@@ -721,7 +727,11 @@ folder lists the views.
        pin's slew and the load, the latest and the earliest divided by
        the reader's 5% late and early derates (the early arc carries the
        condition ``clk`` only to keep the two apart). The top's is the
-       plain model of ``write_timing_model``
+       model of ``write_timing_model`` with both levels timed together,
+       the rows linked as their delivered netlists and SPEF, without
+       derates, and with the AXI4-Lite registers timed on ``clk``
+       through their clock gate, so its AXI4-Lite arcs stand against the
+       ``clk`` pin (below)
    * - ``LEVEL.v``, ``LEVEL.pg.v``
      - final netlist without cells that have no signal pin, and with
        supply pins and every cell
@@ -741,19 +751,21 @@ reference pin for every corner, the register nearest the mean arrival at
 all three, where the sign-off sessions choose one for each corner. Their
 source, with the reason for each exception, is ``constraints/``.
 
-R120 (``make THREADS=4 handoff`` in R115's checkout, whose hand-off
-scripts, setup files and constraints have the same sha256 as those of the
-present tree) wrote the 13 views of each level in 19 minutes, 17:36 to
-17:55 UTC by its files' times: the row in 12 minutes, most of them in its
-three Liberty views (3.5 to 4 minutes a corner), and the top in 6. Both
-``SHA256SUMS`` files check against the views. Its inputs are the files
-that R119 judged: R118's final database and GDS, the row's GDS, the row
-views and the top's constraints have the sha256 that R119's report
-lists. The top's views are of a design that is not signed off (R119,
-the die area goal).
+HO1 (``make THREADS=3 handoff`` at commit 56b05d3, on copies of the
+databases that R120 read) wrote the 13 views of each level in 19 min 28
+s, and both ``SHA256SUMS`` files check. Its inputs are the files that
+R119 judged: R118's final database and GDS, the row's GDS, the row views
+and the top's constraints have the sha256 that R119's report lists.
+``make -n handoff`` listed only the hand-off targets, so no stage before
+them ran. The top's views are of a design that is not signed off (R119,
+the die area goal). Against R120, written by the stage before commit
+56b05d3, HO1's GDS, DEF, netlists, SDC files and the row's Liberty views
+have the same sha256 and its SPEF files differ only in their date line,
+so HI1's reading below holds for them. HO1 changed the top's LEF, the
+row's LEF and the top's Liberty views, which HO2 and HO3 read (below).
 
-In HI1 we read every view against what R118's build and sign-off wrote
-or read, file against file, with small scripts of our own (not
+In HI1 we read every view of R120 against what R118's build and sign-off
+wrote or read, file against file, with small scripts of our own (not
 project checks):
 
 .. list-table::
@@ -773,17 +785,18 @@ project checks):
      - R118's final DEF
      - the same 337 pins (335 signal, ``VDD``, ``VSS``) with the same
        direction, use, layer and shapes, every position equal, and the
-       same outline (571.104 x 142.83 um). The obstructions cover M1 to
-       M9 and the threshold-voltage implant layers from (0, 0) to
-       (571.104, 141.877), so they also cover every signal pin (section
-       Open items)
+       same outline (571.104 x 142.83 um). R120's obstructions covered M1
+       to M9 and the threshold-voltage implant layers from (0, 0) to
+       (571.104, 141.877), so they also covered every signal pin. HO1's
+       have the same pins and outline (HO2, below)
    * - LEF, row
      - R32's final DEF, and the row's LEF of the abstract stage that
        R118's flow and R119 read
-     - the same 303 pins, directions, layers and shapes as the DEF. The
-       abstract stage's LEF has the same pins, but its obstructions on
-       M1 to M6 start 0.5 um above the south edge and end at 96.143 um,
-       where the view's start at the edge and end at 96.365 um
+     - the same 303 pins, directions, layers and shapes as the DEF.
+       R120's LEF was written from the final database, with obstructions
+       from the south edge to 96.365 um, where the abstract stage's start
+       0.5 um above the edge and end at 96.143 um. HO1's is the abstract
+       stage's LEF (same sha256)
    * - netlist without supplies, top
      - R118's database (cell count by master, own OpenROAD session) and
        the netlist that R119 wrote
@@ -817,12 +830,12 @@ project checks):
      - every one of the 335 signal pins present at SS, TT and FF with its
        DEF direction. Inputs ``desc_*``, ``s_axi_aclken`` and
        ``scan_in`` have setup and hold on ``clk``, ``rst_n`` setup only,
-       and ``verd_*`` and ``scan_out`` a clock-to-output arc. The 65
-       AXI4-Lite inputs, the 41 AXI4-Lite outputs and ``s_axi_aresetn``
-       have no arc at all (section Open items), nor have ``scan_en`` and
-       ``test_mode``, which are constant in each mode. The clock tree
-       arcs equal the latency that HI2 reads without derates and without
-       the rows' own latency (section Clocks)
+       and ``verd_*`` and ``scan_out`` a clock-to-output arc. In R120 the
+       65 AXI4-Lite inputs, the 41 AXI4-Lite outputs and
+       ``s_axi_aresetn`` had no arc at all, and the clock tree arcs left
+       out the rows' own latency. ``scan_en`` and ``test_mode``, which
+       are constant in each mode, have no arc. HO1's views are read in
+       HO3 (below)
    * - SDC, both levels, each mode
      - the constraints that R119 and R76 read, as each sign-off session
        wrote them out at each corner
@@ -835,6 +848,58 @@ project checks):
        ``s_axi_rdata[21]_reg`` on ``axi_clk``) is within 0.4 ps of
        sign-off's at every corner, in the row (``hash_seed[60]``) within
        0.3 ps
+
+HO2 and HO3 read HO1's changed views with one-off scripts of our own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - compared with
+     - result
+   * - LEF, top
+     - R118's final GDS, in the 1.08 um band along the west, east and
+       south edges (KLayout)
+     - every drawn shape of M1 to M9 in the band (1,428) lies in an
+       obstruction of its layer or in a pin, and no obstruction overlaps
+       a signal pin. The band is left 98.4% to 100% free by layer. R120's
+       LEF covered the same shapes and all 335 pins
+   * - LEF, row
+     - R32's final GDS
+     - no drawn shape in the 0.5 um band along the south edge. The M5
+       obstructions cover the upper 0.22 um of each 0.72 um pin, where
+       the row's wires join it. The routed row's M2 to M4 wires reach
+       96.365 um, above the obstructions' 96.143 um, which come from the
+       placed row. The top routes no signal above y = 45.085 um (R118's
+       DEF), on the rows' pins, so it never comes near the rows' north
+       edges
+   * - Liberty, top
+     - R120's views, and flat sessions of HO1's netlists and SPEF with
+       the sign-off constraints, without derates, uncertainty and driver
+     - ``desc_*``, ``verd_*``, ``s_axi_aclken`` and ``rst_n`` equal
+       R120's to 0.00001 ps at every corner. 57 AXI4-Lite inputs have
+       setup and hold and 39 outputs a clock-to-output arc on ``clk``,
+       and ``s_axi_aresetn`` has setup, as ``rst_n``. The eight inputs
+       without an arc (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``,
+       ``s_axi_wstrb[3:0]``) drive nothing, and ``s_axi_bresp[0]`` and
+       ``s_axi_rresp[0]`` are tied low. Each AXI4-Lite arc equals the
+       session's figure against ``axi_clk`` plus the arrival of ``clk``
+       at the AXI clock gate's output (469.7 ps early for setup, 481.7 ps
+       late for hold and outputs at SS), to 0.002 ps. ``scan_in`` and
+       ``scan_out`` of the rows' chains moved by up to 18.9 and 1.4 ps at
+       SS, since the rows are now timed as cells without derates where
+       R120 took the row views' derated tables. The clock tree arcs are
+       the block's earliest and latest sink (section Clocks)
+
+The top's view times the AXI4-Lite ports against the ``clk`` pin,
+because a timing model can hold a clock only at a port. These ports are
+launched and sampled only on ``axi_clk`` edges, every other ``clk`` edge
+as ``s_axi_aclken`` selects it, as the block's constraints give them. A
+chip that times the fabric on its divided clock against this view gives
+these ports two ``clk`` cycles for setup and the launching edge for hold
+(``set_multicycle_path -setup 2`` and ``-hold 1``, at the end for the
+inputs and at the start for the outputs). Without it the view is one
+``clk`` cycle pessimistic on setup.
 
 Against the project's source constraints the views are the same
 constraints resolved: each port list is written out port by port, each
@@ -851,10 +916,12 @@ What was not compared:
   allows 189.5 ps (HI2). The difference is about the 24 ps of
   uncertainty and the 5% derates on this path's clock and data (about
   40 ps), so the view appears to carry neither. We did not check this
-  further.
-* The top's views timed in a chip-level session, or the row's SDC read
-  back alone against the row's sign-off slack on R32's row (on R22's row
-  setup and hold came within 0.3 ps).
+  further. HO3 held the AXI4-Lite arcs to the same clocking without
+  derates and uncertainty only.
+* The top's views in a chip-level session: no chip route against the
+  LEF and no chip timing with the Liberty views. The row's SDC read back
+  alone against the row's sign-off slack on R32's row (on R22's row
+  setup and hold came within 0.3 ps) was not run either.
 * The GDS against the DEF beyond its sha256: R119's DRC and LVS read
   this GDS against R118's database.
 
@@ -900,10 +967,10 @@ Open items
 
 Each item below is open on R118, the base that is handed off. The die
 area and the top's utilization stand in the project's pending list and
-the rest in its run records, except the views' items, which we read in
-HI1 and HI2. The top of R115 closed R116's two sign-off misses (setup at
-row 3's ``op_valid`` and port skew), and R118 closed R117's flat clock
-misses (insertion and the top's skew).
+the rest in its run records, except the views' item, which we read in
+HI1 to HI3 and HO1 to HO3. The top of R115 closed R116's two sign-off
+misses (setup at row 3's ``op_valid`` and port skew), and R118 closed
+R117's flat clock misses (insertion and the top's skew).
 
 .. list-table::
    :header-rows: 1
@@ -925,31 +992,15 @@ misses (insertion and the top's skew).
      - 50%
      - 32.3% routed (design review DR-6)
      - own script on R119's folder
-   * - clock tree arcs of the top's Liberty view
-     - the latency to the block's earliest and latest register
-     - the min path is row 0's clock pin without the row's own tree
-       (326.8 ps on rise at SS, 506.5 ps with it), and the max path on
-       fall at SS row 1's pin (374.1 ps, 619.3 ps with it).
-       ``write_timing_model`` leaves out a hardened block's internal
-       latency (a fault of the tool, as R84 found); take the flat
-       figures of section Clocks
-     - R120, HI2
-   * - AXI4-Lite ports in the top's Liberty view
-     - timed
-     - the 106 channel ports and ``s_axi_aresetn`` carry no arc at any
-       corner. Their clock, ``axi_clk``, is generated inside the block at
-       the clock gate's output. The chip times the AXI4-Lite interface with the netlist,
-       SPEF and SDC views, or to the budgets of section Port budgets and
-       slack
-     - R120, HI1
-   * - obstructions of the top's LEF
-     - pins reachable by the chip's router
-     - every layer from M1 to M9 is one obstruction from the die's
-       origin to 141.877 um, over all 335 signal pins. The row's
-       abstract stage keeps a 0.5 um band free of obstructions along its
-       pins for this reason (Specification, section Placement); the
-       top's view has none. Not tried in a chip-level route
-     - R120, HI1
+   * - the top's views at chip level
+     - routed and timed by the chip
+     - not tried. HO1 fixed R120's three faults (obstructions over every
+       pin, no AXI4-Lite arc, clock tree arcs without the rows' trees),
+       and HO2 and HO3 read the new LEF against the GDS and the Liberty
+       views against our own flat sessions only. The view's AXI4-Lite
+       arcs stand against every ``clk`` edge and need the chip's
+       two-cycle setup (section Delivered views)
+     - HO1 to HO3
    * - IR drop inside a row, VSS
      - 0.6%
      - 0.595% (passes, at a bank clock buffer in a 5.8 um gap fed by one
@@ -998,10 +1049,16 @@ block's boundary are open too:
   mode reads them too, and the row's own shift timing was not compared
   with them. ``scan_en`` is constant in every mode and keeps no arc
   (record HM1 to HM4).
-* The row's delivered LEF is written from its final database, so its
-  obstructions differ from those of the abstract stage's LEF that the
-  top's flow and sign-off read (section Delivered views). The chip
-  places only the top, whose GDS holds the rows.
+* The row's delivered LEF is the abstract stage's, which the top's flow
+  and sign-off read. It was written from the placed row, and the routed
+  row's M2 to M4 wires reach 0.222 um above its obstructions, at its north
+  edge, where the top routes nothing (HO2). The chip places only the
+  top, whose GDS holds the rows.
+* The top's timing model is written by the standalone timer, which keeps
+  a constraint's output load in its clock-to-output arcs, so its session
+  reads the constraints without ``set_load`` (record HI1 to HI3 and HO1
+  to HO3). The row's view is still written in OpenROAD from the row's own
+  database.
 * ECO (b)'s bench prints where a refusal racing a REFUSED clear is
   counted, since the Interface document does not give the cycle in which
   a clear acts.
