@@ -16,10 +16,15 @@ HANDOFF_FROM := build/$(REVISION)
 HANDOFF_TO := build/handoff/$(REVISION)
 endif
 
+# Each level's final databases. Revision b changes only the top, and its
+# row is revision a's (flow/eco.mk).
+HANDOFF_FROM_policer := $(HANDOFF_FROM)
+HANDOFF_FROM_sketch_row := $(if $(filter eco_b,$(REVISION)),build/eco_a,$(HANDOFF_FROM))
+
 # The top's constraints are written with the row's views of the same
 # revision, and the row hands off its abstract stage's LEF, with which the
 # top was built.
-HANDOFF_BLOCK_VIEWS := $(HANDOFF_FROM)/sketch_row/abstract
+HANDOFF_BLOCK_VIEWS := $(HANDOFF_FROM_sketch_row)/sketch_row/abstract
 HANDOFF_INPUTS_sketch_row := $(HANDOFF_BLOCK_VIEWS)/sketch_row.lef
 HANDOFF_INPUTS_policer := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BLOCK_VIEWS)/sketch_row_$(corner).lib)
 
@@ -40,10 +45,10 @@ handoff_views = $(addprefix $(HANDOFF_TO)/$(1)/$(1),.gds .lef .v .pg.v .def \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
 
-handoff_session = LEVEL=$(1) FINAL=$(HANDOFF_FROM)/$(1) OUT=$(HANDOFF_TO)/$(1) BLOCK_VIEWS=$(HANDOFF_BLOCK_VIEWS) \
+handoff_session = LEVEL=$(1) FINAL=$(HANDOFF_FROM_$(1))/$(1) OUT=$(HANDOFF_TO)/$(1) BLOCK_VIEWS=$(HANDOFF_BLOCK_VIEWS) \
 	VIEW=$(2) $(OPENROAD) -log $(HANDOFF_TO)/$(1)/logs/$(3).log flow/stages/handoff.tcl
 
-handoff_model_session = LEVEL=$(1) FINAL=$(HANDOFF_FROM)/$(1) OUT=$(HANDOFF_TO)/$(1) BLOCK_VIEWS=$(HANDOFF_BLOCK_VIEWS) \
+handoff_model_session = LEVEL=$(1) FINAL=$(HANDOFF_FROM_$(1))/$(1) OUT=$(HANDOFF_TO)/$(1) BLOCK_VIEWS=$(HANDOFF_BLOCK_VIEWS) \
 	DELIVERED=$(HANDOFF_TO) VIEW=lib $(STA) flow/stages/handoff.tcl > $(HANDOFF_TO)/$(1)/logs/$(2).log 2>&1 \
 	|| { tail -20 $(HANDOFF_TO)/$(1)/logs/$(2).log; exit 1; }
 
@@ -51,16 +56,16 @@ handoff_model_session = LEVEL=$(1) FINAL=$(HANDOFF_FROM)/$(1) OUT=$(HANDOFF_TO)/
 # changes, and its check names the first input that is missing.
 define handoff_rules
 $(HANDOFF_TO)/$(1)/inputs.hash: $(KIT_LIBS) $(HANDOFF_SEQ) FORCE
-	@for file in $(HANDOFF_FROM)/$(1)/9_final.odb $(HANDOFF_FROM)/$(1)/final.gds $(HANDOFF_INPUTS_$(1)); do \
+	@for file in $(HANDOFF_FROM_$(1))/$(1)/9_final.odb $(HANDOFF_FROM_$(1))/$(1)/final.gds $(HANDOFF_INPUTS_$(1)); do \
 		if [ ! -s $$$$file ]; then echo "handoff: $$$$file is missing; the $(REVISION) revision of $(1) is not built" >&2; exit 1; fi; \
 	done
 	@mkdir -p $$(@D)/logs
-	@sha256sum $(HANDOFF_FROM)/$(1)/9_final.odb $(HANDOFF_FROM)/$(1)/final.gds $(HANDOFF_INPUTS_$(1)) \
+	@sha256sum $(HANDOFF_FROM_$(1))/$(1)/9_final.odb $(HANDOFF_FROM_$(1))/$(1)/final.gds $(HANDOFF_INPUTS_$(1)) \
 		$(HANDOFF_SCRIPTS) flow/$(1)/setup.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(HANDOFF_TO)/$(1)/$(1).gds: $(HANDOFF_TO)/$(1)/inputs.hash
-	install -m 644 $(HANDOFF_FROM)/$(1)/final.gds $$@
+	install -m 644 $(HANDOFF_FROM_$(1))/$(1)/final.gds $$@
 
 $(HANDOFF_TO)/$(1)/$(1).lef $(HANDOFF_TO)/$(1)/$(1).v $(HANDOFF_TO)/$(1)/$(1).pg.v $(HANDOFF_TO)/$(1)/$(1).def &: \
 		$(HANDOFF_TO)/$(1)/inputs.hash
