@@ -6,18 +6,23 @@ export TMPDIR := /tmp
 YOSYS := yosys -q
 OPENROAD = openroad -no_init -no_splash -exit -threads $(or $(STAGE_THREADS),$(THREADS))
 
-# The top's stages run at fixed thread counts, the ones of the run that
-# made the signed-off base (R115: 6 threads up to global route, 10 from
-# detailed route on), so that make builds that database again whatever
-# THREADS says. Whether the top's result depends on the thread count has
-# not been checked; the row's stages run at THREADS (R114 at 4 gave R32's
-# row byte for byte). A stage's thread count is not a hash input.
+# The top's stages run at fixed thread counts, those of the run that made
+# the signed-off base (R115: 6 threads up to global route, 10 from
+# detailed route on), whatever THREADS says; the row's run at THREADS.
+# The placement and tree stages of both levels run on one thread:
+# optimize_mirroring on several threads mirrors a different set of cells
+# from one run to the next (the row's tree stage at 4 threads gave R32's
+# database in 2 of 4 runs, on one thread in 4 of 4, and its placement on
+# one thread gives R32's). A stage's thread count is not a hash input.
 TOP_PLACE_THREADS := 6
 TOP_ROUTE_THREADS := 10
-$(foreach stage,2_floorplan 3_pdn 4_gpl 5_place 6_cts 7_grt,build/policer/$(stage).odb): \
+MIRROR_THREADS := 1
+$(foreach stage,2_floorplan 3_pdn 4_gpl 7_grt,build/policer/$(stage).odb): \
 	private STAGE_THREADS := $(TOP_PLACE_THREADS)
 $(foreach stage,8_route 8_swap 8_eco 9_final,build/policer/$(stage).odb): \
 	private STAGE_THREADS := $(TOP_ROUTE_THREADS)
+$(foreach level,sketch_row policer,$(foreach stage,5_place 6_cts,build/$(level)/$(stage).odb)): \
+	private STAGE_THREADS := $(MIRROR_THREADS)
 SIGNOFF := signoff run -j $(THREADS)
 
 .PHONY: all kit synth floorplan place abstract picture early ci ci-function ci-flow check-targets check-targets-fails row-bus-registers row-bus-registers-fails clean-flow FORCE
