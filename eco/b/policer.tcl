@@ -3,3 +3,10 @@ set eco_anchor u_promotion_buffer.*
 # The nets that the ECO routes again stay on M2 to M5, as in revision a's
 # settings for the top (run HE21's nets beside a long clock net).
 set eco_signal_layers M2-M5
+# The patch joins the promotion buffer to the registers 90 to 170 um east
+# of it, and the routed slews come out about a fifth above the estimate
+# (run HE28: eco_b_4/C 442 ps at SS against 364 estimated, eco_b_2/A
+# 339 ps, not flagged at 90%), so the new nets are held to 75% and a new
+# driver with no stronger cell takes a buffer.
+set eco_slew_share 0.75
+set eco_slew_buffer BUFx4_ASAP7_75t_R

@@ -12,6 +12,11 @@ set eco_anchor ""
 # The signal layers of the nets that the ECO routes again, if not the
 # level's own range
 set eco_signal_layers ""
+# Share of the slew limit that a pin of the patch may take on estimated
+# wires, and the buffer for a long new net whose driver has no stronger
+# cell (none if empty)
+set eco_slew_share 0.9
+set eco_slew_buffer ""
 if {[info exists ::env(SETTINGS)] && $::env(SETTINGS) ne ""} {
     source $::env(SETTINGS)
 }
@@ -199,7 +204,7 @@ set slew_left {}
 for {set round 1} {$round <= 4} {incr round} {
     set drivers [dict create]
     set slew_left {}
-    foreach item [limit_violators max_slew 0.9] {
+    foreach item [limit_violators max_slew $eco_slew_share] {
         lassign $item name limit value
         set pin [find_named_pin $name]
         if {$pin eq "NULL" || [sta::is_clock $pin]} continue
@@ -236,10 +241,54 @@ if {[dict size $upsized]} {
     incr fill_taken [eco_place [lmap name [dict keys $upsized] {$block findInst $name}] ""]
     estimate_parasitics -placement
 }
-foreach item $slew_left {
-    puts "eco: slew over 90% of the limit on a net of the patch, no new driver to upsize: $item"
+
+# A pin still over, whose driver the patch added, takes a buffer in front
+# of it, placed between the two (HE28: 442 ps at SS on a new net of 173 um
+# whose driver, OA21x2, has no stronger cell).
+set slew_buffers {}
+if {$eco_slew_buffer ne ""} {
+    set still_left {}
+    foreach item $slew_left {
+        lassign $item name limit value
+        set pin [find_named_pin $name]
+        set driver [get_pins -of_objects [$pin net] -filter "direction == output"]
+        set driver_inst [sta::sta_to_db_inst [$driver instance]]
+        if {![dict exists $eco_cells [$driver_inst getName]]} {
+            lappend still_left $item
+            continue
+        }
+        if {[llength $created] + [llength $slew_buffers] >= $cell_limit} {
+            error "a buffer at $name would take the ECO over $cell_limit cells"
+        }
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+        set new [insert_buffer -buffer_cell $eco_slew_buffer -net [get_full_name [$pin net]] -load_pins [list $pin] \
+            -location [list [ord::dbu_to_microns [expr {($driver_x + $load_x) / 2}]] [ord::dbu_to_microns [expr {($driver_y + $load_y) / 2}]]] \
+            -buffer_name ${tag}_slew_buffer -net_name ${tag}_slew_net]
+        lappend slew_buffers [sta::sta_to_db_inst $new]
+    }
+    set slew_left $still_left
+    if {[llength $slew_buffers]} {
+        incr fill_taken [eco_place $slew_buffers ""]
+        lappend created {*}$slew_buffers
+        estimate_parasitics -placement
+        foreach inst $slew_buffers {
+            dict set eco_cells [$inst getName] 1
+        }
+    }
+    foreach item [limit_violators max_slew $eco_slew_share] {
+        set pin [find_named_pin [lindex $item 0]]
+        if {$pin eq "NULL" || [$pin net] eq "NULL"} continue
+        set driver [get_pins -quiet -of_objects [$pin net] -filter "direction == output"]
+        if {[llength $driver] == 1 && [dict exists $eco_cells [get_name [$driver instance]]]} {
+            puts "eco: slew over [expr {round(100 * $eco_slew_share)}]% of the limit after [llength $slew_buffers] buffers: $item"
+        }
+    }
 }
-puts "eco: [llength $pads] delay cells, [llength $created] cells added,\
+foreach item $slew_left {
+    puts "eco: slew over [expr {round(100 * $eco_slew_share)}]% of the limit on a net of the patch, no new driver to upsize: $item"
+}
+puts "eco: [llength $pads] delay cells, [llength $slew_buffers] slew buffers, [llength $created] cells added,\
     [expr {$cell_limit - [llength $created]}] left of the specification's $cell_limit"
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
