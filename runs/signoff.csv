@@ -16,20 +16,20 @@ policer,timed_endpoints,32310
 policer,wire_length_um,487721
 policer-eco_a,bench_cycles,4552
 policer-eco_a,bench_throughput_gpps,1.25
-policer-eco_a,cell_area_um2,5975.5
+policer-eco_a,cell_area_um2,6238.36
 policer-eco_a,cells_moved_percent,0
 policer-eco_a,core_area_um2,80033.4
 policer-eco_a,die_area_um2,81570.8
-policer-eco_a,excepted_endpoints,3116
+policer-eco_a,excepted_endpoints,3272
 policer-eco_a,exceptions,8
-policer-eco_a,hold_slack_ns,0.007116
+policer-eco_a,hold_slack_ns,0.007155
 policer-eco_a,max_delays_ns,5.8
 policer-eco_a,period_ns,0.8
-policer-eco_a,power_mw,306.051
-policer-eco_a,setup_slack_ns,-0.012693
-policer-eco_a,synth_cells,27172
-policer-eco_a,timed_endpoints,32108
-policer-eco_a,wire_length_um,488037
+policer-eco_a,power_mw,310.933
+policer-eco_a,setup_slack_ns,0.004594
+policer-eco_a,synth_cells,27171
+policer-eco_a,timed_endpoints,32318
+policer-eco_a,wire_length_um,488553
 policer-eco_b,bench_cycles,4564
 policer-eco_b,bench_throughput_gpps,1.25
 policer-eco_b,cell_area_um2,5983.53
