@@ -244,13 +244,18 @@ if {[dict size $upsized]} {
 
 # A pin still over, whose driver the patch added, takes a buffer in front
 # of it, placed between the two (HE28: 442 ps at SS on a new net of 173 um
-# whose driver, OA21x2, has no stronger cell).
+# whose driver, OA21x2, has no stronger cell). The driver's output pin is
+# listed too and is left out, or its buffer drives against it (HE30).
 set slew_buffers {}
 if {$eco_slew_buffer ne ""} {
     set still_left {}
     foreach item $slew_left {
         lassign $item name limit value
         set pin [find_named_pin $name]
+        # A driver's own pin is mended by the buffer of its far load.
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
         set driver [get_pins -of_objects [$pin net] -filter "direction == output"]
         set driver_inst [sta::sta_to_db_inst [$driver instance]]
         if {![dict exists $eco_cells [$driver_inst getName]]} {
