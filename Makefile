@@ -12,8 +12,9 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(or $(STAGE_THREADS),$(T
 # The placement and tree stages of both levels run on one thread:
 # optimize_mirroring on several threads mirrors a different set of cells
 # from one run to the next (the row's tree stage at 4 threads gave R32's
-# database in 2 of 4 runs, on one thread in 4 of 4, and its placement on
-# one thread gives R32's). A stage's thread count is not a hash input.
+# database in 2 of 8 runs, on one thread in 4 of 4, and its placement on
+# one thread gives R32's, runs R122 and DP1 to DP4). A stage's thread
+# count is not a hash input.
 TOP_PLACE_THREADS := 6
 TOP_ROUTE_THREADS := 10
 MIRROR_THREADS := 1

@@ -1,0 +1,120 @@
+R122: a clean make signoff, and the thread count of the mirroring
+=================================================================
+
+R122 is ``make -j2 signoff`` from a fresh clone with an empty ``build/``.
+It did not reach sign-off. Its first try found a missing prerequisite in
+the Makefile, and its second was stopped by hand once the row's tree
+stage gave a database other than R32's. Probes DP1 to DP6 then traced
+that to ``optimize_mirroring`` on several threads, and the Makefile now
+runs the placement and tree stages of both levels on one thread. R121 is
+the top built again from R115's global placement with that change.
+
+R122: the two tries
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - commit
+     - what happened
+   * - 1
+     - d4be3b3
+     - stopped after 4 min: ``Error: floorplan.tcl, 11 cannot read file
+       build/sketch_row/abstract/sketch_row_SS.lib``. With ``-j2`` the
+       top's floorplan ran as soon as the row's LEF existed, but its
+       session reads the row's timing views too
+   * - 2
+     - 21b7aad
+     - started 18:50 UTC. The row's synthesis and placement equal R32's
+       (``1_synth.v`` and ``5_place.def`` byte for byte), its tree stage
+       does not: ``Mirrored 4594 instances`` against R32's 4,595, the
+       first line of the two logs that differs. The row's route then took
+       49 min and its final DEF differs from R32's. Stopped at 19:53,
+       during the row's timing views, since the top built on that row
+       could not be R118
+
+21b7aad makes the top's floorplan wait for the row's three timing views
+and makes those views hash inputs of the top's two placement stages,
+whose placement is timing-driven. The row's views were dated 07:03 UTC
+on 2026-12-26, before R115 placed the top at 11:34, so R115's placement
+read these same files; in the build of the ECO runs their new hashes
+were written with ``make -t``.
+
+DP1 to DP6: the probes
+----------------------
+
+Each probe ran one stage script by hand on a copy of R115's databases,
+in a folder of its own, and compared the written database by its md5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - stage, threads
+     - runs
+     - result
+   * - DP1
+     - row tree stage, 4
+     - 3
+     - 1 gives R32's ``6_cts.odb`` (4,595 cells mirrored), 2 another
+       (4,594, as in R122)
+   * - DP2
+     - row tree stage, 1
+     - 1
+     - R32's
+   * - DP3
+     - row tree stage with a database written after each step, 4 and 1
+     - 3 and 3
+     - the tree, ``repair_design``, both ``repair_timing`` runs and
+       ``detailed_placement`` give the same database in all six. After
+       ``optimize_mirroring`` the three runs on 4 threads give the other
+       database and the three on one thread R32's
+   * - DP4
+     - row placement stage, 1
+     - 1
+     - R32's ``5_place.odb`` (3,981 cells mirrored, as in R32)
+   * - DP5
+     - top tree stage on R115's placement, 1
+     - 1
+     - not R115's ``6_cts.odb``: 16,617 cells mirrored against 16,618
+       (24 min)
+   * - DP6
+     - top placement stage on R115's global placement, 1, and the top's
+       global placement, 6
+     - 1 and 1
+     - placement not R115's (12,175 mirrored against 12,178); global
+       placement at 6 threads gives R115's ``4_gpl.odb``
+
+``optimize_mirroring`` on several threads is not repeatable here. The
+row's tree stage on 4 threads gave R32's database in 2 of 8 runs (R114
+and one of DP1; R122, two of DP1 and DP3's three did not), and on one
+thread in 4 of 4 (DP2, DP3). R115 placed the top and built its
+tree at 6 threads, so its databases are one draw of several, and a make
+on one thread gives another placement. R118, the signed-off base, cannot
+be built again from the final main.
+
+8ed8c19 runs ``5_place`` and ``6_cts`` of both levels on one thread
+(``MIRROR_THREADS`` in the Makefile). A stage's thread count is not a
+hash input, so no stage reran for it. The row's placement and tree stage
+then give R32's databases (DP2, DP4). The other stages keep their thread
+counts: the row's at ``THREADS``, the top's at 6 up to global route and
+10 from the detailed route on, the counts of R115.
+
+R121: the top again from R115's global placement
+------------------------------------------------
+
+R121 runs the top from R115's ``3_pdn.odb`` with 8ed8c19's Makefile,
+global placement again at 6 threads, then placement and tree on one
+thread, global route at 6 and the detailed route, swaps and repair at
+10. It was started at 20:48 UTC. See the run table for how far it got.
+
+Not run or not known
+--------------------
+
+* Whether the other stages repeat on their thread counts: the top's
+  global route and detailed route at 6 and 10 threads were not run twice.
+  The row's were, in R114 at 4 threads, which gave R32's route.
+* R122's sign-off, the project's checks and their time. A clean make
+  signoff needs about 5.5 h from an empty folder (the row about 1 h to
+  its views, the top's detailed route about 2 h 50 min).
