@@ -889,3 +889,139 @@ What was not run
   base's setup and port skew at larger figures, and revision b adds the
   TT port skew item. The base's pending rows are keyed ``policer:``, which
   does not cover ``policer-eco_a`` or ``policer-eco_b``.
+
+HE25 onward: both revisions on R118
+===================================
+
+We ran ECO (a) and then ECO (b) at the top on R118, the signed-off base
+(R119, ``SIGNOFF OPEN`` with only the die area goal open). The rows are
+revision a's row of HE19.
+
+Base and overrides
+------------------
+
+The build is a copy of R115's: R118's top, R32's row, the row's own
+sign-off run, and HE19's revision-a row with its hash files, the patched
+copy's synthesis of that row and its sign-off run (HE9). The top's
+patched copy is synthesized from the present tree, which gives R118's
+netlist plus each ECO, so no override of ``ECO_START_*`` was needed.
+
+Every change of a tracked file makes the patched copy again, and the
+ECO stage's script changed three times in these runs. Each time we wrote
+the present hashes of revision a's row with ``make -t`` on its targets,
+and for HE29 those of revision a's top as well, after checking that the
+change acts only under a setting that these levels do not make (the
+row's and revision a's top logs have no line of the slew step that
+changed). ``make -t`` also wrote the new hashes of the base top's two
+placement stages after 21b7aad, whose new inputs, the row's timing
+views, are the files that R115's placement read. The files of revision
+a's top kept their sha256 through these marks.
+
+Two settings of the ECO stage were added in these runs, each in the
+revision's settings for the top:
+
+* ``eco_signal_layers``: the nets that the ECO routes again were to stay
+  on M2 to M5, off the tracks beside the long clock nets that HE21's nets
+  took. The first try of HE25 stopped in the detailed route (DRT-0155,
+  a guide of the base on M6 outside the range), so the detailed route
+  takes the level's range back. The setting did not do its job: in HE25
+  28 of the 150 nets named ``eco_a`` have wires on M6 or M7 (HE21 26 of
+  140), in HE27 42 of 121 (HE23 27 of 132). Why the incremental global
+  route still gave them M6 was not looked into. The setting stays, since
+  the revisions' final databases were made with it, and is listed.
+* ``eco_slew_share`` and ``eco_slew_buffer`` (HE29, below).
+
+HE25: ECO (a) on R118
+---------------------
+
+::
+
+   eco: round 1, 119 cells rebuild named nets; 32486 logic cells simulated again
+   eco: 148 cells added, 122 cells swept
+   eco: 148 new cells placed, at most 1.7 um from their targets
+   eco: 2 new registers on register clock leaves
+   eco: chain u_exact_table.byte_drain_s6\[13\] -> u_exact_table.length_s5\[14\] -> u_exact_table.byte_drain_s6\[15\]
+   eco: chain u_exact_table.byte_addend_s6\[16\] -> u_exact_table.length_s6\[14\] -> op_key\[133\]
+   eco: hold at u_exact_table.length_s5[14]/SI 17.2 ps once placed
+   eco: hold at u_exact_table.length_s5[2]/D 22.7 ps once placed
+   eco: 2 delay cells, 150 cells added, 0 left of the specification's 150
+   eco: 387 nets routed again
+
+The patch rebuilds the exact table's addend bits 14 to 24 and adds the
+20 bytes ahead of ``length_s5``, as planned. It takes the whole limit of
+150 cells, against 140 on R111. The detailed route took five passes
+(1,179, 251, 181, 72 and 0 markers) in 43 min at 4 threads, with a peak
+of 21.4 GB. The finish stage's session read setup -108.3 ps at SS before
+83 SLVT swaps in three rounds and +4.6 ps after them, hold +8.4 ps at
+FF. The scan shift simulation passes: ``SCAN SHIFT PASS``, 35 chains
+with 12,594 flops. The make ran from 19:01 to 19:59 UTC.
+
+HE26: sign-off of revision a
+----------------------------
+
+::
+
+   SIGNOFF OPEN policer-eco_a (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R119 (base)
+     - HE26 (a)
+   * - cells added, removed, resized, moved
+     - n/a
+     - 150, 122, 55, 0
+   * - setup at SS (func)
+     - +7.5 ps
+     - +4.6 ps, ``u_exact_table.byte_drain[3]`` to ``byte_addend_s6[21]``
+   * - hold at FF (shift)
+     - +6.3 ps
+     - +7.2 ps
+   * - port skew on ``clk`` at SS
+     - 17.8 ps
+     - 17.8 ps
+   * - IR drop, power
+     - 2.11% / 2.05%, 310.8 mW
+     - 2.11% / 2.05%, 310.9 mW
+
+The only open item is the die area goal, the base's, listed for this
+configuration as ``policer_eco_a:goals:die_area_um2``. Equivalence
+proved 45 of 45 outputs, 7,192 of 7,192 registers' next states and 1,546
+of 1,546 macro inputs. The frozen check found no change of pins, outline
+or clock tree beyond the two new registers that it lists. The figures
+went into ``runs/signoff.csv`` with ``--record``.
+
+Our flat check on HE26's folder (``make flat-timing`` with the folders
+of HE26 and HE9) passes every item at SS, TT and FF in both modes: setup
++4.6 ps, hold +5.0 ps (shift, FF), ``clk`` insertion 590.9 ps (595), skew
+36.6 ps at the top and 57.5 ps across the levels, ``axi_clk`` 562.7 ps.
+
+HE27 and HE28: ECO (b) on HE25, failed
+--------------------------------------
+
+HE27 added 119 cells and 2 delay cells (121), with the 11 new registers
+on leaves of ``clock_registers_2`` beside the AXI4-Lite registers, and
+routed to 0 violations in five passes (1,944, 224, 201, 52, 0) in 35
+min. The finish stage read -126.4 ps at SS before 301 SLVT swaps and
++4.6 ps after them, hold +2.8 ps at FF. Scan shift passed (35 chains,
+12,605 flops). The stage warned of one pin::
+
+   eco: slew over 90% of the limit on a net of the patch, no new driver to upsize: eco_b_4/C 288.0 364.1
+
+Its sign-off HE28 failed the electrical check, and we stopped it after
+the bench, with 19 checks passed::
+
+   fail slew/func/SS: 2 pins over; worst eco_b_4/C 0.4422 ns (at most 0.32), eco_b_2/A 0.3389 ns (at most 0.32)
+
+``eco_b_3`` (OA21x2, which has no stronger cell) at x = 143 um drives
+``eco_b_4/C`` at x = 316 um, and ``eco_b_1`` (OR3x1) at 136 um drives
+``eco_b_2/A`` at 226 um. The patch joins the promotion buffer's
+neighbourhood to registers far east of it, and its cells are placed
+beside their own nets. The routed slew of ``eco_b_4/C`` is a fifth above
+the stage's estimate, and ``eco_b_2/A`` was under 90% there.
+
+40a42d1 lets a level's settings hold the patch's pins to a share of the
+limit (``eco_slew_share``) and give a buffer (``eco_slew_buffer``) to a
+pin that stays over and whose driver the patch added, placed halfway
+between the two. Revision b's top takes 75% and ``BUFx4_ASAP7_75t_R``.
