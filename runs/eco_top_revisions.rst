@@ -926,7 +926,7 @@ revision's settings for the top:
   a guide of the base on M6 outside the range), so the detailed route
   takes the level's range back. The setting did not do its job: in HE25
   28 of the 150 nets named ``eco_a`` have wires on M6 or M7 (HE21 26 of
-  140), in HE27 42 of 121 (HE23 27 of 132). Why the incremental global
+  140), in HE27 42 of 121 and in HE29 40 of 123 (HE23 27 of 132). Why the incremental global
   route still gave them M6 was not looked into. The setting stays, since
   the revisions' final databases were made with it, and is listed.
 * ``eco_slew_share`` and ``eco_slew_buffer`` (HE29, below).

@@ -33,14 +33,13 @@ synthesis removes it. The ECO adds it back:
        (``byte_charge[2]`` to ``[13]``) and the result's bit 14 (50 cells),
        the addend's bits 10 to 24 (65), an inverter and the new register
    * - ``policer``
-     - ``u_exact_table.length_s5[14]`` and ``length_s6[14]``, each to join
-       the leaf of a neighbour on its stage's gate
-     - not routed yet. The stage's plan against the globally routed top of
-       run R58 gives 95 cells: the addend's bits 14 to 24 and the forward
-       level's bit 14 rebuilt (66), the add of 20 (27 copied) and the two
-       registers. Placed on R58's database and timed without routed
-       parasitics (run R72), the addend's bit 23 had 28.4 ps of setup
-       slack, against 55.0 ps in the base
+     - ``u_exact_table.length_s5[14]`` and ``length_s6[14]``, each on the
+       clock leaf of a neighbour on its stage's gate
+     - 148 added and 2 hold delay cells (150, the limit), 122 swept and
+       none moved on R118 (run HE25): the exact table's addend bits 14 to
+       24 rebuilt, the add of 20 ahead of ``length_s5`` and the two
+       registers. Its sign-off HE26 gives ``SIGNOFF OPEN`` with only the
+       base's die area goal open, setup +4.6 ps at SS
 
 The first form of this patch added the 20 bytes in the exact table's drain
 stage, beside the addend. Synthesis then makes the length and the drain

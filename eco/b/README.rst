@@ -24,13 +24,16 @@ The patch applies on top of ECO (a). Only the top changes:
      - cells
    * - ``policer``
      - ``refused`` (removed from the base as unread), ``select_refused``,
-       ``refused_count[7:0]``, ``refused_flag``: eleven, on an ungated
-       ``clk`` leaf near the promotion buffer
-     - not routed yet. The stage's plan against revision a's synthesized
-       top gives 121 cells: the eleven registers, the count's increment
-       and clear, the decode, and the read select of ``read_word`` bits
-       8:0
+       ``refused_count[7:0]``, ``refused_flag``: eleven, on ungated
+       ``clk`` leaves of the AXI4-Lite registers (HE29)
+     - 119 added, 2 hold delay cells and 2 slew buffers (123), 73 swept
+       and none moved on HE25, revision a's top on R118 (run HE29): the
+       eleven registers, the count's increment and clear, the decode, and
+       the read select of ``read_word`` bits 8:0
 
 The ECO stage places the new cells around the promotion buffer's
-registers (``eco/b/policer.tcl``). ``make eco-b`` builds the revision and
-``signoff/policer_eco_b.toml`` signs it off, with the rows of revision a.
+registers, and buffers a new net whose driver has no stronger cell and
+whose pin passes 75% of the slew limit (``eco/b/policer.tcl``; HE28
+failed at 442 ps on such a net of 173 um). ``make eco-b`` builds the
+revision and ``signoff/policer_eco_b.toml`` signs it off, with the rows
+of revision a.

@@ -1,7 +1,8 @@
 # New cells start beside the promotion buffer, on its ungated clock leaf.
 set eco_anchor u_promotion_buffer.*
-# The nets that the ECO routes again stay on M2 to M5, as in revision a's
-# settings for the top (run HE21's nets beside a long clock net).
+# The global route of the nets that the ECO routes again is set to M2 to
+# M5, as in revision a's settings for the top; in HE29 40 of the 123 new
+# nets still have wires on M6 or M7.
 set eco_signal_layers M2-M5
 # The patch joins the promotion buffer to the registers 90 to 170 um east
 # of it, and the routed slews come out about a fifth above the estimate
