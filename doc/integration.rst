@@ -639,38 +639,24 @@ them:
   check finds the base's pins, outline and clock tree (HE9).
 * ECO (a) at the top adds ``u_exact_table.length_s5[14]`` and
   ``length_s6[14]``, each on a clock leaf of its stage's gate, and the add
-  of 20 to the length as it enters ``length_s5``: 140 cells added (one a
-  hold delay cell), 129 swept, none moved (HE21 on R111).
+  of 20 to the length as it enters ``length_s5``: 150 cells added (two of
+  them hold delay cells), 122 swept, 55 resized, none moved (HE25 on
+  R118). 83 cells then take SLVT in the finish stage.
 * ECO (b) changes only the top. It adds eleven registers (``refused``,
   ``select_refused``, ``refused_count[7:0]``, ``refused_flag``) on
-  ungated register clock leaves, ten of them the promotion buffer's,
-  spliced into seven existing chains, with the count's increment and
-  clear, the decode and the read select: 132 cells added (two of them
-  hold delay cells), 79 swept, none moved (HE23 on HE21). Scan shift then
-  holds 12,591 flops in the 35 chains on R111's netlists.
+  ungated leaves of the AXI4-Lite registers' clock, spliced into existing
+  chains, with the count's increment and clear, the decode and the read
+  select: 123 cells added (two hold delay cells and two slew buffers), 73
+  swept, none moved (HE29 on HE25). 301 cells then take SLVT. Scan shift
+  holds 12,605 flops in the 35 chains (12,594 in revision a, 12,588 in
+  the base).
 * Both top revisions are timed against revision (a)'s row views, and
-  revision (b) keeps revision (a)'s rows.
-
-**The ECO figures at the top are from HE21 to HE24, on the older base
-R111, until the runs of both revisions on R118 land.** R111 is the top
-before its synthesis kept the row bus's registers one for each row
-(7,166 flops against R118's 7,180), so its ECO databases are not the
-released base plus an ECO. On R111 both sign-offs fail on R111's own two
-misses, made worse by two ECO nets on the M6 track beside the clock trunk
-net ``clock_trunk_net9019``, and on the die area goal: revision (a) with
-setup -12.7 ps at ``u_row3/op_valid`` and port skew 48.0 ps (HE22),
-revision (b) with -14.8 ps and 48.5 ps, and 40.3 ps at TT (HE24). The
-``op_valid`` miss came from a register that synthesis had merged into
-``u_color``'s, which R118 keeps apart, and R118 meets both items in its
-own sign-off (setup +7.5 ps, port skew 17.8 ps). What either ECO does to
-R118 is not known until the runs of both revisions on R118 (HE25 onward)
-land.
+  revision (b) keeps revision (a)'s rows. Pins, outline and clock tree
+  are those of R118 in both (the frozen check of HE26 and HE30).
 
 The row's revision (a) is signed off on R32's row: SIGNOFF PASS, 30
 passed (R79 on R77, and HE9 again with the present ECO stage), and HE19
 gives HE9's DEF and netlist byte for byte.
-
-State of the top's revisions (to be filled as the runs on R118 land):
 
 .. list-table::
    :header-rows: 1
@@ -678,19 +664,27 @@ State of the top's revisions (to be filled as the runs on R118 land):
    * - revision
      - run
      - verdict
+     - setup at SS, hold
+     - port skew, ``clk`` insertion (own flat check)
    * - base
      - R119 on R118
      - SIGNOFF OPEN, 28 passed, only the die area goal open
+     - +7.5 ps, +6.3 ps
+     - 17.8 ps, 589.4 ps
    * - a
-     - HE21 to HE24 on R111 (not the released base)
-     - SIGNOFF FAIL (HE22)
+     - HE26 on HE25
+     - SIGNOFF OPEN, 29 passed, only the die area goal open
+     - +4.6 ps, +7.2 ps
+     - 17.8 ps, 590.9 ps
    * - b
-     - HE21 to HE24 on R111 (not the released base)
-     - SIGNOFF FAIL (HE24)
+     - HE30 on HE29
+     - HE30_VERDICT
+     - HE30_SLACK
+     - HE30_CLOCKS
 
-The ECO databases stand beside the base's, and their views are made the
-same way (section Delivered views). No view of an ECO revision has been
-written yet.
+On R111, the base before SY4, both revisions had failed on that base's
+own two misses (HE21 to HE24, record HE21 onward); those databases are
+not the released base plus an ECO.
 
 Delivered views
 ---------------
@@ -763,6 +757,13 @@ the die area goal). Against R120, written by the stage before commit
 have the same sha256 and its SPEF files differ only in their date line,
 so HI1's reading below holds for them. HO1 changed the top's LEF, the
 row's LEF and the top's Liberty views, which HO2 and HO3 read (below).
+
+The ECO revisions' views were written the same way at commit 8ed8c19
+(the stage of HO1): HO4 (``make THREADS=3 REVISION=eco_a handoff``) in
+20 min, HO5_TEXT Both top GDS files are the files that their sign-off
+runs judged (HE26, HE30: same sha256), as are the row's of revision a
+(HE9). Beyond that sha256 and the ``SHA256SUMS`` check, the views of the
+revisions were not read against their databases.
 
 In HI1 we read every view of R120 against what R118's build and sign-off
 wrote or read, file against file, with small scripts of our own (not

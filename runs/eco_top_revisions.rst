@@ -1025,3 +1025,33 @@ the stage's estimate, and ``eco_b_2/A`` was under 90% there.
 limit (``eco_slew_share``) and give a buffer (``eco_slew_buffer``) to a
 pin that stays over and whose driver the patch added, placed halfway
 between the two. Revision b's top takes 75% and ``BUFx4_ASAP7_75t_R``.
+
+HE29 and HE30: ECO (b) with the slew buffers, failed
+----------------------------------------------------
+
+HE29 ran the stage again with 40a42d1. Two drivers were upsized and two
+buffers inserted, and thirteen pins stayed between 241 and 246 ps on
+estimated wires (75% is 240 ps), each driven by a cell of the base::
+
+   eco: slew round 1, 2 new cells upsized
+   eco: slew over 75% of the limit on a net of the patch, no new driver to upsize: eco_b_15/A2 240.0 245.7
+   eco: 2 delay cells, 2 slew buffers, 123 cells added, 27 left of the specification's 150
+
+The route took five passes (1,898, 217, 187, 29, 0) in 38 min, with a
+peak of 21.5 GB, beside R121's detailed route. The finish read -124.7
+ps before 301 SLVT swaps and +4.6 ps after them, hold +4.1 ps at FF.
+Scan shift passed (35 chains, 12,605 flops).
+
+Its sign-off HE30 failed the structure check, and we stopped it::
+
+   fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": eco_b_slew_buffer17275.A
+   fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": eco_b_slew_net17264
+
+The slew report lists the driver's output pin ``eco_b_3/Y`` beside its
+far load ``eco_b_4/C``. The first buffer went in front of ``eco_b_4/C``
+as meant; the second took ``eco_b_3/Y`` as its load, so its output and
+``eco_b_3`` drive one net, and the first buffer's input net has no
+driver. The stage's own checks did not see it, and the route, the
+finish and the scan shift simulation all ran on that netlist (the
+simulation's chains do not pass through those cells). 64e9bc5 leaves
+out a pin that is not an input.
