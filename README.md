@@ -34,10 +34,19 @@ its synthesis with every row pin on its own register and the tree
 stage's balance, routed with 0 violations, `runs/r117_top_kept_registers.rst`),
 and the project's flat timing and clock checks pass in both modes at SS,
 TT and FF on it: setup +7.1 ps, hold +4.9 ps, `clk` insertion 589.4 ps,
-skew 36.6 ps at the top and 57.6 ps across the levels. The ECO
-revisions have run at the top only on the earlier base R111, where
-they inherit that base's two misses (HE21 to HE24), and `make signoff`
-has not run from a clean checkout.
+skew 36.6 ps at the top and 57.6 ps across the levels. ECO (a) on R118
+gives the same verdict (HE26), and ECO (b) on it REVB_STATUS. A clean
+`make signoff` has not run to its end (R122): R118 cannot be built
+again, since `optimize_mirroring` on several threads is not repeatable
+(probes DP1 to DP6, `runs/r122_clean_make_and_threads.rst`), and the
+Makefile now runs placement and the tree on one thread, which gives
+another top (R121, not yet routed and repaired).
+
+| revision | `sketch_row` | `policer` |
+|---|---|---|
+| base | **SIGNOFF PASS** (R76 on R32) | **SIGNOFF OPEN**, 28 passed, only the die area goal open (R119 on R118) |
+| base with (a) | **SIGNOFF PASS**, 30 passed (R79 on R77; HE9, HE19) | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE26 on HE25) |
+| base with (a) and (b) | revision a's row | REVB_TABLE |
 
 - `sketch_row`: **SIGNOFF PASS**, 27 passed and its figures recorded
   (run R76, commit 310f430, on R32's databases): setup +7.1 ps at SS,
@@ -124,11 +133,12 @@ has not run from a clean checkout.
 | flat timing across the levels (own) | met | setup +7.1 ps at SS, hold +4.9 ps at FF (shift), +7.5 ps (func); func and shift at SS, TT and FF all met | R119 (own script), cb72546 |
 | clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | clk 589.4 ps, 57.6 ps across, 36.6 ps at the top (SS; 397.9, 40.2 and 29.7 ps at FF), each row 33.0 ps; axi_clk 561.4 ps against 714, 8.4 ps; all met. R117 (both gather gates skewed): 596.0 ps and 52.5 ps, missed | R119 (own script), cb72546; R117 |
 | hold and slew after the repair stage | met | R118: one round, every mode and corner met in the flow's views (setup +7.5 ps at SS, hold +8.5 ps at FF), no slew or capacitance miss | R118, cb72546 |
-| scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,166 flops; scan shift on the final netlists passes, 35 chains with all 12,574 flops (R92 on R88); not run on R106's netlist; on ECO (a)'s top 12,580 flops (HE13) | R32, R92, HE13 |
+| scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,180 flops; scan shift on R118's netlists passes, 35 chains with all 12,588 flops (HI3); revision a 12,594 flops (HE25), revision b 12,605 (REVB_SCAN) | R32, HI3, HE25, REVB_SCANRUN |
 | cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,156 at the top synthesized (27,171 with the row bus's registers kept, SY4, 7,180 flops), 39,871 at the top routed (R119), 72 SRAMs | R78, R80, SY4 |
 | ECO revisions, RTL | bench, coverage, mutants pass | base plus (a): policer 99.9% / 99.5%, 29 of 30 (R69); row 100% / 100%, 29 of 30 (R79); base plus both: policer 29 of 30 (R74) | R69, R74, R79 |
 | ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 30 passed; 117 added, 0 moved (R79; HE9 again with the present ECO stage, scan shift passes) | R79 on R77; HE9 |
-| ECO (a) and (b), policer | SIGNOFF PASS | not on the signed-off base R118. On R111 (the base before SY4): (a) 140 cells added, 0 moved, 0 routing violations, scan shift passes, SIGNOFF FAIL on R111's setup (-12.7 ps at `u_row3/op_valid`) and port skew (48.0 ps) and the die area goal (HE21, HE22); (b) on it 132 cells added, 0 moved, 0 routing violations, scan shift passes, SIGNOFF FAIL on setup -14.8 ps, port skew 48.5 ps (40.3 ps at TT) and the die area goal (HE23, HE24) | HE21 to HE24, 4cda8dd's sign-off files |
+| ECO (a), policer | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF OPEN**, 29 passed, only the base's die area goal open; 150 added, 0 moved, setup +4.6 ps at SS, hold +7.2 ps, port skew 17.8 ps; own flat check met (`clk` 590.9 ps, 36.6 ps at the top) | HE25 (ECO stage of a89e4ed), HE26 (30e29fc) on R118 |
+| ECO (b), policer | SIGNOFF PASS, at most 150 cells, 1% moved | REVB_TARGET | REVB_TARGETRUN |
 
 ## Open items
 
@@ -148,15 +158,31 @@ The records of this round are `runs/r117_top_kept_registers.rst` and
 `runs/r55_eco_a_trial.rst`.
 
 - The top's base is R118 (`SIGNOFF OPEN`, only the die area goal open,
-  R119). Its hand-off views are written (R120) but not read against it,
-  and the integration notes quote R106, R107 and R110 beyond a table of
-  R118's main figures.
-- R115 ran its stages up to global route at 6 threads and the detailed
-  route and repair at 10. The Makefile now pins the top's stages at those
-  counts, whatever `THREADS` says (the row's stages run at `THREADS`).
-  Whether the top's result depends on the thread count has not been
-  checked (the row's does not at 4, R114), and a clean `make signoff`
-  has not yet shown that it gives R118's database.
+  R119). R120's hand-off views were read against it (HI1 to HI3,
+  `runs/r120_handoff_views.rst`), which found three faults: the top's
+  LEF covered its pins, its Liberty had no arc on the AXI4-Lite ports,
+  and its clock tree arcs left out the rows' own latency. The hand-off
+  stage mends all three (HO1 to HO3). A Liberty model cannot hold the
+  divided `axi_clk`, so the top's AXI4-Lite arcs stand against `clk`
+  and the chip gives them two `clk` cycles (integration notes, Delivered
+  views). The chip-level use of the views (a route against the LEF,
+  timing with the Liberty) has not been tried.
+- R118 cannot be built again from main. `optimize_mirroring` on several
+  threads mirrors a different set of cells from run to run (the row's
+  tree stage on 4 threads gave R32's database in 2 of 8 runs, on one
+  thread in 4 of 4, DP1 to DP3), and R115 placed the top and built its
+  tree on 6 threads. The Makefile now runs the placement and tree stages
+  of both levels on one thread (8ed8c19), which gives R32's row again
+  (DP2, DP4) but another top (DP5, DP6). The other stages keep R115's
+  counts (the top 6 up to global route, 10 after; the row `THREADS`),
+  and whether they repeat was not run twice at the top. R121 builds that
+  top from R115's global placement; it had reached the detailed route at
+  this landing and is not signed off, so main's make gives a top that
+  no sign-off has judged.
+- A clean `make -j2 signoff` (R122) ran twice and stopped: first on a
+  missing prerequisite (the top's floorplan reads the row's timing views,
+  21b7aad), then by hand once the row's tree stage differed from R32's.
+  Its time and verdict are not known; about 5.5 h is needed.
 - The useful skew on the gather gate of rows 0 and 1 stays (R64's
   reason, +9.9 ps with it on R118); the gate of rows 2 and 3 has none
   since cb72546. The one buffer is named with its reason in the level's
@@ -186,20 +212,15 @@ The records of this round are `runs/r117_top_kept_registers.rst` and
   is a bank clock buffer in a 5.8 um gap fed by one via stack.
 - ECOs (`runs/eco_top_revisions.rst`): (a) is signed off on the row (R79,
   HE9 again with the present stage; HE19 with the mended stage gives
-  HE9's DEF and netlist byte for byte). At the top the stage now runs
-  end to end, but only on R111, the base before the row bus's registers
-  were kept (from a checkout of b57f8c2, whose synthesis gives R111's
-  netlist): (a) adds 140 cells and moves none, routes to 0 violations
-  and passes scan shift (HE21); (b) on it adds 132 cells, moves none,
-  routes to 0 violations with no DRT-1231 and passes scan shift (HE23).
-  Their sign-offs (HE22, HE24) fail on R111's two misses, made worse
-  (setup -12.7 and -14.8 ps at `u_row3/op_valid`, port skew 48.0 and
-  48.5 ps; (b) also 40.3 ps at TT), and on the die area goal. Two ECO
-  nets took the M6 track beside the clock trunk net
-  `clock_trunk_net9019` (3.5 fF more coupling, about 4 ps later at
-  `u_color`'s register): nothing keeps the ECO route off the tracks
-  beside the long clock nets. Neither revision has run on R118, the
-  signed-off base.
+  HE9's DEF and netlist byte for byte). At the top, on R118: (a) adds
+  150 cells, the limit, and moves none, routes to 0 violations, passes
+  scan shift (HE25) and gives `SIGNOFF OPEN` with only the die area goal
+  open (HE26); (b) on it REVB_OPEN. The ECO's layer setting (M2 to M5
+  for the nets it routes again) did not keep them off M6 and M7: 28 of
+  150 new nets in HE25 and 40 of 123 in HE29 have wires there, against
+  26 of 140 in HE21 without it; why was not looked into. The top's ECO
+  settings files had their comments changed after the runs (eda48f3),
+  so a make from main runs both top ECO stages again.
 - Mutants: the base row's bank read gate enable stuck at 1 survives (power
   only; a bench monitor of the macros' clock pins caught it but reached
   inside the design under test and was taken out); the top's
@@ -210,18 +231,16 @@ The records of this round are `runs/r117_top_kept_registers.rst` and
   acts.
 - Capture mode (`test_mode` high, `scan_en` low) is not a mode of the
   constraints and is untimed.
-- The top's slow timing view written by `make handoff` has its max
-  clock tree path below its min (R110: 390.4 against 512.4 ps on rise;
-  R120's not read):
-  `write_timing_model` picks the latest sink with a row's own latency and
-  writes the row pin's arrival without it (R84, a fault of the tool). The
-  integration notes give the slow latency to use, 512.4 to 611.3 ps on
-  rise (554.8 to 666.0 ps on fall).
+- The top's Liberty views are now written in a flat session with both
+  levels linked as their delivered netlists and SPEF (HO1), since with
+  the rows as views `write_timing_model` left out their own tree (R84,
+  HI2). At SS the clock tree arcs read 509.7 to 583.1 ps, against the
+  flat check's 531.8 to 589.4 ps, which counts the input driver and the
+  mean of early and late (HO3).
 - R108 reads -15.2 ps at row 3's `op_valid` with the corrected row views,
   where flat timing on R107 has no path under +7.1 ps but `op_sweep` and
   `class_s1`; the difference was not looked into (the register that
   caused it is gone since SY4).
-- `make signoff` has not run from a clean checkout.
 - The first synthesis gave 65,350 cells where the plan had 102,000.
   `BUCKETS` stays 2,048 (specification, Sizes from the first synthesis).
 - A double error in an invalid exact way makes that way valid with
@@ -293,14 +312,15 @@ target builds no database and stops on the first missing input, so run
 
 `REVISION=eco_a` or `REVISION=eco_b` reads `build/REVISION/LEVEL/` and
 writes `build/handoff/REVISION/LEVEL/`. `make handoff-sketch_row` and
-`make handoff-policer` write one level. On R118's top and R32's row (run
-R120, `make THREADS=4 handoff` in R115's checkout, the flow of cb72546)
-both levels took 19 min and wrote every view in the table; the top's
-GDS is the file that R119 judged (same sha256). The row's Liberty views
-carry the row's own port tables (`runs/row_view_checks.rst`); the top's
-are `write_timing_model`'s, timed with those row views, and were not
-read against R119's figures. The top is `SIGNOFF OPEN` with only the
-die area goal open (R119), not signed off.
+`make handoff-policer` write one level. Revision b's row is revision
+a's. On R118's top and R32's row, HO1 (`make THREADS=3 handoff` at
+56b05d3) wrote every view of both levels in 19 min 28 s, from the files
+that R119 judged (same sha256); HO2 and HO3 read its LEF and Liberty
+views against the GDS and against flat timing sessions
+(`runs/r120_handoff_views.rst`). HO4 (`REVISION=eco_a`, at 8ed8c19's
+hand-off stage) took 20 min and its GDS files are those HE26 and HE9
+judged; HO5_README The top is `SIGNOFF OPEN` with only the die area goal
+open in the base (R119) and revision a (HE26), not signed off.
 
 | folder | contents |
 |---|---|
