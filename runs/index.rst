@@ -1220,3 +1220,36 @@ standard-cell area without taps, in um2.
      - n/r
      - n/r
      - R115 to R119: the top with the row bus's registers kept
+   * - R121
+     - 8ed8c19
+     - policer, from R115's floorplan with placement and tree on one thread
+     - global placement gives R115's database again; placement and tree give another (as DP5, DP6); R121_STAGE
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - R122: a clean make signoff, and the thread count of the mirroring
+   * - R122
+     - d4be3b3, 21b7aad
+     - both levels, ``make -j2 signoff`` from a fresh clone
+     - stopped twice: the top's floorplan without the row's timing views (21b7aad mends the Makefile), then by hand after the row's tree stage gave a database other than R32's (4,594 cells mirrored against 4,595)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - R122: a clean make signoff, and the thread count of the mirroring
+   * - DP1 to DP6
+     - 8ed8c19's stage scripts
+     - both levels, single stages on copies of R115's databases
+     - ``optimize_mirroring`` on several threads is not repeatable (row tree stage on 4 threads R32's in 1 of 3 runs, on one thread 4 of 4); the top's placement and tree on one thread are not R115's; its global placement on 6 threads is
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - R122: a clean make signoff, and the thread count of the mirroring

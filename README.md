@@ -27,8 +27,9 @@ top's placement (R50) in `doc/images/policer_place.png`.*
 ## Status
 
 The design is **not signed off**: the top's die area goal is open. The
-row, `sketch_row`, is signed off (R76), and a clean checkout builds the
-same row (R114). The top, `policer`, gives `SIGNOFF OPEN` with only the
+row, `sketch_row`, is signed off (R76), and a clean checkout built the
+same row in R114 but not in R122; its placement and tree stage now run on
+one thread, which gives R32's databases (DP2, DP4). The top, `policer`, gives `SIGNOFF OPEN` with only the
 die area goal open (R119, commit cb72546, on R118: the top built from
 its synthesis with every row pin on its own register and the tree
 stage's balance, routed with 0 violations, `runs/r117_top_kept_registers.rst`),
