@@ -1055,3 +1055,25 @@ driver. The stage's own checks did not see it, and the route, the
 finish and the scan shift simulation all ran on that netlist (the
 simulation's chains do not pass through those cells). 64e9bc5 leaves
 out a pin that is not an input.
+
+HE31 and HE32: ECO (b) on HE25
+------------------------------
+
+HE31 is HE29 with 64e9bc5. The stage inserted one slew buffer, in front
+of ``eco_b_4/C``, and left out ``eco_b_3/Y``::
+
+   eco: 119 cells added, 73 cells swept
+   eco: 119 new cells placed, at most 17.5 um from their targets
+   eco: 11 new registers on register clock leaves
+   eco: slew round 1, 2 new cells upsized
+   eco: 2 delay cells, 1 slew buffers, 122 cells added, 28 left of the specification's 150
+
+The same thirteen pins of base cells stay between 241 and 246 ps on
+estimated wires. The route took five passes (1,869, 194, 179, 31, 0) in
+39 min at 4 threads, with a peak of 21.4 GB. The finish read -124.8 ps
+at SS before 301 SLVT swaps in one round (71 endpoints within 3 ps) and
++4.7 ps after them, hold +4.1 ps at FF. The scan shift simulation
+passes: ``SCAN SHIFT PASS``, 35 chains with 12,605 flops. The make ran
+from 22:04 to 23:01 UTC. 40 of the 122 new nets have wires on M6 or M7.
+
+HE32_SECTION
