@@ -646,13 +646,13 @@ them:
   ``select_refused``, ``refused_count[7:0]``, ``refused_flag``) on
   ungated leaves of the AXI4-Lite registers' clock, spliced into existing
   chains, with the count's increment and clear, the decode and the read
-  select: 123 cells added (two hold delay cells and two slew buffers), 73
-  swept, none moved (HE29 on HE25). 301 cells then take SLVT. Scan shift
+  select: 122 cells added (two hold delay cells and one slew buffer), 73
+  swept, none moved (HE31 on HE25). 301 cells then take SLVT. Scan shift
   holds 12,605 flops in the 35 chains (12,594 in revision a, 12,588 in
   the base).
 * Both top revisions are timed against revision (a)'s row views, and
   revision (b) keeps revision (a)'s rows. Pins, outline and clock tree
-  are those of R118 in both (the frozen check of HE26 and HE30).
+  are those of R118 in both (the frozen check of HE26 and HE32).
 
 The row's revision (a) is signed off on R32's row: SIGNOFF PASS, 30
 passed (R79 on R77, and HE9 again with the present ECO stage), and HE19
@@ -677,7 +677,7 @@ gives HE9's DEF and netlist byte for byte.
      - +4.6 ps, +7.2 ps
      - 17.8 ps, 590.9 ps
    * - b
-     - HE30 on HE29
+     - HE32 on HE31
      - HE30_VERDICT
      - HE30_SLACK
      - HE30_CLOCKS
@@ -761,7 +761,7 @@ row's LEF and the top's Liberty views, which HO2 and HO3 read (below).
 The ECO revisions' views were written the same way at commit 8ed8c19
 (the stage of HO1): HO4 (``make THREADS=3 REVISION=eco_a handoff``) in
 20 min, HO5_TEXT Both top GDS files are the files that their sign-off
-runs judged (HE26, HE30: same sha256), as are the row's of revision a
+runs judged (HE26, HE32: same sha256), as are the row's of revision a
 (HE9). Beyond that sha256 and the ``SHA256SUMS`` check, the views of the
 revisions were not read against their databases.
 

@@ -25,9 +25,9 @@ The patch applies on top of ECO (a). Only the top changes:
    * - ``policer``
      - ``refused`` (removed from the base as unread), ``select_refused``,
        ``refused_count[7:0]``, ``refused_flag``: eleven, on ungated
-       ``clk`` leaves of the AXI4-Lite registers (HE29)
-     - 119 added, 2 hold delay cells and 2 slew buffers (123), 73 swept
-       and none moved on HE25, revision a's top on R118 (run HE29): the
+       ``clk`` leaves of the AXI4-Lite registers (HE31)
+     - 119 added, 2 hold delay cells and 1 slew buffer (122), 73 swept
+       and none moved on HE25, revision a's top on R118 (run HE31): the
        eleven registers, the count's increment and clear, the decode, and
        the read select of ``read_word`` bits 8:0
 

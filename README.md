@@ -134,7 +134,7 @@ another top (R121, not yet routed and repaired).
 | flat timing across the levels (own) | met | setup +7.1 ps at SS, hold +4.9 ps at FF (shift), +7.5 ps (func); func and shift at SS, TT and FF all met | R119 (own script), cb72546 |
 | clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | clk 589.4 ps, 57.6 ps across, 36.6 ps at the top (SS; 397.9, 40.2 and 29.7 ps at FF), each row 33.0 ps; axi_clk 561.4 ps against 714, 8.4 ps; all met. R117 (both gather gates skewed): 596.0 ps and 52.5 ps, missed | R119 (own script), cb72546; R117 |
 | hold and slew after the repair stage | met | R118: one round, every mode and corner met in the flow's views (setup +7.5 ps at SS, hold +8.5 ps at FF), no slew or capacitance miss | R118, cb72546 |
-| scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,180 flops; scan shift on R118's netlists passes, 35 chains with all 12,588 flops (HI3); revision a 12,594 flops (HE25), revision b 12,605 (REVB_SCAN) | R32, HI3, HE25, REVB_SCANRUN |
+| scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,180 flops; scan shift on R118's netlists passes, 35 chains with all 12,588 flops (HI3); revision a 12,594 flops (HE25), revision b 12,605 (HE31) | R32, HI3, HE25, HE31 |
 | cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,156 at the top synthesized (27,171 with the row bus's registers kept, SY4, 7,180 flops), 39,871 at the top routed (R119), 72 SRAMs | R78, R80, SY4 |
 | ECO revisions, RTL | bench, coverage, mutants pass | base plus (a): policer 99.9% / 99.5%, 29 of 30 (R69); row 100% / 100%, 29 of 30 (R79); base plus both: policer 29 of 30 (R74) | R69, R74, R79 |
 | ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 30 passed; 117 added, 0 moved (R79; HE9 again with the present ECO stage, scan shift passes) | R79 on R77; HE9 |
@@ -218,7 +218,7 @@ The records of this round are `runs/r117_top_kept_registers.rst` and
   scan shift (HE25) and gives `SIGNOFF OPEN` with only the die area goal
   open (HE26); (b) on it REVB_OPEN. The ECO's layer setting (M2 to M5
   for the nets it routes again) did not keep them off M6 and M7: 28 of
-  150 new nets in HE25 and 40 of 123 in HE29 have wires there, against
+  150 new nets in HE25 and 40 of 122 in HE31 have wires there, against
   26 of 140 in HE21 without it; why was not looked into. The top's ECO
   settings files had their comments changed after the runs (eda48f3),
   so a make from main runs both top ECO stages again.
