@@ -1223,7 +1223,7 @@ standard-cell area without taps, in um2.
    * - R121
      - 8ed8c19
      - policer, from R115's floorplan with placement and tree on one thread
-     - global placement gives R115's database again; placement and tree give another (as DP5, DP6); R121_STAGE
+     - global placement gives R115's database again; placement and tree give another (as DP5, DP6); global route: overflow 0, setup -22.5 ps, hold -1.6 ps (R115 -16.8 and +7.0); the detailed route was stopped by hand in its first pass, since it could not end before the landing
      - n/r
      - n/r
      - n/r

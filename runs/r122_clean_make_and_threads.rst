@@ -107,7 +107,14 @@ R121: the top again from R115's global placement
 R121 runs the top from R115's ``3_pdn.odb`` with 8ed8c19's Makefile,
 global placement again at 6 threads, then placement and tree on one
 thread, global route at 6 and the detailed route, swaps and repair at
-10. It was started at 20:48 UTC. See the run table for how far it got.
+10. It was started at 20:48 UTC. Its global placement equals R115's (as
+DP6), and its placement equals DP6's (12,175 cells mirrored), the second
+run on one thread that gives it. Its tree stage mirrored 16,610 cells.
+At global route it has no overflow, setup -22.5 ps and hold -1.6 ps
+(R115: -16.8 ps and +7.0 ps). Its detailed route ran beside the ECO
+runs and was still in its first pass after 1 h 56 min, so we stopped it
+at 23:24, since it could not end before this landing. The databases up
+to global route are kept.
 
 Not run or not known
 --------------------

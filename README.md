@@ -41,7 +41,7 @@ gives the same verdict (HE26), and ECO (b) on it REVB_STATUS. A clean
 again, since `optimize_mirroring` on several threads is not repeatable
 (probes DP1 to DP6, `runs/r122_clean_make_and_threads.rst`), and the
 Makefile now runs placement and the tree on one thread, which gives
-another top (R121, not yet routed and repaired).
+another top (R121, globally routed, not yet routed in detail).
 
 | revision | `sketch_row` | `policer` |
 |---|---|---|
@@ -177,9 +177,9 @@ The records of this round are `runs/r117_top_kept_registers.rst` and
   (DP2, DP4) but another top (DP5, DP6). The other stages keep R115's
   counts (the top 6 up to global route, 10 after; the row `THREADS`),
   and whether they repeat was not run twice at the top. R121 builds that
-  top from R115's global placement; it had reached the detailed route at
-  this landing and is not signed off, so main's make gives a top that
-  no sign-off has judged.
+  top from R115's global placement: overflow 0, setup -22.5 ps and hold
+  -1.6 ps at global route; its detailed route was stopped before this
+  landing. So main's make gives a top that no sign-off has judged.
 - A clean `make -j2 signoff` (R122) ran twice and stopped: first on a
   missing prerequisite (the top's floorplan reads the row's timing views,
   21b7aad), then by hand once the row's tree stage differed from R32's.
