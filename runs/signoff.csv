@@ -32,20 +32,20 @@ policer-eco_a,timed_endpoints,32318
 policer-eco_a,wire_length_um,488553
 policer-eco_b,bench_cycles,4564
 policer-eco_b,bench_throughput_gpps,1.25
-policer-eco_b,cell_area_um2,5983.53
+policer-eco_b,cell_area_um2,6246.22
 policer-eco_b,cells_moved_percent,0
 policer-eco_b,core_area_um2,80033.4
 policer-eco_b,die_area_um2,81570.8
-policer-eco_b,excepted_endpoints,3136
+policer-eco_b,excepted_endpoints,3292
 policer-eco_b,exceptions,8
-policer-eco_b,hold_slack_ns,0.006831
+policer-eco_b,hold_slack_ns,0.004149
 policer-eco_b,max_delays_ns,5.8
 policer-eco_b,period_ns,0.8
-policer-eco_b,power_mw,306.131
-policer-eco_b,setup_slack_ns,-0.014821
-policer-eco_b,synth_cells,27135
-policer-eco_b,timed_endpoints,32152
-policer-eco_b,wire_length_um,491237
+policer-eco_b,power_mw,311.021
+policer-eco_b,setup_slack_ns,0.004667
+policer-eco_b,synth_cells,27238
+policer-eco_b,timed_endpoints,32362
+policer-eco_b,wire_length_um,491099
 sketch_row,bench_cycles,4552
 sketch_row,bench_throughput_gpps,1.25
 sketch_row,cell_area_um2,1775.1
