@@ -678,9 +678,9 @@ gives HE9's DEF and netlist byte for byte.
      - 17.8 ps, 590.9 ps
    * - b
      - HE32 on HE31
-     - HE30_VERDICT
-     - HE30_SLACK
-     - HE30_CLOCKS
+     - SIGNOFF OPEN, 29 passed, only the die area goal open
+     - +4.7 ps, +4.1 ps
+     - 18.1 ps, 590.9 ps
 
 On R111, the base before SY4, both revisions had failed on that base's
 own two misses (HE21 to HE24, record HE21 onward); those databases are
@@ -760,7 +760,7 @@ row's LEF and the top's Liberty views, which HO2 and HO3 read (below).
 
 The ECO revisions' views were written the same way at commit 8ed8c19
 (the stage of HO1): HO4 (``make THREADS=3 REVISION=eco_a handoff``) in
-20 min, HO5_TEXT Both top GDS files are the files that their sign-off
+20 min, and HO5 (``REVISION=eco_b``) in 29 min. Both top GDS files are the files that their sign-off
 runs judged (HE26, HE32: same sha256), as are the row's of revision a
 (HE9). Beyond that sha256 and the ``SHA256SUMS`` check, the views of the
 revisions were not read against their databases.

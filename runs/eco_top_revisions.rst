@@ -1076,4 +1076,49 @@ at SS before 301 SLVT swaps in one round (71 endpoints within 3 ps) and
 passes: ``SCAN SHIFT PASS``, 35 chains with 12,605 flops. The make ran
 from 22:04 to 23:01 UTC. 40 of the 122 new nets have wires on M6 or M7.
 
-HE32_SECTION
+HE32, its sign-off::
+
+   SIGNOFF OPEN policer-eco_b (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - HE26 (a)
+     - HE32 (b)
+   * - cells added, moved
+     - 150, 0
+     - 122, 0
+   * - setup at SS (func)
+     - +4.6 ps
+     - +4.7 ps
+   * - hold (worst, FF)
+     - +7.2 ps
+     - +4.1 ps
+   * - port skew on ``clk`` at SS
+     - 17.8 ps
+     - 18.1 ps
+   * - IR drop, power
+     - 2.11%, 310.9 mW
+     - 2.11%, 311.0 mW
+
+The only open item is the base's die area goal
+(``policer_eco_b:goals:die_area_um2``). Electrical and structure pass.
+The figures went into ``runs/signoff.csv`` with ``--record``.
+
+Hand-off views of the revisions
+-------------------------------
+
+HO4 (``make THREADS=3 REVISION=eco_a handoff``) and HO5
+(``REVISION=eco_b``) wrote every view of both levels in 20 and 29 min,
+with the hand-off stage of 8ed8c19. Both ``SHA256SUMS`` files check, and
+the top GDS files have the sha256 that HE26 and HE32 judged (the row's,
+revision a's, that of HE9). The views were not read further.
+
+What was not run
+----------------
+
+* ``make eco-signoff`` from main, and the row's ECO (a) with the present
+  ECO stage (its hashes were written with ``make -t``, since the stage's
+  changes act only under settings that the row does not make).
+* Either revision on R121, the top that main's make now builds.

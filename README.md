@@ -36,7 +36,7 @@ stage's balance, routed with 0 violations, `runs/r117_top_kept_registers.rst`),
 and the project's flat timing and clock checks pass in both modes at SS,
 TT and FF on it: setup +7.1 ps, hold +4.9 ps, `clk` insertion 589.4 ps,
 skew 36.6 ps at the top and 57.6 ps across the levels. ECO (a) on R118
-gives the same verdict (HE26), and ECO (b) on it REVB_STATUS. A clean
+gives the same verdict (HE26), and ECO (b) on it too (HE32). A clean
 `make signoff` has not run to its end (R122): R118 cannot be built
 again, since `optimize_mirroring` on several threads is not repeatable
 (probes DP1 to DP6, `runs/r122_clean_make_and_threads.rst`), and the
@@ -47,7 +47,7 @@ another top (R121, globally routed, not yet routed in detail).
 |---|---|---|
 | base | **SIGNOFF PASS** (R76 on R32) | **SIGNOFF OPEN**, 28 passed, only the die area goal open (R119 on R118) |
 | base with (a) | **SIGNOFF PASS**, 30 passed (R79 on R77; HE9, HE19) | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE26 on HE25) |
-| base with (a) and (b) | revision a's row | REVB_TABLE |
+| base with (a) and (b) | revision a's row | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE32 on HE31) |
 
 - `sketch_row`: **SIGNOFF PASS**, 27 passed and its figures recorded
   (run R76, commit 310f430, on R32's databases): setup +7.1 ps at SS,
@@ -139,7 +139,7 @@ another top (R121, globally routed, not yet routed in detail).
 | ECO revisions, RTL | bench, coverage, mutants pass | base plus (a): policer 99.9% / 99.5%, 29 of 30 (R69); row 100% / 100%, 29 of 30 (R79); base plus both: policer 29 of 30 (R74) | R69, R74, R79 |
 | ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 30 passed; 117 added, 0 moved (R79; HE9 again with the present ECO stage, scan shift passes) | R79 on R77; HE9 |
 | ECO (a), policer | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF OPEN**, 29 passed, only the base's die area goal open; 150 added, 0 moved, setup +4.6 ps at SS, hold +7.2 ps, port skew 17.8 ps; own flat check met (`clk` 590.9 ps, 36.6 ps at the top) | HE25 (ECO stage of a89e4ed), HE26 (30e29fc) on R118 |
-| ECO (b), policer | SIGNOFF PASS, at most 150 cells, 1% moved | REVB_TARGET | REVB_TARGETRUN |
+| ECO (b), policer | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF OPEN**, 29 passed, only the base's die area goal open; 122 added, 0 moved, setup +4.7 ps at SS, hold +4.1 ps, port skew 18.1 ps, IR 2.11% at 311.0 mW. HE28 and HE30 failed (electrical, then structure) before the stage's slew buffer was mended | HE31 (ECO stage of 64e9bc5), HE32 on HE25 |
 
 ## Open items
 
@@ -216,7 +216,9 @@ The records of this round are `runs/r117_top_kept_registers.rst` and
   HE9's DEF and netlist byte for byte). At the top, on R118: (a) adds
   150 cells, the limit, and moves none, routes to 0 violations, passes
   scan shift (HE25) and gives `SIGNOFF OPEN` with only the die area goal
-  open (HE26); (b) on it REVB_OPEN. The ECO's layer setting (M2 to M5
+  open (HE26); (b) on it adds 122 cells (one a slew buffer) and moves
+  none, routes to 0 violations, passes scan shift (HE31) and gives the
+  same verdict (HE32). The ECO's layer setting (M2 to M5
   for the nets it routes again) did not keep them off M6 and M7: 28 of
   150 new nets in HE25 and 40 of 122 in HE31 have wires there, against
   26 of 140 in HE21 without it; why was not looked into. The top's ECO
@@ -320,8 +322,9 @@ that R119 judged (same sha256); HO2 and HO3 read its LEF and Liberty
 views against the GDS and against flat timing sessions
 (`runs/r120_handoff_views.rst`). HO4 (`REVISION=eco_a`, at 8ed8c19's
 hand-off stage) took 20 min and its GDS files are those HE26 and HE9
-judged; HO5_README The top is `SIGNOFF OPEN` with only the die area goal
-open in the base (R119) and revision a (HE26), not signed off.
+judged; HO5 (`REVISION=eco_b`) took 29 min beside the sign-off of HE32
+ and its top GDS is the one HE32 judged. The top is `SIGNOFF OPEN` with only the die area goal
+open in all three revisions (R119, HE26, HE32), not signed off.
 
 | folder | contents |
 |---|---|
