@@ -1106,6 +1106,11 @@ The only open item is the base's die area goal
 (``policer_eco_b:goals:die_area_um2``). Electrical and structure pass.
 The figures went into ``runs/signoff.csv`` with ``--record``.
 
+Our flat check on HE32's folder (with HE9's row folder) passes all 108
+items at SS, TT and FF in both modes: setup +4.7 ps, hold +4.1 ps (FF),
+``clk`` insertion 590.9 ps (595), skew 36.6 ps at the top and 57.5 ps
+across the levels, ``axi_clk`` 563.7 ps.
+
 Hand-off views of the revisions
 -------------------------------
 

@@ -139,7 +139,7 @@ another top (R121, globally routed, not yet routed in detail).
 | ECO revisions, RTL | bench, coverage, mutants pass | base plus (a): policer 99.9% / 99.5%, 29 of 30 (R69); row 100% / 100%, 29 of 30 (R79); base plus both: policer 29 of 30 (R74) | R69, R74, R79 |
 | ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 30 passed; 117 added, 0 moved (R79; HE9 again with the present ECO stage, scan shift passes) | R79 on R77; HE9 |
 | ECO (a), policer | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF OPEN**, 29 passed, only the base's die area goal open; 150 added, 0 moved, setup +4.6 ps at SS, hold +7.2 ps, port skew 17.8 ps; own flat check met (`clk` 590.9 ps, 36.6 ps at the top) | HE25 (ECO stage of a89e4ed), HE26 (30e29fc) on R118 |
-| ECO (b), policer | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF OPEN**, 29 passed, only the base's die area goal open; 122 added, 0 moved, setup +4.7 ps at SS, hold +4.1 ps, port skew 18.1 ps, IR 2.11% at 311.0 mW. HE28 and HE30 failed (electrical, then structure) before the stage's slew buffer was mended | HE31 (ECO stage of 64e9bc5), HE32 on HE25 |
+| ECO (b), policer | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF OPEN**, 29 passed, only the base's die area goal open; 122 added, 0 moved, setup +4.7 ps at SS, hold +4.1 ps, port skew 18.1 ps, IR 2.11% at 311.0 mW; own flat check met (`clk` 590.9 ps, 36.6 ps at the top). HE28 and HE30 failed (electrical, then structure) before the stage's slew buffer was mended | HE31 (ECO stage of 64e9bc5), HE32 on HE25 |
 
 ## Open items
 
