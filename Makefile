@@ -4,17 +4,22 @@ export FLOW_HOME
 export TMPDIR := /tmp
 
 YOSYS := yosys -q
-OPENROAD = openroad -no_init -no_splash -exit -threads $(or $(STAGE_THREADS),$(THREADS))
+# Every session runs with address randomization off. What
+# optimize_mirroring mirrors depends on where the session's objects lie
+# in memory, so with it on the placement and tree stages mirror another
+# set of cells from one run to the next, on one thread too (R123: the row's tree stage on one
+# thread mirrored 4,594 cells, R32 4,595). With it off, three runs of
+# that stage on one thread gave R32's database (AP1 to AP3).
+OPENROAD = setarch $(shell uname -m) -R openroad -no_init -no_splash -exit -threads $(or $(STAGE_THREADS),$(THREADS))
 
 # The top's stages run at fixed thread counts, those of the run that made
 # the signed-off base (R115: 6 threads up to global route, 10 from
 # detailed route on), whatever THREADS says; the row's run at THREADS.
-# The placement and tree stages of both levels run on one thread:
-# optimize_mirroring on several threads mirrors a different set of cells
-# from one run to the next (the row's tree stage at 4 threads gave R32's
-# database in 2 of 8 runs, on one thread in 4 of 4, and its placement on
-# one thread gives R32's, runs R122 and DP1 to DP4). A stage's thread
-# count is not a hash input.
+# The placement and tree stages of both levels run on one thread, since
+# optimize_mirroring on several threads also depends on the threads'
+# timing (the row's tree stage at 4 threads gave R32's database in 2 of 8
+# runs, runs R122 and DP1 to DP4). A stage's thread count is not a hash
+# input, nor is the launch.
 TOP_PLACE_THREADS := 6
 TOP_ROUTE_THREADS := 10
 MIRROR_THREADS := 1
