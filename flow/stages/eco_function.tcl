@@ -339,6 +339,58 @@ dict for {name -} $eco_touched {
 puts "eco: $rerouted nets routed again"
 global_route -end_incremental
 
+# Guides above the range
+# The router's grid reaches the top of the signal and clock ranges, and
+# inside it a net's own range does not hold: with the clock on M4 to M7,
+# 41 of HE25's 150 new nets and 42 of its rewired ones got guides on M6
+# (run EL1). With both ranges held in that route the grid ends at the
+# range, and a replay of HE25 aborted in the router's removeWireUsage
+# (EL4). So the nets with guides above the range, rewired ones that kept
+# the base's guides included, are routed again alone on a grid that ends
+# at the range (EL5). The router routes a net again only when its pins
+# move on the grid, so one pin of each is held off across the start.
+set eco_top_level 0
+if {$eco_signal_layers ne ""} {
+    set eco_top_level [[[ord::get_db_tech] findLayer [lindex [split $eco_signal_layers -] 1]] getRoutingLevel]
+    proc nets_above {names level} {
+        set block [ord::get_db_block]
+        set found {}
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} continue
+            foreach guide [$net getGuides] {
+                if {[[$guide getLayer] getRoutingLevel] > $level} {
+                    lappend found $net
+                    break
+                }
+            }
+        }
+        return $found
+    }
+    set above [nets_above [dict keys $eco_touched] $eco_top_level]
+    puts "eco: [llength $above] nets routed again have guides above $eco_signal_layers"
+    if {[llength $above]} {
+        set_routing_layers -signal $eco_signal_layers -clock $eco_signal_layers
+        set held {}
+        foreach net $above {
+            set iterm [lindex [$net getITerms] end]
+            $iterm disconnect
+            lappend held $iterm $net
+        }
+        global_route -start_incremental
+        foreach {iterm net} $held {
+            $iterm connect $net
+        }
+        global_route -end_incremental
+        set above [nets_above [dict keys $eco_touched] $eco_top_level]
+        if {[llength $above]} {
+            error "[llength $above] nets routed again keep guides above $eco_signal_layers:\
+                [lmap net $above {$net getName}]"
+        }
+        puts "eco: their guides now end at $eco_signal_layers"
+    }
+}
+
 # The detailed route reads every net's guide, so it takes the level's own
 # range back (DRT-0155 on a guide of the base's on M6 otherwise).
 if {$eco_signal_layers ne ""} {
@@ -349,6 +401,46 @@ if {$eco_signal_layers ne ""} {
 # the repair stage (run HE2).
 route_without_clock_rules $out/reports/eco_route_drc.rpt $out/eco_markers.odb
 check_antennas -report_file $out/reports/eco_antennas.txt
+
+# Wire above the range
+# The detailed router leaves the guides where it repairs, on any layer up
+# to the level's top (HE25: 11.5 um on M6 and M7 of six nets routed again
+# whose guides end at M5), so its detours are counted here.
+proc wire_above {net level} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set length 0
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+            set box [odb::dbWirePathShape_shape_get $shape]
+            if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $level} {
+                incr length [expr {max([$box getDX], [$box getDY])}]
+            }
+        }
+    }
+    return $length
+}
+if {$eco_top_level} {
+    set nets_above 0
+    set length_above 0
+    dict for {name -} $eco_touched {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set length [wire_above $net $eco_top_level]
+        if {$length} {
+            incr nets_above
+            incr length_above $length
+        }
+    }
+    puts [format "eco: %d of %d nets routed again have %.1f um of wire above %s" $nets_above $rerouted \
+        [ord::dbu_to_microns $length_above] $eco_signal_layers]
+}
 
 # EXTRACTED TIMING
 # The database is written before extraction, which drops the router's
