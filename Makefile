@@ -4,13 +4,9 @@ export FLOW_HOME
 export TMPDIR := /tmp
 
 YOSYS := yosys -q
-# Every session runs with address randomization off. What
-# optimize_mirroring mirrors depends on where the session's objects lie
-# in memory, so with it on the placement and tree stages mirror another
-# set of cells from one run to the next, on one thread too (R123: the row's tree stage on one
-# thread mirrored 4,594 cells, R32 4,595). With it off, three runs of
-# that stage on one thread gave R32's database (AP1 to AP3).
-OPENROAD = setarch $(shell uname -m) -R openroad -no_init -no_splash -exit -threads $(or $(STAGE_THREADS),$(THREADS))
+# Each session runs through flow/openroad.sh, with address randomization
+# off and a fixed environment, so that its result repeats in any checkout.
+OPENROAD = $(STAGE_ENV) flow/openroad.sh -no_init -no_splash -exit -threads $(or $(STAGE_THREADS),$(THREADS))
 
 # The top's stages run at fixed thread counts, those of the run that made
 # the signed-off base (R115: 6 threads up to global route, 10 from
@@ -19,7 +15,7 @@ OPENROAD = setarch $(shell uname -m) -R openroad -no_init -no_splash -exit -thre
 # optimize_mirroring on several threads also depends on the threads'
 # timing (the row's tree stage at 4 threads gave R32's database in 2 of 8
 # runs, runs R122 and DP1 to DP4). A stage's thread count is not a hash
-# input, nor is the launch.
+# input, nor is the launcher.
 TOP_PLACE_THREADS := 6
 TOP_ROUTE_THREADS := 10
 MIRROR_THREADS := 1
@@ -29,6 +25,10 @@ $(foreach stage,8_route 8_swap 8_eco 9_final,build/policer/$(stage).odb): \
 	private STAGE_THREADS := $(TOP_ROUTE_THREADS)
 $(foreach level,sketch_row policer,$(foreach stage,5_place 6_cts,build/$(level)/$(stage).odb)): \
 	private STAGE_THREADS := $(MIRROR_THREADS)
+# With the launcher's environment alone the top's tree stage mirrored
+# 16,609 cells, and with a time zone added R121's 16,610; the row's tree
+# stage gives R32's without it and another with it (EP17 to EP25).
+build/policer/6_cts.odb: private STAGE_ENV := SESSION_TZ=UTC
 SIGNOFF := signoff run -j $(THREADS)
 
 .PHONY: all kit synth floorplan place abstract picture early ci ci-function ci-flow check-targets check-targets-fails row-bus-registers row-bus-registers-fails clean-flow FORCE

@@ -116,6 +116,88 @@ runs and was still in its first pass after 1 h 56 min, so we stopped it
 at 23:24, since it could not end before this landing. The databases up
 to global route are kept.
 
+R123, AP and EP probes: address layout
+--------------------------------------
+
+R123 is the next clean make signoff, from a fresh clone with an empty
+``build/``. Its first try, at 59daf16 (started 00:26 UTC on
+2026-12-27), gave R32's databases up to the row's placement, but the
+row's tree stage on one thread mirrored 4,594 cells (R32 4,595), so
+one thread was not enough. We stopped it at 01:00, in the row's route.
+
+The probes ran one stage in a folder of its own on R32's or R121's
+input database and compared the written database by its md5.
+``setarch -R`` turns address randomization off for the session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - stage, how run
+     - result
+   * - AP1 to AP3
+     - the row's tree stage, by hand, randomization off, three runs
+     - all R32's ``6_cts.odb`` (4,595 cells mirrored)
+   * - AP4, AP5
+     - the top's placement and tree stages, the same way
+     - R121's ``5_place.odb`` (12,175) and ``6_cts.odb`` (16,610)
+   * - R123, second try
+     - bf75a65, every session of make under ``setarch -R``
+     - the row's tree stage mirrored 4,594 again
+   * - EP1, EP2
+     - the row's tree stage by make, randomization off
+     - 4,594 both
+   * - EP3
+     - the same by hand
+     - 4,595, R32's
+   * - EP4 to EP6
+     - by hand with make's added variables (``TMPDIR``; ``MAKEFLAGS``,
+       ``MAKELEVEL``, ``MFLAGS``; all four)
+     - 4,594, 4,594 and 4,595
+   * - EP7 to EP10
+     - through a launcher that starts the session with a fixed
+       environment, by make, under nice, by hand with other variables
+       set, in a clone with a longer path
+     - 4,594 in all four
+   * - EP11 to EP14
+     - that launcher with ``LANG=C``, ``LC_ALL=C``, both, ``LANG=C.UTF-8``
+     - 4,595, 4,594, 4,594, 4,595
+   * - EP15 to EP18
+     - that launcher with ``LANG=C.UTF-8``: the top's global placement
+       (6 threads), placement and tree (one thread), global route
+       (6 threads) on R121's inputs, and the row's placement
+     - R121's ``4_gpl.odb``, ``5_place.odb`` and ``7_grt.odb``, R32's
+       ``5_place.odb``; but the top's tree stage mirrored 16,609 cells
+       (R121 16,610)
+   * - EP19 to EP22
+     - the top's tree stage with ``LANG=C``, ``LANG=C TZ=UTC``,
+       ``LANG=C.UTF-8 TZ=UTC``, ``LANG=C.UTF-8 TZ=Etc/UTC``
+     - 16,609, then R121's in the other three
+   * - EP23 to EP25
+     - the row's tree stage with the three sets with a time zone
+     - 4,594 in all three
+
+What ``optimize_mirroring`` mirrors depends on where the session's
+objects lie in memory: on address randomization, and with it off on
+the environment, whose entries we found to act only through their
+number and length. The other steps of DP3 repeated whatever the layout.
+So each session now starts through ``flow/openroad.sh``
+(LAUNCHER_COMMIT): randomization off, and an environment that is the
+same in any checkout and shell, a fixed PATH and locale and the
+variables that the flow's scripts read. The kit's launcher is passed
+by, since its shell adds the working folder to the environment. Any
+fixed environment repeats (EP7 to EP10), and we keep the one that gives
+the closed databases: the host's locale, ``LANG=C.UTF-8``, for every
+session, and ``TZ=UTC`` added for the top's tree stage alone
+(``SESSION_TZ`` in the Makefile). The launcher is not a hash input, and
+no stage reran.
+
+The repair stage starts its step sessions itself, through the kit's
+launcher, so they still see the working folder. Whether that changes
+their results was not probed. Mending it changes the repair stage's
+script, a hash input of both levels, and waits for the row's next
+rebuild, as the other items of that kind.
+
 Not run or not known
 --------------------
 
