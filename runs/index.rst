@@ -1253,3 +1253,36 @@ standard-cell area without taps, in um2.
      - n/r
      - n/r
      - R122: a clean make signoff, and the thread count of the mirroring
+   * - AP1 to AP5
+     - 8ed8c19's stage scripts
+     - both levels, the tree and placement stages by hand with address randomization off
+     - the row's tree stage gives R32's database in 3 of 3 runs; the top's placement and tree give R121's
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - R122: a clean make signoff, and the thread count of the mirroring (R123, AP and EP probes)
+   * - EP1 to EP25
+     - bf75a65 to a4bfac0
+     - both levels, the mirroring stages under make, by hand, and through a launcher with a fixed environment
+     - the mirroring follows the session's environment as well: under make the row's tree stage mirrored 4,594 cells, by hand 4,595; a fixed environment repeats in any checkout; ``LANG=C.UTF-8``, with ``TZ=UTC`` for the top's tree stage, gives R32's row and R121's top up to global route (a4bfac0)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - R122: a clean make signoff, and the thread count of the mirroring (R123, AP and EP probes)
+   * - EL1 to EL5
+     - f905d06
+     - policer, the ECO stage's incremental global route replayed on copies of R118, HE25 and HE31
+     - the ECO nets' M6 wires come from the incremental global route, whose grid reached M7 through the clock range; a second route of those nets alone on a grid held to M2 to M5 leaves none above M5 (83 nets in revision a, 52 in b); no detailed route run
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - EL1 to EL5: ECO nets on M6 despite the M2 to M5 setting

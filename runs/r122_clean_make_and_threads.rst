@@ -179,10 +179,11 @@ input database and compared the written database by its md5.
 
 What ``optimize_mirroring`` mirrors depends on where the session's
 objects lie in memory: on address randomization, and with it off on
-the environment, whose entries we found to act only through their
-number and length. The other steps of DP3 repeated whatever the layout.
+the environment. In the probes an entry acted through the environment's
+length and count, not its meaning (``LANG=C`` and ``LANG=C.UTF-8`` gave
+the same, ``TZ=UTC`` and ``TZ=Etc/UTC`` too). The other steps of DP3 repeated whatever the layout.
 So each session now starts through ``flow/openroad.sh``
-(LAUNCHER_COMMIT): randomization off, and an environment that is the
+(a4bfac0): randomization off, and an environment that is the
 same in any checkout and shell, a fixed PATH and locale and the
 variables that the flow's scripts read. The kit's launcher is passed
 by, since its shell adds the working folder to the environment. Any
