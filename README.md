@@ -270,7 +270,15 @@ in CI).
 
 The project needs these installed tools: `signoff` (the sign-off
 command), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator,
-Icarus Verilog and KLayout, with the ASAP7 platform under `$FLOW_HOME`.
+Icarus Verilog and KLayout, with the ASAP7 platform under `$FLOW_HOME`,
+and `setarch` (util-linux).
+
+- Every OpenROAD session of the Makefile starts through
+  `flow/openroad.sh`, with address randomization off and a fixed
+  environment, since what `optimize_mirroring` mirrors follows the
+  session's memory layout (runs AP and EP,
+  `runs/r122_clean_make_and_threads.rst`). A variable that a flow script
+  reads must be on the launcher's list, or the session does not see it.
 
 - Test command (what CI runs): `make ci`. It runs `signoff` with
   `--only lock,design,bench,coverage,mutants` on both levels, takes
