@@ -217,7 +217,22 @@ row-bus-registers-fails: build/policer/1_synth.v
 	grep -q "register op_valid\[0\] drives rows u_row0 u_row1 u_row2 u_row3" build/ci/row_bus_merged.log
 	@echo "row_bus_registers fails on rows that share a register, as it must"
 
-ci: ci-function ci-flow check-targets check-targets-fails row-bus-registers row-bus-registers-fails simulation-ci early
+# LAUNCHER ENVIRONMENT
+# A variable that a script reads reaches an OpenROAD session only if
+# flow/openroad.sh passes it.
+LAUNCHER_SCRIPTS = $(shell git ls-files 'flow/*.tcl' 'scripts/*.tcl' 'sim/*.tcl' 'tests/cases/*.tcl' 'eco/*.tcl' \
+	| grep -v '^tests/cases/launcher_env/')
+launcher-env:
+	python3 scripts/launcher_env.py flow/openroad.sh $(LAUNCHER_SCRIPTS)
+
+launcher-env-fails:
+	@mkdir -p build/ci
+	! python3 scripts/launcher_env.py flow/openroad.sh tests/cases/launcher_env/unlisted.tcl > build/ci/launcher_env_bad.log
+	grep -q "variable SIGNOFF_CORNER is read by tests/cases/launcher_env/unlisted.tcl" build/ci/launcher_env_bad.log
+	@echo "launcher_env fails on a variable that the launcher does not pass, as it must"
+.PHONY: launcher-env launcher-env-fails
+
+ci: ci-function ci-flow check-targets check-targets-fails row-bus-registers row-bus-registers-fails launcher-env launcher-env-fails simulation-ci early
 
 clean-flow:
 	rm -rf build/sketch_row build/policer

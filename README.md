@@ -278,7 +278,8 @@ and `setarch` (util-linux).
   environment, since what `optimize_mirroring` mirrors follows the
   session's memory layout (runs AP and EP,
   `runs/r122_clean_make_and_threads.rst`). A variable that a flow script
-  reads must be on the launcher's list, or the session does not see it.
+  reads must be on the launcher's list, or the session does not see it;
+  `make launcher-env` (in `make ci`) checks the scripts against the list.
 
 - Test command (what CI runs): `make ci`. It runs `signoff` with
   `--only lock,design,bench,coverage,mutants` on both levels, takes
