@@ -1,3 +1,4 @@
+#!/bin/bash
 # What optimize_mirroring mirrors depends on where the session's objects
 # lie in memory, so on address randomization and on the environment's
 # size: the row's tree stage on one thread gave R32's database by hand
