@@ -7,9 +7,12 @@
 # 20 ps (R117: 9.9 ps of setup left with it). The gate of rows 2 and 3 had
 # one too until R117, where its paths in kept 35.4 ps with the buffer and
 # its 40 registers stood 34.5 ps above the top's mean, past the clock
-# tree's skew limit at the top.
+# tree's skew limit at the top. On R121's route the LVT buffer gave
+# 20.9 ps and row 0's byte level still missed by 1.6 ps at
+# gather_byte_level_s12[6], with every cell of the path SLVT; the RVT
+# buffer is about 6 ps slower at that load.
 set routed_useful_skew {u_row_bus.g_gather?0?.u_gate_gather*}
-set routed_useful_skew_buffer BUFx12_ASAP7_75t_L
+set routed_useful_skew_buffer BUFx12_ASAP7_75t_R
 
 # REPEATERS AFTER ROUTING
 # None. Repeaters named on row 3's op_sweep net took flat setup at its
