@@ -1223,14 +1223,14 @@ standard-cell area without taps, in um2.
    * - R121
      - 8ed8c19
      - policer, from R115's floorplan with placement and tree on one thread
-     - global placement gives R115's database again; placement and tree give another (as DP5, DP6); global route: overflow 0, setup -22.5 ps, hold -1.6 ps (R115 -16.8 and +7.0); the detailed route was stopped by hand in its first pass, since it could not end before the landing
+     - global placement gives R115's database again; placement and tree give another (as DP5, DP6); global route: overflow 0, setup -22.5 ps, hold -1.6 ps (R115 -16.8 and +7.0). Routed again to 0 violations in nine passes (3 h 29 min); swaps 506 cells; the repair stage missed func SS setup by 1.6 ps and stopped, then met every view in one round with the RVT useful skew buffer (33642d4): setup +4.1 ps, hold +5.4 ps
+     - +4.1
+     - 0.0
+     - +5.4
+     - 0
+     - 0
      - n/r
-     - n/r
-     - n/r
-     - n/r
-     - n/r
-     - n/r
-     - R122: a clean make signoff, and the thread count of the mirroring
+     - R121 and R124: the top that main builds
    * - R122
      - d4be3b3, 21b7aad
      - both levels, ``make -j2 signoff`` from a fresh clone
@@ -1286,3 +1286,25 @@ standard-cell area without taps, in um2.
      - n/r
      - n/r
      - EL1 to EL5: ECO nets on M6 despite the M2 to M5 setting
+   * - R123
+     - eca5c5a
+     - both levels, ``make -j2 signoff`` from a fresh clone with an empty folder (fourth try; the first three at 59daf16, bf75a65 and a4bfac0 stopped at the row's tree stage or on the launcher)
+     - R32's row through its GDS and views and R121's top through global route in 1 h 37 min; stopped by hand when the top's detailed route began
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - R122: a clean make signoff, and the thread count of the mirroring (R123, AP and EP probes)
+   * - R124
+     - 33642d4
+     - policer, sign-off of R121 (``signoff run``, 17 min)
+     - ``SIGNOFF OPEN``, 29 passed, only the die area goal open: setup +4.1 ps, hold +4.6 ps, port skew 22.4 ps, IR 2.11% at 310.8 mW; own flat check met but ``clk`` insertion, 597.2 ps at row 1's flops against 595
+     - +4.1
+     - 0.0
+     - +4.6
+     - n/r
+     - 0
+     - n/r
+     - R121 and R124: the top that main builds

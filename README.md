@@ -27,27 +27,29 @@ top's placement (R50) in `doc/images/policer_place.png`.*
 ## Status
 
 The design is **not signed off**: the top's die area goal is open. The
-row, `sketch_row`, is signed off (R76), and a clean checkout built the
-same row in R114 but not in R122; its placement and tree stage now run on
-one thread, which gives R32's databases (DP2, DP4). The top, `policer`, gives `SIGNOFF OPEN` with only the
-die area goal open (R119, commit cb72546, on R118: the top built from
-its synthesis with every row pin on its own register and the tree
-stage's balance, routed with 0 violations, `runs/r117_top_kept_registers.rst`),
-and the project's flat timing and clock checks pass in both modes at SS,
-TT and FF on it: setup +7.1 ps, hold +4.9 ps, `clk` insertion 589.4 ps,
-skew 36.6 ps at the top and 57.6 ps across the levels. ECO (a) on R118
-gives the same verdict (HE26), and ECO (b) on it too (HE32). A clean
-`make signoff` has not run to its end (R122): R118 cannot be built
-again, since `optimize_mirroring` on several threads is not repeatable
-(probes DP1 to DP6, `runs/r122_clean_make_and_threads.rst`), and the
-Makefile now runs placement and the tree on one thread, which gives
-another top (R121, globally routed, not yet routed in detail).
+row, `sketch_row`, is signed off (R76 on R32). Main's make now builds
+R32's row and R121's top again: every OpenROAD session starts through
+`flow/openroad.sh` with address randomization off and a fixed
+environment, since `optimize_mirroring` followed the session's memory
+layout (AP and EP probes, `runs/r122_clean_make_and_threads.rst`). R123,
+a clean `make -j2 signoff` from an empty folder at eca5c5a, gave R32's
+row through its GDS and timing views and R121's top through global route
+in 1 h 37 min, and was stopped by hand when the top's detailed route
+began, since that route (about 3 h) could not end before this landing.
+R121, routed and repaired (`runs/r121_main_base.rst`), gives
+`SIGNOFF OPEN` with only the die area goal open (R124, commit 33642d4):
+setup +4.1 ps, hold +4.6 ps, port skew 22.4 ps. The project's flat check
+on R124 misses `clk` insertion by 2.2 ps (597.2 ps against 595) and
+meets the rest. The ECO revisions are signed off on R118, the earlier
+base that main can no longer build: (a) gives the same verdict (HE26)
+and (b) too (HE32). ECO (a) on R121 (HE33) was still running at this
+landing.
 
 | revision | `sketch_row` | `policer` |
 |---|---|---|
-| base | **SIGNOFF PASS** (R76 on R32) | **SIGNOFF OPEN**, 28 passed, only the die area goal open (R119 on R118) |
-| base with (a) | **SIGNOFF PASS**, 30 passed (R79 on R77; HE9, HE19) | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE26 on HE25) |
-| base with (a) and (b) | revision a's row | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE32 on HE31) |
+| base | **SIGNOFF PASS** (R76 on R32) | **SIGNOFF OPEN**, 29 passed, only the die area goal open (R124 on R121, main's build; R119 on R118: the same verdict, 28 passed) |
+| base with (a) | **SIGNOFF PASS**, 30 passed (R79 on R77; HE9, HE19) | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE26 on HE25, on R118; not yet run on R121) |
+| base with (a) and (b) | revision a's row | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE32 on HE31, on R118; not yet run on R121) |
 
 - `sketch_row`: **SIGNOFF PASS**, 27 passed and its figures recorded
   (run R76, commit 310f430, on R32's databases): setup +7.1 ps at SS,
@@ -123,17 +125,17 @@ another top (R121, globally routed, not yet routed in detail).
 | channels | at most 10 um | 5.184 um between rows, 9.87 um above the strip | R42 |
 | top utilization (die less rows) | 50% | 32.3% routed (misses, DR-6); 31.4% on R106 | R119 (own script), cb72546; R107 |
 | setup, policer placed (SS) | WNS no worse than -40 ps | +0.1 ps | R61, f9036c8 |
-| global route, policer | no overflow, timing nearly met | overflow 0; R111 (R106's placement, corrected views, long clock nets): -11.8 ps, hold +7.7 ps; R115 (eb6f76d's flow from synthesis): -16.8 ps, hold +7.0 ps | R111, 5c9ce84; R115, eb6f76d |
-| detailed route, policer | no violations | 0 violations after eight iterations (2 h 49 min, 10 threads), the nine long clock nets still on M6/M7 (at most 5.5 um of each on M2 to M5) | R115, eb6f76d |
-| policer sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 28 passed, only the die area goal open (R119 on R118; R117 on R115 the same, its flat clock check missed). Earlier: R111 SIGNOFF FAIL on setup and port skew (R116), R106 SIGNOFF OPEN against the earlier row views (R109) | R119 on R118, cb72546; R117 on R115, eb6f76d |
-| setup / hold, policer (sign-off) | met | +7.5 ps at SS (`u_desc_in.key_s1[18]` to `u_exact_table.meta_forward_s2`) / +6.3 ps at FF (shift) | R119, cb72546 |
+| global route, policer | no overflow, timing nearly met | overflow 0; R121 (main's build): -22.5 ps, hold -1.6 ps; R115: -16.8 ps, hold +7.0 ps | R121, 8ed8c19; R115, eb6f76d |
+| detailed route, policer | no violations | R121: 0 violations after nine passes (3 h 29 min at 10 threads, beside other runs); R115: 0 after eight (2 h 49 min), the nine long clock nets still on M6/M7 (at most 5.5 um of each on M2 to M5) | R121, 8ed8c19; R115, eb6f76d |
+| policer sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 29 passed, only the die area goal open (R124 on R121, main's build). R119 on R118: the same verdict, 28 passed; R117 on R115 the same, its flat clock check missed. Earlier: R111 SIGNOFF FAIL on setup and port skew (R116), R106 SIGNOFF OPEN against the earlier row views (R109) | R124 on R121, 33642d4; R119 on R118, cb72546; R117 on R115, eb6f76d |
+| setup / hold, policer (sign-off) | met | R124: +4.1 ps at SS (row 0's byte level to `gather_byte_level_s12[6]`) / +4.6 ps at FF (shift). R119: +7.5 ps / +6.3 ps | R124, 33642d4; R119, cb72546 |
 | slew, policer | 320 ps | no pin over (worst 304.7 ps at SS) | R119 |
-| port skew, policer | 40 ps (clk), 80 ps (axi_clk); the specification's 30 ps | 17.8 ps (clk, SS, `verd_exact_reg`), 4.3 ps (axi_clk) | R119, cb72546 |
-| IR drop, policer | 2.4% | 2.11% VDD, 2.05% VSS at 310.8 mW | R119 |
+| port skew, policer | 40 ps (clk), 80 ps (axi_clk); the specification's 30 ps | R124: 22.4 ps (clk, SS). R119: 17.8 ps (clk, `verd_exact_reg`), 4.3 ps (axi_clk) | R124, 33642d4; R119, cb72546 |
+| IR drop, policer | 2.4% | 2.11% at 310.8 mW (R124); R119 2.11% VDD, 2.05% VSS | R124, R119 |
 | power, policer | at the workload | 310.8 mW with each row at its own run's 58.27 mW, 277.9 mW of it in the macros and rows | R119 |
-| flat timing across the levels (own) | met | setup +7.1 ps at SS, hold +4.9 ps at FF (shift), +7.5 ps (func); func and shift at SS, TT and FF all met | R119 (own script), cb72546 |
-| clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | clk 589.4 ps, 57.6 ps across, 36.6 ps at the top (SS; 397.9, 40.2 and 29.7 ps at FF), each row 33.0 ps; axi_clk 561.4 ps against 714, 8.4 ps; all met. R117 (both gather gates skewed): 596.0 ps and 52.5 ps, missed | R119 (own script), cb72546; R117 |
-| hold and slew after the repair stage | met | R118: one round, every mode and corner met in the flow's views (setup +7.5 ps at SS, hold +8.5 ps at FF), no slew or capacitance miss | R118, cb72546 |
+| flat timing across the levels (own) | met | R124: setup +4.3 ps at SS, hold +4.1 ps at FF (func), met in every mode and corner run (FLAT_SHIFT). R119: setup +7.1 ps, hold +4.9 ps, all met | R124 (own script), 33642d4; R119, cb72546 |
+| clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | R124: clk 597.2 ps at SS (**misses** by 2.2 ps, at row 1's flops), 56.9 ps across, 49.8 ps at the top (403.0, 37.3 and 30.9 ps at FF); axi_clk 568.5 ps, 8.2 ps. R119: clk 589.4 ps, 57.6 ps across, 36.6 ps at the top (SS; 397.9, 40.2 and 29.7 ps at FF), each row 33.0 ps; axi_clk 561.4 ps against 714, 8.4 ps; all met. R117 (both gather gates skewed): 596.0 ps and 52.5 ps, missed | R124 (own script), 33642d4; R119, cb72546; R117 |
+| hold and slew after the repair stage | met | R121: the first try met every view but func SS setup (-1.6 ps at `gather_byte_level_s12[6]`, no SLVT twin left) and stopped; with the RVT useful skew buffer, one round met every mode and corner (setup +4.1 ps at SS, hold +5.4 ps at FF). R118: one round, every mode and corner met in the flow's views (setup +7.5 ps at SS, hold +8.5 ps at FF), no slew or capacitance miss | R121, 33642d4; R118, cb72546 |
 | scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,180 flops; scan shift on R118's netlists passes, 35 chains with all 12,588 flops (HI3); revision a 12,594 flops (HE25), revision b 12,605 (HE31) | R32, HI3, HE25, HE31 |
 | cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,156 at the top synthesized (27,171 with the row bus's registers kept, SY4, 7,180 flops), 39,871 at the top routed (R119), 72 SRAMs | R78, R80, SY4 |
 | ECO revisions, RTL | bench, coverage, mutants pass | base plus (a): policer 99.9% / 99.5%, 29 of 30 (R69); row 100% / 100%, 29 of 30 (R79); base plus both: policer 29 of 30 (R74) | R69, R74, R79 |
@@ -158,8 +160,9 @@ The records of this round are `runs/r117_top_kept_registers.rst` and
 `runs/r50_top_reshaped.rst`, `runs/r51_top_setup.rst` and
 `runs/r55_eco_a_trial.rst`.
 
-- The top's base is R118 (`SIGNOFF OPEN`, only the die area goal open,
-  R119). R120's hand-off views were read against it (HI1 to HI3,
+- The hand-off views were written and read on R118 (`SIGNOFF OPEN`,
+  only the die area goal open, R119), not yet on R121. R120's views were
+  read against it (HI1 to HI3,
   `runs/r120_handoff_views.rst`), which found three faults: the top's
   LEF covered its pins, its Liberty had no arc on the AXI4-Lite ports,
   and its clock tree arcs left out the rows' own latency. The hand-off
@@ -168,22 +171,32 @@ The records of this round are `runs/r117_top_kept_registers.rst` and
   and the chip gives them two `clk` cycles (integration notes, Delivered
   views). The chip-level use of the views (a route against the LEF,
   timing with the Liberty) has not been tried.
-- R118 cannot be built again from main. `optimize_mirroring` on several
-  threads mirrors a different set of cells from run to run (the row's
-  tree stage on 4 threads gave R32's database in 2 of 8 runs, on one
-  thread in 4 of 4, DP1 to DP3), and R115 placed the top and built its
-  tree on 6 threads. The Makefile now runs the placement and tree stages
-  of both levels on one thread (8ed8c19), which gives R32's row again
-  (DP2, DP4) but another top (DP5, DP6). The other stages keep R115's
-  counts (the top 6 up to global route, 10 after; the row `THREADS`),
-  and whether they repeat was not run twice at the top. R121 builds that
-  top from R115's global placement: overflow 0, setup -22.5 ps and hold
-  -1.6 ps at global route; its detailed route was stopped before this
-  landing. So main's make gives a top that no sign-off has judged.
-- A clean `make -j2 signoff` (R122) ran twice and stopped: first on a
-  missing prerequisite (the top's floorplan reads the row's timing views,
-  21b7aad), then by hand once the row's tree stage differed from R32's.
-  Its time and verdict are not known; about 5.5 h is needed.
+- R118 cannot be built again from main. `optimize_mirroring` follows the
+  session's memory layout, on one thread too: with address
+  randomization on, and with it off through the environment's size (AP1
+  to AP5, EP1 to EP25). The launcher `flow/openroad.sh` fixes both
+  (a4bfac0), and its environment was chosen among fixed ones so that
+  the flow gives R32's row and R121's top: the host's locale for every
+  session and `TZ=UTC` added for the top's tree stage. That choice
+  holds for these databases; a change of an input of those stages may
+  need it again. The repair stage's step sessions start through the
+  kit's launcher, which adds the working folder to their environment;
+  mending that changes an input of both levels and waits for the row's
+  next rebuild.
+- R121's detailed route ran outside the launcher (8ed8c19's Makefile).
+  Whether the route through the launcher gives the same database shows
+  only when R123 reaches it.
+- A clean `make -j2 signoff` has not run to its end. R123 (eca5c5a, from
+  an empty folder) built the row, its GDS and views and the top through
+  global route in 1 h 37 min, equal to R32 and R121 (the row's SPEF and
+  GDS differ only in their dates), and was stopped by hand at the top's
+  detailed route. Its time and verdict are not known.
+- The own flat check misses `clk` insertion on R124 by 2.2 ps (597.2 ps
+  at SS against 595). The latest sinks are row 1's: the mean of its
+  flops is 580.3 ps against 556.4 ps in row 0, so the top's tree reaches
+  row 1's clock pin about 24 ps after row 0's. Not mended; the rows'
+  clock pads would need balancing in the tree stage. The top's own skew
+  is 49.8 ps against 50.
 - The useful skew on the gather gate of rows 0 and 1 stays (R64's
   reason, +9.9 ps with it on R118); the gate of rows 2 and 3 has none
   since cb72546. The one buffer is named with its reason in the level's
@@ -219,11 +232,13 @@ The records of this round are `runs/r117_top_kept_registers.rst` and
   open (HE26); (b) on it adds 122 cells (one a slew buffer) and moves
   none, routes to 0 violations, passes scan shift (HE31) and gives the
   same verdict (HE32). The ECO's layer setting (M2 to M5
-  for the nets it routes again) did not keep them off M6 and M7: 28 of
-  150 new nets in HE25 and 40 of 122 in HE31 have wires there, against
-  26 of 140 in HE21 without it; why was not looked into. The top's ECO
-  settings files had their comments changed after the runs (eda48f3),
-  so a make from main runs both top ECO stages again.
+  for the nets it routes again) did not keep them off M6 and M7 in those
+  runs (28 of 150 new nets in HE25, 40 of 122 in HE31). EL1 to EL5
+  (`runs/ecolayer.rst`) found the cause in the incremental global
+  route, whose grid reached M7 through the clock range, and f905d06
+  routes those nets again on a grid held to the range. No detailed
+  route has run with it yet (HE33 was running at this landing). The
+  ECO revisions have not yet run on R121.
 - Mutants: the base row's bank read gate enable stuck at 1 survives (power
   only; a bench monitor of the macros' clock pins caught it but reached
   inside the design under test and was taken out); the top's
