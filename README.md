@@ -16,11 +16,10 @@ SRAMs at the first synthesis.
 
 ![The routed top level: four sketch_row partitions along the north edge, the strip with the exact table's macros at the west end and the threshold macros at the east end](doc/images/policer_final.png)
 
-*The routed `policer` (571.104 x 142.83 um), run R118's final database
-(commit cb72546's flow: the top from its synthesis with the row bus's
-registers kept and the tree stage's balance, routed with 0 violations in
-R115, signed off as R119), drawn from its DEF with the four rows as
-their abstracts by `make doc/images/policer_final.png`. The placed row
+*The routed `policer` (571.104 x 142.83 um), run R121's final database
+(the top that main's make builds, routed with 0 violations and repaired
+at 33642d4, signed off as R124), drawn from its DEF with the four rows
+as their abstracts by `make doc/images/policer_final.png`. The placed row
 (138.24 x 97.2 um, run R32) is in `doc/images/sketch_row_place.png`, the
 top's placement (R50) in `doc/images/policer_place.png`.*
 
