@@ -117,7 +117,10 @@ about 24 ps after row 0's, so this comes from R121's tree stage, not
 from the useful skew buffer, whose registers are at the top. It is a
 listed miss of our own check; sign-off's clock items pass.
 
-PROJECT_CHECKS_REST
+The other checks give what R119's did: SLVT 6.6% of the top's 39,871
+cells (9.2% of the chip), the row views short by at most 0.0 ps at
+every corner, and the top's utilization 32.3% against 50% (the listed
+miss, DR-6).
 
 Not run or not known
 --------------------
