@@ -41,13 +41,16 @@ setup +4.1 ps, hold +4.6 ps, port skew 22.4 ps. The project's flat check
 on R124 misses `clk` insertion by 2.2 ps (597.2 ps against 595) and
 meets the rest. The ECO revisions are signed off on R118, the earlier
 base that main can no longer build: (a) gives the same verdict (HE26)
-and (b) too (HE32). ECO (a) on R121 (HE33) was still running at this
-landing.
+and (b) too (HE32). ECO (a) on R121 (HE33) adds 150 cells, routes to 0
+violations, reads setup +3.2 ps and hold +5.4 ps in its finish stage and
+passes scan shift, and its sign-off gives the base's verdict (HE34:
+`SIGNOFF OPEN`, 30 passed, only the die area goal open, 0 cells moved,
+setup +3.2 ps, hold +5.0 ps). Revision b has not run on R121.
 
 | revision | `sketch_row` | `policer` |
 |---|---|---|
 | base | **SIGNOFF PASS** (R76 on R32) | **SIGNOFF OPEN**, 29 passed, only the die area goal open (R124 on R121, main's build; R119 on R118: the same verdict, 28 passed) |
-| base with (a) | **SIGNOFF PASS**, 30 passed (R79 on R77; HE9, HE19) | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE26 on HE25, on R118; not yet run on R121) |
+| base with (a) | **SIGNOFF PASS**, 30 passed (R79 on R77; HE9, HE19) | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE26 on HE25, on R118); on R121 the same, 30 passed (HE34 on HE33) |
 | base with (a) and (b) | revision a's row | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE32 on HE31, on R118; not yet run on R121) |
 
 - `sketch_row`: **SIGNOFF PASS**, 27 passed and its figures recorded
@@ -235,9 +238,11 @@ The records of this round are `runs/r117_top_kept_registers.rst` and
   runs (28 of 150 new nets in HE25, 40 of 122 in HE31). EL1 to EL5
   (`runs/ecolayer.rst`) found the cause in the incremental global
   route, whose grid reached M7 through the clock range, and f905d06
-  routes those nets again on a grid held to the range. No detailed
-  route has run with it yet (HE33 was running at this landing). The
-  ECO revisions have not yet run on R121.
+  routes those nets again on a grid held to the range. In HE33 on R121
+  the second route took 88 nets down to M5, and after the detailed
+  route 27 of the 385 nets routed again keep 42.9 um on M6 or M7, the
+  detailed router's own detours. Revision b has not run on R121, and
+  our flat check has not run on HE34's folder.
 - Mutants: the base row's bank read gate enable stuck at 1 survives (power
   only; a bench monitor of the macros' clock pins caught it but reached
   inside the design under test and was taken out); the top's
