@@ -18,7 +18,7 @@ for path in sys.argv[2:]:
     text = open(path).read()
     read = set(re.findall(r"::env\(([A-Za-z_][A-Za-z0-9_]*)\)", text))
     read -= set(re.findall(r"set ::env\(([A-Za-z_][A-Za-z0-9_]*)\)", text))
-    if re.search(r"exec (env \S+ )?openroad\b|\bexec env\b", text):
+    if re.search(r"\bexec (openroad|env)\b", text):
         # A script that starts sessions of its own hands them names as
         # words (NAME value) or assignments (NAME=value)
         read -= set(re.findall(r"(?<![(A-Za-z0-9_])([A-Z][A-Z0-9_]*)(?:=| \$)", text))
