@@ -11,11 +11,12 @@ OPENROAD = $(STAGE_ENV) flow/openroad.sh -no_init -no_splash -exit -threads $(or
 # The top's stages run at fixed thread counts, those of the run that made
 # the signed-off base (R115: 6 threads up to global route, 10 from
 # detailed route on), whatever THREADS says; the row's run at THREADS.
-# The placement and tree stages of both levels run on one thread, since
-# optimize_mirroring on several threads also depends on the threads'
-# timing (the row's tree stage at 4 threads gave R32's database in 2 of 8
-# runs, runs R122 and DP1 to DP4). A stage's thread count is not a hash
-# input, nor is the launcher.
+# The placement and tree stages of both levels run on one thread, the
+# count of the probes that the launcher's environment was chosen on
+# (EP11 to EP25). Before the launcher, the row's tree stage at 4 threads
+# gave R32's database in 2 of 8 runs (R122, DP1 to DP4); whether several
+# threads repeat through the launcher was not run. A stage's thread count
+# is not a hash input, nor is the launcher.
 TOP_PLACE_THREADS := 6
 TOP_ROUTE_THREADS := 10
 MIRROR_THREADS := 1

@@ -7,8 +7,9 @@
 # with randomization off and the same environment in any checkout and
 # shell: a fixed PATH and locale, the variables that the flow's scripts
 # read, which must all be listed here, and a time zone where the
-# Makefile gives one (SESSION_TZ). Any fixed environment repeats. This
-# one gives R32's row and R121's top (EP11 to EP25).
+# Makefile gives one (SESSION_TZ). A fixed environment repeated under
+# make, nice and by hand, and in a longer path (EP7 to EP10). This one
+# gives R32's row and R121's top (EP11 to EP25).
 vars=(PATH=/opt/sys:/usr/local/bin:/usr/bin:/bin FLOW_HOME="$FLOW_HOME" TMPDIR=/tmp LANG=C.UTF-8)
 for name in LEVEL CORNER VIEW MODE OUT TAG START LOGIC NETLIST NETLISTS SETTINGS ROW_VIEWS DB REGISTER \
     PLAN_ONLY FINAL DELIVERED BLOCK_VIEWS BLOCK_FILES RTL_FILES EDIT REPORTS ROLE ROW_OUT TOP_OUT SDC SETUP; do
