@@ -142,7 +142,7 @@ setup +3.2 ps, hold +5.0 ps). Revision b has not run on R121.
 | cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,156 at the top synthesized (27,171 with the row bus's registers kept, SY4, 7,180 flops), 39,871 at the top routed (R119), 72 SRAMs | R78, R80, SY4 |
 | ECO revisions, RTL | bench, coverage, mutants pass | base plus (a): policer 99.9% / 99.5%, 29 of 30 (R69); row 100% / 100%, 29 of 30 (R79); base plus both: policer 29 of 30 (R74) | R69, R74, R79 |
 | ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 30 passed; 117 added, 0 moved (R79; HE9 again with the present ECO stage, scan shift passes) | R79 on R77; HE9 |
-| ECO (a), policer | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF OPEN**, 29 passed, only the base's die area goal open; 150 added, 0 moved, setup +4.6 ps at SS, hold +7.2 ps, port skew 17.8 ps; own flat check met (`clk` 590.9 ps, 36.6 ps at the top) | HE25 (ECO stage of a89e4ed), HE26 (30e29fc) on R118 |
+| ECO (a), policer | SIGNOFF PASS, at most 150 cells, 1% moved | On R121: **SIGNOFF OPEN**, 30 passed, only the die area goal open; 150 added, 0 moved, setup +3.2 ps, hold +5.0 ps, port skew 22.5 ps; own flat check not run. On R118: **SIGNOFF OPEN**, 29 passed, only the base's die area goal open; 150 added, 0 moved, setup +4.6 ps at SS, hold +7.2 ps, port skew 17.8 ps; own flat check met (`clk` 590.9 ps, 36.6 ps at the top) | HE33, HE34 (33642d4) on R121; HE25 (ECO stage of a89e4ed), HE26 (30e29fc) on R118 |
 | ECO (b), policer | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF OPEN**, 29 passed, only the base's die area goal open; 122 added, 0 moved, setup +4.7 ps at SS, hold +4.1 ps, port skew 18.1 ps, IR 2.11% at 311.0 mW; own flat check met (`clk` 590.9 ps, 36.6 ps at the top). HE28 and HE30 failed (electrical, then structure) before the stage's slew buffer was mended | HE31 (ECO stage of 64e9bc5), HE32 on HE25 |
 
 ## Open items
