@@ -131,3 +131,13 @@ Not run or not known
 * The useful skew buffer's effect on the flat clock check (insertion
   and the top's skew at the gather registers) is in the project's
   checks on R124's folder, below.
+
+R125: hand-off views of R121
+----------------------------
+
+``make THREADS=1 handoff`` ran in R121's build from 07:21 to 07:49 UTC
+on 2026-12-27, at 2d8c419 (its flow files equal to 7cdcd89's), and
+wrote the 13 views of each level under ``build/handoff``. The top's GDS
+is R124's judged file (sha256 443f9d95) and the row's is R32's (d5b25307).
+Each level's ``SHA256SUMS`` checks (13 of 13). The integration notes
+read these views; what they read is said there.
