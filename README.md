@@ -25,89 +25,46 @@ top's placement (R50) in `doc/images/policer_place.png`.*
 
 ## Status
 
-The design is **not signed off**: the top's die area goal is open. The
-row, `sketch_row`, is signed off (R76 on R32). Main's make now builds
-R32's row and R121's top again: every OpenROAD session starts through
-`flow/openroad.sh` with address randomization off and a fixed
-environment, since `optimize_mirroring` followed the session's memory
-layout (AP and EP probes, `runs/r122_clean_make_and_threads.rst`). R123,
-a clean `make -j2 signoff` from an empty folder at eca5c5a, gave R32's
-row through its GDS and timing views and R121's top through global route
-in 1 h 37 min, and was stopped by hand when the top's detailed route
-began, since that route (about 3 h) could not end before this landing.
-R121, routed and repaired (`runs/r121_main_base.rst`), gives
-`SIGNOFF OPEN` with only the die area goal open (R124, commit 33642d4):
-setup +4.1 ps, hold +4.6 ps, port skew 22.4 ps. The project's flat check
-on R124 misses `clk` insertion by 2.2 ps (597.2 ps against 595) and
-meets the rest. The ECO revisions are signed off on R118, the earlier
-base that main can no longer build: (a) gives the same verdict (HE26)
-and (b) too (HE32). ECO (a) on R121 (HE33) adds 150 cells, routes to 0
-violations, reads setup +3.2 ps and hold +5.4 ps in its finish stage and
-passes scan shift, and its sign-off gives the base's verdict (HE34:
-`SIGNOFF OPEN`, 30 passed, only the die area goal open, 0 cells moved,
-setup +3.2 ps, hold +5.0 ps). Revision b has not run on R121.
+The design is **not signed off**: the top's die area goal is open
+(81,571 um2 against 72,200) in all three revisions, and every other
+sign-off item passes at both levels. Our own flat check misses the
+specification's `clk` insertion limit by 2.2 ps in all three revisions.
+Release 1.0 is not yet marked (section Release 1.0).
 
 | revision | `sketch_row` | `policer` |
 |---|---|---|
-| base | **SIGNOFF PASS** (R76 on R32) | **SIGNOFF OPEN**, 29 passed, only the die area goal open (R124 on R121, main's build; R119 on R118: the same verdict, 28 passed) |
-| base with (a) | **SIGNOFF PASS**, 30 passed (R79 on R77; HE9, HE19) | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE26 on HE25, on R118); on R121 the same, 30 passed (HE34 on HE33) |
-| base with (a) and (b) | revision a's row | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE32 on HE31, on R118; not yet run on R121) |
+| base | **SIGNOFF PASS**, 27 passed (R76 on R32) | **SIGNOFF OPEN**, 29 passed, only the die area goal open (R124 on R121) |
+| base with (a) | **SIGNOFF PASS**, 30 passed (R79 on R77; HE9, HE19) | **SIGNOFF OPEN**, 30 passed, only the die area goal open (HE34 on HE33) |
+| base with (a) and (b) | revision a's row | **SIGNOFF OPEN**, 30 passed, only the die area goal open (HE36 on HE35) |
 
-- `sketch_row`: **SIGNOFF PASS**, 27 passed and its figures recorded
-  (run R76, commit 310f430, on R32's databases): setup +7.1 ps at SS,
-  hold +8.6 ps at FF, IR 0.595% against 0.6%, 58.27 mW.
-- `sketch_row` with ECO (a): **SIGNOFF PASS**, 30 passed (run R79 on
-  R77, main's build at e0cff4c): 117 cells added, 66 swept, none moved,
-  equivalence proved, setup +5.2 ps, hold +6.6 ps.
-- `policer`: R115 is eb6f76d's top from its synthesis (7,180 flops,
-  every row pin on its own row's register, HC17's tree): detailed route
-  0 violations in 2 h 49 min, 473 flavour swaps, and one round of the
-  repair stage met every mode and corner in the flow's views. Its
-  sign-off R117 gives `SIGNOFF OPEN` with only the die area goal open
-  (setup +7.5 ps, hold +6.5 ps, port skew 17.9 ps, IR 2.11% / 2.05% at
-  310.8 mW), but the flat clock check missed insertion by 1.0 ps and the
-  top's skew by 2.5 ps at the 40 registers of the second gather gate,
-  which carried a useful skew buffer that its paths no longer need
-  (35.4 ps of setup with it). R118 runs the repair stage again with the
-  buffer on the first gate alone (cb72546), and R119 signs it off:
-  `SIGNOFF OPEN`, 28 passed, only the die area goal open, setup +7.5 ps
-  at SS, hold +6.3 ps at FF, port skew 17.8 ps (the specification's
-  30 ps met), IR 2.11% on VDD and 2.05% on VSS at 310.8 mW, and every
-  item of the flat check met.
-- Earlier top: R106 is R97's route (R89's global route on the grid of the
-  IR estimate, 0 violations) through the flavour swaps and the repair
-  stage of 8046a9c, which now takes a spare hold cell off the paths
-  within 20 ps of setup and buffers long nets that a row drives
-  (`runs/r102_top_spare_hold_cells.rst`): 43 hold cells out, 149 hold
-  buffers and 99 buffers on long nets in, every mode and corner met in
-  the flow's views after two rounds (setup +7.3 ps at SS, hold +3.6 ps at
-  FF). Its sign-off R107 passed every item but the die area goal and two
-  pending rows with nothing under them (setup +7.3 ps, hold +9.0 ps, IR
-  2.11% / 2.06% at 306.0 mW, DRC, LVS, equivalence, bench, coverage,
-  mutants, gate simulation, levels); R109 is the same with those rows
-  taken out.
-- R102 and R103 were the same stage with a 10 ps setup target: sign-off
-  read three descriptor registers 13 ps below the flow's views and
-  missed by 1.3 ps, and the row's GDS, streamed again for a fresh
-  checkout's dates, was not the one the row's run had judged. The final
-  GDS is now made on content (429988d).
-- Flat timing on R107 (own check, the earlier top): setup -75.6 ps at SS at row 3's
-  `u_gate_s1` enable through `op_sweep`, -1.1 ps at
-  `u_desc_in.class_s1[3]`; hold met; `clk` insertion 622.5 ps, skew at
-  the top 69.2 ps (59.8 at FF), 90.2 ps across the levels; `axi_clk`
-  579.7 ps and 6.2 ps.
-- Row views (HM1 to HM4, `runs/row_view_checks.rst`):
-  `write_timing_model` set the derates aside and timed each port at a
-  step, so every input's setup and hold and every output's early arc fell
-  short of the row (`op_sweep` 164.5 ps of setup where the row needs
-  197.5 ps). The abstract stage now writes tables over the pin slews from
-  the row timed with its derates, and `make row-views` checks every port
-  of the views against the row. R108 times R106's top with these views.
-- Clock tree (HC6 to HC12, `runs/top_clock_upper_layers.rst`): the nine
-  long nets of the structure now route alone on M6 and M7; at global
-  route on R97's tree, `clk` insertion 519.3 ps against 595.7 and setup
-  -6.4 ps against -61.2. Routed in detail in R111 and R115, where they
-  stay on M6 and M7.
+- Base: main's make builds R32's row and R121's top. Every OpenROAD
+  session starts through `flow/openroad.sh` with address randomization
+  off and a fixed environment, since `optimize_mirroring` followed the
+  session's memory layout (AP and EP probes,
+  `runs/r122_clean_make_and_threads.rst`). R121 is routed with 0
+  violations, swapped and repaired in one round at 33642d4
+  (`runs/r121_main_base.rst`). Its sign-off R124 reads setup +4.1 ps at
+  SS, hold +4.6 ps at FF, port skew 22.4 ps, IR 2.11% at 310.8 mW.
+- ECO revisions on R121 (`runs/eco_top_revisions.rst`, "HE33 onward"):
+  (a) adds 150 cells at the top (the limit) and moves none (HE33), (b)
+  adds 122 and moves none (HE35). Both route to 0 violations and pass
+  scan shift, and their sign-offs give the base's verdict (HE34, HE36).
+  The same revisions on R118, the earlier base, gave the same verdicts
+  (HE26, HE32).
+- Own flat check (`make project-checks`): setup and hold are met in
+  both modes at SS, TT and FF on R124, HE34 and HE36. `clk` insertion
+  is 597.2 ps at SS on R124 (597.1 on HE34 and HE36) against 595,
+  since the top's tree reaches row 1's clock pin about 24 ps after row
+  0's. The rest of the clock items pass.
+- Hand-off views: R125 (`make handoff` on R121), HO6 and HO7
+  (`REVISION=eco_a`, `eco_b`), each top GDS the file its sign-off
+  judged. The integration notes are in `doc/integration.rst`.
+- R123, a clean `make -j2 signoff` from an empty folder: its first part
+  (eca5c5a) gave R32's row through its GDS and views and R121's top
+  through global route in 1 h 37 min; its second part, resumed at
+  7cdcd89 with the top's detailed route, is running.
+- The earlier bases (R106, R111, R115/R118) and their runs are in
+  `runs/index.rst`; R118 cannot be built again from main (mirroring).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -131,25 +88,27 @@ setup +3.2 ps, hold +5.0 ps). Revision b has not run on R121.
 | detailed route, policer | no violations | R121: 0 violations after nine passes (3 h 29 min at 10 threads, beside other runs); R115: 0 after eight (2 h 49 min), the nine long clock nets still on M6/M7 (at most 5.5 um of each on M2 to M5) | R121, 8ed8c19; R115, eb6f76d |
 | policer sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 29 passed, only the die area goal open (R124 on R121, main's build). R119 on R118: the same verdict, 28 passed; R117 on R115 the same, its flat clock check missed. Earlier: R111 SIGNOFF FAIL on setup and port skew (R116), R106 SIGNOFF OPEN against the earlier row views (R109) | R124 on R121, 33642d4; R119 on R118, cb72546; R117 on R115, eb6f76d |
 | setup / hold, policer (sign-off) | met | R124: +4.1 ps at SS (row 0's byte level to `gather_byte_level_s12[6]`) / +4.6 ps at FF (shift). R119: +7.5 ps / +6.3 ps | R124, 33642d4; R119, cb72546 |
-| slew, policer | 320 ps | no pin over (worst 304.7 ps at SS) | R119 |
+| slew, policer | 320 ps | no pin over (worst 299.5 ps at SS, `op_key[397]/D`) | R124, 33642d4 |
 | port skew, policer | 40 ps (clk), 80 ps (axi_clk); the specification's 30 ps | R124: 22.4 ps (clk, SS). R119: 17.8 ps (clk, `verd_exact_reg`), 4.3 ps (axi_clk) | R124, 33642d4; R119, cb72546 |
 | IR drop, policer | 2.4% | 2.11% at 310.8 mW (R124); R119 2.11% VDD, 2.05% VSS | R124, R119 |
-| power, policer | at the workload | 310.8 mW with each row at its own run's 58.27 mW, 277.9 mW of it in the macros and rows | R119 |
-| flat timing across the levels (own) | met | R124: setup +4.3 ps at SS, hold +4.1 ps at FF (func), met in every mode and corner run (FLAT_SHIFT). R119: setup +7.1 ps, hold +4.9 ps, all met | R124 (own script), 33642d4; R119, cb72546 |
-| clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | R124: clk 597.2 ps at SS (**misses** by 2.2 ps, at row 1's flops), 56.9 ps across, 49.8 ps at the top (403.0, 37.3 and 30.9 ps at FF); axi_clk 568.5 ps, 8.2 ps. R119: clk 589.4 ps, 57.6 ps across, 36.6 ps at the top (SS; 397.9, 40.2 and 29.7 ps at FF), each row 33.0 ps; axi_clk 561.4 ps against 714, 8.4 ps; all met. R117 (both gather gates skewed): 596.0 ps and 52.5 ps, missed | R124 (own script), 33642d4; R119, cb72546; R117 |
+| power, policer | at the workload | 310.8 mW with each row at its own run's 58.27 mW, 277.9 mW of it in the macros and rows; revision a 310.9 mW, revision b 311.0 mW | R124; HE34, HE36 |
+| flat timing across the levels (own) | met | R124: setup +4.3 ps at SS, hold +4.1 ps at FF (func) and +2.6 ps (shift), met in every mode and corner. HE34: +3.2 ps, +2.7 ps; HE36: +3.2 ps, +2.5 ps | R124, HE34, HE36 (own script, 7cdcd89) |
+| clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | R124: clk 597.2 ps at SS (**misses** by 2.2 ps, at row 1's flops), 56.9 ps across, 49.8 ps at the top (403.0, 37.3 and 30.9 ps at FF); axi_clk 568.5 ps, 8.2 ps. HE34 and HE36: clk 597.1 ps (**misses**), 56.8 ps, 49.9 and 49.8 ps; axi_clk 568.6 and 569.3 ps. R119 on R118 met every item (589.4 ps) | R124, HE34, HE36 (own script); R119 |
 | hold and slew after the repair stage | met | R121: the first try met every view but func SS setup (-1.6 ps at `gather_byte_level_s12[6]`, no SLVT twin left) and stopped; with the RVT useful skew buffer, one round met every mode and corner (setup +4.1 ps at SS, hold +5.4 ps at FF). R118: one round, every mode and corner met in the flow's views (setup +7.5 ps at SS, hold +8.5 ps at FF), no slew or capacitance miss | R121, 33642d4; R118, cb72546 |
-| scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,180 flops; scan shift on R118's netlists passes, 35 chains with all 12,588 flops (HI3); revision a 12,594 flops (HE25), revision b 12,605 (HE31) | R32, HI3, HE25, HE31 |
+| scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,180 flops; scan shift passes on the final netlists: 35 chains with all 12,588 flops (HI3 on R118), revision a 12,594 flops (HE33), revision b 12,605 (HE35) | R32, HI3, HE33, HE35 |
 | cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,156 at the top synthesized (27,171 with the row bus's registers kept, SY4, 7,180 flops), 39,871 at the top routed (R119), 72 SRAMs | R78, R80, SY4 |
 | ECO revisions, RTL | bench, coverage, mutants pass | base plus (a): policer 99.9% / 99.5%, 29 of 30 (R69); row 100% / 100%, 29 of 30 (R79); base plus both: policer 29 of 30 (R74) | R69, R74, R79 |
 | ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 30 passed; 117 added, 0 moved (R79; HE9 again with the present ECO stage, scan shift passes) | R79 on R77; HE9 |
-| ECO (a), policer | SIGNOFF PASS, at most 150 cells, 1% moved | On R121: **SIGNOFF OPEN**, 30 passed, only the die area goal open; 150 added, 0 moved, setup +3.2 ps, hold +5.0 ps, port skew 22.5 ps; own flat check not run. On R118: **SIGNOFF OPEN**, 29 passed, only the base's die area goal open; 150 added, 0 moved, setup +4.6 ps at SS, hold +7.2 ps, port skew 17.8 ps; own flat check met (`clk` 590.9 ps, 36.6 ps at the top) | HE33, HE34 (33642d4) on R121; HE25 (ECO stage of a89e4ed), HE26 (30e29fc) on R118 |
-| ECO (b), policer | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF OPEN**, 29 passed, only the base's die area goal open; 122 added, 0 moved, setup +4.7 ps at SS, hold +4.1 ps, port skew 18.1 ps, IR 2.11% at 311.0 mW; own flat check met (`clk` 590.9 ps, 36.6 ps at the top). HE28 and HE30 failed (electrical, then structure) before the stage's slew buffer was mended | HE31 (ECO stage of 64e9bc5), HE32 on HE25 |
+| ECO (a), policer | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF OPEN**, 30 passed, only the base's die area goal open; 150 added, 0 moved, setup +3.2 ps at SS, hold +5.0 ps, port skew 22.5 ps; own flat check: the base's one miss (clk 597.1 ps). On R118 the same verdict (HE26) | HE33, HE34 on R121 (33642d4); HE25, HE26 on R118 |
+| ECO (b), policer | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF OPEN**, 30 passed, only the base's die area goal open; 122 added (2 delay cells, 1 slew buffer), 0 moved, setup +3.2 ps at SS, hold +2.5 ps at FF, port skew 22.7 ps, IR 2.11% at 311.0 mW; own flat check: the base's one miss (clk 597.1 ps). On R118 the same verdict (HE32), after HE28 and HE30 failed (electrical, then structure) | HE35, HE36 on HE33 (33642d4); HE31, HE32 on R118 |
 
 ## Open items
 
 Each sign-off miss is in `signoff/pending` with its figure and cause.
-The records of this round are `runs/r117_top_kept_registers.rst` and
+The records of this round are `runs/r121_main_base.rst`,
+`runs/r122_clean_make_and_threads.rst`, `runs/ecolayer.rst` and
 `runs/eco_top_revisions.rst`; of the rounds before,
+`runs/r117_top_kept_registers.rst`,
 `runs/r111_top_corrected_views.rst`, `runs/top_clock_spread.rst`,
 `runs/row_bus_registers.rst`,
 `runs/r102_top_spare_hold_cells.rst`, `runs/row_view_checks.rst`,
@@ -162,17 +121,17 @@ The records of this round are `runs/r117_top_kept_registers.rst` and
 `runs/r50_top_reshaped.rst`, `runs/r51_top_setup.rst` and
 `runs/r55_eco_a_trial.rst`.
 
-- The hand-off views were written and read on R118 (`SIGNOFF OPEN`,
-  only the die area goal open, R119), not yet on R121. R120's views were
-  read against it (HI1 to HI3,
-  `runs/r120_handoff_views.rst`), which found three faults: the top's
-  LEF covered its pins, its Liberty had no arc on the AXI4-Lite ports,
-  and its clock tree arcs left out the rows' own latency. The hand-off
-  stage mends all three (HO1 to HO3). A Liberty model cannot hold the
-  divided `axi_clk`, so the top's AXI4-Lite arcs stand against `clk`
-  and the chip gives them two `clk` cycles (integration notes, Delivered
-  views). The chip-level use of the views (a route against the LEF,
-  timing with the Liberty) has not been tried.
+- The hand-off views of R121 and its revisions were written (R125,
+  HO6, HO7) and compared with the judged GDS and their checksums. The
+  full reading of the views (HI1 to HI3, HO1 to HO3,
+  `runs/r120_handoff_views.rst`) was done on R118's. It found three
+  faults, which the hand-off stage mends: the top's LEF covered its
+  pins, its Liberty had no arc on the AXI4-Lite ports, and its clock
+  tree arcs left out the rows' own latency. A Liberty model cannot hold
+  the divided `axi_clk`, so the top's AXI4-Lite arcs stand against
+  `clk` and the chip gives them two `clk` cycles (integration notes,
+  Delivered views). The chip-level use of the views (a route against
+  the LEF, timing with the Liberty) has not been tried.
 - R118 cannot be built again from main. `optimize_mirroring` follows the
   session's memory layout, on one thread too: with address
   randomization on, and with it off through the environment's size (AP1
@@ -187,14 +146,14 @@ The records of this round are `runs/r117_top_kept_registers.rst` and
   next rebuild.
 - R121's detailed route ran outside the launcher (8ed8c19's Makefile).
   Whether the route through the launcher gives the same database shows
-  only when R123 reaches it.
-- A clean `make -j2 signoff` has not run to its end. R123 (eca5c5a, from
-  an empty folder) built the row, its GDS and views and the top through
-  global route in 1 h 37 min, equal to R32 and R121 (the row's SPEF and
-  GDS differ only in their dates), and was stopped by hand at the top's
-  detailed route. Its time and verdict are not known.
+  when R123's second part reaches it.
+- The clean `make -j2 signoff` (R123) ran in two parts: from an empty
+  folder at eca5c5a to the top's global route (1 h 37 min), stopped by
+  hand at the top's detailed route, then resumed at 7cdcd89, whose flow
+  files differ from eca5c5a's only in the top's repair settings
+  (33642d4) and in comments. Its end is not yet known.
 - The own flat check misses `clk` insertion on R124 by 2.2 ps (597.2 ps
-  at SS against 595). The latest sinks are row 1's: the mean of its
+  at SS against 595), and on HE34 and HE36 by 2.1 ps, the tree they keep. The latest sinks are row 1's: the mean of its
   flops is 580.3 ps against 556.4 ps in row 0, so the top's tree reaches
   row 1's clock pin about 24 ps after row 0's. Not mended; the rows'
   clock pads would need balancing in the tree stage. The top's own skew
@@ -209,8 +168,8 @@ The records of this round are `runs/r117_top_kept_registers.rst` and
   repair after routing mends it; the estimate is unchanged.
 - The repair stage's comment on the gap between the flow's views and
   sign-off at the descriptor's inputs says up to 10 ps; R103 read about
-  13 ps. Left as it is, since the stage's text is an input of R118's
-  database.
+  13 ps. Left as it is, since the stage's text is a hash input of both
+  levels' repair stages (R32's row and R121's top).
 - The repair after routing sets the non-default rule of the clock nets
   aside while it routes, so the clock nets it routes again (the two
   useful-skew nets among them) have no double spacing; not measured.
@@ -241,8 +200,10 @@ The records of this round are `runs/r117_top_kept_registers.rst` and
   routes those nets again on a grid held to the range. In HE33 on R121
   the second route took 88 nets down to M5, and after the detailed
   route 27 of the 385 nets routed again keep 42.9 um on M6 or M7, the
-  detailed router's own detours. Revision b has not run on R121, and
-  our flat check has not run on HE34's folder.
+  detailed router's own detours; in HE35, 47 nets went down and 62 of
+  365 keep 150.5 um. HE35 warned of 12 pins of the patch between 75%
+  and 80% of the slew limit with no new driver to upsize (worst 245.7
+  ps against 320); sign-off's slew items pass.
 - Mutants: the base row's bank read gate enable stuck at 1 survives (power
   only; a bench monitor of the macros' clock pins caught it but reached
   inside the design under test and was taken out); the top's
@@ -344,15 +305,14 @@ target builds no database and stops on the first missing input, so run
 `REVISION=eco_a` or `REVISION=eco_b` reads `build/REVISION/LEVEL/` and
 writes `build/handoff/REVISION/LEVEL/`. `make handoff-sketch_row` and
 `make handoff-policer` write one level. Revision b's row is revision
-a's. On R118's top and R32's row, HO1 (`make THREADS=3 handoff` at
-56b05d3) wrote every view of both levels in 19 min 28 s, from the files
-that R119 judged (same sha256); HO2 and HO3 read its LEF and Liberty
-views against the GDS and against flat timing sessions
-(`runs/r120_handoff_views.rst`). HO4 (`REVISION=eco_a`, at 8ed8c19's
-hand-off stage) took 20 min and its GDS files are those HE26 and HE9
-judged; HO5 (`REVISION=eco_b`) took 29 min beside the sign-off of HE32
- and its top GDS is the one HE32 judged. The top is `SIGNOFF OPEN` with only the die area goal
-open in all three revisions (R119, HE26, HE32), not signed off.
+a's. On R121's top and R32's row, R125 (`make THREADS=1 handoff`) wrote
+every view of both levels in 28 min, and HO6 (`REVISION=eco_a`) and
+HO7 (`REVISION=eco_b`) took 26 and 27 min in HE33's build; each top
+GDS is the file that its sign-off judged (R124, HE34, HE36), and each
+level's `SHA256SUMS` checks. The views were read against the design in
+full on R118's (HO1 to HO3, `runs/r120_handoff_views.rst`). The top is
+`SIGNOFF OPEN` with only the die area goal open in all three revisions,
+not signed off.
 
 | folder | contents |
 |---|---|
