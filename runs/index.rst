@@ -1267,7 +1267,7 @@ standard-cell area without taps, in um2.
    * - EP1 to EP25
      - bf75a65 to a4bfac0
      - both levels, the mirroring stages under make, by hand, and through a launcher with a fixed environment
-     - the mirroring follows the session's environment as well: under make the row's tree stage mirrored 4,594 cells, by hand 4,595; a fixed environment repeats in any checkout; ``LANG=C.UTF-8``, with ``TZ=UTC`` for the top's tree stage, gives R32's row and R121's top up to global route (a4bfac0)
+     - the mirroring follows the session's environment as well: under make the row's tree stage mirrored 4,594 cells, by hand 4,595; one fixed environment repeated in any checkout (EP7 to EP10); ``LANG=C.UTF-8``, with ``TZ=UTC`` for the top's tree stage, gives R32's row and R121's top up to global route (a4bfac0)
      - n/r
      - n/r
      - n/r
@@ -1308,3 +1308,14 @@ standard-cell area without taps, in um2.
      - 0
      - n/r
      - R121 and R124: the top that main builds
+   * - R125
+     - 2d8c419
+     - both, ``make THREADS=1 handoff`` on R121 and R32 (28 min)
+     - 13 views a level; the top's GDS is R124's judged file, the row's R32's; ``SHA256SUMS`` checks
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - R121 and R124: the top that main builds (R125)

@@ -186,8 +186,9 @@ So each session now starts through ``flow/openroad.sh``
 (a4bfac0): randomization off, and an environment that is the
 same in any checkout and shell, a fixed PATH and locale and the
 variables that the flow's scripts read. The kit's launcher is passed
-by, since its shell adds the working folder to the environment. Any
-fixed environment repeats (EP7 to EP10), and we keep the one that gives
+by, since its shell adds the working folder to the environment. One
+fixed environment repeated across callers and paths (EP7 to EP10); we
+keep the one that gives
 the closed databases: the host's locale, ``LANG=C.UTF-8``, for every
 session, and ``TZ=UTC`` added for the top's tree stage alone
 (``SESSION_TZ`` in the Makefile). The launcher is not a hash input, and
