@@ -10,62 +10,69 @@ test, resets, the three revisions and the delivered views. Port and
 register behaviour is in the Interface document, and the structure and
 its derivations are in the Specification.
 
-The base is R118: the top of commit cb72546's flow, routed in R115 and
-repaired after routing in R118. Its figures come from these runs:
+The base is R121, the top that main's make builds: R32's row, and the
+top from R115's floorplan with its placement and clock tree stages
+through the flow's session launcher, routed again in R121 and repaired
+after routing at commit 33642d4. Its figures come from these runs:
 
-* R119, sign-off of R118's databases.
-* Our flat timing and clock checks on R119's folder, in ``func`` and
-  ``shift`` at SS, TT and FF (record R115 to R119, section R119).
-* R120, ``make THREADS=4 handoff`` on R118's top and R32's row.
-* HI1 to HI3, our reading of R120's views against R118 and R119, our own
-  timing sessions on R118 with those views, and the scan shift
-  simulation of R118's netlist (record HI1 to HI3 and HO1 to HO3).
-* HO1, ``make THREADS=3 handoff`` on the same databases with the
-  hand-off stage of commit 56b05d3, which writes the delivered LEF and
-  Liberty views, and HO2 and HO3, our reading of them against R118's GDS
-  and our own flat timing sessions (same record).
+* R124, sign-off of R121's databases.
+* The project's checks on R124's folder: flat timing and clock checks in
+  ``func`` and ``shift`` at SS, TT and FF (record R121 and R124).
+* R125, ``make THREADS=1 handoff`` on R121's top and R32's row.
+* HI4 to HI7, our readings on R121: its pins against these notes' table
+  and R118's DEF, the port slack of each interface group from R124's
+  timing facts, the scan shift simulation of R121's netlist, and R125's
+  views against R121 and R124 (record HI4 to HI7).
 
-The row is R32's, and its figures are those of its own sign-off R76.
-They still hold for R118, because R118 places that row unchanged: the
-row's GDS that R119 judged, its final database and its timing views are
-the files that R76 judged or that were made from them (same sha256, HI1),
-and R119's levels check reads R76's SIGNOFF PASS.
+The earlier base R118 (sign-off R119, views R120 and HO1) can no longer
+be built from main. Where a figure below is still R118's, it says so.
 
-**The top is not signed off.** R119 gives SIGNOFF OPEN, 28 passed, with
+The row is R32's, unchanged since its sign-off R76, and its figures are
+those of R76. They still hold for R121, because R121 places that row
+unchanged: the row's GDS that R124 judged is the one that R76 judged
+(sha256 d5b25307...), the row's final DEF, database and netlist in R121's
+build are the files of R118's build (same sha256, HI4), and R124's levels
+check reads R76's SIGNOFF PASS. Readings of the row alone that were made
+on R32's files for R118 (HI1, HO2) still hold for that reason.
+
+**The top is not signed off.** R124 gives SIGNOFF OPEN, 29 passed, with
 only the die area goal open (81,571 um² against 72,200 um², section Open
-items). The row is signed off (R76, SIGNOFF PASS, 27 passed).
+items). Our flat check on R124 also misses ``clk`` insertion by 2.2 ps at
+SS (section Clocks). The row is signed off (R76, SIGNOFF PASS, 27
+passed).
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - R118
+     - R121
      - run
    * - setup, hold
-     - +7.5 ps at SS (``u_desc_in.key_s1[18]`` to
-       ``u_exact_table.meta_forward_s2``), +6.3 ps at FF in ``shift``
-       (+9.0 ps in ``func``); flat +7.1 ps at SS, +4.9 ps at FF
-     - R119; own flat check
+     - +4.1 ps at SS (``u_row0/res_byte_level[1]`` to
+       ``gather_byte_level_s12[6]``), +4.6 ps at FF in ``shift``
+       (+4.8 ps in ``func``); flat +4.3 ps at SS, +2.6 ps at FF in
+       ``shift`` (+4.1 ps in ``func``)
+     - R124; flat check on R124
    * - ``clk`` insertion, skew
-     - 589.4 ps at SS (465.4 at TT, 397.9 at FF); 36.6 ps at the top,
-       57.6 ps across the levels
-     - own flat check
+     - 597.2 ps at SS (row 1, 2.2 ps over the 595 ps), 472.8 at TT,
+       403.0 at FF; 49.8 ps at the top, 56.9 ps across the levels
+     - flat check on R124
    * - ``axi_clk`` insertion, skew
-     - 561.4 ps at SS, 8.4 ps
-     - own flat check
+     - 568.5 ps at SS, 8.2 ps
+     - flat check on R124
    * - port registers from their mean
-     - 17.8 ps on ``clk`` at SS, 4.3 ps on ``axi_clk``
-     - R119
+     - 22.4 ps on ``clk`` at SS, 4.2 ps on ``axi_clk``
+     - R124
    * - power, IR drop
      - 310.8 mW at the workload, 2.11% on VDD and 2.05% on VSS
-     - R119
+     - R124
    * - cells
      - 39,871 placed at the top, 7,180 flops; 12,404 in each row, 1,352
        flops
-     - R119, R76
+     - R124, R76
    * - scan shift
      - 35 chains with 12,588 flops, passes
-     - HI3
+     - HI6
 
 The verdict comes 16 cycles after its descriptor (Interface, section
 Descriptor and verdict). The die is 571.104 x 142.83 um with 138.24 x
@@ -76,18 +83,20 @@ chains 24 to 34 being the top's.
 Outline and pins
 ----------------
 
-The block is 571.104 x 142.83 um (81,571 um², R119). Its four
+The block is 571.104 x 142.83 um (81,571 um², R124). Its four
 ``sketch_row`` partitions sit along the north and its own logic and
 macros in a strip along the south (Specification, section Floorplan).
 Signals use M1 to M7 at the top and M1 to M6 in the rows (sign-off finds
-no net above M7 and no wire on M8 or M9, R119). M8 and M9 carry only
+no net above M7 and no wire on M8 or M9, R124). M8 and M9 carry only
 power, so the chip routes nothing over the block.
 
 Every signal pin is 0.024 x 0.24 um on a 0.192 um pitch, at the die edge.
-The positions below are pin centres read from R118's final DEF (HI1).
-They are the positions that these notes gave for R64 and R106, and the
-delivered LEF has the same 335 signal pins with the same layers and
-shapes (section Delivered views).
+The positions below are pin centres read from R121's final DEF (HI4).
+Every one of the 337 pins, supplies included, has the same direction,
+layer, shapes and position as in R118's final DEF, and the die is the
+same, so these are the positions that these notes gave for R64, R106
+and R118. The delivered LEF has the same 335 signal pins with the same
+layers and shapes (HI7, section Delivered views).
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +104,7 @@ shapes (section Delivered views).
    * - ports
      - edge
      - layer
-     - position (um), R118
+     - position (um), R121
    * - ``clk``, ``rst_n``
      - south, at the west corner
      - M5
@@ -139,7 +148,8 @@ shapes (section Delivered views).
 
 Each row has its 301 signal pins on M5 along its own south edge (x 44.076
 to 87.276 in the row, each 0.024 x 0.72 um) and its supply pins as 18
-shapes of each net on M6, read from R32's final DEF (HI1). The chip
+shapes of each net on M6, read from R32's final DEF for R118 (HI1). R121
+places the same row (its final DEF has the same sha256, HI4). The chip
 reaches only the top's pins.
 
 Clocks
@@ -149,11 +159,13 @@ Clocks
 2.988 um), where the chip's spine ends. It is the core clock, 1.25 GHz in
 ``func`` and 100 MHz in ``shift``. The block builds its own trunk from
 the pin, on M6 in LVT clock buffers, to its centre and the rows
-(Specification, section Clock tree). In the flat setup report of our own
-check at SS (late arrivals, with derates) the root buffer's output comes
-at 36.2 ps, the two trunk buffers' at 102.0 and 204.5 ps and the branch
-buffer of rows 0 and 1 at 311.2 ps, where the specification's segment
-budget puts the trunk's end at 230 ps and the branch buffers at 315 ps.
+(Specification, section Clock tree). In the flat setup report of the
+project's check on R124 at SS (late arrivals, with derates) the root
+buffer's output comes at 36.1 ps, the two trunk buffers' at 101.5 and
+203.4 ps and the branch buffers at 320.3 ps (rows 0 and 1) and 318.8 ps
+(rows 2 and 3), where the specification's segment budget puts the
+trunk's end at 230 ps and the branch buffers at 315 ps. On R118 the
+branch of rows 0 and 1 came at 311.2 ps.
 ``axi_clk`` is ``clk`` passed by one clock gate in every other cycle, so
 it runs at 625 MHz and shares its rising edges with ``clk``. The block
 has no divider of its own.
@@ -165,7 +177,8 @@ across both levels (50 ps at the top and 50 ps in each row). Our flat
 check times both levels together, reads every sink midway between its
 early and late arrival (so the derates drop out) and gives the same clock
 figures in ``func`` and ``shift``. Sign-off reads the top alone, with the
-rows as their timing views.
+rows as their timing views. The figures below are R121's, from R124 and
+from the project's flat check on R124's folder.
 
 .. list-table::
    :header-rows: 1
@@ -178,134 +191,145 @@ rows as their timing views.
      - source
    * - ``clk`` insertion, latest sink of both levels
      - 595 ps
-     - 589.4 ps (row 1)
-     - 465.4 ps
-     - 397.9 ps
-     - own flat check
+     - 597.2 ps (row 1), **misses by 2.2 ps**
+     - 472.8 ps
+     - 403.0 ps
+     - flat check on R124
    * - ``clk`` earliest sink of both levels
      -
-     - 531.8 ps (row 0)
-     - 421.3 ps
-     - 357.7 ps
-     - own flat check
+     - 540.3 ps (row 0)
+     - 429.5 ps
+     - 365.7 ps
+     - flat check on R124
    * - ``clk`` mean arrival at the top's registers
      -
-     - 561.4 ps
-     - 447.0 ps
-     - 381.3 ps
-     - R119
+     - 566.0 ps
+     - 451.6 ps
+     - 385.9 ps
+     - R124
    * - ``clk`` skew across both levels
      - 100 ps
-     - 57.6 ps
-     - 44.1 ps
-     - 40.2 ps
-     - own flat check
+     - 56.9 ps
+     - 43.3 ps
+     - 37.3 ps
+     - flat check on R124
    * - ``clk`` skew at the top
      - 50 ps
-     - 36.6 ps
-     - 30.6 ps
-     - 29.7 ps
-     - own flat check
+     - 49.8 ps
+     - 36.0 ps
+     - 30.9 ps
+     - flat check on R124
    * - ``clk`` skew inside each row
      - 50 ps
      - 32.9 to 33.0 ps
      - 26.6 ps
      - 24.9 ps
-     - own flat check (the row alone 30.8 ps at SS, R76)
+     - flat check on R124 (the row alone 30.8 ps at SS, R76)
    * - ``clk`` port registers from their mean
      - 30 ps (sign-off 40)
-     - 17.8 ps
-     - 13.8 ps
-     - 11.4 ps
-     - R119
+     - 22.4 ps
+     - 18.1 ps
+     - 15.3 ps
+     - R124
    * - ``axi_clk`` insertion
      - 714 ps
-     - 561.4 ps
-     - 451.8 ps
-     - 388.8 ps
-     - own flat check
+     - 568.5 ps
+     - 458.7 ps
+     - 395.5 ps
+     - flat check on R124
    * - ``axi_clk`` mean arrival at the top's registers
      -
-     - 557.0 ps
-     - 448.1 ps
-     - 385.2 ps
-     - R119
+     - 564.2 ps
+     - 455.1 ps
+     - 392.1 ps
+     - R124
    * - ``axi_clk`` skew
      - 100 ps (50 at the top)
-     - 8.4 ps
-     - 7.1 ps
-     - 6.7 ps
-     - own flat check
+     - 8.2 ps
+     - 7.0 ps
+     - 6.6 ps
+     - flat check on R124
    * - ``axi_clk`` port registers from their mean
      - 30 ps (sign-off 80)
-     - 4.3 ps
-     - 3.7 ps
-     - 3.5 ps
-     - R119
+     - 4.2 ps
+     - 3.6 ps
+     - 3.4 ps
+     - R124
    * - clock slew at register pins
      - 60 ps
      -
-     - 47.1 ps at the top (``thr_rdata[1]``), 27.8 ps in the row
+     - 47.3 ps at the top (``thr_rdata[1]``), 27.8 ps in the row
      -
-     - R119, R76
+     - R124, R76
    * - ``clk`` clock tree arcs of the top's Liberty view, min and max
        path, rise
      -
-     - 509.7 and 583.1 ps
-     - 405.9 and 462.3 ps
-     - 346.0 and 397.4 ps
-     - HO1 (see below)
+     - 518.2 and 590.8 ps
+     - 414.1 and 469.6 ps
+     - 354.0 and 401.3 ps
+     - R125, HI7 (see below)
 
-At SS the clock sinks of the four rows have their mean arrival at 547.9,
-572.5, 558.7 and 570.9 ps from row 0 to row 3, and the top's sinks run
-from 543.6 to 580.2 ps with their mean at 561.4 ps (own flat check). The
-insertion is set by row 1's latest sink, 5.6 ps inside its limit. The
-top's earliest sink is ``verd_exact_reg`` (543.6 ps in R119) and its
-latest ``gather_pkt_level_s12[15]`` (580.2 ps), a register of the gather
-gate of rows 0 and 1.
+At SS the clock sinks of the four rows have their mean arrival at 556.4,
+580.3, 558.7 and 570.9 ps from row 0 to row 3, and the top's sinks run
+from 543.6 to 593.4 ps with their mean at 566.0 ps (flat check on R124).
+The insertion is set by row 1's latest sink, 597.2 ps, 2.2 ps over its
+limit. This is a listed miss (section Open items). Row 1's flops come
+about 24 ps after row 0's because the top's tree reaches row 1's clock
+pin that much later: in the flat reports of R124 row 1's pad buffer
+(``clock_row_pad9085``) is a BUFx2 where row 0's is a BUFx12f, and its
+output comes at 392.8 ps against 373.8 ps (late arrivals at SS). R118 had
+the same pad cells and row 1 as far behind row 0 (means 547.9 and 572.5
+ps). Rows 0 and 1 are about 8 ps later in R121 than in R118, as is
+their branch buffer, while rows 2 and 3 have the same means as in R118.
+The top's earliest sink is ``verd_exact_reg`` (543.6 ps) and its latest
+``gather_pkt_level_s12[15]`` (593.4 ps), a register of the gather gate of
+rows 0 and 1 (R124).
 
 The top has one use of useful skew (Specification, section Clock tree).
 The gather gate of rows 0 and 1, ``u_row_bus.g_gather[0].u_gate_gather``,
 takes one BUFx12 more in front of its clock pin in the repair after
-routing (``useful_skew17150``, ``BUFx12_ASAP7_75t_L``, in R118's DEF,
-HI1), so its 40 gather registers capture later than the registers around
-them. The gate of rows 2 and 3 has none since commit cb72546. A probe of
-R118's database at SS (record R115 to R119, section R118) puts the
-registers of rows 0 and 1 at 577.8 to 580.2 ps, with +9.9 ps of setup on
-their worst path in, and those of rows 2 and 3 at 571.1 to 574.0 ps, with
-+14.6 ps.
+routing (``useful_skew17148``, ``BUFx12_ASAP7_75t_R`` in R121's DEF, HI4;
+the RVT cell since commit 33642d4), so its 40 gather registers capture
+later than the registers around them. The gate of rows 2 and 3 has none
+since commit cb72546. R124's clock arrivals at SS put the registers of
+rows 0 and 1 at 590.9 to 593.4 ps, with +4.1 ps of setup on their worst
+path in (the block's worst path), and those of rows 2 and 3 at 570.8 to
+573.6 ps, with +14.9 ps (HI5).
 
-Sign-off reads ``verd_exact_reg`` at 543.6 ps against a mean of 561.4 ps
-at SS, 17.8 ps early, and no port register of the 173 on ``clk`` or the
-82 on ``axi_clk`` over its limit (R119). The specification's 30 ps is
+Sign-off reads ``verd_exact_reg`` at 543.6 ps against a mean of 566.0 ps
+at SS, 22.4 ps early, and no port register of the 173 on ``clk`` or the
+82 on ``axi_clk`` over its limit (R124). The specification's 30 ps is
 met at every corner. In ``shift`` the port registers of ``clk`` lie
-within 17.7 ps of their mean at SS (sign-off limit 500 ps, R119).
+within 22.4 ps of their mean at SS (sign-off limit 500 ps, R124).
 
 The clock tree arcs of the top's Liberty view carry the latency of both
-levels since HO1. The view is written with the rows linked as their
-netlists, so its min and max paths are the earliest and the latest
-register or macro clock pin of the block: at SS ``u_row0/key_s1[76]``
-at 509.7 ps and a bank of row 1 at 583.1 ps on rise (552.4 and 627.8 ps
-on fall). Each is the timer's early or late arrival without derates and
-without a driver at the ``clk`` pin, so the chip adds its own driver's
-delay. Our flat check reads 531.8 to 589.4 ps at SS. It takes each sink
-midway between its early and late arrival, 7.9 ps inside the view's
-figures at both ends, and drives the pin with the constraints' BUFx2,
-which adds 13.8 ps to every sink (and the derates' midpoint 0.4 ps more).
-At TT and FF the view gives 405.9 to 462.3 ps and 346.0 to 397.4 ps
-against the flat check's 421.3 to 465.4 ps and 357.7 to 397.9 ps (HO3,
-in the record HI1 to HI3 and HO1 to HO3).
+levels. The view is written with the rows linked as their netlists, so
+its min and max paths are the earliest and the latest register or macro
+clock pin of the block: at SS 518.2 and 590.8 ps on rise (561.7 and
+636.4 ps on fall) in R125's view (HI7). Each is the timer's early or late
+arrival without derates and without a driver at the ``clk`` pin, so the
+chip adds its own driver's delay. Our flat check on R124 reads 540.3 to
+597.2 ps at SS. It takes each sink midway between its early and late
+arrival and drives the pin with the constraints' BUFx2, which puts it
+22.1 ps above the view's min path and 6.4 ps above its max path, where
+on R118 the same comparison gave 22.1 and 6.3 ps (HO3). At TT and FF the
+view gives 414.1 to 469.6 ps and 354.0 to 401.3 ps against the flat
+check's 429.5 to 472.8 ps and 365.7 to 403.0 ps, the same offsets as on
+R118 within 1.2 ps. We did not run HO3's flat sessions on R125's views,
+so which sinks the view's paths end at was not read on R121.
 
-R120's view, written with the rows as their timing views, had only the
-latency to a row's clock pin on its min path (326.8 ps at SS), because
-``write_timing_model`` leaves out a sink's own internal latency (R84).
+R120's view of R118, written with the rows as their timing views, had
+only the latency to a row's clock pin on its min path (326.8 ps at SS),
+because ``write_timing_model`` leaves out a sink's own internal latency
+(R84). The hand-off stage has written the top's view with the rows as
+netlists since HO1.
 
 Driving ``s_axi_aclken``
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``s_axi_aclken`` is the phase of the chip's divided AXI clock. It drives
 the enable of the AXI clock gate (``u_clock_reset.axi_clock_gate``, an
-``ICGx1_ASAP7_75t_L`` in R118), whose latch is open while ``clk`` is
+``ICGx1_ASAP7_75t_L`` in R121's DEF, HI4), whose latch is open while ``clk`` is
 low. When ``s_axi_aclken`` is high in cycle *n*, edge *n* is an
 ``axi_clk`` edge.
 
@@ -314,9 +338,9 @@ low. When ``s_axi_aclken`` is high in cycle *n*, edge *n* is an
   rises at edge *n*. The fabric then launches and samples AXI4-Lite
   signals on the same edges as the block.
 * It is timed as an input on ``clk``, at most 200 ps and at least 0 after
-  the block's mean clock arrival. R119 reads +324.5 ps of setup and
-  +67.4 ps of hold at SS at the gate's enable, and +21.1 ps of hold at FF
-  (section Port budgets and slack).
+  the block's mean clock arrival. R124 reads +327.0 ps of setup and
+  +65.1 ps of hold at SS at the gate's enable, and +18.8 ps of hold at FF
+  (HI5, section Port budgets and slack).
 * Keep it toggling through both resets, so that the AXI slave sees edges
   while its own reset is asserted.
 * In ``shift`` mode ``test_mode`` opens the gate on every edge, and
@@ -336,9 +360,10 @@ insertion on the same spine.
 
 The slack is that of the worst endpoint whose worst path starts or ends
 at the port group, read by a script of our own from the slack of every
-endpoint in R119's timing facts of each mode and corner (HI1, in the
-record HI1 to HI3 and HO1 to HO3). Each cell gives SS, TT and FF in that order, in ps. A row without
-a mode is read in ``func``.
+endpoint in R124's timing facts of each mode and corner (HI5, in the
+record HI4 to HI7). The same script on R119's facts gives every figure
+that these notes gave for R118. Each cell gives SS, TT and FF in that
+order, in ps. A row without a mode is read in ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -352,75 +377,80 @@ a mode is read in ``func``.
    * - ``desc_*``
      - ``clk``
      - input 320 ps, 0
-     - 69.2, 190.0, 247.0
-     - 66.4, 44.0, 31.9
-     - R119
+     - 71.8, 191.3, 246.2
+     - 66.3, 42.9, 31.2
+     - R124
    * - ``verd_*``
      - ``clk``
      - output 400 ps, 0
-     - 150.9, 218.1, 255.6
-     - 133.4, 88.3, 62.1
-     - R119
+     - 153.5, 222.6, 259.4
+     - 127.8, 83.8, 57.4
+     - R124
    * - ``s_axi_aclken``
      - ``clk``
      - input 200 ps, 0
-     - 324.5, 396.6, 434.9
-     - 67.4, 38.1, 21.1
-     - R119
+     - 327.0, 398.4, 437.1
+     - 65.1, 35.3, 18.8
+     - R124
    * - AXI4-Lite inputs
      - ``axi_clk``
      - input 880 ps, 0
-     - 97.0, 292.8, 386.9
-     - 117.9, 77.0, 54.5 in ``func``; 57.4, 24.1, 6.3 in ``shift``
-     - R119
+     - 96.0, 291.5, 385.0
+     - 123.1, 80.0, 55.7 in ``func``; 58.3, 24.4, 5.0 in ``shift``
+     - R124
    * - AXI4-Lite outputs
      - ``axi_clk``
      - output 880 ps, 0
-     - 381.5, 482.6, 537.8
-     - 119.7, 79.8, 56.0
-     - R119
+     - 383.0, 481.9, 537.3
+     - 119.8, 79.8, 56.1
+     - R124
    * - ``rst_n``, ``s_axi_aresetn``
      -
      - 800 ps from the pin to the first synchronizer stage, no hold
-     - 575.6, 624.1, 652.0
+     - 575.5, 624.0, 651.9
      -
-     - R119
+     - R124
    * - ``scan_in`` in ``func``
      - ``clk``
      - input 300 ps, 0
-     - 73.6, 197.4, 238.6
-     - 53.2, 24.7, 9.0
-     - R119
+     - 67.5, 197.5, 244.0
+     - 48.1, 19.8, 4.8
+     - R124
    * - ``scan_out`` in ``func``
      - ``clk``
      - output 300 ps, 0
-     - 49.2, 172.7, 246.0
-     - 129.2, 84.4, 58.9
-     - R119
+     - 43.8, 167.6, 240.3
+     - 132.2, 87.8, 61.7
+     - R124
    * - ``scan_in`` in ``shift``
      - ``clk``, 10 ns
      - input 2,000 ps, 0
-     - 7,574.2, 7,697.4, 7,738.6
-     - 53.6, 24.8, 9.1
-     - R119
+     - 7,566.2, 7,697.6, 7,743.7
+     - 46.8, 20.0, 4.6
+     - R124
    * - ``scan_out`` in ``shift``
      - ``clk``, 10 ns
      - output 2,000 ps, 0
-     - 7,548.7, 7,672.7, 7,746.0
-     - 128.7, 84.3, 58.8
-     - R119
+     - 7,545.0, 7,667.6, 7,740.7
+     - 133.5, 87.6, 61.8
+     - R124
 
-Every port group meets its budget in both modes at every corner (R119).
-The closest setup at a functional port is ``desc_key[45]`` into
-``u_desc_in.key_s1[45]``, 69.2 ps at SS, and at any port ``scan_out[24]``
-from ``u_exact_table.g_encode[1].encoded[45]``, 49.2 ps in ``func``. The
-closest hold is ``s_axi_awaddr[9]`` into
-``u_axi_regs.registers.request_address[7]``, 6.3 ps in ``shift`` at FF,
-which is also the top's worst hold. The shift mode counts these inputs
-from ``clk``'s registers with an 880 ps budget. In ``func`` it is
-``scan_in[28]`` into ``u_desc_in.g_key_delay[9].key_held[61]`` at 9.0 ps,
-then ``desc_valid`` into the enable of ``u_desc_in.u_gate_s1`` at
-31.9 ps.
+Every port group meets its budget in both modes at every corner (R124).
+The closest setup at a functional port is ``desc_key[54]`` into
+``u_desc_in.key_s1[54]``, 71.8 ps at SS, and at any port ``scan_out[24]``
+from ``u_exact_table.g_encode[1].encoded[45]``, 43.8 ps in ``func``. The
+closest hold is ``scan_in[28]`` into
+``u_desc_in.g_key_delay[9].key_held[61]``, 4.6 ps in ``shift`` at FF
+(4.8 ps in ``func``), which is also the top's worst hold. The closest at
+a functional port is ``s_axi_wdata[1]`` into
+``u_axi_regs.registers.request_wdata[1]``, 5.0 ps in ``shift`` at FF,
+where the shift mode counts these inputs from ``clk``'s registers with
+an 880 ps budget. In ``func`` it is ``s_axi_aclken`` into the AXI clock
+gate's enable at 18.8 ps, then ``desc_valid`` into the enable of
+``u_desc_in.u_gate_s1`` at 31.2 ps. Against R118 (R119) the scan ports
+lost 5.4 to 6.1 ps of setup at SS and the other groups moved by less
+than 3 ps. On R118 the closest hold was ``s_axi_awaddr[9]`` at 6.3 ps in
+``shift`` at FF.
 
 The rows' budgets are internal to the block. Each row input and output is
 registered at the row's edge, and the row's constraints give the top's
@@ -430,9 +460,10 @@ first gate, ``u_gate_s1``, behind the row's input hold buffers. Since
 R111 the top is built against the row views of the abstract stage, which
 give each input's setup and hold as tables over the pin slews and each
 output a latest and an earliest arc, from the row timed with its derates
-(record HM1 to HM4). R119 times the rows by these views and our flat
-check times them as their netlists, and both meet (setup +7.5 and
-+7.1 ps at SS). Every row pin has its own register at the top since the
+(record HM1 to HM4). R124 times the rows by these views and our flat
+check times them as their netlists, and both meet (setup +4.1 and
++4.3 ps at SS). The project's check of the row views against the row
+finds them short by at most 0.0 ps at every corner (on R124's folder). Every row pin has its own register at the top since the
 synthesis of R115, so the path into row 3's ``op_valid`` that missed in
 R116 is gone.
 
@@ -441,7 +472,7 @@ Power and IR drop
 
 The block is fed from bumps on M9 on a 40 um grid, each on the centre of
 a strap of its net, in four rows centred on the die's height (56 points
-for VDD and 56 for VSS in the analysis, R119). The drop ahead of the
+for VDD and 56 for VSS in the analysis, R124). The drop ahead of the
 bumps is the chip's. Static IR drop is at most 3% per rail, of which 2.4%
 is the top's, from the bumps to each row's M6 pins, and 0.6% each row's.
 
@@ -462,11 +493,11 @@ power is left out.
    * - block power at the workload
      -
      - 310.8 mW
-     - R119
+     - R124
    * - of which the macros, the four rows included
      -
      - 277.9 mW
-     - R119
+     - R124
    * - of which the four rows
      -
      - 233.1 mW (58.27 mW each)
@@ -474,22 +505,22 @@ power is left out.
    * - of which the top's 8 SRAMs
      -
      - 44.8 mW, the macros' 277.9 mW less the rows' 233.1 mW (30.8 mW of
-       it Liberty power in R119's instance report)
-     - R119
+       it Liberty power in R124's instance report)
+     - R124
    * - of which the top's clock, sequential and combinational cells
      -
      - 16.2, 10.4 and 6.3 mW
-     - R119
+     - R124
    * - IR drop, VDD, at the top
      - 2.4%
      - 2.11% (14.7 mV), at ``u_exact_table.u_state_way1``
        (43.62, 18.048 um)
-     - R119
+     - R124
    * - IR drop, VSS, at the top
      - 2.4%
      - 2.05% (14.3 mV), at ``u_exact_table.u_state_way0``
        (25.26, 17.664 um)
-     - R119
+     - R124
    * - IR drop inside a row, VDD
      - 0.6%
      - 0.400% (2.8 mV), at a clock buffer of the row's registers
@@ -501,7 +532,8 @@ power is left out.
 
 The drops of the two levels add to at most 2.51% on VDD and 2.64% on VSS,
 within the 3%. The top's worst points are at the exact table's two state
-macros at the strip's west end, the same points that R107 found on R106.
+macros at the strip's west end, the same points and the same figures as
+on R118 (R119) and the same points as on R106 (R107).
 
 Scan and test mode
 ------------------
@@ -524,29 +556,31 @@ and the SRAMs are on no chain.
    * - 0, 1, 3, 4 of each row (0, 1, 3, 4, 6, 7, ... 22)
      - 225
      - inverted
-     - HI3
+     - HI6
    * - 2 and 5 of each row (2, 5, 8, ... 23)
      - 226
      - true
-     - HI3
+     - HI6
    * - 24, 27, 31
      - 652
      - true
-     - HI3
+     - HI6
    * - 25, 26, 28, 29, 30, 32, 33, 34
      - 653
      - inverted
-     - HI3
+     - HI6
    * - all 35
      - 12,588 (5,408 in the rows, 7,180 at the top)
      -
-     - HI3
+     - HI6
 
-HI3 is the project's scan shift simulation on R118's final netlist with
+HI6 is the project's scan shift simulation on R121's final netlist with
 R32's row netlist linked in (every chain flushed, measured and checked
 with a random pattern): ``SCAN SHIFT PASS``, 35 chains with 12,588
-flops of 12,588. The top's chains grew from 7,166 flops (R88's netlist)
-to 7,180 when the row bus's registers were kept one for each row.
+flops of 12,588, every chain of the same length and output as on R118
+(HI3). The top's chains grew from 7,166 flops (R88's netlist) to 7,180
+when the row bus's registers were kept one for each row. The revisions'
+chains are in section Revisions.
 
 The test sequence:
 
@@ -556,7 +590,7 @@ The test sequence:
 2. Set ``test_mode`` high. It bypasses both reset synchronizers and opens
    the AXI clock gate on every edge, so ``clk`` alone clocks every flop.
 3. Set ``scan_en`` high and shift at 100 MHz, 653 cycles for the longest
-   chain. Inputs change and outputs are sampled within the budgets above.
+   chain (655 in revision a, section Revisions). Inputs change and outputs are sampled within the budgets above.
 4. Take ``scan_en`` low for the capture cycles, with ``test_mode`` still
    high, then shift the response out while the next pattern goes in.
 5. To leave test, take ``scan_en`` and ``test_mode`` low, then reset the
@@ -566,7 +600,7 @@ Only ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both
 high) are timed. A capture cycle, with ``test_mode`` high and
 ``scan_en`` low, is not a mode of the constraints and has not been
 timed. Sign-off's equivalence check compares the netlists with
-``scan_en`` low only, so it does not cover the chains (R119).
+``scan_en`` low only, so it does not cover the chains (R124).
 
 Resets
 ------
@@ -579,7 +613,7 @@ on ``axi_clk`` for the slave. The rules for the chip:
 * Hold each reset low for at least 16 ``clk`` cycles, with ``clk``
   running and ``s_axi_aclken`` toggling. A shorter reset may be missed.
 * The wire from each pin to its first synchronizer stage is bounded by
-  one ``clk`` cycle (800 ps), met with 575.6 ps to spare at SS (R119).
+  one ``clk`` cycle (800 ps), met with 575.5 ps to spare at SS (R124).
   No hold check applies.
 * After ``rst_n`` rises the block clears its tables and sets
   STATUS.READY, within 150 cycles. Descriptors before then get no verdict,
@@ -640,23 +674,29 @@ them:
 * ECO (a) at the top adds ``u_exact_table.length_s5[14]`` and
   ``length_s6[14]``, each on a clock leaf of its stage's gate, and the add
   of 20 to the length as it enters ``length_s5``: 150 cells added (two of
-  them hold delay cells), 122 swept, 55 resized, none moved (HE25 on
-  R118). 83 cells then take SLVT in the finish stage.
+  them hold delay cells), 122 swept, 53 resized, none moved (HE33 on
+  R121). 82 cells then take SLVT in the finish stage. The scan shift
+  simulation of HE33 holds 12,594 flops in the 35 chains: chain 5 of
+  each row takes the row's new register (227 flops, its output now
+  inverted) and chain 26 the top's two (655 flops). The same patch on
+  R118 (HE25) resized 55 cells and swapped 83.
 * ECO (b) changes only the top. It adds eleven registers (``refused``,
   ``select_refused``, ``refused_count[7:0]``, ``refused_flag``) on
   ungated leaves of the AXI4-Lite registers' clock, spliced into existing
   chains, with the count's increment and clear, the decode and the read
-  select: 122 cells added (two hold delay cells and one slew buffer), 73
-  swept, none moved (HE31 on HE25). 301 cells then take SLVT. Scan shift
-  holds 12,605 flops in the 35 chains (12,594 in revision a, 12,588 in
-  the base).
+  select. On R118 (HE31 on HE25) it added 122 cells (two hold delay
+  cells and one slew buffer), swept 73 and moved none, and 301 cells then
+  took SLVT. Scan shift then held 12,605 flops in the 35 chains. Its
+  runs on R121 (HE35, HE36) have not ended, so these figures are
+  R118's.
 * Both top revisions are timed against revision (a)'s row views, and
   revision (b) keeps revision (a)'s rows. Pins, outline and clock tree
-  are those of R118 in both (the frozen check of HE26 and HE32).
+  are those of R121: the frozen check of HE34 finds no change of any of
+  them.
 
 The row's revision (a) is signed off on R32's row: SIGNOFF PASS, 30
 passed (R79 on R77, and HE9 again with the present ECO stage), and HE19
-gives HE9's DEF and netlist byte for byte.
+gives HE9's DEF and netlist byte for byte. Both bases place that row.
 
 .. list-table::
    :header-rows: 1
@@ -665,26 +705,39 @@ gives HE9's DEF and netlist byte for byte.
      - run
      - verdict
      - setup at SS, hold
-     - port skew, ``clk`` insertion (own flat check)
+     - port skew, IR drop, power
+     - ``clk`` insertion (own flat check)
    * - base
-     - R119 on R118
-     - SIGNOFF OPEN, 28 passed, only the die area goal open
-     - +7.5 ps, +6.3 ps
-     - 17.8 ps, 589.4 ps
+     - R124 on R121
+     - SIGNOFF OPEN, 29 passed, only the die area goal open
+     - +4.1 ps, +4.6 ps
+     - 22.4 ps, 2.11%, 310.8 mW
+     - 597.2 ps (misses 595)
    * - a
-     - HE26 on HE25
-     - SIGNOFF OPEN, 29 passed, only the die area goal open
-     - +4.6 ps, +7.2 ps
-     - 17.8 ps, 590.9 ps
+     - HE34 on HE33
+     - SIGNOFF OPEN, 30 passed, only the die area goal open
+     - +3.2 ps, +5.0 ps
+     - 22.5 ps, 2.11%, 310.9 mW
+     - not run
    * - b
-     - HE32 on HE31
-     - SIGNOFF OPEN, 29 passed, only the die area goal open
-     - +4.7 ps, +4.1 ps
-     - 18.1 ps, 590.9 ps
+     - HE36 on HE35 (not ended)
+     - not known on R121; on R118 SIGNOFF OPEN, 29 passed (HE32)
+     - on R118 +4.7 ps, +4.1 ps
+     - on R118 18.1 ps, 2.11%, 311.0 mW
+     - on R118 590.9 ps
 
-On R111, the base before SY4, both revisions had failed on that base's
-own two misses (HE21 to HE24, record HE21 onward); those databases are
-not the released base plus an ECO.
+HE34's worst setup path is ``u_exact_table.byte_drain[2]`` into
+``byte_addend_s6[22]``, in the patch's adder, and its worst hold is the
+base's, ``scan_in[28]`` at FF. Equivalence proved 45 of 45 outputs,
+7,192 of 7,192 registers' next states and 1,546 of 1,546 macro inputs.
+
+On R118 both revisions gave the same verdict: revision a SIGNOFF OPEN,
+29 passed (HE26 on HE25, setup +4.6 ps, hold +7.2 ps, port skew
+17.8 ps), and revision b the same (HE32 on HE31, +4.7 ps, +4.1 ps,
+18.1 ps), with our flat check met on both (``clk`` 590.9 ps). On R111,
+the base before SY4, both revisions had failed on that base's own two
+misses (HE21 to HE24, record HE21 onward); those databases are not the
+released base plus an ECO.
 
 Delivered views
 ---------------
@@ -745,29 +798,27 @@ reference pin for every corner, the register nearest the mean arrival at
 all three, where the sign-off sessions choose one for each corner. Their
 source, with the reason for each exception, is ``constraints/``.
 
-HO1 (``make THREADS=3 handoff`` at commit 56b05d3, on copies of the
-databases that R120 read) wrote the 13 views of each level in 19 min 28
-s, and both ``SHA256SUMS`` files check. Its inputs are the files that
-R119 judged: R118's final database and GDS, the row's GDS, the row views
-and the top's constraints have the sha256 that R119's report lists.
-``make -n handoff`` listed only the hand-off targets, so no stage before
-them ran. The top's views are of a design that is not signed off (R119,
-the die area goal). Against R120, written by the stage before commit
-56b05d3, HO1's GDS, DEF, netlists, SDC files and the row's Liberty views
-have the same sha256 and its SPEF files differ only in their date line,
-so HI1's reading below holds for them. HO1 changed the top's LEF, the
-row's LEF and the top's Liberty views, which HO2 and HO3 read (below).
+R125 (``make THREADS=1 handoff`` in main's build of R121, from 07:21 to
+07:50 UTC) wrote the 13 views of each level, and both ``SHA256SUMS``
+files check. Its inputs are the files that R124 judged: R121's final
+database and GDS, the row's GDS, the row views and the top's constraints
+have the sha256 that R124's report lists. The hand-off stage is the one
+of HO1 (commit 56b05d3), which mended three faults of R118's first views
+(R120): the top's LEF covered its pins, its Liberty views had no arc on
+the AXI4-Lite ports, and their clock tree arcs left out the rows' own
+trees (record HI1 to HI3 and HO1 to HO3). The top's views are of a
+design that is not signed off (R124, the die area goal, and our flat
+check's ``clk`` insertion).
 
-The ECO revisions' views were written the same way at commit 8ed8c19
-(the stage of HO1): HO4 (``make THREADS=3 REVISION=eco_a handoff``) in
-20 min, and HO5 (``REVISION=eco_b``) in 29 min. Both top GDS files are the files that their sign-off
-runs judged (HE26, HE32: same sha256), as are the row's of revision a
-(HE9). Beyond that sha256 and the ``SHA256SUMS`` check, the views of the
-revisions were not read against their databases.
+The ECO revisions' views on R121 are not written yet. HO4 (``REVISION=eco_a``)
+and HO5 (``REVISION=eco_b``) wrote them on R118 with the stage of HO1, in
+20 and 29 min, and their top GDS files are the ones that HE26 and HE32
+judged (same sha256). Those views are of R118's revisions, not of R121's.
 
-In HI1 we read every view of R120 against what R118's build and sign-off
-wrote or read, file against file, with small scripts of our own (not
-project checks):
+
+In HI7 we read every view of R125 against what R121's build and R124
+wrote or read, and against HO1's views of R118, file against file, with
+small scripts of our own (not project checks):
 
 .. list-table::
    :header-rows: 1
@@ -776,121 +827,72 @@ project checks):
      - compared with
      - result
    * - GDS, both levels
-     - the GDS files in R119's inputs
-     - the same sha256 (30717a4e... at the top, d5b25307... in the row,
+     - the GDS files in R124's inputs
+     - the same sha256 (443f9d95... at the top, d5b25307... in the row,
        the one that R76 judged)
    * - DEF, both levels
-     - the final DEF of R118 and of R32's row
+     - the final DEF of R121 and of R32's row
      - equal byte for byte
    * - LEF, top
-     - R118's final DEF
+     - R121's final DEF
      - the same 337 pins (335 signal, ``VDD``, ``VSS``) with the same
-       direction, use, layer and shapes, every position equal, and the
-       same outline (571.104 x 142.83 um). R120's obstructions covered M1
-       to M9 and the threshold-voltage implant layers from (0, 0) to
-       (571.104, 141.877), so they also covered every signal pin. HO1's
-       have the same pins and outline (HO2, below)
-   * - LEF, row
-     - R32's final DEF, and the row's LEF of the abstract stage that
-       R118's flow and R119 read
-     - the same 303 pins, directions, layers and shapes as the DEF.
-       R120's LEF was written from the final database, with obstructions
-       from the south edge to 96.365 um, where the abstract stage's start
-       0.5 um above the edge and end at 96.143 um. HO1's is the abstract
-       stage's LEF (same sha256)
-   * - netlist without supplies, top
-     - R118's database (cell count by master, own OpenROAD session) and
-       the netlist that R119 wrote
-     - 39,883 instances (39,871 cells, 8 SRAMs and 4 rows) of 144
-       masters, the database's 537,751 less its 497,868 fill and tap
-       cells and every other master's count equal; equal byte for byte
-       to R119's
-   * - netlist without supplies, row
-     - R32's database and the netlist that R76 wrote
-     - 12,420 instances (12,404 cells and 16 banks), the database's
-       203,793 less its fill and tap cells; equal byte for byte to R76's
-   * - netlist with supplies, both levels
-     - the databases
-     - every instance, 537,751 and 203,793, and the same count of every
-       master
-   * - SPEF, both levels
-     - the final SPEF of R118 and of R32's row
-     - equal but for the date line, at every corner; 40,886 nets at the
-       top, the loaded nets that R119's parasitics check counts, and
-       13,647 in the row, the row DEF's nets
-   * - Liberty, row
-     - the row views of the abstract stage, which R118's flow and R119
-       timed the top with
-     - the same sha256 at SS, TT and FF. Every one of the 301 signal
-       pins is present with its DEF direction, and every pin but
-       ``scan_en`` (constant in both modes) has its arcs: setup and hold
-       on ``clk`` at each input, a clock-to-output arc at each output,
-       and the clock tree arcs at ``clk``
-   * - Liberty, top
-     - R118's pins, and the timing of R118 in our own sessions (HI2)
-     - every one of the 335 signal pins present at SS, TT and FF with its
-       DEF direction. Inputs ``desc_*``, ``s_axi_aclken`` and
-       ``scan_in`` have setup and hold on ``clk``, ``rst_n`` setup only,
-       and ``verd_*`` and ``scan_out`` a clock-to-output arc. In R120 the
-       65 AXI4-Lite inputs, the 41 AXI4-Lite outputs and
-       ``s_axi_aresetn`` had no arc at all, and the clock tree arcs left
-       out the rows' own latency. ``scan_en`` and ``test_mode``, which
-       are constant in each mode, have no arc. HO1's views are read in
-       HO3 (below)
-   * - SDC, both levels, each mode
-     - the constraints that R119 and R76 read, as each sign-off session
-       wrote them out at each corner
-     - the same commands line for line, once sign-off's ns are taken as
-       ps, but for the reference pin, which is one for all corners here
-       and one for each corner there, and the macro derates, which are
-       written here once for each corner loaded. At the top the
-       reference pin
-       (``u_exact_table.free_pkt_carry_s4[19]`` on ``clk``,
-       ``s_axi_rdata[21]_reg`` on ``axi_clk``) is within 0.4 ps of
-       sign-off's at every corner, in the row (``hash_seed[60]``) within
-       0.3 ps
-
-HO2 and HO3 read HO1's changed views with one-off scripts of our own:
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - compared with
-     - result
-   * - LEF, top
-     - R118's final GDS, in the 1.08 um band along the west, east and
+       direction, layer and shapes, every position equal, and the same
+       outline (571.104 x 142.83 um). HO1's LEF of R118 has the same pins
+       and outline
+   * - LEF, top, obstructions
+     - R121's final GDS, in the 1.08 um band along the west, east and
        south edges (KLayout)
-     - every drawn shape of M1 to M9 in the band (1,428) lies in an
-       obstruction of its layer or in a pin, and no obstruction overlaps
-       a signal pin. The band is left 98.4% to 100% free by layer. R120's
-       LEF covered the same shapes and all 335 pins
+     - every drawn shape of M1 to M9 in the band (1,445 merged pieces)
+       lies in an obstruction of its layer or in a pin, and no
+       obstruction overlaps a signal pin. The band is left 98.4% (M2,
+       M4) to 100% (M7, M8) free by layer, and 327 of the 335 signal pins
+       touch an obstruction of their layer, as in HO2 on R118. The same
+       script on HO1's LEF and R118's GDS gives HO2's result (1,436
+       pieces by our count)
    * - LEF, row
-     - R32's final GDS
-     - no drawn shape in the 0.5 um band along the south edge. The M5
-       obstructions cover the upper 0.22 um of each 0.72 um pin, where
-       the row's wires join it. The routed row's M2 to M4 wires reach
-       96.365 um, above the obstructions' 96.143 um, which come from the
-       placed row. The top routes no signal above y = 45.085 um (R118's
-       DEF), on the rows' pins, so it never comes near the rows' north
-       edges
+     - the row's LEF of the abstract stage that R121's flow and R124 read
+     - the same sha256, as HO1's
+   * - netlist without supplies, top
+     - R121's database (cell count by master, own OpenROAD session) and
+       the netlist that R124 wrote
+     - 39,883 instances (39,871 cells, 8 SRAMs and 4 rows) of 144
+       masters, the database's 537,762 less its 497,879 fill and tap
+       cells; equal byte for byte to R124's
+   * - netlist without supplies, row
+     - the netlist that R76 wrote, and HO1's
+     - equal byte for byte (12,420 instances, HI1)
+   * - netlist with supplies, both levels
+     - the databases; HO1's row netlist
+     - the top's holds every instance of the database, 537,762 of 151
+       masters, each master's count equal; the row's has HO1's sha256
+   * - SPEF, both levels
+     - R121's final SPEF; HO1's row SPEF
+     - equal but for the date line, at every corner; 40,886 nets at the
+       top, the loaded nets that R124's timing counts, and 13,647 in the
+       row
+   * - Liberty, row
+     - the row views of the abstract stage, which R121's flow and R124
+       timed the top with
+     - the same sha256 at SS, TT and FF, as HO1's
    * - Liberty, top
-     - R120's views, and flat sessions of HO1's netlists and SPEF with
-       the sign-off constraints, without derates, uncertainty and driver
-     - ``desc_*``, ``verd_*``, ``s_axi_aclken`` and ``rst_n`` equal
-       R120's to 0.00001 ps at every corner. 57 AXI4-Lite inputs have
-       setup and hold and 39 outputs a clock-to-output arc on ``clk``,
-       and ``s_axi_aresetn`` has setup, as ``rst_n``. The eight inputs
-       without an arc (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``,
-       ``s_axi_wstrb[3:0]``) drive nothing, and ``s_axi_bresp[0]`` and
-       ``s_axi_rresp[0]`` are tied low. Each AXI4-Lite arc equals the
-       session's figure against ``axi_clk`` plus the arrival of ``clk``
-       at the AXI clock gate's output (469.7 ps early for setup, 481.7 ps
-       late for hold and outputs at SS), to 0.002 ps. ``scan_in`` and
-       ``scan_out`` of the rows' chains moved by up to 18.9 and 1.4 ps at
-       SS, since the rows are now timed as cells without derates where
-       R120 took the row views' derated tables. The clock tree arcs are
-       the block's earliest and latest sink (section Clocks)
+     - R121's pins, HO1's views of R118, and the flat check on R124
+     - every one of the 335 signal pins present at SS, TT and FF with its
+       direction. Inputs ``desc_*``, ``s_axi_aclken``, ``scan_in`` and 57
+       AXI4-Lite inputs have setup and hold on ``clk``, ``rst_n`` and
+       ``s_axi_aresetn`` setup only, and ``verd_*``, ``scan_out`` and 39
+       AXI4-Lite outputs a clock-to-output arc, the same ports as in
+       HO1's view. Against HO1's, the arcs moved by at most 15 ps at SS
+       (``scan_in[17]``), but for ``s_axi_awaddr[9]``, whose path to its
+       register is about 100 ps longer in R121. The clock tree arcs are
+       compared with the flat check in section Clocks
+   * - SDC, both levels, each mode
+     - HO1's SDC files, and R124's clock arrivals
+     - the row's have HO1's sha256. The top's are HO1's line for line
+       but for the reference pin and the order of two SRAM derate lines.
+       The reference pin (``u_exact_table.free_pkt_carry_s4[43]`` on
+       ``clk``, ``s_axi_rdata[18]_reg`` on ``axi_clk``) lies within
+       0.2 ps of R124's mean arrival at every corner. HI1 held HO1's SDC
+       files to R119's sessions line for line
 
 The top's view times the AXI4-Lite ports against the ``clk`` pin,
 because a timing model can hold a clock only at a port. These ports are
@@ -900,7 +902,10 @@ chip that times the fabric on its divided clock against this view gives
 these ports two ``clk`` cycles for setup and the launching edge for hold
 (``set_multicycle_path -setup 2`` and ``-hold 1``, at the end for the
 inputs and at the start for the outputs). Without it the view is one
-``clk`` cycle pessimistic on setup.
+``clk`` cycle pessimistic on setup. On R118 each AXI4-Lite arc equalled
+the figure of a flat session against ``axi_clk`` plus the arrival of
+``clk`` at the AXI clock gate's output, to 0.002 ps (HO3). That session
+was not run on R121.
 
 Against the project's source constraints the views are the same
 constraints resolved: each port list is written out port by port, each
@@ -910,21 +915,24 @@ macro's library cell.
 
 What was not compared:
 
-* The top's Liberty arcs number for number with R119's slack. We read
-  one input at SS: the view lets ``desc_key[45]`` fall as late as
+* The top's Liberty arcs number for number with R124's slack. On R118 we
+  read one input at SS: the view let ``desc_key[45]`` fall as late as
   248.6 ps after the edge at the ``clk`` pin, where the same path in our
   own session with the block's driving cell, derates and uncertainty
-  allows 189.5 ps (HI2). The difference is about the 24 ps of
+  allowed 189.5 ps (HI2). The difference is about the 24 ps of
   uncertainty and the 5% derates on this path's clock and data (about
   40 ps), so the view appears to carry neither. We did not check this
-  further. HO3 held the AXI4-Lite arcs to the same clocking without
-  derates and uncertainty only.
+  further, and not on R121.
+* HO3's flat sessions (the AXI4-Lite arcs and the clock tree arcs held
+  to timing sessions of the delivered netlists and SPEF) were not run on
+  R125's views. The clock tree arcs were read against the flat check on
+  R124 only.
 * The top's views in a chip-level session: no chip route against the
   LEF and no chip timing with the Liberty views. The row's SDC read back
   alone against the row's sign-off slack on R32's row (on R22's row
   setup and hold came within 0.3 ps) was not run either.
-* The GDS against the DEF beyond its sha256: R119's DRC and LVS read
-  this GDS against R118's database.
+* The GDS against the DEF beyond its sha256: R124's DRC and LVS read
+  this GDS against R121's database.
 
 The kit's clock gates carry a condition on their falling clock arc, so
 under the ``shift`` mode's case analysis the timer passes no clock through
@@ -966,12 +974,11 @@ software watches SWEEP_BACKLOG and the error and promotion counters.
 Open items
 ----------
 
-Each item below is open on R118, the base that is handed off. The die
+Each item below is open on R121, the base that is handed off. The die
 area and the top's utilization stand in the project's pending list and
 the rest in its run records, except the views' item, which we read in
-HI1 to HI3 and HO1 to HO3. The top of R115 closed R116's two sign-off
-misses (setup at row 3's ``op_valid`` and port skew), and R118 closed
-R117's flat clock misses (insertion and the top's skew).
+HI7. R118 had closed R117's flat clock misses, and on R121 the ``clk``
+insertion misses again, by 2.2 ps at row 1's flops.
 
 .. list-table::
    :header-rows: 1
@@ -982,26 +989,32 @@ R117's flat clock misses (insertion and the top's skew).
      - run
    * - sign-off of the top
      - SIGNOFF PASS
-     - SIGNOFF OPEN, 28 passed, only the die area goal open
-     - R119
+     - SIGNOFF OPEN, 29 passed, only the die area goal open
+     - R124
    * - die area
      - 72,200 um²
      - 81,571 um² (least die with the upright 33.6 um macros 78,795 um²
        at 4.14:1, R41)
-     - R119
+     - R124
    * - top utilization, die less the rows
      - 50%
      - 32.3% routed (design review DR-6)
-     - own script on R119's folder
+     - project checks on R124
+   * - ``clk`` insertion, flat across both levels
+     - 595 ps
+     - 597.2 ps at SS, at row 1's flops, whose mean arrival is 580.3 ps
+       against row 0's 556.4 ps: the top's tree reaches row 1's clock pin
+       about 24 ps after row 0's (section Clocks). Not mended. The top's
+       own skew is 49.8 ps against 50
+     - flat check on R124
    * - the top's views at chip level
      - routed and timed by the chip
-     - not tried. HO1 fixed R120's three faults (obstructions over every
-       pin, no AXI4-Lite arc, clock tree arcs without the rows' trees),
-       and HO2 and HO3 read the new LEF against the GDS and the Liberty
-       views against our own flat sessions only. The view's AXI4-Lite
-       arcs stand against every ``clk`` edge and need the chip's
-       two-cycle setup (section Delivered views)
-     - HO1 to HO3
+     - not tried. R125's LEF was read against R121's GDS and its
+       Liberty views against R124's clock figures and HO1's views only
+       (HI7). The view's AXI4-Lite arcs stand against every ``clk``
+       edge and need the chip's two-cycle setup (section Delivered
+       views)
+     - R125, HI7
    * - IR drop inside a row, VSS
      - 0.6%
      - 0.595% (passes, at a bank clock buffer in a 5.8 um gap fed by one
@@ -1013,19 +1026,27 @@ R117's flat clock misses (insertion and the top's skew).
      -
    * - ECO (a) at the top
      - signed off
-     - not run on R118; on R111 SIGNOFF FAIL (section Revisions)
-     - HE21, HE22
-   * - ECO (b)
+     - SIGNOFF OPEN, 30 passed, only the base's die area goal open
+       (section Revisions). Our flat check has not run on HE34's folder
+     - HE33, HE34
+   * - ECO (b) at the top
      - signed off
-     - not run on R118; on R111 SIGNOFF FAIL (section Revisions)
-     - HE23, HE24
+     - not ended on R121 (HE35, HE36); on R118 SIGNOFF OPEN, 29 passed,
+       only the die area goal open (HE32)
+     - HE35, HE36; HE31, HE32
+   * - hand-off views of the revisions on R121
+     - written and read
+     - not run on R121. HO4 and HO5 wrote them on R118, and they were
+       checked only by sha256
+     - HO4, HO5
    * - ``make signoff`` from a clean checkout
-     - runs and gives R118's database
-     - not run. R115 ran its stages up to global route at 6 threads and
-       the rest at 10; the Makefile now runs the top's stages at those
-       counts, but whether the result depends on them has not been
-       checked
-     - R115
+     - runs and gives R121's database
+     - not run to its end. R123 (a clean ``make -j2 signoff`` from an
+       empty folder) gave R32's row and R121's top through global route
+       in 1 h 37 min and was stopped at the top's detailed route. R121's
+       own detailed route ran outside the session launcher, so whether
+       the launcher's route gives the same database is not known
+     - R123, R121
 
 Items of the flow, the bench and the design that change nothing at the
 block's boundary are open too:
@@ -1038,7 +1059,7 @@ block's boundary are open too:
 * The repair stage's comment on the gap between the flow's views and
   sign-off at the descriptor's inputs says up to 10 ps, where R103 read
   about 13 ps. It stays as it is, since the stage's text is an input of
-  R118's database.
+  R121's database.
 * The route stage writes its database before its parasitics check, so
   make deletes a failed route. The fix changes an input of the row's
   stages and waits for the row's next rebuild, as does moving the top's
@@ -1053,8 +1074,10 @@ block's boundary are open too:
 * The row's delivered LEF is the abstract stage's, which the top's flow
   and sign-off read. It was written from the placed row, and the routed
   row's M2 to M4 wires reach 0.222 um above its obstructions, at its north
-  edge, where the top routes nothing (HO2). The chip places only the
-  top, whose GDS holds the rows.
+  edge (HO2, on R32's row, which R121 places unchanged). The top routes
+  nothing there: in R121's DEF, as in R118's, its signal wires end at
+  y = 45.045 um, on the rows' pins along their south edges (HI4). The
+  chip places only the top, whose GDS holds the rows.
 * The top's timing model is written by the standalone timer, which keeps
   a constraint's output load in its clock-to-output arcs, so its session
   reads the constraints without ``set_load`` (record HI1 to HI3 and HO1
@@ -1066,7 +1089,7 @@ block's boundary are open too:
 * Mutants: in the base row a bank read gate's enable stuck at 1 survives
   and changes only power (R76). At the top ``exact_product.sv`` line 15
   survives in every revision and cannot change a free decision (29 of 30
-  caught, R119).
+  caught, R124).
 * The first synthesis gave 65,350 cells where the plan had 102,000, and
   ``BUCKETS`` stays 2,048 (Specification, section Sizes from the first
   synthesis).
