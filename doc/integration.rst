@@ -276,8 +276,9 @@ The insertion is set by row 1's latest sink, 597.2 ps, 2.2 ps over its
 limit. This is a listed miss (section Open items). Row 1's flops come
 about 24 ps after row 0's because the top's tree reaches row 1's clock
 pin that much later: in the flat reports of R124 row 1's pad buffer
-(``clock_row_pad9085``) is a BUFx2 where row 0's is a BUFx12f, and its
-output comes at 392.8 ps against 373.8 ps (late arrivals at SS). R118 had
+(``clock_row_pad9085``) is a BUFx2 where row 0's is a BUFx12f. Its
+output comes at 392.8 ps against 373.8 ps, and the row's first tree
+buffer at 428.1 ps against 402.4 ps (late arrivals at SS). R118 had
 the same pad cells and row 1 as far behind row 0 (means 547.9 and 572.5
 ps). Rows 0 and 1 are about 8 ps later in R121 than in R118, as is
 their branch buffer, while rows 2 and 3 have the same means as in R118.
@@ -329,9 +330,9 @@ Driving ``s_axi_aclken``
 
 ``s_axi_aclken`` is the phase of the chip's divided AXI clock. It drives
 the enable of the AXI clock gate (``u_clock_reset.axi_clock_gate``, an
-``ICGx1_ASAP7_75t_L`` in R121's DEF, HI4), whose latch is open while ``clk`` is
-low. When ``s_axi_aclken`` is high in cycle *n*, edge *n* is an
-``axi_clk`` edge.
+``ICGx1_ASAP7_75t_L`` in R121's DEF, HI4), whose latch is open while
+``clk`` is low. When ``s_axi_aclken`` is high in cycle *n*, edge *n* is
+an ``axi_clk`` edge.
 
 * Drive it from a register of the chip's divider on ``clk`` that is high
   in every other cycle, in the phase in which the fabric's divided clock
@@ -462,10 +463,11 @@ give each input's setup and hold as tables over the pin slews and each
 output a latest and an earliest arc, from the row timed with its derates
 (record HM1 to HM4). R124 times the rows by these views and our flat
 check times them as their netlists, and both meet (setup +4.1 and
-+4.3 ps at SS). The project's check of the row views against the row
-finds them short by at most 0.0 ps at every corner (on R124's folder). Every row pin has its own register at the top since the
-synthesis of R115, so the path into row 3's ``op_valid`` that missed in
-R116 is gone.
++4.3 ps at SS). The project's check of the row views against the row's
+own timing finds no port of the views optimistic at any corner (worst
+0.0 ps, on R124's folder). Every row pin has its own register at the top
+since the synthesis of R115, so the path into row 3's ``op_valid`` that
+missed in R116 is gone.
 
 Power and IR drop
 -----------------
@@ -590,7 +592,7 @@ The test sequence:
 2. Set ``test_mode`` high. It bypasses both reset synchronizers and opens
    the AXI clock gate on every edge, so ``clk`` alone clocks every flop.
 3. Set ``scan_en`` high and shift at 100 MHz, 653 cycles for the longest
-   chain (655 in revision a, section Revisions). Inputs change and outputs are sampled within the budgets above.
+   chain (655 in revision a and 662 in revision b, section Revisions). Inputs change and outputs are sampled within the budgets above.
 4. Take ``scan_en`` low for the capture cycles, with ``test_mode`` still
    high, then shift the response out while the next pattern goes in.
 5. To leave test, take ``scan_en`` and ``test_mode`` low, then reset the
@@ -684,11 +686,12 @@ them:
   ``select_refused``, ``refused_count[7:0]``, ``refused_flag``) on
   ungated leaves of the AXI4-Lite registers' clock, spliced into existing
   chains, with the count's increment and clear, the decode and the read
-  select. On R118 (HE31 on HE25) it added 122 cells (two hold delay
-  cells and one slew buffer), swept 73 and moved none, and 301 cells then
-  took SLVT. Scan shift then held 12,605 flops in the 35 chains. Its
-  runs on R121 (HE35, HE36) have not ended, so these figures are
-  R118's.
+  select: 122 cells added (two hold delay cells and one slew buffer), 73
+  swept (HE35 on HE33). 250 cells then take SLVT in the
+  finish stage. The scan shift simulation of HE35 holds 12,605 flops in
+  the 35 chains: chain 31 takes ten of the new registers (662 flops) and
+  chain 32 one (654 flops, its output now true), beside revision a's
+  chains. On R118 (HE31 on HE25) the same patch took 301 SLVT cells.
 * Both top revisions are timed against revision (a)'s row views, and
   revision (b) keeps revision (a)'s rows. Pins, outline and clock tree
   are those of R121: the frozen check of HE34 finds no change of any of
@@ -810,11 +813,11 @@ trees (record HI1 to HI3 and HO1 to HO3). The top's views are of a
 design that is not signed off (R124, the die area goal, and our flat
 check's ``clk`` insertion).
 
-The ECO revisions' views on R121 are not written yet. HO4 (``REVISION=eco_a``)
-and HO5 (``REVISION=eco_b``) wrote them on R118 with the stage of HO1, in
-20 and 29 min, and their top GDS files are the ones that HE26 and HE32
-judged (same sha256). Those views are of R118's revisions, not of R121's.
-
+The ECO revisions' views have not been written on R121. HO4
+(``REVISION=eco_a``) and HO5 (``REVISION=eco_b``) wrote them on R118
+with the stage of HO1, in 20 and 29 min, and their top GDS files are the
+ones that HE26 and HE32 judged (same sha256). Those views are of R118's
+revisions, not of R121's.
 
 In HI7 we read every view of R125 against what R121's build and R124
 wrote or read, and against HO1's views of R118, file against file, with
