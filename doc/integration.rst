@@ -687,15 +687,17 @@ them:
   ungated leaves of the AXI4-Lite registers' clock, spliced into existing
   chains, with the count's increment and clear, the decode and the read
   select: 122 cells added (two hold delay cells and one slew buffer), 73
-  swept (HE35 on HE33). 250 cells then take SLVT in the
+  swept, 243 resized, none moved (HE35 on HE33, counted by HE36). 250
+  cells take SLVT in the
   finish stage. The scan shift simulation of HE35 holds 12,605 flops in
   the 35 chains: chain 31 takes ten of the new registers (662 flops) and
   chain 32 one (654 flops, its output now true), beside revision a's
   chains. On R118 (HE31 on HE25) the same patch took 301 SLVT cells.
 * Both top revisions are timed against revision (a)'s row views, and
   revision (b) keeps revision (a)'s rows. Pins, outline and clock tree
-  are those of R121: the frozen check of HE34 finds no change of any of
-  them.
+  are those of R121: the frozen checks of HE34 and HE36 find no change
+  of any of them. Revision a's row counts 58.29 mW in their power, its
+  own run's.
 
 The row's revision (a) is signed off on R32's row: SIGNOFF PASS, 30
 passed (R79 on R77, and HE9 again with the present ECO stage), and HE19
@@ -723,16 +725,24 @@ gives HE9's DEF and netlist byte for byte. Both bases place that row.
      - 22.5 ps, 2.11%, 310.9 mW
      - not run
    * - b
-     - HE36 on HE35 (not ended)
-     - not known on R121; on R118 SIGNOFF OPEN, 29 passed (HE32)
-     - on R118 +4.7 ps, +4.1 ps
-     - on R118 18.1 ps, 2.11%, 311.0 mW
-     - on R118 590.9 ps
+     - HE36 on HE35
+     - SIGNOFF OPEN, 30 passed, only the die area goal open
+     - +3.2 ps, +2.5 ps
+     - 22.7 ps, 2.11%, 311.0 mW
+     - not run
 
 HE34's worst setup path is ``u_exact_table.byte_drain[2]`` into
 ``byte_addend_s6[22]``, in the patch's adder, and its worst hold is the
-base's, ``scan_in[28]`` at FF. Equivalence proved 45 of 45 outputs,
-7,192 of 7,192 registers' next states and 1,546 of 1,546 macro inputs.
+base's, ``scan_in[28]`` at FF. HE36 has the same worst setup path, and
+its worst hold is a new register's scan input, ``rate_table[623]`` into
+``u_axi_regs.registers.select_refused`` (SI), +2.5 ps at FF in both
+modes. Equivalence proved 45 of 45 outputs, 1,546 of 1,546 macro inputs
+and every register's next state (7,192 in revision a, 7,203 in b). HI5's
+script on the two sign-off folders puts every port group within 1.5 ps
+of the base's slack in revision a and within 3.7 ps in revision b
+(``s_axi_awaddr[5]`` hold at SS, 119.4 ps), so the budgets and slack of
+section Port budgets and slack hold for all three revisions to that
+margin.
 
 On R118 both revisions gave the same verdict: revision a SIGNOFF OPEN,
 29 passed (HE26 on HE25, setup +4.6 ps, hold +7.2 ps, port skew
@@ -1034,9 +1044,9 @@ insertion misses again, by 2.2 ps at row 1's flops.
      - HE33, HE34
    * - ECO (b) at the top
      - signed off
-     - not ended on R121 (HE35, HE36); on R118 SIGNOFF OPEN, 29 passed,
-       only the die area goal open (HE32)
-     - HE35, HE36; HE31, HE32
+     - SIGNOFF OPEN, 30 passed, only the base's die area goal open
+       (section Revisions). Our flat check has not run on HE36's folder
+     - HE35, HE36
    * - hand-off views of the revisions on R121
      - written and read
      - not run on R121. HO4 and HO5 wrote them on R118, and they were
