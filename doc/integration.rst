@@ -723,13 +723,13 @@ gives HE9's DEF and netlist byte for byte. Both bases place that row.
      - SIGNOFF OPEN, 30 passed, only the die area goal open
      - +3.2 ps, +5.0 ps
      - 22.5 ps, 2.11%, 310.9 mW
-     - not run
+     - 597.1 ps (misses 595)
    * - b
      - HE36 on HE35
      - SIGNOFF OPEN, 30 passed, only the die area goal open
      - +3.2 ps, +2.5 ps
      - 22.7 ps, 2.11%, 311.0 mW
-     - not run
+     - 597.1 ps (misses 595)
 
 HE34's worst setup path is ``u_exact_table.byte_drain[2]`` into
 ``byte_addend_s6[22]``, in the patch's adder, and its worst hold is the
@@ -743,6 +743,15 @@ of the base's slack in revision a and within 3.7 ps in revision b
 (``s_axi_awaddr[5]`` hold at SS, 119.4 ps), so the budgets and slack of
 section Port budgets and slack hold for all three revisions to that
 margin.
+
+Our flat check on the sign-off folders of both revisions, with revision
+a's row, meets every item but the base's miss, in both modes at SS, TT
+and FF: ``clk`` insertion is 597.1 ps at SS at row 1's flops in both
+(the base's 597.2 ps), and 106 of the 108 items pass. Revision a reads
+49.9 ps of skew at the top, setup +3.2 ps at SS and hold +2.7 ps at FF
+(``scan_in[28]``, as the base). Revision b reads 49.8 ps, +3.2 ps and
++2.5 ps (``rate_table[623]`` into ``select_refused`` in ``func``,
+``scan_in[28]`` in ``shift``).
 
 On R118 both revisions gave the same verdict: revision a SIGNOFF OPEN,
 29 passed (HE26 on HE25, setup +4.6 ps, hold +7.2 ps, port skew
@@ -1040,12 +1049,16 @@ insertion misses again, by 2.2 ps at row 1's flops.
    * - ECO (a) at the top
      - signed off
      - SIGNOFF OPEN, 30 passed, only the base's die area goal open
-       (section Revisions). Our flat check has not run on HE34's folder
+       (section Revisions). Our flat check on HE34's folder misses
+       ``clk`` insertion as the base does, 597.1 ps at SS at row 1's
+       flops, and meets the other 106 items
      - HE33, HE34
    * - ECO (b) at the top
      - signed off
      - SIGNOFF OPEN, 30 passed, only the base's die area goal open
-       (section Revisions). Our flat check has not run on HE36's folder
+       (section Revisions). Our flat check on HE36's folder misses
+       ``clk`` insertion as the base does, 597.1 ps at SS, and meets the
+       other 106 items
      - HE35, HE36
    * - hand-off views of the revisions on R121
      - written and read

@@ -55,6 +55,11 @@ R124's:
    shift FF scan_in hold 4.6 scan_in[28] -> u_desc_in.g_key_delay[9].key_held[61]/SI
    shift FF axi_in hold 5.0 s_axi_wdata[1] -> u_axi_regs.registers.request_wdata[1]/D
 
+On the sign-off folders of the revisions every group's slack lies within
+1.5 ps of R124's in revision a (HE34) and within 3.7 ps in revision b
+(HE36, ``s_axi_awaddr[5]`` into ``request_address[3]``, hold 119.4 ps
+at SS against 123.1 ps).
+
 The same facts' clock sinks at SS put the 40 gather registers of rows 0
 and 1 at 590.9 to 593.4 ps (worst setup in +4.1 ps) and those of rows 2
 and 3 at 570.8 to 573.6 ps (+14.9 ps).
