@@ -592,7 +592,8 @@ The test sequence:
 2. Set ``test_mode`` high. It bypasses both reset synchronizers and opens
    the AXI clock gate on every edge, so ``clk`` alone clocks every flop.
 3. Set ``scan_en`` high and shift at 100 MHz, 653 cycles for the longest
-   chain (655 in revision a and 662 in revision b, section Revisions). Inputs change and outputs are sampled within the budgets above.
+   chain (655 in revision a and 662 in revision b, section Revisions).
+   Inputs change and outputs are sampled within the budgets above.
 4. Take ``scan_en`` low for the capture cycles, with ``test_mode`` still
    high, then shift the response out while the next pattern goes in.
 5. To leave test, take ``scan_en`` and ``test_mode`` low, then reset the
@@ -1052,14 +1053,14 @@ insertion misses again, by 2.2 ps at row 1's flops.
        (section Revisions). Our flat check on HE34's folder misses
        ``clk`` insertion as the base does, 597.1 ps at SS at row 1's
        flops, and meets the other 106 items
-     - HE33, HE34
+     - HE33, HE34, flat check on HE34
    * - ECO (b) at the top
      - signed off
      - SIGNOFF OPEN, 30 passed, only the base's die area goal open
        (section Revisions). Our flat check on HE36's folder misses
        ``clk`` insertion as the base does, 597.1 ps at SS, and meets the
        other 106 items
-     - HE35, HE36
+     - HE35, HE36, flat check on HE36
    * - hand-off views of the revisions on R121
      - written and read
      - not run on R121. HO4 and HO5 wrote them on R118, and they were
@@ -1109,6 +1110,11 @@ block's boundary are open too:
   reads the constraints without ``set_load`` (record HI1 to HI3 and HO1
   to HO3). The row's view is still written in OpenROAD from the row's own
   database.
+* The ECO stage routes the nets it changes on M2 to M5, away from the
+  long clock nets on M6 and M7. After the detailed route some keep wire
+  above M5: 27 of the 385 nets routed again in HE33 with 42.9 um, and 62
+  of the 365 in HE35 with 150.5 um (the stage's own count). Sign-off
+  passes both; the wire was not traced further.
 * ECO (b)'s bench prints where a refusal racing a REFUSED clear is
   counted, since the Interface document does not give the cycle in which
   a clear acts.
