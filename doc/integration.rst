@@ -22,7 +22,10 @@ after routing at commit 33642d4. Its figures come from these runs:
 * HI4 to HI7, our readings on R121: its pins against these notes' table
   and R118's DEF, the port slack of each interface group from R124's
   timing facts, the scan shift simulation of R121's netlist, and R125's
-  views against R121 and R124 (record HI4 to HI7).
+  views against R121 and R124 (record HI4 to HI8).
+* For the revisions on R121: HE33 to HE36 (ECO stage and sign-off of
+  each), our flat check on HE34's and HE36's folders, HO6 and HO7 (their
+  hand-off views) and HI8, our reading of those views.
 
 The earlier base R118 (sign-off R119, views R120 and HO1) can no longer
 be built from main. Where a figure below is still R118's, it says so.
@@ -362,7 +365,7 @@ insertion on the same spine.
 The slack is that of the worst endpoint whose worst path starts or ends
 at the port group, read by a script of our own from the slack of every
 endpoint in R124's timing facts of each mode and corner (HI5, in the
-record HI4 to HI7). The same script on R119's facts gives every figure
+record HI4 to HI8). The same script on R119's facts gives every figure
 that these notes gave for R118. Each cell gives SS, TT and FF in that
 order, in ps. A row without a mode is read in ``func``.
 
@@ -833,11 +836,10 @@ trees (record HI1 to HI3 and HO1 to HO3). The top's views are of a
 design that is not signed off (R124, the die area goal, and our flat
 check's ``clk`` insertion).
 
-The ECO revisions' views have not been written on R121. HO4
-(``REVISION=eco_a``) and HO5 (``REVISION=eco_b``) wrote them on R118
-with the stage of HO1, in 20 and 29 min, and their top GDS files are the
-ones that HE26 and HE32 judged (same sha256). Those views are of R118's
-revisions, not of R121's.
+The ECO revisions' views on R121 were written by HO6 (``make THREADS=1
+REVISION=eco_a handoff``, 26 min) and HO7 (``REVISION=eco_b``, 27 min)
+with the same stage, and we read them in HI8 (below). HO4 and HO5 wrote
+the views of R118's revisions.
 
 In HI7 we read every view of R125 against what R121's build and R124
 wrote or read, and against HO1's views of R118, file against file, with
@@ -916,6 +918,35 @@ small scripts of our own (not project checks):
        ``clk``, ``s_axi_rdata[18]_reg`` on ``axi_clk``) lies within
        0.2 ps of R124's mean arrival at every corner. HI1 held HO1's SDC
        files to R119's sessions line for line
+
+In HI8 we read HO6's and HO7's views the same way, against the
+revisions' databases, their sign-off runs HE34 and HE36 and R125's
+views:
+
+* Every ``SHA256SUMS`` file checks. The top GDS files are the ones that
+  HE34 and HE36 judged (5ef291ed... and 4333dc00...), and the row's GDS
+  in both is revision a's row that they judged (26b65f9e..., HE9's
+  row).
+* Each top DEF equals its revision's final DEF byte for byte, and each
+  SPEF the final SPEF but for the date line. The top netlists without
+  supplies equal the ones that HE34 and HE36 wrote, and the row's the
+  one of revision a's row sign-off.
+* Both top LEF files are R125's, byte for byte, so the pins and outline
+  are the base's. The band check on each revision's GDS gives the
+  base's result (1,445 pieces, each in an obstruction or pin of its
+  layer, no signal pin overlapped).
+* The top's Liberty views have the base's ports and arc types at every
+  corner. At SS their arcs lie within 2.5 ps of R125's in revision a and
+  within 6.7 ps in revision b (``s_axi_awaddr[5]``), and the clock tree
+  arcs within 0.05 ps of R125's at every corner.
+* Each top SDC file has R125's lines but for the reference pin, which
+  lies within 0.3 ps of its sign-off run's mean arrival at every corner,
+  and the order of the SRAM derate lines.
+* Both revisions deliver the same row views (revision a's row), but for
+  the SPEF date line, with the row views that HE34 and HE36 read.
+
+The netlists with supplies of the revisions were not counted against
+their databases.
 
 The top's view times the AXI4-Lite ports against the ``clk`` pin,
 because a timing model can hold a clock only at a port. These ports are
@@ -999,8 +1030,8 @@ Open items
 
 Each item below is open on R121, the base that is handed off. The die
 area and the top's utilization stand in the project's pending list and
-the rest in its run records, except the views' item, which we read in
-HI7. R118 had closed R117's flat clock misses, and on R121 the ``clk``
+the rest in its run records, except the views' items, which we read in
+HI7 and HI8. R118 had closed R117's flat clock misses, and on R121 the ``clk``
 insertion misses again, by 2.2 ps at row 1's flops.
 
 .. list-table::
@@ -1061,11 +1092,10 @@ insertion misses again, by 2.2 ps at row 1's flops.
        ``clk`` insertion as the base does, 597.1 ps at SS, and meets the
        other 106 items
      - HE35, HE36, flat check on HE36
-   * - hand-off views of the revisions on R121
-     - written and read
-     - not run on R121. HO4 and HO5 wrote them on R118, and they were
-       checked only by sha256
-     - HO4, HO5
+   * - hand-off views of the revisions at chip level
+     - routed and timed by the chip
+     - not tried. HO6 and HO7 were read file against file only (HI8)
+     - HO6, HO7, HI8
    * - ``make signoff`` from a clean checkout
      - runs and gives R121's database
      - not run to its end. R123 (a clean ``make -j2 signoff`` from an

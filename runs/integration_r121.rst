@@ -1,12 +1,13 @@
-HI4 to HI7: the integration notes on R121
+HI4 to HI8: the integration notes on R121
 =========================================
 
 The integration notes quoted R118, the base that main can no longer
 build, through R119, R120, HI1 to HI3 and HO1 to HO5. Main's make now
 builds R121, signed off as R124 with the project's checks on its folder,
-and R125 wrote its hand-off views. We read these folders read-only, with
+and R125 wrote its hand-off views. HO6 and HO7 wrote the views of the
+revisions on R121 (HE33 to HE36). We read these folders read-only, with
 copies and outputs in a build folder of our own, and brought every
-figure of the notes to R121 (HI4 to HI7). The scripts are one-off and
+figure of the notes to R121 (HI4 to HI8). The scripts are one-off and
 are not committed. None of this is a project check.
 
 HI4: pins and the row's files
@@ -181,6 +182,53 @@ The flat check stands above the view by 22.1 and 6.4 ps at SS (R118
 22.1 and 6.3), 15.4 and 3.2 ps at TT and 11.7 and 1.7 ps at FF (R118
 11.7 and 0.5).
 
+HI8: the revisions' views on R121
+---------------------------------
+
+HO6 (``make THREADS=1 REVISION=eco_a handoff``, 08:17 to 08:43 UTC) and
+HO7 (``REVISION=eco_b``, 08:43 to 09:10) ended with rc=0. We read their
+views with the scripts of HI7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - read against
+     - result, revision a and b
+   * - ``SHA256SUMS``, four folders
+     - the files
+     - 0 of 13 fail in each
+   * - top GDS
+     - HE34's and HE36's inputs
+     - same sha256 (5ef291ed..., 4333dc00...)
+   * - row GDS, LEF, Liberty
+     - the inputs of HE34 and HE36
+     - same sha256 (26b65f9e..., revision a's row of HE9)
+   * - DEF, SPEF
+     - each revision's ``9_final.def`` and ``9_final.spef``
+     - equal; SPEF but for ``*DATE``
+   * - top netlist without supplies
+     - ``layout/final.v`` of HE34 and HE36
+     - equal byte for byte
+   * - top LEF
+     - R125's LEF; each revision's GDS in the band
+     - equal byte for byte to R125's; 1,445 pieces, 0 outside, 0 pins
+       overlapped, 327 of 335 touching
+   * - top Liberty
+     - R125's views
+     - the same ports and arc types; at SS arcs within 2.5 ps (a) and
+       6.7 ps (b, ``s_axi_awaddr[5]`` setup); clock tree arcs within
+       0.05 ps at every corner
+   * - top SDC
+     - R125's SDC; the reference pin against each sign-off run's mean
+     - the same lines once the reference pin is masked and sorted; the
+       pin within 0.3 ps of the mean at every mode and corner
+
+The row's SDC of revision a differs from the base row's (another row),
+and the two revisions' row views differ only in their SPEF date line.
+The netlists with supplies differ from the sign-off runs' exports and
+were not counted against the databases.
+
 What was not run
 ----------------
 
@@ -190,4 +238,4 @@ What was not run
 * HI2's timing sessions with the views, and a comparison of R125's SDC
   with R124's own sessions' constraints (HI1 made it for HO1's files,
   whose lines R125's repeat).
-* The views in a chip-level session, and the revisions' views on R121.
+* The views in a chip-level session.
