@@ -692,11 +692,11 @@ them:
   chains, with the count's increment and clear, the decode and the read
   select: 122 cells added (two hold delay cells and one slew buffer), 73
   swept, 243 resized, none moved (HE35 on HE33, counted by HE36). 250
-  cells take SLVT in the
-  finish stage. The scan shift simulation of HE35 holds 12,605 flops in
-  the 35 chains: chain 31 takes ten of the new registers (662 flops) and
-  chain 32 one (654 flops, its output now true), beside revision a's
-  chains. On R118 (HE31 on HE25) the same patch took 301 SLVT cells.
+  cells take SLVT in the finish stage. The scan shift simulation of HE35
+  holds 12,605 flops in the 35 chains: chain 31 takes ten of the new
+  registers (662 flops) and chain 32 one (654 flops, its output now
+  true), beside revision a's chains. On R118 (HE31 on HE25) the same
+  patch took 301 SLVT cells.
 * Both top revisions are timed against revision (a)'s row views, and
   revision (b) keeps revision (a)'s rows. Pins, outline and clock tree
   are those of R121: the frozen checks of HE34 and HE36 find no change
