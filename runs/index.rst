@@ -1319,3 +1319,14 @@ standard-cell area without taps, in um2.
      - n/r
      - n/r
      - R121 and R124: the top that main builds (R125)
+   * - CK1 to CK5
+     - 7cdcd89, and a patch of the top's tree stage (not in main's flow)
+     - policer, timing of R121's tree, global route and final databases (CK1); the tree and global route stages with the patch on copies of R121's placement (CK2 to CK5)
+     - row 1's clock pin is late by the tree stage's BUFx2 pad (14.5 ps) and its slow edge (6.0 ps); with strong row pads and one more pad where a column root lands nearer (CK4), row 1's latest register is 6.7 ps earlier at global route, setup -5.9 ps, hold +9.2 ps; not routed
+     - -5.9
+     - -36.4
+     - +9.2
+     - 0
+     - n/r
+     - 6,201.2
+     - CK1 to CK5: the late clock pin of row 1

@@ -155,9 +155,16 @@ The records of this round are `runs/r121_main_base.rst`,
 - The own flat check misses `clk` insertion on R124 by 2.2 ps (597.2 ps
   at SS against 595), and on HE34 and HE36 by 2.1 ps, the tree they keep. The latest sinks are row 1's: the mean of its
   flops is 580.3 ps against 556.4 ps in row 0, so the top's tree reaches
-  row 1's clock pin about 24 ps after row 0's. Not mended; the rows'
-  clock pads would need balancing in the tree stage. The top's own skew
-  is 49.8 ps against 50.
+  row 1's clock pin about 24 ps after row 0's. CK1 found the cause in the
+  tree stage: row 1's pad is a BUFx2 (14.5 ps slower than row 0's
+  BUFx12f, chosen while row 0 was tuned with row 1 unpadded) whose slow
+  edge costs the row's first buffer 6 ps more. A patch of the tree stage
+  (strong row pads, one more pad where a column root lands nearer) takes
+  row 1's latest register 6.7 ps earlier at global route on R121's
+  placement (CK4), an estimate of about 590.5 ps once routed against the
+  top's own 593.4 ps. It is not in main's flow, since it reruns the top
+  from its tree; it was not routed, repaired or signed off
+  (`runs/clock_row_pins.rst`). The top's own skew is 49.8 ps against 50.
 - The useful skew on the gather gate of rows 0 and 1 stays (R64's
   reason, +9.9 ps with it on R118); the gate of rows 2 and 3 has none
   since cb72546. The one buffer is named with its reason in the level's
