@@ -1098,12 +1098,12 @@ insertion misses again, by 2.2 ps at row 1's flops.
      - HO6, HO7, HI8
    * - ``make signoff`` from a clean checkout
      - runs and gives R121's database
-     - not run to its end. R123 (a clean ``make -j2 signoff`` from an
-       empty folder) gave R32's row and R121's top through global route
-       in 1 h 37 min and was stopped at the top's detailed route. R121's
-       own detailed route ran outside the session launcher, so whether
-       the launcher's route gives the same database is not known
-     - R123, R121
+     - gives R121's databases byte for byte (the GDS files but for their
+       dates) and R76's and R124's verdicts, in two parts: from an empty
+       folder to the top's global route, then resumed at the top's
+       detailed route after a change of the top's repair settings only.
+       Not timed in one piece (5 h 46 min in the two)
+     - R123
 
 Items of the flow, the bench and the design that change nothing at the
 block's boundary are open too:

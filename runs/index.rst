@@ -1287,14 +1287,14 @@ standard-cell area without taps, in um2.
      - n/r
      - EL1 to EL5: ECO nets on M6 despite the M2 to M5 setting
    * - R123
-     - eca5c5a
-     - both levels, ``make -j2 signoff`` from a fresh clone with an empty folder (fourth try; the first three at 59daf16, bf75a65 and a4bfac0 stopped at the row's tree stage or on the launcher)
-     - R32's row through its GDS and views and R121's top through global route in 1 h 37 min; stopped by hand when the top's detailed route began
-     - n/r
-     - n/r
-     - n/r
-     - n/r
-     - n/r
+     - eca5c5a, then 7cdcd89
+     - both levels, ``make -j2 signoff`` from a fresh clone with an empty folder (fourth try; the first three at 59daf16, bf75a65 and a4bfac0 stopped at the row's tree stage or on the launcher), in two parts
+     - first part (eca5c5a, 1 h 37 min): R32's row through its GDS and views and R121's top through global route, stopped by hand at the top's detailed route; second part (resumed at 7cdcd89, 4 h 9 min): the top's route, swaps, repair and final database byte for byte R121's, both sign-offs with R76's and R124's verdicts and figures, the project's checks as on R124 (the two listed misses), scan shift passes at both levels
+     - +4.1
+     - 0.0
+     - +4.6
+     - 0
+     - 0
      - n/r
      - R122: a clean make signoff, and the thread count of the mirroring (R123, AP and EP probes)
    * - R124

@@ -125,9 +125,10 @@ miss, DR-6).
 Not run or not known
 --------------------
 
-* R121's detailed route ran outside the launcher, so whether a route
-  through it gives the same database is shown only when R123 reaches
-  it.
+* R121's detailed route ran outside the launcher. R123's second part
+  routed it through the launcher and gave R121's database byte for byte,
+  and its repair and final stages too
+  (``runs/r122_clean_make_and_threads.rst``).
 * The useful skew buffer's effect on the flat clock check (insertion
   and the top's skew at the gather registers) is in the project's
   checks on R124's folder, below.

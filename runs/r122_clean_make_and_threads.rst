@@ -203,9 +203,83 @@ rebuild, as the other items of that kind.
 Not run or not known
 --------------------
 
-* Whether the other stages repeat on their thread counts: the top's
-  global route and detailed route at 6 and 10 threads were not run twice.
-  The row's were, in R114 at 4 threads, which gave R32's route.
-* R122's sign-off, the project's checks and their time. A clean make
-  signoff needs about 5.5 h from an empty folder (the row about 1 h to
-  its views, the top's detailed route about 2 h 50 min).
+* Whether the top's global route at 6 threads repeats: it was run
+  again only on R121's inputs (EP18) and in R123, both through the
+  launcher. The top's detailed route at 10 threads gave R121's database
+  twice, outside the launcher (R121) and through it (R123, below). The
+  row's route was run twice in R114 at 4 threads, which gave R32's.
+* The time of a clean make signoff in one piece. R123 ran in two parts
+  (below), 5 h 46 min of run time together.
+
+R123, second part: from the top's detailed route to the end
+-----------------------------------------------------------
+
+R123's build was left as its first part stopped it, at the start of the
+top's detailed route. Before we resumed it we pulled main into its clone,
+from eca5c5a to 7cdcd89. Of the files that the stages read, only the
+top's repair settings changed (33642d4, the RVT useful skew buffer), an
+input of the top's repair stage alone, which had not run; the Makefile
+and ``flow/openroad.sh`` changed only in comments. ``make -n signoff``
+then listed the top's route, swaps, repair and final stages, the GDS,
+both sign-off runs, the project's checks and the simulation, and no
+stage of the row.
+
+``make -j2 signoff`` ran from 07:17 to 11:26 UTC on 2026-12-27 (4 h 9
+min, peak 22.4 GB), beside the ECO runs HE35 and HE36, the hand-off runs
+R125, HO6 and HO7, and probes of four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (UTC)
+     - result against R121, R124 and R76
+   * - the top's detailed route, 10 threads
+     - 07:20 to 10:07
+     - 0 violations after nine passes (25,447, 5,654, 3,847, 328, 18, 7,
+       6, 6, 0), R121's counts; ``8_route.odb`` R121's byte for byte
+       (md5 7ce55b58)
+   * - flavour swaps
+     - 10:07 to 10:08
+     - 506 cells to SLVT; ``8_swap.odb`` R121's
+   * - repair after routing
+     - 10:08 to 10:30
+     - one round; ``8_eco.odb`` and ``9_final.odb`` R121's (md5 7c2ad60c)
+   * - GDS of both levels
+     - 10:31
+     - streamed again, so their sha256 differ (top 599910c3, row
+       37c07275). Record for record they equal R121's judged files
+       (443f9d95, d5b25307) but for the dates of the library and of
+       each structure, read with a one-off script of ours, not kept
+   * - the row's sign-off
+     - to 10:52
+     - ``SIGNOFF PASS``, 28 passed, setup +7.1 ps, hold +8.6 ps, IR
+       0.595%, 58.27 mW: R76's figures
+   * - the top's sign-off
+     - to 11:21
+     - ``SIGNOFF OPEN``, 29 passed, only the die area goal open; every
+       figure of its report equals R124's but the RTL simulation's time,
+       and every check has R124's status
+   * - the project's checks
+     - to 11:25
+     - the PASS and FAIL lines of the flat timing and row view logs
+       equal R124's (``clk`` insertion 597.2 ps against 595 fails at SS
+       in both modes, the listed miss). Utilization 32.3% fails (the
+       listed miss). SLVT share passes. Each check fails on its bad
+       input
+   * - simulation
+     - to 11:26
+     - ``SCAN SHIFT PASS`` on both levels' final netlists (35 chains with
+       12,588 flops at the top)
+
+Make ends with status 2, as it must while the top is not signed off
+and the project's checks have the two listed misses. The two parts
+together took 5 h 46 min of run time. The top's detailed route, the
+longest step, ran at 10 threads beside other runs both in R121 (3 h 29
+min) and here (2 h 47 min).
+
+So R123 gives what the README and the records give for the base: R76
+on R32's row, R124 on R121's top, and the project's checks of R124. The
+question left open in R121's record is answered: the top's detailed
+route through the launcher gives R121's database. R123 did not run in
+one piece, and the ECO revisions are not part of ``make signoff``.

@@ -27,9 +27,10 @@ top's placement (R50) in `doc/images/policer_place.png`.*
 
 The design is **not signed off**: the top's die area goal is open
 (81,571 um2 against 72,200) in all three revisions, and every other
-sign-off item passes at both levels. Our own flat check misses the
-specification's `clk` insertion limit by 2.2 ps in all three revisions.
-Release 1.0 is not yet marked (section Release 1.0).
+sign-off item passes at both levels. Our own checks miss the
+specification's `clk` insertion limit by 2.1 to 2.2 ps in all three
+revisions and the top's utilization target (32.3% against 50%). The
+release is marked in section Release 1.0.
 
 | revision | `sketch_row` | `policer` |
 |---|---|---|
@@ -59,10 +60,13 @@ Release 1.0 is not yet marked (section Release 1.0).
 - Hand-off views: R125 (`make handoff` on R121), HO6 and HO7
   (`REVISION=eco_a`, `eco_b`), each top GDS the file its sign-off
   judged. The integration notes are in `doc/integration.rst`.
-- R123, a clean `make -j2 signoff` from an empty folder: its first part
-  (eca5c5a) gave R32's row through its GDS and views and R121's top
-  through global route in 1 h 37 min; its second part, resumed at
-  7cdcd89 with the top's detailed route, is running.
+- R123, a clean `make -j2 signoff` from an empty folder, ran in two
+  parts: to the top's global route at eca5c5a (1 h 37 min), then
+  resumed at 7cdcd89 (4 h 9 min). It gave R32's row and R121's top
+  byte for byte through the top's final database (the GDS files differ
+  only in their dates), R76's and R124's verdicts and figures, the
+  project's checks as on R124 and scan shift passing at both levels
+  (`runs/r122_clean_make_and_threads.rst`).
 - The earlier bases (R106, R111, R115/R118) and their runs are in
   `runs/index.rst`; R118 cannot be built again from main (mirroring).
 
@@ -144,14 +148,14 @@ The records of this round are `runs/r121_main_base.rst`,
   kit's launcher, which adds the working folder to their environment;
   mending that changes an input of both levels and waits for the row's
   next rebuild.
-- R121's detailed route ran outside the launcher (8ed8c19's Makefile).
-  Whether the route through the launcher gives the same database shows
-  when R123's second part reaches it.
-- The clean `make -j2 signoff` (R123) ran in two parts: from an empty
-  folder at eca5c5a to the top's global route (1 h 37 min), stopped by
-  hand at the top's detailed route, then resumed at 7cdcd89, whose flow
-  files differ from eca5c5a's only in the top's repair settings
-  (33642d4) and in comments. Its end is not yet known.
+- The clean `make -j2 signoff` (R123) ran in two parts, stopped by hand
+  at the top's detailed route and resumed after main's changes were
+  pulled (only the top's repair settings, whose stage had not run, and
+  comments). A run in one piece from an empty folder has not been
+  timed; the two parts took 5 h 46 min. The ECO revisions are built by
+  their own targets (`make eco-a eco-b`), not by `make signoff`, and were
+  built in a copy of R121's build (HE33 to HE36), not from an empty
+  folder.
 - The own flat check misses `clk` insertion on R124 by 2.2 ps (597.2 ps
   at SS against 595), and on HE34 and HE36 by 2.1 ps, the tree they keep. The latest sinks are row 1's: the mean of its
   flops is 580.3 ps against 556.4 ps in row 0, so the top's tree reaches
@@ -240,6 +244,23 @@ The records of this round are `runs/r121_main_base.rst`,
   only row word 5's read data, which the top never reads; an injection's
   effect shows at the top in ECC_CORR and ECC_UNCORR, which the bench
   checks for each row and way.
+
+## Release 1.0
+
+Release 1.0 is the commit named here, on main. What it builds and what
+each target gave:
+
+| target | result | runs |
+|---|---|---|
+| `make signoff`, from an empty `build/` | R32's row, **SIGNOFF PASS**, 28 passed (R76's figures); R121's top, **SIGNOFF OPEN**, 29 passed, only the die area goal open (R124's figures); the project's checks with their two listed misses; scan shift passes at both levels; 5 h 46 min in two parts | R123 (eca5c5a, then 7cdcd89) |
+| `make eco-a eco-b`, then each revision's sign-off configuration | revision a: row **SIGNOFF PASS**, 30 passed; top **SIGNOFF OPEN**, 30 passed, only the die area goal open. Revision b: the same at the top | R79, HE9, HE19; HE33, HE34; HE35, HE36 |
+| `make handoff`, `REVISION=eco_a`, `REVISION=eco_b` | 13 views a level; each top GDS the file its sign-off judged | R125, HO6, HO7 |
+
+Closed: every sign-off item of both levels but the die area goal, in
+all three revisions, and the ECOs' goals (cells added and moved). Open:
+the die area goal (sign-off), and two targets of our own checks, `clk`
+insertion (597.2 ps against 595) and the top's utilization (32.3%
+against 50%). The rest of the open items are in section Open items.
 
 ## RTL freeze
 
