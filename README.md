@@ -99,7 +99,7 @@ release is marked in section Release 1.0.
 | flat timing across the levels (own) | met | R124: setup +4.3 ps at SS, hold +4.1 ps at FF (func) and +2.6 ps (shift), met in every mode and corner. HE34: +3.2 ps, +2.7 ps; HE36: +3.2 ps, +2.5 ps | R124, HE34, HE36 (own script, 7cdcd89) |
 | clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | R124: clk 597.2 ps at SS (**misses** by 2.2 ps, at row 1's flops), 56.9 ps across, 49.8 ps at the top (403.0, 37.3 and 30.9 ps at FF); axi_clk 568.5 ps, 8.2 ps. HE34 and HE36: clk 597.1 ps (**misses**), 56.8 ps, 49.9 and 49.8 ps; axi_clk 568.6 and 569.3 ps. R119 on R118 met every item (589.4 ps) | R124, HE34, HE36 (own script); R119 |
 | hold and slew after the repair stage | met | R121: the first try met every view but func SS setup (-1.6 ps at `gather_byte_level_s12[6]`, no SLVT twin left) and stopped; with the RVT useful skew buffer, one round met every mode and corner (setup +4.1 ps at SS, hold +5.4 ps at FF). R118: one round, every mode and corner met in the flow's views (setup +7.5 ps at SS, hold +8.5 ps at FF), no slew or capacitance miss | R121, 33642d4; R118, cb72546 |
-| scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,180 flops; scan shift passes on the final netlists: 35 chains with all 12,588 flops (HI3 on R118), revision a 12,594 flops (HE33), revision b 12,605 (HE35) | R32, HI3, HE33, HE35 |
+| scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,180 flops; scan shift passes on the final netlists: 35 chains with all 12,588 flops (HI6 on R121, and R123), revision a 12,594 flops (HE33), revision b 12,605 (HE35) | R32, HI6, R123, HE33, HE35 |
 | cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,156 at the top synthesized (27,171 with the row bus's registers kept, SY4, 7,180 flops), 39,871 at the top routed (R119), 72 SRAMs | R78, R80, SY4 |
 | ECO revisions, RTL | bench, coverage, mutants pass | base plus (a): policer 99.9% / 99.5%, 29 of 30 (R69); row 100% / 100%, 29 of 30 (R79); base plus both: policer 29 of 30 (R74) | R69, R74, R79 |
 | ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 30 passed; 117 added, 0 moved (R79; HE9 again with the present ECO stage, scan shift passes) | R79 on R77; HE9 |
@@ -125,11 +125,14 @@ The records of this round are `runs/r121_main_base.rst`,
 `runs/r50_top_reshaped.rst`, `runs/r51_top_setup.rst` and
 `runs/r55_eco_a_trial.rst`.
 
-- The hand-off views of R121 and its revisions were written (R125,
-  HO6, HO7) and compared with the judged GDS and their checksums. The
-  full reading of the views (HI1 to HI3, HO1 to HO3,
-  `runs/r120_handoff_views.rst`) was done on R118's. It found three
-  faults, which the hand-off stage mends: the top's LEF covered its
+- The hand-off views of R121 and its revisions (R125, HO6, HO7) were
+  read in HI7 and HI8 (`runs/integration_r121.rst`): GDS, DEF, netlist
+  and SPEF against R124's inputs, the top's LEF pins and edge band
+  against the GDS, the Liberty clock arcs against our flat check, the
+  SDC against HO1's. HO3's flat sessions with the views were not run on
+  R121's. The first reading, on R118's views (HI1 to HI3, HO1 to HO3,
+  `runs/r120_handoff_views.rst`), found three faults, which the
+  hand-off stage mends: the top's LEF covered its
   pins, its Liberty had no arc on the AXI4-Lite ports, and its clock
   tree arcs left out the rows' own latency. A Liberty model cannot hold
   the divided `axi_clk`, so the top's AXI4-Lite arcs stand against
@@ -252,7 +255,7 @@ each target gave:
 
 | target | result | runs |
 |---|---|---|
-| `make signoff`, from an empty `build/` | R32's row, **SIGNOFF PASS**, 28 passed (R76's figures); R121's top, **SIGNOFF OPEN**, 29 passed, only the die area goal open (R124's figures); the project's checks with their two listed misses; scan shift passes at both levels; 5 h 46 min in two parts | R123 (eca5c5a, then 7cdcd89) |
+| `make signoff`, from an empty `build/` | R32's row, **SIGNOFF PASS**, 28 passed (R76's 27 and the record item; R76's figures); R121's top, **SIGNOFF OPEN**, 29 passed, only the die area goal open (R124's figures); the project's checks with their two listed misses; scan shift passes at both levels; 5 h 46 min in two parts | R123 (eca5c5a, then 7cdcd89) |
 | `make eco-a eco-b`, then each revision's sign-off configuration | revision a: row **SIGNOFF PASS**, 30 passed; top **SIGNOFF OPEN**, 30 passed, only the die area goal open. Revision b: the same at the top | R79, HE9, HE19; HE33, HE34; HE35, HE36 |
 | `make handoff`, `REVISION=eco_a`, `REVISION=eco_b` | 13 views a level; each top GDS the file its sign-off judged | R125, HO6, HO7 |
 
@@ -337,8 +340,9 @@ a's. On R121's top and R32's row, R125 (`make THREADS=1 handoff`) wrote
 every view of both levels in 28 min, and HO6 (`REVISION=eco_a`) and
 HO7 (`REVISION=eco_b`) took 26 and 27 min in HE33's build; each top
 GDS is the file that its sign-off judged (R124, HE34, HE36), and each
-level's `SHA256SUMS` checks. The views were read against the design in
-full on R118's (HO1 to HO3, `runs/r120_handoff_views.rst`). The top is
+level's `SHA256SUMS` checks. HI7 and HI8 read them against R121, R124
+and the revisions' sign-offs (`runs/integration_r121.rst`), as HI1 to
+HI3 and HO1 to HO3 read R118's (`runs/r120_handoff_views.rst`). The top is
 `SIGNOFF OPEN` with only the die area goal open in all three revisions,
 not signed off.
 
