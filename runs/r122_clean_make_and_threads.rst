@@ -245,18 +245,19 @@ R125, HO6 and HO7, and probes of four threads:
    * - repair after routing
      - 10:08 to 10:30
      - one round; ``8_eco.odb`` and ``9_final.odb`` R121's (md5 7c2ad60c)
-   * - GDS of both levels
-     - 10:31
-     - streamed again, so their sha256 differ (top 599910c3, row
-       37c07275). Record for record they equal R121's judged files
-       (443f9d95, d5b25307) but for the dates of the library and of
-       each structure, read with a one-off script of ours, not kept
+   * - the top's GDS (the row's is the first part's, 03:48)
+     - 10:32
+     - streamed again, so the sha256 differ from the judged files (top
+       599910c3, row 37c07275). Record for record both equal R121's
+       judged files (443f9d95, d5b25307) but for the dates of the
+       library and of each structure, read with a one-off script of
+       ours, not kept
    * - the row's sign-off
-     - to 10:52
-     - ``SIGNOFF PASS``, 28 passed, setup +7.1 ps, hold +8.6 ps, IR
-       0.595%, 58.27 mW: R76's figures
+     - to 10:43
+     - ``SIGNOFF PASS``, 28 passed (R76's 27 and the record item), setup
+       +7.1 ps, hold +8.6 ps, IR 0.595%, 58.27 mW: R76's figures
    * - the top's sign-off
-     - to 11:21
+     - to 11:18
      - ``SIGNOFF OPEN``, 29 passed, only the die area goal open; every
        figure of its report equals R124's but the RTL simulation's time,
        and every check has R124's status

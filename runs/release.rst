@@ -16,7 +16,8 @@ files.
      - verdict and figures
      - runs
    * - ``make signoff`` from an empty ``build/``
-     - row ``SIGNOFF PASS``, 28 passed, R76's figures; top ``SIGNOFF
+     - row ``SIGNOFF PASS``, 28 passed (R76's 27 and the record item),
+       R76's figures; top ``SIGNOFF
        OPEN``, 29 passed, only the die area goal open, R124's figures;
        the project's checks with the two listed misses; scan shift
        passes at both levels. The row's databases are R32's and the
