@@ -4,10 +4,13 @@ Releases
 Release 1.0
 -----------
 
-Commit 19f2f16 on main, marked on 2026-12-27. Between 7cdcd89 and
-19f2f16 only the README, ``doc/integration.rst`` and files under
-``runs/`` changed, so every stage, script and check reads 7cdcd89's
-files.
+Commit f1fea1d on main, marked on 2026-12-27. Between 7cdcd89 and
+f1fea1d only the README, ``doc/integration.rst``, files under ``runs/``
+and two rows of ``signoff/pending`` changed: the own flat check's
+``clk`` insertion miss was added and the utilization row names R124.
+Sign-off reads rows with the project's own keys as the project's, so
+every stage, script and verdict is 7cdcd89's. 19f2f16 was marked first
+and lacked the insertion row.
 
 .. list-table::
    :header-rows: 1

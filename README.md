@@ -250,10 +250,10 @@ The records of this round are `runs/r121_main_base.rst`,
 
 ## Release 1.0
 
-Release 1.0 is commit 19f2f16 on main (`runs/release.rst`). Its flow,
+Release 1.0 is commit f1fea1d on main (`runs/release.rst`). Its flow,
 scripts, constraints, RTL, ECO patches and sign-off configurations are
-7cdcd89's, on which R123 ran; later commits change only documents and
-records. What it builds and what each target gave:
+7cdcd89's, on which R123 ran; since then only documents, records and
+the project's rows of `signoff/pending` changed. What it builds and what each target gave:
 
 | target | result | runs |
 |---|---|---|
