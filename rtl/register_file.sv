@@ -258,7 +258,7 @@ module register_file (
       flush_start <= 1'b0;
     end
     else begin
-      flush_start <= control_write & request_wdata[0] & ~flush_busy;
+      flush_start <= control_write & request_wdata[0] & ~flush_busy & ready;
     end
   end
 
