@@ -1021,9 +1021,8 @@ configuration stays as it was.
    bucket only fills.
 7. Clear ECC_CORR, ECC_UNCORR, PROMOTED and SWEEP_BACKLOG.
 
-A configuration write during traffic takes effect within 8 cycles of its
-response (Interface, section Configuration during traffic). In service,
-software watches SWEEP_BACKLOG and the error and promotion counters.
+In service, software watches SWEEP_BACKLOG and the error and promotion
+counters.
 
 Open items
 ----------

@@ -292,10 +292,10 @@ to give each row its own seed.
 Register map
 ------------
 
-Every register is 32 bits at a word address. Byte strobes are ignored
-(a write writes the whole word). Unmapped addresses read zero with OKAY
-and ignore writes. Fields not listed read zero, and so do the write-only
-registers (W).
+Every register is 32 bits at a word address. Address bits 1:0 and the
+byte strobes are ignored (a write writes the whole word). Unmapped
+addresses read zero with OKAY and ignore writes. Fields not listed read
+zero, and so do the write-only registers (W).
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +382,8 @@ registers (W).
      - THR_CMD
      - W
      - 0
-     - bit 0 write, bit 1 read, bit 2 table (0 committed, 1 peak)
+     - bit 0 write, bit 1 read, bit 2 table (0 committed, 1 peak); a
+       write with neither bit 0 nor bit 1 starts no command
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -390,9 +391,9 @@ AXI4-Lite behaviour
 * The slave serves one transfer at a time. A write is accepted when
   ``AWVALID`` and ``WVALID`` are both high: ``AWREADY`` and ``WREADY`` rise
   together for one ``axi_clk`` cycle. A read is accepted by ``ARREADY``.
-* When a write and a read are both presented on the same edge, the write
-  is served first and the read second, so a read of the same register
-  returns the written value.
+* Writes take priority whenever the slave is free, so a read waits while
+  writes are presented back to back. A read presented on the same edge
+  as a write of the same register returns the written value.
 * Responses are OKAY, except SLVERR for a THR_CMD write while THR_BUSY is
   set or the block is not ready (the command is dropped), and SLVERR for
   a transfer cut by a core reset (below).
@@ -402,14 +403,17 @@ Counters and events
 ~~~~~~~~~~~~~~~~~~~
 
 * ECC_CORR and ECC_UNCORR add every word read with an error in any row
-  or in the exact state, up to four rows and two ways in one cycle.
+  or in the exact state, up to four rows and two ways in one cycle. An
+  error is counted by the 14th cycle after the slot of its access, and a
+  clear that meets it may drop it.
 * A write to a counter clears it. PROMOTED counts a promotion four cycles
   after its slot B, so a clear that takes effect in between leaves that
   promotion counted.
 * NOW shows the ``credit`` spent by a sweep slot one cycle after the slot,
   while ``now`` and the credit of a tick are shown at once.
-* SWEEP_BACKLOG sets in every cycle in which ``credit`` is 1,024 or more.
-  A write of 1 clears it unless it sets again in that cycle.
+* SWEEP_BACKLOG sets in every cycle in which ``credit``, as NOW shows it,
+  is 1,024 or more. A write of 1 clears it unless it sets again in that
+  cycle.
 
 Error injection
 ~~~~~~~~~~~~~~~
@@ -548,8 +552,9 @@ While the block is ready, a cycle counter runs. In each cycle, if
 ``count + 1 >= TICK_LEN`` the counter returns to 0, ``now`` advances by
 one and ``credit`` by one (saturating at 2,047); otherwise the counter
 advances. A packet or idle slot in cycle *n* uses the value of ``now``
-held during cycle *n* (before that cycle's tick). Lowering TICK_LEN below
-the counter takes effect at once.
+held during cycle *n* (before that cycle's tick). A sweep slot's spend is
+taken off in the cycle after the slot, before that cycle's tick is added
+and saturated. Lowering TICK_LEN below the counter takes effect at once.
 
 Use of an idle slot
 ~~~~~~~~~~~~~~~~~~~
@@ -621,20 +626,22 @@ the block is not ready, is ignored.
 Threshold commands
 ~~~~~~~~~~~~~~~~~~
 
-A THR_CMD write sets THR_BUSY. The command is done in the first idle slot
-that reaches the threshold tables after it, and THR_BUSY then falls; a
-read leaves its word in THR_RDATA. A packet of the written class whose
-descriptor arrives while THR_BUSY is set may be colored against either
-word. Packets whose descriptors arrive after THR_BUSY reads low see the
-new word.
+A THR_CMD write sets THR_BUSY. The command takes THR_ADDR and THR_WDATA
+as they are when THR_CMD is written. It is done in the first idle slot
+that reaches the threshold tables after the write, and a read leaves its
+word in THR_RDATA. THR_BUSY falls three cycles after the command is done.
+A packet of the written class whose descriptor arrives within 16 cycles
+before the THR_CMD write is accepted, or while THR_BUSY is set, may be
+colored against either word. Packets whose descriptors arrive after
+THR_BUSY reads low see the new word.
 
 Configuration during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write to TICK_LEN, FREE_RATE, RATE or SEED takes effect within 8 cycles
-of the AXI write response, for descriptors and slots after that. A packet
-within that window may see either value. A seed change remaps the row's
-keys and leaves the buckets' contents as they were.
+A write to any register takes effect by the eighth cycle after BVALID
+rises. Descriptors and slots in between may see either value. A seed
+change remaps the row's keys and leaves the buckets' contents as they
+were.
 
 Resets
 ------
@@ -684,7 +691,8 @@ Meeting requests
    * - AXI read and write of one register on one edge
      - write first, then read; the read returns the new value
    * - threshold command and a packet of the same class
-     - order free while THR_BUSY is set, new word after
+     - order free from 16 cycles before the write until THR_BUSY reads
+       low, new word after
    * - promotion and a lookup of the same set
      - lookups before slot B + 1 see the old set, from B + 1 the new entry
    * - sweep and a packet on one bucket
@@ -693,7 +701,7 @@ Meeting requests
    * - flush during traffic
      - each set is cleared at its own slot; lookups see the set as it is
    * - configuration write during traffic
-     - order free within 8 cycles of the response
+     - order free until the eighth cycle after BVALID rises
    * - two packets of one key in consecutive cycles
      - the second sees the first's update (forwarding)
    * - promotion and PROMOTED clear within four cycles

@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 4a05f96..6816a1f 100644
+index f9c767c..85d7442 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -486,12 +486,14 @@ For a word read at tick ``now``:
+@@ -490,12 +490,14 @@ For a word read at tick ``now``:
  * ``elapsed = age + 1024 * removed``
  * ``drain_bytes = byte_rate * elapsed``, ``drain_pkts = pkt_rate * elapsed``
    (rates of the descriptor's class)
@@ -20,7 +20,7 @@ index 4a05f96..6816a1f 100644
  leaves the word as it was (it is read and written back unchanged). The
  row reports the levels after the op.
  
-@@ -518,7 +520,7 @@ The table has 128 sets of two ways. A descriptor *hits* when a valid way
+@@ -522,7 +524,7 @@ The table has 128 sets of two ways. A descriptor *hits* when a valid way
  of its set holds its key. At most one way can match.
  
  * A hit updates that way's state word by the drain and charge rule, with
@@ -30,7 +30,7 @@ index 4a05f96..6816a1f 100644
    (``op_charge`` low).
  * A miss charges the rows. The verdict is colored from the minimum byte
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 9dede79..6ce249b 100644
+index 9eaae4d..148d8fa 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -245,7 +245,8 @@ Update rule and loop
@@ -43,7 +43,7 @@ index 9dede79..6ce249b 100644
  the packet level takes the same rule with a charge of 1. The drain comes
  first, so a bucket drained past empty still gets the whole charge (DR-1).
  A clamp of level plus (charge minus drain) at zero is wrong: level 10,
-@@ -885,10 +886,11 @@ most 1% of instances a level. Macros, pins and clock buffers stay, and
+@@ -907,10 +908,11 @@ most 1% of instances a level. Macros, pins and clock buffers stay, and
  new flops join existing clock leaves and scan chains. The base is built so
  that both fit.
  

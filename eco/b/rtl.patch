@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 6816a1f..72da606 100644
+index 85d7442..0f64638 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -352,6 +352,12 @@ registers (W).
+@@ -352,6 +352,12 @@ zero, and so do the write-only registers (W).
       - 0
       - bits 5:0 first bit, bits 13:8 second bit, bit 16 second bit on,
         bits 21:20 row or way, bit 24 target (0 row, 1 exact way)
@@ -15,7 +15,7 @@ index 6816a1f..72da606 100644
     * - 0x040 + 0x20\ *r* + 4\ *w*
       - SEED
       - RW
-@@ -406,6 +412,11 @@ Counters and events
+@@ -409,6 +415,11 @@ Counters and events
  * A write to a counter clears it. PROMOTED counts a promotion four cycles
    after its slot B, so a clear that takes effect in between leaves that
    promotion counted.
@@ -26,12 +26,12 @@ index 6816a1f..72da606 100644
 +  count 1 with the flag set.
  * NOW shows the ``credit`` spent by a sweep slot one cycle after the slot,
    while ``now`` and the credit of a tick are shown at once.
- * SWEEP_BACKLOG sets in every cycle in which ``credit`` is 1,024 or more.
+ * SWEEP_BACKLOG sets in every cycle in which ``credit``, as NOW shows it,
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 6ce249b..c53b31a 100644
+index 148d8fa..227cf34 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -915,12 +915,16 @@ that both fit.
+@@ -937,12 +937,16 @@ that both fit.
    That is one flop in the row's netlist (four in the block) and two in
    the top's own netlist. Each is clocked by its stage's existing clock
    gate and joins an existing scan chain.
@@ -112,7 +112,7 @@ index 734ca0f..7b61d2b 100644
    logic [15:0] exact_byte_units_s7;
    logic [11:0] exact_pkt_units_s7;
 diff --git a/rtl/register_file.sv b/rtl/register_file.sv
-index 4dd8b6c..02f38ea 100644
+index c9c6ac9..cd22645 100644
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
 @@ -43,7 +43,8 @@ module register_file (
