@@ -162,6 +162,7 @@ package policer_model_pkg;
 
     // TICK, CREDIT, SWEEP
     longint     cycle;
+    bit         ready;                  // stepped once, so past READY
     bit [15:0]  tick_count;
     bit [11:0]  now;
     bit [10:0]  credit;
@@ -242,6 +243,7 @@ package policer_model_pkg;
         end
       end
       cycle = 0;
+      ready = 0;
       tick_count = '0;
       now = '0;
       credit = '0;
@@ -278,11 +280,13 @@ package policer_model_pkg;
 
     // REGISTER WRITES
     // Threshold commands are applied by set_threshold once THR_BUSY is seen low.
+    // Writes that completed before READY are applied before the first step,
+    // where a FLUSH is ignored.
     function void write_register(bit [11:0] address, bit [31:0] data);
       int row;
       int word;
       if (address == 12'h000) begin
-        if (data[0] && !flush_busy) begin
+        if (data[0] && !flush_busy && ready) begin
           flush_busy = 1;
           note("flush requested");
         end
@@ -683,6 +687,7 @@ package policer_model_pkg;
 
       verdict = '0;
       spend = 0;
+      ready = 1;
 
       // PROMOTED counts a slot B four cycles after it, so a clear written in
       // between leaves it counted
@@ -768,7 +773,7 @@ package policer_model_pkg;
     function bit same_state(policer_model other);
       if (tick_length != other.tick_length || free_byte_rate != other.free_byte_rate
           || free_pkt_rate != other.free_pkt_rate) return 0;
-      if (tick_count != other.tick_count || now != other.now || credit != other.credit
+      if (ready != other.ready || tick_count != other.tick_count || now != other.now || credit != other.credit
           || sweep_pointer != other.sweep_pointer || sweep_backlog != other.sweep_backlog) return 0;
       if (promote_phase != other.promote_phase || flush_busy != other.flush_busy
           || flush_busy_until != other.flush_busy_until || promotion_counts != other.promotion_counts
