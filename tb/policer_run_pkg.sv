@@ -999,13 +999,48 @@ package policer_run_pkg;
       bit [11:0] unmapped [$];
       power_on(0);
 
+      // A FLUSH in the first transfer after reset comes before READY and is
+      // ignored
+      axi_write(CONTROL, 32'h1);
+      $display("cycle %0d: FLUSH presented %0d and accepted %0d cycles after rst_n rose", cycle,
+               write_present - core_rise, write_accept - core_rise);
+      if (write_accept - core_rise > 6)
+        error($sformatf("the first write after reset was accepted %0d cycles after the pin rose", write_accept - core_rise));
+      cycles(20);
+      axi_read(STATUS, data);
+      if (board.running) error("bench: the STATUS read after the early FLUSH came after READY");
+      else if (data[2:0] != 3'b000)
+        error($sformatf("STATUS read 0x%08h during the post-reset clear after a FLUSH write, expected READY and FLUSH_BUSY low", data));
+
       // Before ready a threshold command is refused
       cycles(8);
       read_register(STATUS);
       read_register(NOW);
       axi_write(THR_CMD, 32'h2, SLVERR);
+
+      // Reset values that the promotion below changes
+      read_register(PROMOTED);
+      read_register(THR_ADDR);
+      read_register(THR_WDATA);
       wait_ready();
-      read_register(STATUS);
+      axi_read(STATUS, data);
+      if (data[2:0] != 3'b001)
+        error($sformatf("STATUS read 0x%08h after READY with no flush written since, expected READY alone", data));
+
+      // A red key right after READY is promoted, since no flush runs
+      begin
+        bit [127:0] key;
+        longint sent;
+        write_threshold(1, 4, 0, 4095);
+        key = random_key();
+        sent = cycle;
+        promote(key, 4, 1000);
+        if (sent + REQUEST_DELAY > board.ready_cycle + SETS)
+          error("bench: the promotion request came too late to meet a flush started at READY");
+        if (model().statistics.promotions != 1) error("bench: the key after READY was not promoted in the model");
+        read_register(PROMOTED);
+        read_register(STATUS);
+      end
 
       // Reset values
       foreach (image[address]) read_register(address);
