@@ -1,5 +1,5 @@
 diff --git a/model/policer_model.sv b/model/policer_model.sv
-index ad57c5b..20774a6 100644
+index 400f454..30de795 100644
 --- a/model/policer_model.sv
 +++ b/model/policer_model.sv
 @@ -18,6 +18,9 @@ package policer_model_pkg;
@@ -21,7 +21,7 @@ index ad57c5b..20774a6 100644
      longint result;
      result = (longint'(level) > drain) ? longint'(level) - drain : 0;
      result += length;
-@@ -425,7 +428,7 @@ package policer_model_pkg;
+@@ -429,7 +432,7 @@ package policer_model_pkg;
        longint byte_drain;
        byte_drain = class_rate[7:0] * elapsed;
        if (longint'(byte_level) < byte_drain) statistics.drained_past_empty++;
@@ -31,10 +31,10 @@ index ad57c5b..20774a6 100644
      endfunction
  
 diff --git a/tb/policer_run_pkg.sv b/tb/policer_run_pkg.sv
-index 37fb00a..45134c0 100644
+index bea40e3..d1f178f 100644
 --- a/tb/policer_run_pkg.sv
 +++ b/tb/policer_run_pkg.sv
-@@ -1631,7 +1631,7 @@ package policer_run_pkg;
+@@ -1666,7 +1666,7 @@ package policer_run_pkg;
        repeat (18) send(sleeper, 15000, 5);
        start = cycle;
        while (cycle - start < 7400) begin
@@ -43,7 +43,7 @@ index 37fb00a..45134c0 100644
          send_idle(7);
          wait_slots();
          if (!rested && cycle - start > 1500) begin
-@@ -1802,6 +1802,7 @@ package policer_run_pkg;
+@@ -1837,6 +1837,7 @@ package policer_run_pkg;
        write_seeds();
        set_class(1, 255, 0, 0, 4095, 4095, 4095);
        set_class(7, 0, 0, 3, 2, 5, 4);
@@ -51,7 +51,7 @@ index 37fb00a..45134c0 100644
        set_class(4, 0, 0, 0, 4095, 0, 4095);
        set_class(9, 0, 0, 4095, 4095, 4095, 1);
        set_class(10, 200, 1, 4095, 0, 1, 4095);
-@@ -1987,21 +1988,58 @@ package policer_run_pkg;
+@@ -2022,21 +2023,58 @@ package policer_run_pkg;
        read_register(STATUS);
        if (model().sweep_backlog) error("bench: SWEEP_BACKLOG did not clear in the model");
  

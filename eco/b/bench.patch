@@ -1,5 +1,5 @@
 diff --git a/model/policer_model.sv b/model/policer_model.sv
-index 20774a6..1db8752 100644
+index 30de795..2217da7 100644
 --- a/model/policer_model.sv
 +++ b/model/policer_model.sv
 @@ -72,6 +72,7 @@ package policer_model_pkg;
@@ -10,7 +10,7 @@ index 20774a6..1db8752 100644
    } snapshot_t;
  
    typedef struct {
-@@ -181,6 +182,7 @@ package policer_model_pkg;
+@@ -182,6 +183,7 @@ package policer_model_pkg;
      bit             flush_busy;
      longint         flush_busy_until;
      longint         promotion_counts[$];
@@ -18,7 +18,7 @@ index 20774a6..1db8752 100644
      bit             flush_running;
      bit [7:0]       flush_set;
  
-@@ -188,6 +190,8 @@ package policer_model_pkg;
+@@ -189,6 +191,8 @@ package policer_model_pkg;
      bit [15:0] ecc_corrected;
      bit [15:0] ecc_uncorrected;
      bit [15:0] promoted;
@@ -27,7 +27,7 @@ index 20774a6..1db8752 100644
  
      // INJECTION
      // Each row and the exact table hold one armed injection of their own
-@@ -264,6 +268,9 @@ package policer_model_pkg;
+@@ -266,6 +270,9 @@ package policer_model_pkg;
        ecc_uncorrected = '0;
        promoted = '0;
        promotion_counts.delete();
@@ -37,7 +37,7 @@ index 20774a6..1db8752 100644
        for (int r = 0; r < ROWS; r++) begin
          inject_row_armed[r] = 0;
          inject_row_mask[r] = '0;
-@@ -302,6 +309,9 @@ package policer_model_pkg;
+@@ -306,6 +313,9 @@ package policer_model_pkg;
          ecc_uncorrected = '0;
        end else if (address == 12'h018) begin
          promoted = '0;
@@ -47,7 +47,7 @@ index 20774a6..1db8752 100644
        end else if (address == 12'h020) begin
          bit [63:0] mask;
          mask = 64'd1 << data[5:0];
-@@ -556,6 +566,7 @@ package policer_model_pkg;
+@@ -560,6 +570,7 @@ package policer_model_pkg;
          promote_phase = PROMOTE_SETTLE;
          slot_a_cycle = cycle;
          statistics.refusals++;
@@ -55,7 +55,7 @@ index 20774a6..1db8752 100644
          note($sformatf("slot A, key %h refused, set %0d full", promote_buffer.key, set));
          return;
        end
-@@ -694,6 +705,13 @@ package policer_model_pkg;
+@@ -699,6 +710,13 @@ package policer_model_pkg;
          if (promoted != 16'hffff) promoted++;
        end
  
@@ -69,7 +69,7 @@ index 20774a6..1db8752 100644
        // The outcome of a dropped or refused slot A is known four cycles later
        if (promote_phase == PROMOTE_SETTLE && cycle >= slot_a_cycle + 4) promote_phase = PROMOTE_EMPTY;
  
-@@ -747,6 +765,7 @@ package policer_model_pkg;
+@@ -752,6 +770,7 @@ package policer_model_pkg;
        snapshot.ecc_corrected = {16'd0, ecc_corrected};
        snapshot.ecc_uncorrected = {16'd0, ecc_uncorrected};
        snapshot.promoted = {16'd0, promoted};
@@ -77,7 +77,7 @@ index 20774a6..1db8752 100644
        history[cycle % HISTORY] = snapshot;
      endfunction
  
-@@ -761,6 +780,7 @@ package policer_model_pkg;
+@@ -766,6 +785,7 @@ package policer_model_pkg;
          12'h010: value = snapshot.ecc_corrected;
          12'h014: value = snapshot.ecc_uncorrected;
          12'h018: value = snapshot.promoted;
@@ -85,7 +85,7 @@ index 20774a6..1db8752 100644
          12'h01c: value = snapshot.now_word;
          default: return 0;
        endcase
-@@ -783,6 +803,8 @@ package policer_model_pkg;
+@@ -788,6 +808,8 @@ package policer_model_pkg;
            || slot_a_cycle != other.slot_a_cycle)) return 0;
        if (ecc_corrected != other.ecc_corrected || ecc_uncorrected != other.ecc_uncorrected
            || promoted != other.promoted) return 0;
@@ -95,7 +95,7 @@ index 20774a6..1db8752 100644
            || inject_exact_armed != other.inject_exact_armed || inject_exact_way != other.inject_exact_way
            || inject_exact_mask != other.inject_exact_mask) return 0;
 diff --git a/tb/policer_run_pkg.sv b/tb/policer_run_pkg.sv
-index 391e9f5..5c28d3d 100644
+index d1f178f..ca0bdc2 100644
 --- a/tb/policer_run_pkg.sv
 +++ b/tb/policer_run_pkg.sv
 @@ -16,6 +16,7 @@ package policer_run_pkg;
@@ -129,7 +129,7 @@ index 391e9f5..5c28d3d 100644
        read_register(STATUS);
      endtask
  
-@@ -1016,6 +1019,7 @@ package policer_run_pkg;
+@@ -1051,6 +1054,7 @@ package policer_run_pkg;
        read_register(ECC_CORR);
        read_register(ECC_UNCORR);
        read_register(PROMOTED);
@@ -137,7 +137,7 @@ index 391e9f5..5c28d3d 100644
        read_register(NOW);
        for (int c = 0; c < 64; c += 9) begin
          check_threshold(0, c);
-@@ -1023,7 +1027,7 @@ package policer_run_pkg;
+@@ -1058,7 +1062,7 @@ package policer_run_pkg;
        end
  
        // Unmapped addresses read zero and ignore writes
@@ -146,7 +146,7 @@ index 391e9f5..5c28d3d 100644
                     12'h210, 12'h2fc, 12'h400, 12'h800, 12'hffc};
        foreach (unmapped[i]) begin
          axi_write(unmapped[i], 32'h0001_0201);
-@@ -1836,6 +1840,9 @@ package policer_run_pkg;
+@@ -1871,6 +1875,9 @@ package policer_run_pkg;
          bit [127:0] follower;
          bit [127:0] ways [3];
          bit [6:0] set;
@@ -156,7 +156,7 @@ index 391e9f5..5c28d3d 100644
          present = random_key();
          follower = random_key();
          send(present, 1000, 4, color_intent(RED));
-@@ -1861,6 +1868,58 @@ package policer_run_pkg;
+@@ -1896,6 +1903,58 @@ package policer_run_pkg;
          send(ways[2], 100, 4, color_intent(RED));
          wait_verdicts();
          if (model().statistics.refusals == 0 || model().statistics.promote_present == 0) error("bench: no drop or refusal at slot A");
