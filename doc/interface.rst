@@ -436,7 +436,9 @@ Policing
 
 The rules below are stated in slot order: the block behaves as if every
 cycle's descriptor or idle slot were handled completely, in order. The
-RTL forwards between pipeline stages so that this holds.
+RTL forwards between pipeline stages so that this holds. Threshold
+commands and configuration writes have order-free windows instead
+(section Meeting requests).
 
 Hash and index
 ~~~~~~~~~~~~~~

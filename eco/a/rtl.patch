@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index f9c767c..85d7442 100644
+index 0a8b51a..e7303b0 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -490,12 +490,14 @@ For a word read at tick ``now``:
+@@ -492,12 +492,14 @@ For a word read at tick ``now``:
  * ``elapsed = age + 1024 * removed``
  * ``drain_bytes = byte_rate * elapsed``, ``drain_pkts = pkt_rate * elapsed``
    (rates of the descriptor's class)
@@ -20,7 +20,7 @@ index f9c767c..85d7442 100644
  leaves the word as it was (it is read and written back unchanged). The
  row reports the levels after the op.
  
-@@ -522,7 +524,7 @@ The table has 128 sets of two ways. A descriptor *hits* when a valid way
+@@ -524,7 +526,7 @@ The table has 128 sets of two ways. A descriptor *hits* when a valid way
  of its set holds its key. At most one way can match.
  
  * A hit updates that way's state word by the drain and charge rule, with

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 85d7442..0f64638 100644
+index e7303b0..d37335c 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -352,6 +352,12 @@ zero, and so do the write-only registers (W).
