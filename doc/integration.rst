@@ -10,10 +10,19 @@ test, resets, the three revisions and the delivered views. Port and
 register behaviour is in the Interface document, and the structure and
 its derivations are in the Specification.
 
-The base is R121, the top that main's make builds: R32's row, and the
-top from R115's floorplan with its placement and clock tree stages
-through the flow's session launcher, routed again in R121 and repaired
-after routing at commit 33642d4. Its figures come from these runs:
+The figures in these notes are of R121 and its revisions, whose
+register file starts a flush for a FLUSH written before READY. Main's
+make now builds the base with that write ignored, as the Interface
+says (R126, whose top had not finished its route when this session
+landed). Its views have not been written and these notes have not been
+read against it. Its ports are R121's, at the same positions (the floorplan script
+fixes them; ``clk``, ``rst_n``, ``desc_valid``, ``s_axi_aclken`` and
+``s_axi_aresetn`` read in R126's placed DEF).
+
+R121 is R32's row, and the top from R115's floorplan with its placement
+and clock tree stages through the flow's session launcher, routed again
+in R121 and repaired after routing at commit 33642d4. Its figures come
+from these runs:
 
 * R124, sign-off of R121's databases.
 * The project's checks on R124's folder: flat timing and clock checks in

@@ -1330,3 +1330,47 @@ standard-cell area without taps, in um2.
      - n/r
      - 6,201.2
      - CK1 to CK5: the late clock pin of row 1
+   * - FR1 to FR7
+     - b3a30d0 to 19664f6
+     - both, ``signoff run --only`` function stages with the FLUSH test: on the register file before b3a30d0 (FR1), the bench before f328783 (FR2), the model before d7cd3a4 (FR3), then the base and both revisions (FR4 to FR7)
+     - FR1 fails both registers runs (STATUS 0x4 during the clear), FR2 passes (the old bench missed it), FR3 fails on the old model; FR4 to FR7 pass with R78's, R76's and R79's coverage and mutant figures
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - R126: a FLUSH written before READY, and a new run of the base
+   * - R126
+     - b3a30d0
+     - both levels, ``make -j2 signoff`` from a fresh clone with an empty folder; the top's detailed route was still running when the session landed
+     - row R32's databases (mirroring counts 3,981 and 4,595) through GDS and views; top from its new netlist (27,187 cells): global route overflow 0, setup -24.7 ps, hold +3.6 ps; detailed route 64 violations after five passes, not finished
+     - -24.7
+     - n/r
+     - +3.6
+     - 0
+     - 64 after five passes
+     - n/r
+     - R126: a FLUSH written before READY, and a new run of the base
+   * - R127
+     - 19664f6
+     - sketch_row, sign-off of R126's row (``signoff run -j 4``, 17 min)
+     - ``SIGNOFF PASS``, 28 passed: setup +7.1 ps, hold +8.6 ps, IR 0.595%, 58.27 mW (R76's figures)
+     - +7.1
+     - 0.0
+     - +8.6
+     - n/r
+     - 0
+     - 1,775.1
+     - R126: a FLUSH written before READY, and a new run of the base
+   * - HE37, HE38
+     - d41a30e
+     - sketch_row, ECO (a) on R126's row (``make THREADS=4`` of revision a's row targets in a copy of R126's row databases, 36 min), ``make eco-scan-a-row``, and its sign-off (``signoff run -j 4 signoff/sketch_row_eco_a.toml``, 18 min)
+     - 117 cells added, 0 moved; ``SIGNOFF PASS``, 30 passed: setup +7.2 ps, hold +6.9 ps, IR 0.594%, 58.29 mW (HE9's figures); scan shift passes
+     - +7.2
+     - 0.0
+     - +6.9
+     - n/r
+     - 0
+     - 1,779.4
+     - R126: a FLUSH written before READY, and a new run of the base

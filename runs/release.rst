@@ -4,7 +4,10 @@ Releases
 Release 1.0
 -----------
 
-Commit f1fea1d on main, marked on 2026-12-27. Between 7cdcd89 and
+Commit f1fea1d on main, marked on 2026-12-27. Its register file starts
+a flush for a FLUSH written before READY, against the Interface (section
+Flush); b3a30d0 mends it after the release
+(``runs/r126_flush_before_ready.rst``). Between 7cdcd89 and
 f1fea1d only the README, ``doc/integration.rst``, files under ``runs/``
 and two rows of ``signoff/pending`` changed: the own flat check's
 ``clk`` insertion miss was added and the utilization row names R124.
