@@ -13,11 +13,11 @@ its derivations are in the Specification.
 The figures in these notes are of R121 and its revisions, whose
 register file starts a flush for a FLUSH written before READY. Main's
 make now builds the base with that write ignored, as the Interface
-says (R126, whose top had not finished its route when this session
-landed). Its views have not been written and these notes have not been
-read against it. Its ports are R121's, at the same positions (the floorplan script
-fixes them; ``clk``, ``rst_n``, ``desc_valid``, ``s_axi_aclken`` and
-``s_axi_aresetn`` read in R126's placed DEF).
+says (R126, whose top is not yet routed). Its views have not been
+written and these notes have not been read against it. Its ports are
+R121's, at the same positions: the floorplan script fixes them, and
+``clk``, ``rst_n``, ``desc_valid``, ``s_axi_aclken`` and
+``s_axi_aresetn`` were read in R126's placed DEF.
 
 R121 is R32's row, and the top from R115's floorplan with its placement
 and clock tree stages through the flow's session launcher, routed again

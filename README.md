@@ -30,15 +30,15 @@ ignores a FLUSH written before READY, as the Interface (section Flush)
 says; before it such a write started a flush at READY that dropped
 every promotion request until all 128 sets were cleared
 (`runs/r126_flush_before_ready.rst`). R126 builds the base again from
-an empty folder with the mend; its top had not finished its detailed
-route when this session landed. The two ECO revisions have not been
+an empty folder with the mend; its top has not finished its detailed
+route. The two ECO revisions have not been
 laid out on the mended base: their top sign-offs HE34 and HE36 are of
 R121, the base before the mend, so they do not describe main's
 revisions, and their hand-off views and release 1.0 carry the fault.
 
 | revision | `sketch_row` | `policer` |
 |---|---|---|
-| base | **SIGNOFF PASS**, 28 passed (R127 on R126's row, R32's databases) | not signed off: R126's top was in its detailed route (fifth pass, 64 violations) when this session landed. R124 on R121, before the mend: **SIGNOFF OPEN**, 29 passed, only the die area goal open |
+| base | **SIGNOFF PASS**, 28 passed (R127 on R126's row, R32's databases) | not signed off: R126's top was stopped in its detailed route (64 violations after five passes). R124 on R121, before the mend: **SIGNOFF OPEN**, 29 passed, only the die area goal open |
 | base with (a) | **SIGNOFF PASS**, 30 passed (HE38 on HE37, R126's row) | not laid out on the mended base. On R121, before the mend: **SIGNOFF OPEN**, 30 passed, only the die area goal open (HE34 on HE33) |
 | base with (a) and (b) | revision a's row | not laid out on the mended base. On R121, before the mend: **SIGNOFF OPEN**, 30 passed, only the die area goal open (HE36 on HE35) |
 
@@ -48,9 +48,9 @@ revisions, and their hand-off views and release 1.0 carry the fault.
   the top as a new run from its new netlist (27,187 cells synthesized),
   with global route overflow 0, setup -24.7 ps and hold +3.6 ps (R121:
   -22.5 ps, -1.6 ps). Its detailed route left 64 violations after five
-  passes (R121: 18 after five, 0 after nine) and was still running when
-  this session landed, so R126's top has no final database, sign-off or
-  project checks yet, and its run is lost with the session.
+  passes (R121: 18 after five, 0 after nine) and was stopped unfinished
+  at the landing, so R126's top has no final database, sign-off or
+  project checks yet.
   Every OpenROAD session starts through `flow/openroad.sh` with address
   randomization off and a fixed environment, since `optimize_mirroring`
   followed the session's memory layout (AP and EP probes,
@@ -80,6 +80,9 @@ revisions, and their hand-off views and release 1.0 carry the fault.
   `runs/index.rst`; R118 cannot be built again from main (mirroring),
   and R121 cannot since the mend changed the top's netlist.
 
+The top's rows from its sign-off on give R121's figures, from before
+the mend, since R126's top has not finished its detailed route.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | throughput | at least 1.25 Gpps | 1.25 Gpps | R78, e0cff4c |
@@ -96,19 +99,19 @@ revisions, and their hand-off views and release 1.0 carry the fault.
 | outline | about 4:1 | 571.104 x 142.83 um, 4.00:1 | R42, R64 |
 | die area (goal) | at most 72,200 um2 | 81,571 um2 (misses; least die with upright 33.6 um macros 78,795 at 4.14:1) | R41, R78 |
 | channels | at most 10 um | 5.184 um between rows, 9.87 um above the strip | R42 |
-| top utilization (die less rows) | 50% | R126's top not finished (its detailed route was in its fifth pass, 64 violations, when this session landed). R121, before the mend: 32.3% routed (misses, DR-6); 31.4% on R106 | R119 (own script), cb72546; R107 |
+| top utilization (die less rows) | 50% | R121, before the mend: 32.3% routed (misses, DR-6); 31.4% on R106 | R119 (own script), cb72546; R107 |
 | setup, policer placed (SS) | WNS no worse than -40 ps | +0.1 ps | R61, f9036c8 |
 | global route, policer | no overflow, timing nearly met | overflow 0; R126: -24.7 ps, hold +3.6 ps; R121 (before the mend): -22.5 ps, hold -1.6 ps | R126, b3a30d0; R121, 8ed8c19 |
-| detailed route, policer | no violations | R126: 22,257, 5,330, 3,839, 353 and 64 violations after five passes at 10 threads (03:58 to 07:13 UTC), not finished when this session landed; R121: 0 after nine passes | R126, b3a30d0; R121, 8ed8c19 |
-| policer sign-off | SIGNOFF PASS | R126's top not finished (its detailed route was in its fifth pass, 64 violations, when this session landed). R121, before the mend: **SIGNOFF OPEN**, 29 passed, only the die area goal open (R124 on R121). R119 on R118: the same verdict, 28 passed; R117 on R115 the same, its flat clock check missed. Earlier: R111 SIGNOFF FAIL on setup and port skew (R116), R106 SIGNOFF OPEN against the earlier row views (R109) | R124 on R121, 33642d4; R119 on R118, cb72546; R117 on R115, eb6f76d |
-| setup / hold, policer (sign-off) | met | R126's top not finished (its detailed route was in its fifth pass, 64 violations, when this session landed). R121, before the mend: R124: +4.1 ps at SS (row 0's byte level to `gather_byte_level_s12[6]`) / +4.6 ps at FF (shift). R119: +7.5 ps / +6.3 ps | R124, 33642d4; R119, cb72546 |
-| slew, policer | 320 ps | R126's top not finished (its detailed route was in its fifth pass, 64 violations, when this session landed). R121, before the mend: no pin over (worst 299.5 ps at SS, `op_key[397]/D`) | R124, 33642d4 |
-| port skew, policer | 40 ps (clk), 80 ps (axi_clk); the specification's 30 ps | R126's top not finished (its detailed route was in its fifth pass, 64 violations, when this session landed). R121, before the mend: R124: 22.4 ps (clk, SS). R119: 17.8 ps (clk, `verd_exact_reg`), 4.3 ps (axi_clk) | R124, 33642d4; R119, cb72546 |
-| IR drop, policer | 2.4% | R126's top not finished (its detailed route was in its fifth pass, 64 violations, when this session landed). R121, before the mend: 2.11% at 310.8 mW (R124); R119 2.11% VDD, 2.05% VSS | R124, R119 |
-| power, policer | at the workload | R126's top not finished (its detailed route was in its fifth pass, 64 violations, when this session landed). R121, before the mend: 310.8 mW with each row at its own run's 58.27 mW, 277.9 mW of it in the macros and rows; revision a 310.9 mW, revision b 311.0 mW | R124; HE34, HE36 |
-| flat timing across the levels (own) | met | R126's top not finished (its detailed route was in its fifth pass, 64 violations, when this session landed). R121, before the mend: R124: setup +4.3 ps at SS, hold +4.1 ps at FF (func) and +2.6 ps (shift), met in every mode and corner. HE34: +3.2 ps, +2.7 ps; HE36: +3.2 ps, +2.5 ps | R124, HE34, HE36 (own script, 7cdcd89) |
-| clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | R126's top not finished (its detailed route was in its fifth pass, 64 violations, when this session landed). R121, before the mend: R124: clk 597.2 ps at SS (**misses** by 2.2 ps, at row 1's flops), 56.9 ps across, 49.8 ps at the top (403.0, 37.3 and 30.9 ps at FF); axi_clk 568.5 ps, 8.2 ps. HE34 and HE36: clk 597.1 ps (**misses**), 56.8 ps, 49.9 and 49.8 ps; axi_clk 568.6 and 569.3 ps. R119 on R118 met every item (589.4 ps) | R124, HE34, HE36 (own script); R119 |
-| hold and slew after the repair stage | met | R126's top not finished (its detailed route was in its fifth pass, 64 violations, when this session landed). R121, before the mend: R121: the first try met every view but func SS setup (-1.6 ps at `gather_byte_level_s12[6]`, no SLVT twin left) and stopped; with the RVT useful skew buffer, one round met every mode and corner (setup +4.1 ps at SS, hold +5.4 ps at FF). R118: one round, every mode and corner met in the flow's views (setup +7.5 ps at SS, hold +8.5 ps at FF), no slew or capacitance miss | R121, 33642d4; R118, cb72546 |
+| detailed route, policer | no violations | R126: 22,257, 5,330, 3,839, 353 and 64 violations after five passes at 10 threads (03:58 to 07:13 UTC), stopped unfinished; R121: 0 after nine passes | R126, b3a30d0; R121, 8ed8c19 |
+| policer sign-off | SIGNOFF PASS | R121, before the mend: **SIGNOFF OPEN**, 29 passed, only the die area goal open (R124 on R121). R119 on R118: the same verdict, 28 passed; R117 on R115 the same, its flat clock check missed. Earlier: R111 SIGNOFF FAIL on setup and port skew (R116), R106 SIGNOFF OPEN against the earlier row views (R109) | R124 on R121, 33642d4; R119 on R118, cb72546; R117 on R115, eb6f76d |
+| setup / hold, policer (sign-off) | met | R124 on R121, before the mend: +4.1 ps at SS (row 0's byte level to `gather_byte_level_s12[6]`) / +4.6 ps at FF (shift). R119: +7.5 ps / +6.3 ps | R124, 33642d4; R119, cb72546 |
+| slew, policer | 320 ps | R121, before the mend: no pin over (worst 299.5 ps at SS, `op_key[397]/D`) | R124, 33642d4 |
+| port skew, policer | 40 ps (clk), 80 ps (axi_clk); the specification's 30 ps | R124 on R121, before the mend: 22.4 ps (clk, SS). R119: 17.8 ps (clk, `verd_exact_reg`), 4.3 ps (axi_clk) | R124, 33642d4; R119, cb72546 |
+| IR drop, policer | 2.4% | R121, before the mend: 2.11% at 310.8 mW (R124); R119 2.11% VDD, 2.05% VSS | R124, R119 |
+| power, policer | at the workload | R121, before the mend: 310.8 mW with each row at its own run's 58.27 mW, 277.9 mW of it in the macros and rows; revision a 310.9 mW, revision b 311.0 mW | R124; HE34, HE36 |
+| flat timing across the levels (own) | met | R124 on R121, before the mend: setup +4.3 ps at SS, hold +4.1 ps at FF (func) and +2.6 ps (shift), met in every mode and corner. HE34: +3.2 ps, +2.7 ps; HE36: +3.2 ps, +2.5 ps | R124, HE34, HE36 (own script, 7cdcd89) |
+| clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | R124 on R121, before the mend: clk 597.2 ps at SS (**misses** by 2.2 ps, at row 1's flops), 56.9 ps across, 49.8 ps at the top (403.0, 37.3 and 30.9 ps at FF); axi_clk 568.5 ps, 8.2 ps. HE34 and HE36: clk 597.1 ps (**misses**), 56.8 ps, 49.9 and 49.8 ps; axi_clk 568.6 and 569.3 ps. R119 on R118 met every item (589.4 ps) | R124, HE34, HE36 (own script); R119 |
+| hold and slew after the repair stage | met | R121, before the mend: the first try met every view but func SS setup (-1.6 ps at `gather_byte_level_s12[6]`, no SLVT twin left) and stopped; with the RVT useful skew buffer, one round met every mode and corner (setup +4.1 ps at SS, hold +5.4 ps at FF). R118: one round, every mode and corner met in the flow's views (setup +7.5 ps at SS, hold +8.5 ps at FF), no slew or capacitance miss | R121, 33642d4; R118, cb72546 |
 | scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,180 flops; scan shift passes on R121's final netlists, 35 chains with 12,588 flops (HI6, R123; R126's not reached), revision a 12,594 (HE33), revision b 12,605 (HE35) | R32, HI6, R123, HE33, HE35 |
 | cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,156 at the top synthesized (27,171 with the row bus's registers kept, SY4, 7,180 flops), 27,187 at the top synthesized since the mend (R126), 39,871 at the top routed (R119), 72 SRAMs | R78, R80, SY4, R126 |
 | ECO revisions, RTL | bench, coverage, mutants pass | with the bench of f328783: base plus (a) policer 99.9% / 99.5%, 29 of 30, 20 of 20 (FR5), row 100% / 100%, 29 of 30 (FR7); base plus both policer 99.9% / 99.5%, 29 of 30, 20 of 20 (FR6) | FR5 to FR7; R69, R74, R79 before |
@@ -140,15 +143,13 @@ rounds before, `runs/r121_main_base.rst`,
   top from its detailed route (or the whole make on a new machine,
   about 2 h 25 min to the top's global route and, on R121, 2 h 47 min
   of detailed route, 22 min of repair), its sign-off and project
-  checks, then the top's ECO stages of revisions a and b (`make eco-a eco-b`) and
-  their sign-offs, `make handoff` for each revision, the readings of
+  checks, then the top's ECO stages of revisions a and b
+  (`make eco-a eco-b`) and their sign-offs, `make handoff` for each revision, the readings of
   those views, and the integration notes' figures, which are R121's.
   Revision a's row is done (HE37, HE38). The ECO (b) stage starts from
   revision a's final database, so the three tops run one after another
   after the base; on R121 each ECO stage took about 55 min and each
   sign-off 17 to 35 min.
-- Release 1.0 (f1fea1d) carries the FLUSH fault: its register file
-  starts a flush for a FLUSH written before READY.
 - The hand-off views of R121 and its revisions (R125, HO6, HO7) were
   read in HI7 and HI8 (`runs/integration_r121.rst`): GDS, DEF, netlist
   and SPEF against R124's inputs, the top's LEF pins and edge band
@@ -302,7 +303,8 @@ SRAM clock gates (030eed3, b4b506f, R29's setup miss at the gather and
 the workload power), the eleventh top scan chain (2309177, the
 centre registers' flops), and the READY term of the FLUSH write
 (b3a30d0, the Interface's Flush rule). The design review's third round
-(R3-1 to R3-6) covers all but the last. Coverage of all runs together is 99.9% of lines and 99.5%
+(R3-1 to R3-6) covers all but the last. Coverage of all runs together
+is 99.9% of lines and 99.5%
 of branches at the top and 100% in the row (`signoff --only coverage`,
 in CI).
 
