@@ -141,6 +141,14 @@ simulation were not reached. The row's databases were not compared
 byte for byte with R32's, whose build is gone; the mirroring counts and
 R127's figures are R32's and R76's.
 
+The placed top is drawn in ``doc/images/policer_place.png``. The
+stages' own lines::
+
+   5_place.log   [INFO DPL-0020] Mirrored 12382 instances   worst slack max -3.7
+   6_cts.log     [INFO DPL-0020] Mirrored 16692 instances
+   7_grt.log     global route overflow in 0 grid cells   worst slack max -24.7   worst slack min 3.6
+   8_route.log   Number of violations = 22257, 5330, 3839, 353, 64 (passes 0 to 4)
+
 Judged at global route, R126's top is as near to closing as R121 was:
 overflow 0, setup -24.7 ps against -22.5 ps, and hold +3.6 ps against
 -1.6 ps. Whether the repair stage's one round, with the useful skew

@@ -21,7 +21,9 @@ SRAMs at the first synthesis.
 at 33642d4, signed off as R124), drawn from its DEF with the four rows
 as their abstracts by `make doc/images/policer_final.png`. The placed row
 (138.24 x 97.2 um, run R32) is in `doc/images/sketch_row_place.png`, the
-top's placement (R50) in `doc/images/policer_place.png`.*
+top's placement of R126, the mended base (b3a30d0, placed with setup
+-3.7 ps), in `doc/images/policer_place.png` (`make
+doc/images/policer_place.png`).*
 
 ## Status
 
