@@ -142,7 +142,7 @@ byte for byte with R32's, whose build is gone; the mirroring counts and
 R127's figures are R32's and R76's.
 
 The placed top is drawn in ``doc/images/policer_place.png``. The
-stages' own lines::
+stages' log lines, the route's five counts joined on one line::
 
    5_place.log   [INFO DPL-0020] Mirrored 12382 instances   worst slack max -3.7
    6_cts.log     [INFO DPL-0020] Mirrored 16692 instances
