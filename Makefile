@@ -8,9 +8,10 @@ YOSYS := yosys -q
 # off and a fixed environment, so that its result repeats in any checkout.
 OPENROAD = $(STAGE_ENV) flow/openroad.sh -no_init -no_splash -exit -threads $(or $(STAGE_THREADS),$(THREADS))
 
-# The top's stages run at fixed thread counts, those of the run that made
-# the signed-off base (R115: 6 threads up to global route, 10 from
-# detailed route on), whatever THREADS says; the row's run at THREADS.
+# The top's stages run at fixed thread counts, whatever THREADS says: 6
+# up to global route (R115's count, which R126 kept), and 14 from the
+# detailed route on, since that route is most of a run (R126's had five
+# of its passes in 3 h 15 min at 10 threads); the row's run at THREADS.
 # The placement and tree stages of both levels run on one thread, the
 # count of the probes that the launcher's environment was chosen on
 # (EP11 to EP25). Before the launcher, the row's tree stage at 4 threads
@@ -18,7 +19,7 @@ OPENROAD = $(STAGE_ENV) flow/openroad.sh -no_init -no_splash -exit -threads $(or
 # threads repeat through the launcher was not run. A stage's thread count
 # is not a hash input, nor is the launcher.
 TOP_PLACE_THREADS := 6
-TOP_ROUTE_THREADS := 10
+TOP_ROUTE_THREADS := 14
 MIRROR_THREADS := 1
 $(foreach stage,2_floorplan 3_pdn 4_gpl 7_grt,build/policer/$(stage).odb): \
 	private STAGE_THREADS := $(TOP_PLACE_THREADS)
