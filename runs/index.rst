@@ -1374,3 +1374,47 @@ standard-cell area without taps, in um2.
      - 0
      - 1,779.4
      - R126: a FLUSH written before READY, and a new run of the base
+   * - R128
+     - ff087f5
+     - both levels, ``make -j2 final abstract THREADS=12`` from a fresh clone with an empty folder, 3 h 59 min to the top's GDS
+     - row R32's databases (mirroring counts 3,981 and 4,595); top R126's figures to global route, then 0 violations after eight detailed route passes (2 h 25 min at 14 threads), 271 SLVT swaps, one repair round (1 useful skew buffer, 73 hold buffers, 91 long-net buffers): every mode and corner met in the flow's views
+     - +2.5
+     - n/r
+     - +6.4
+     - 0
+     - 0
+     - n/r
+     - R128: the mended base routed at the top
+   * - R129
+     - ff087f5
+     - sketch_row, sign-off of R128's row (``signoff run -j 4``, 24 min)
+     - ``SIGNOFF PASS``, 28 passed: setup +7.1 ps, hold +8.6 ps, 58.27 mW (R76's figures)
+     - +7.1
+     - 0.0
+     - +8.6
+     - n/r
+     - 0
+     - 1,775.1
+     - R128: the mended base routed at the top
+   * - HE39, HE40
+     - ff087f5
+     - sketch_row, ECO (a) on R128's row (``make THREADS=4`` of revision a's row targets in a copy of R128's row databases, 25 min), ``make eco-scan-a-row``, and its sign-off (``signoff run -j 6 signoff/sketch_row_eco_a.toml``, 13 min)
+     - 117 cells added, 0 moved; ``SIGNOFF PASS``, 30 passed: setup +7.2 ps, hold +6.9 ps, 58.295 mW (HE9's figures); scan shift passes
+     - +7.2
+     - 0.0
+     - +6.9
+     - n/r
+     - 0
+     - 1,779.4
+     - R128: the mended base routed at the top
+   * - R130
+     - ff087f5
+     - policer, sign-off of R128's top (``signoff run -j 12 --record``, 13 min)
+     - ``SIGNOFF FAIL``, 27 passed: port skew of clk 45.1 ps against 40 at ``gather_byte_level_s12[4]``, die area goal open; setup +2.5 ps, hold +9.1 ps, 309.2 mW, drc passed
+     - +2.5
+     - n/r
+     - +9.1
+     - n/r
+     - 0
+     - 6,136.5
+     - R128: the mended base routed at the top

@@ -22,7 +22,7 @@ at 33642d4, signed off as R124), drawn from its DEF with the four rows
 as their abstracts by `make doc/images/policer_final.png`. The placed row
 (138.24 x 97.2 um, run R32) is in `doc/images/sketch_row_place.png`, the
 top's placement of R126, the mended base (b3a30d0, placed with setup
--3.7 ps), in `doc/images/policer_place.png` (`make
+-3.7 ps; R128's placement is the same by its figures), in `doc/images/policer_place.png` (`make
 doc/images/policer_place.png`).*
 
 ## Status
@@ -31,41 +31,46 @@ The design is **not signed off**. Since b3a30d0 the register file
 ignores a FLUSH written before READY, as the Interface (section Flush)
 says; before it such a write started a flush at READY that dropped
 every promotion request until all 128 sets were cleared
-(`runs/r126_flush_before_ready.rst`). R126 builds the base again from
-an empty folder with the mend; its top has not finished its detailed
-route. The two ECO revisions have not been
-laid out on the mended base: their top sign-offs HE34 and HE36 are of
-R121, the base before the mend, so they do not describe main's
-revisions, and their hand-off views and release 1.0 carry the fault.
+(`runs/r126_flush_before_ready.rst`). R128 builds the base again from
+an empty folder with the mend and routes its top to 0 violations, with
+every mode and corner met in the flow's views after one repair round
+(`runs/r128_base_routed.rst`); its top sign-off is R130. The two ECO
+revisions have not been laid out on the mended base: their top
+sign-offs HE34 and HE36 are of R121, the base before the mend, so they
+do not describe main's revisions, and their hand-off views and release
+1.0 carry the fault.
 
 | revision | `sketch_row` | `policer` |
 |---|---|---|
-| base | **SIGNOFF PASS**, 28 passed (R127 on R126's row, R32's databases) | not signed off: R126's top was stopped in its detailed route (64 violations after five passes). R124 on R121, before the mend: **SIGNOFF OPEN**, 29 passed, only the die area goal open |
-| base with (a) | **SIGNOFF PASS**, 30 passed (HE38 on HE37, R126's row) | not laid out on the mended base. On R121, before the mend: **SIGNOFF OPEN**, 30 passed, only the die area goal open (HE34 on HE33) |
+| base | **SIGNOFF PASS**, 28 passed (R129 on R128's row, R32's databases) | **SIGNOFF FAIL**, 27 passed (R130 on R128): port skew of `clk` 45.1 ps against 40 at one gather register behind the useful skew buffer; the die area goal open |
+| base with (a) | **SIGNOFF PASS**, 30 passed (HE40 on HE39, R128's row) | not laid out on the mended base. On R121, before the mend: **SIGNOFF OPEN**, 30 passed, only the die area goal open (HE34 on HE33) |
 | base with (a) and (b) | revision a's row | not laid out on the mended base. On R121, before the mend: **SIGNOFF OPEN**, 30 passed, only the die area goal open (HE36 on HE35) |
 
-- Base: main's make builds R32's row and, since the mend, R126's top.
-  R126 is `make -j2 signoff` from an empty folder at b3a30d0: the row
-  came out as R32's (its mirroring counts; R127 gives R76's figures),
-  the top as a new run from its new netlist (27,187 cells synthesized),
-  with global route overflow 0, setup -24.7 ps and hold +3.6 ps (R121:
-  -22.5 ps, -1.6 ps). Its detailed route left 64 violations after five
-  passes (R121: 18 after five, 0 after nine) and was stopped unfinished
-  at the landing, so R126's top has no final database, sign-off or
-  project checks yet.
+- Base: main's make builds R32's row and, since the mend, R128's top.
+  R128 is `make -j2 final abstract THREADS=12` from an empty folder at
+  ff087f5: the row came out as R32's (its mirroring counts; R129 gives
+  R76's figures), the top with R126's figures up to global route
+  (27,187 cells synthesized, overflow 0, setup -24.7 ps, hold +3.6 ps),
+  then 0 violations after eight detailed route passes (2 h 25 min at 14
+  threads), 271 SLVT swaps and one repair round (1 useful skew buffer,
+  73 hold buffers, 91 buffers on long nets): setup +2.5 ps at SS, hold
+  +6.4 ps (shift, FF) in the flow's views. 3 h 59 min from an empty
+  folder to the top's GDS.
   Every OpenROAD session starts through `flow/openroad.sh` with address
   randomization off and a fixed environment, since `optimize_mirroring`
   followed the session's memory layout (AP and EP probes,
   `runs/r122_clean_make_and_threads.rst`).
-- Revision a's row (HE37, HE38) is the ECO stage and sign-off on R126's
-  row at d41a30e: 117 cells added, 0 moved, setup +7.2 ps, hold +6.9 ps,
-  IR 0.594% at 58.29 mW, scan shift passes, HE9's figures. Its bench,
-  coverage and mutants ran with the new bench (FR5, FR7).
+- Revision a's row (HE39, HE40) is the ECO stage and sign-off on R128's
+  row at ff087f5: 117 cells added, 0 moved, setup +7.2 ps, hold +6.9 ps,
+  58.295 mW, scan shift passes, HE9's figures (HE37 and HE38 gave the
+  same on R126's row). Its bench, coverage and mutants ran with the new
+  bench (FR5, FR7).
 - ECO revisions at the top, on R121 before the mend
   (`runs/eco_top_revisions.rst`, "HE33 onward"): (a) added 150 cells
   (the limit) and moved none (HE33), (b) added 122 and moved none
   (HE35); both routed to 0 violations, passed scan shift and gave the
-  base's verdict (HE34, HE36). Their ECO stages have not run on R126.
+  base's verdict (HE34, HE36). Their ECO stages have not run on the
+  mended base.
 - Own flat check (`make project-checks`): on R124 (R121, before the
   mend) setup and hold are met in both modes at SS, TT and FF, and
   `clk` insertion is 597.2 ps at SS against 595 (597.1 on HE34 and
@@ -73,17 +78,18 @@ revisions, and their hand-off views and release 1.0 carry the fault.
   after row 0's (`runs/clock_row_pins.rst`). Not run on R126.
 - Hand-off views and the integration notes (`doc/integration.rst`) are
   of R121 and its revisions (R125, HO6, HO7, HI4 to HI8), before the
-  mend. `make handoff` has not run on R126.
-- R126's make ran from an empty folder in one piece up to the top's
-  detailed route: 2 h 25 min to the top's global route, then 3 h 15
-  min of detailed route without an end. R123, the clean make of R121,
-  ran in two parts (5 h 46 min, `runs/r122_clean_make_and_threads.rst`).
+  mend. `make handoff` has not run on R128.
+- R128's make ran from an empty folder in one piece to the top's GDS
+  in 3 h 59 min, of which 2 h 27 min was the top's detailed route. R126,
+  the same inputs with that route at 10 threads, had five of its passes
+  in 3 h 15 min beside other runs.
 - The earlier bases (R106, R111, R115/R118, R121) and their runs are in
   `runs/index.rst`; R118 cannot be built again from main (mirroring),
   and R121 cannot since the mend changed the top's netlist.
 
 The top's rows from its sign-off on give R121's figures, from before
-the mend, since R126's top has not finished its detailed route.
+the mend, where a row does not name R130 (R128's sign-off): the
+project's own checks have not run on R128.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -93,8 +99,8 @@ the mend, since R126's top has not finished its detailed route.
 | coverage | 90% of lines and branches | policer 99.9% / 99.5%, sketch_row 100% / 100% | R76, R78 |
 | mutants, policer | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | R78 |
 | mutants, sketch_row | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (the survivor changes only a bank's clock power) | R76 |
-| sketch_row sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (R76's 27 and the record item) | R127 on R126's row (R32's databases), 19664f6; R76 |
-| setup / hold, sketch_row routed (sign-off) | met | +7.1 ps at SS / +8.6 ps at FF | R127, R76 |
+| sketch_row sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (R76's 27 and the record item) | R129 on R128's row (R32's databases), ff087f5; R127; R76 |
+| setup / hold, sketch_row routed (sign-off) | met | +7.1 ps at SS / +8.6 ps at FF | R129, R127, R76 |
 | clock, sketch_row (SS) | skew 50 ps in the row | 226.1 ps latency, 30.8 ps skew, clock slew 27.8 ps | R32, 65fb4c5 |
 | IR drop, sketch_row | 0.6% | 0.595% VSS, 0.400% VDD; power 58.27 mW | R76; R127 the same |
 | row outline, utilization | 46% at the start | 138.24 x 97.2 um, 47.9% placed, 49.6% routed | R31, R32, R80 |
@@ -103,28 +109,29 @@ the mend, since R126's top has not finished its detailed route.
 | channels | at most 10 um | 5.184 um between rows, 9.87 um above the strip | R42 |
 | top utilization (die less rows) | 50% | R121, before the mend: 32.3% routed (misses, DR-6); 31.4% on R106 | R119 (own script), cb72546; R107 |
 | setup, policer placed (SS) | WNS no worse than -40 ps | +0.1 ps | R61, f9036c8 |
-| global route, policer | no overflow, timing nearly met | overflow 0; R126: -24.7 ps, hold +3.6 ps; R121 (before the mend): -22.5 ps, hold -1.6 ps | R126, b3a30d0; R121, 8ed8c19 |
-| detailed route, policer | no violations | R126: 22,257, 5,330, 3,839, 353 and 64 violations after five passes at 10 threads (03:58 to 07:13 UTC), stopped unfinished; R121: 0 after nine passes | R126, b3a30d0; R121, 8ed8c19 |
-| policer sign-off | SIGNOFF PASS | R121, before the mend: **SIGNOFF OPEN**, 29 passed, only the die area goal open (R124 on R121). R119 on R118: the same verdict, 28 passed; R117 on R115 the same, its flat clock check missed. Earlier: R111 SIGNOFF FAIL on setup and port skew (R116), R106 SIGNOFF OPEN against the earlier row views (R109) | R124 on R121, 33642d4; R119 on R118, cb72546; R117 on R115, eb6f76d |
-| setup / hold, policer (sign-off) | met | R124 on R121, before the mend: +4.1 ps at SS (row 0's byte level to `gather_byte_level_s12[6]`) / +4.6 ps at FF (shift). R119: +7.5 ps / +6.3 ps | R124, 33642d4; R119, cb72546 |
+| global route, policer | no overflow, timing nearly met | overflow 0; R128 and R126: -24.7 ps, hold +3.6 ps; R121 (before the mend): -22.5 ps, hold -1.6 ps | R128, ff087f5; R126, b3a30d0; R121, 8ed8c19 |
+| detailed route, policer | no violations | R128: 0 after eight passes (22,257, 5,330, 3,839, 353, 64, 54, 10, 0) at 14 threads, 2 h 25 min of routing; the repair's route 0 | R128, ff087f5 |
+| policer sign-off | SIGNOFF PASS | R130 on R128, the mended base: **SIGNOFF FAIL**, 27 passed, port skew (`clk`, 45.1 ps against 40 at `gather_byte_level_s12[4]`) failed, the die area goal open. R121, before the mend: **SIGNOFF OPEN**, 29 passed, only the die area goal open (R124 on R121). R119 on R118: the same verdict, 28 passed; R117 on R115 the same, its flat clock check missed. Earlier: R111 SIGNOFF FAIL on setup and port skew (R116), R106 SIGNOFF OPEN against the earlier row views (R109) | R130 on R128, ff087f5; R124 on R121, 33642d4; R119 on R118, cb72546; R117 on R115, eb6f76d |
+| setup / hold, policer (sign-off) | met | R130 on R128: +2.5 ps at SS / +9.1 ps. R124 on R121, before the mend: +4.1 ps at SS (row 0's byte level to `gather_byte_level_s12[6]`) / +4.6 ps at FF (shift). R119: +7.5 ps / +6.3 ps | R130 on R128, ff087f5; R124, 33642d4; R119, cb72546 |
 | slew, policer | 320 ps | R121, before the mend: no pin over (worst 299.5 ps at SS, `op_key[397]/D`) | R124, 33642d4 |
-| port skew, policer | 40 ps (clk), 80 ps (axi_clk); the specification's 30 ps | R124 on R121, before the mend: 22.4 ps (clk, SS). R119: 17.8 ps (clk, `verd_exact_reg`), 4.3 ps (axi_clk) | R124, 33642d4; R119, cb72546 |
+| port skew, policer | 40 ps (clk), 80 ps (axi_clk); the specification's 30 ps | R130 on R128: 45.1 ps (clk, SS, **fails**, `gather_byte_level_s12[4]` behind the useful skew buffer). R124 on R121, before the mend: 22.4 ps (clk, SS). R119: 17.8 ps (clk, `verd_exact_reg`), 4.3 ps (axi_clk) | R130 on R128, ff087f5; R124, 33642d4; R119, cb72546 |
 | IR drop, policer | 2.4% | R121, before the mend: 2.11% at 310.8 mW (R124); R119 2.11% VDD, 2.05% VSS | R124, R119 |
-| power, policer | at the workload | R121, before the mend: 310.8 mW with each row at its own run's 58.27 mW, 277.9 mW of it in the macros and rows; revision a 310.9 mW, revision b 311.0 mW | R124; HE34, HE36 |
+| power, policer | at the workload | R130 on R128: 309.2 mW. R121, before the mend: 310.8 mW with each row at its own run's 58.27 mW, 277.9 mW of it in the macros and rows; revision a 310.9 mW, revision b 311.0 mW | R130 on R128, ff087f5; R124; HE34, HE36 |
 | flat timing across the levels (own) | met | R124 on R121, before the mend: setup +4.3 ps at SS, hold +4.1 ps at FF (func) and +2.6 ps (shift), met in every mode and corner. HE34: +3.2 ps, +2.7 ps; HE36: +3.2 ps, +2.5 ps | R124, HE34, HE36 (own script, 7cdcd89) |
 | clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | R124 on R121, before the mend: clk 597.2 ps at SS (**misses** by 2.2 ps, at row 1's flops), 56.9 ps across, 49.8 ps at the top (403.0, 37.3 and 30.9 ps at FF); axi_clk 568.5 ps, 8.2 ps. HE34 and HE36: clk 597.1 ps (**misses**), 56.8 ps, 49.9 and 49.8 ps; axi_clk 568.6 and 569.3 ps. R119 on R118 met every item (589.4 ps) | R124, HE34, HE36 (own script); R119 |
-| hold and slew after the repair stage | met | R121, before the mend: the first try met every view but func SS setup (-1.6 ps at `gather_byte_level_s12[6]`, no SLVT twin left) and stopped; with the RVT useful skew buffer, one round met every mode and corner (setup +4.1 ps at SS, hold +5.4 ps at FF). R118: one round, every mode and corner met in the flow's views (setup +7.5 ps at SS, hold +8.5 ps at FF), no slew or capacitance miss | R121, 33642d4; R118, cb72546 |
+| hold and slew after the repair stage | met | R128: one round (1 useful skew buffer, 73 hold buffers, 91 buffers on long nets) met every mode and corner in the flow's views, setup +2.5 ps at SS, hold +6.4 ps at FF (shift), no slew or capacitance pin over. R121, before the mend: the first try met every view but func SS setup (-1.6 ps at `gather_byte_level_s12[6]`, no SLVT twin left) and stopped; with the RVT useful skew buffer, one round met every mode and corner (setup +4.1 ps at SS, hold +5.4 ps at FF). R118: one round, every mode and corner met in the flow's views (setup +7.5 ps at SS, hold +8.5 ps at FF), no slew or capacitance miss | R128, ff087f5; R121, 33642d4; R118, cb72546 |
 | scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,180 flops; scan shift passes on R121's final netlists, 35 chains with 12,588 flops (HI6, R123; R126's not reached), revision a 12,594 (HE33), revision b 12,605 (HE35) | R32, HI6, R123, HE33, HE35 |
-| cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,156 at the top synthesized (27,171 with the row bus's registers kept, SY4, 7,180 flops), 27,187 at the top synthesized since the mend (R126), 39,871 at the top routed (R119), 72 SRAMs | R78, R80, SY4, R126 |
+| cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,156 at the top synthesized (27,171 with the row bus's registers kept, SY4, 7,180 flops), 27,187 at the top synthesized since the mend (R126, R128), 39,871 at the top routed (R119), 72 SRAMs | R78, R80, SY4, R126, R128 |
 | ECO revisions, RTL | bench, coverage, mutants pass | with the bench of f328783: base plus (a) policer 99.9% / 99.5%, 29 of 30, 20 of 20 (FR5), row 100% / 100%, 29 of 30 (FR7); base plus both policer 99.9% / 99.5%, 29 of 30, 20 of 20 (FR6) | FR5 to FR7; R69, R74, R79 before |
-| ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 30 passed; 117 added, 0 moved, setup +7.2 ps, hold +6.9 ps, scan shift passes (HE37, HE38 on R126's row; HE9's figures) | HE37, HE38 at d41a30e; R79, HE9 |
+| ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 30 passed; 117 added, 0 moved, setup +7.2 ps, hold +6.9 ps, scan shift passes (HE39, HE40 on R128's row; HE9's figures) | HE39, HE40 at ff087f5; HE37, HE38; R79, HE9 |
 | ECO (a), policer | SIGNOFF PASS, at most 150 cells, 1% moved | not laid out on the mended base. On R121, before the mend: **SIGNOFF OPEN**, 30 passed, only the base's die area goal open; 150 added, 0 moved, setup +3.2 ps at SS, hold +5.0 ps, port skew 22.5 ps; own flat check: the base's one miss (clk 597.1 ps). On R118 the same verdict (HE26) | HE33, HE34 on R121 (33642d4); HE25, HE26 on R118 |
 | ECO (b), policer | SIGNOFF PASS, at most 150 cells, 1% moved | not laid out on the mended base. On R121, before the mend: **SIGNOFF OPEN**, 30 passed, only the base's die area goal open; 122 added (2 delay cells, 1 slew buffer), 0 moved, setup +3.2 ps at SS, hold +2.5 ps at FF, port skew 22.7 ps, IR 2.11% at 311.0 mW; own flat check: the base's one miss (clk 597.1 ps). On R118 the same verdict (HE32), after HE28 and HE30 failed (electrical, then structure) | HE35, HE36 on HE33 (33642d4); HE31, HE32 on R118 |
 
 ## Open items
 
 Each sign-off miss is in `signoff/pending` with its figure and cause.
-The record of this round is `runs/r126_flush_before_ready.rst`; of the
+The records of this round are `runs/r128_base_routed.rst` and
+`runs/r126_flush_before_ready.rst`; of the
 rounds before, `runs/r121_main_base.rst`,
 `runs/r122_clean_make_and_threads.rst`, `runs/ecolayer.rst`,
 `runs/eco_top_revisions.rst`,
@@ -141,17 +148,19 @@ rounds before, `runs/r121_main_base.rst`,
 `runs/r50_top_reshaped.rst`, `runs/r51_top_setup.rst` and
 `runs/r55_eco_a_trial.rst`.
 
-- The FLUSH mend is not yet laid out at the top. Still to run: R126's
-  top from its detailed route (or the whole make on a new machine,
-  about 2 h 25 min to the top's global route and, on R121, 2 h 47 min
-  of detailed route, 22 min of repair), its sign-off and project
-  checks, then the top's ECO stages of revisions a and b
-  (`make eco-a eco-b`) and their sign-offs, `make handoff` for each revision, the readings of
-  those views, and the integration notes' figures, which are R121's.
-  Revision a's row is done (HE37, HE38). The ECO (b) stage starts from
-  revision a's final database, so the three tops run one after another
-  after the base; on R121 each ECO stage took about 55 min and each
-  sign-off 17 to 35 min.
+- The mended base's top (R128) is routed, repaired and signed off as
+  R130: **SIGNOFF FAIL** on one item, port skew of `clk` at SS, 45.1 ps
+  against 40 at `gather_byte_level_s12[4]`, one of the gather registers
+  behind the useful skew buffer of the repair stage (22.4 ps on R121
+  with the same buffer); the cause was not looked into, and the item is
+  listed in `signoff/pending`. Still to run: the mend of that miss, the
+  project's checks on R130 (`make project-checks`), the top's ECO
+  stages of revisions a and b (`make eco-a eco-b`, about 45 to 55 min
+  each at 4 threads on R121) and their sign-offs, `make handoff` for
+  each revision, the readings of those views, and the integration
+  notes' figures, which are R121's. Revision a's row is done (HE39,
+  HE40). On a new machine, the base takes about 4 h to the top's GDS
+  (R128).
 - The hand-off views of R121 and its revisions (R125, HO6, HO7) were
   read in HI7 and HI8 (`runs/integration_r121.rst`): GDS, DEF, netlist
   and SPEF against R124's inputs, the top's LEF pins and edge band
