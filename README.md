@@ -18,7 +18,8 @@ SRAMs at the first synthesis.
 
 *The routed `policer` (571.104 x 142.83 um), run R128's final database
 (the mended base, routed with 0 violations and repaired at ff087f5,
-signed off as R130), drawn from its DEF with the four rows
+judged by the sign-off run R130, SIGNOFF FAIL), drawn from its DEF
+with the four rows
 as their abstracts by `make doc/images/policer_final.png`. The placed row
 (138.24 x 97.2 um, run R32) is in `doc/images/sketch_row_place.png`, the
 top's placement of R126, the mended base (b3a30d0, placed with setup
