@@ -5,9 +5,9 @@ R128 is ``make -j2 final abstract THREADS=12`` from a fresh clone at
 ff087f5 with an empty ``build/``, started at 08:23 UTC on 2026-12-28.
 ff087f5 changes only the thread count of the top's stages from the
 detailed route on (14 in place of 10); no input of a stage changed since
-R126 (b3a30d0 and its bench, model and document commits). The top's
-sign-off R130, the row's R129 and revision a's row HE39 and HE40 ran by
-hand beside it.
+R126 (b3a30d0 and its bench, model and document commits). The row's
+sign-off R129 and revision a's row HE39 and HE40 ran by hand beside it,
+the top's sign-off R130 after it.
 
 .. list-table::
    :header-rows: 1

@@ -76,12 +76,13 @@ do not describe main's revisions, and their hand-off views and release
   mend) setup and hold are met in both modes at SS, TT and FF, and
   `clk` insertion is 597.2 ps at SS against 595 (597.1 on HE34 and
   HE36), since the top's tree reaches row 1's clock pin about 24 ps
-  after row 0's (`runs/clock_row_pins.rst`). Not run on R126.
+  after row 0's (`runs/clock_row_pins.rst`). Not run on R128.
 - Hand-off views and the integration notes (`doc/integration.rst`) are
   of R121 and its revisions (R125, HO6, HO7, HI4 to HI8), before the
   mend. `make handoff` has not run on R128.
 - R128's make ran from an empty folder in one piece to the top's GDS
-  in 3 h 59 min, of which 2 h 27 min was the top's detailed route. R126,
+  in 3 h 59 min, of which 2 h 27 min was the top's detailed route stage
+  (2 h 25 min of routing by the router's count). R126,
   the same inputs with that route at 10 threads, had five of its passes
   in 3 h 15 min beside other runs.
 - The earlier bases (R106, R111, R115/R118, R121) and their runs are in
@@ -121,7 +122,7 @@ project's own checks have not run on R128.
 | flat timing across the levels (own) | met | R124 on R121, before the mend: setup +4.3 ps at SS, hold +4.1 ps at FF (func) and +2.6 ps (shift), met in every mode and corner. HE34: +3.2 ps, +2.7 ps; HE36: +3.2 ps, +2.5 ps | R124, HE34, HE36 (own script, 7cdcd89) |
 | clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | R124 on R121, before the mend: clk 597.2 ps at SS (**misses** by 2.2 ps, at row 1's flops), 56.9 ps across, 49.8 ps at the top (403.0, 37.3 and 30.9 ps at FF); axi_clk 568.5 ps, 8.2 ps. HE34 and HE36: clk 597.1 ps (**misses**), 56.8 ps, 49.9 and 49.8 ps; axi_clk 568.6 and 569.3 ps. R119 on R118 met every item (589.4 ps) | R124, HE34, HE36 (own script); R119 |
 | hold and slew after the repair stage | met | R128: one round (1 useful skew buffer, 73 hold buffers, 91 buffers on long nets) met every mode and corner in the flow's views, setup +2.5 ps at SS, hold +6.4 ps at FF (shift), no slew or capacitance pin over. R121, before the mend: the first try met every view but func SS setup (-1.6 ps at `gather_byte_level_s12[6]`, no SLVT twin left) and stopped; with the RVT useful skew buffer, one round met every mode and corner (setup +4.1 ps at SS, hold +5.4 ps at FF). R118: one round, every mode and corner met in the flow's views (setup +7.5 ps at SS, hold +8.5 ps at FF), no slew or capacitance miss | R128, ff087f5; R121, 33642d4; R118, cb72546 |
-| scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,180 flops; scan shift passes on R121's final netlists, 35 chains with 12,588 flops (HI6, R123; R126's not reached), revision a 12,594 (HE33), revision b 12,605 (HE35) | R32, HI6, R123, HE33, HE35 |
+| scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,180 flops; scan shift passes on R121's final netlists, 35 chains with 12,588 flops (HI6, R123), and on R128's (R130's record); revision a 12,594 (HE33), revision b 12,605 (HE35) on R121 | R32, HI6, R123, R128 (ff087f5), HE33, HE35 |
 | cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,156 at the top synthesized (27,171 with the row bus's registers kept, SY4, 7,180 flops), 27,187 at the top synthesized since the mend (R126, R128), 39,871 at the top routed (R119), 72 SRAMs | R78, R80, SY4, R126, R128 |
 | ECO revisions, RTL | bench, coverage, mutants pass | with the bench of f328783: base plus (a) policer 99.9% / 99.5%, 29 of 30, 20 of 20 (FR5), row 100% / 100%, 29 of 30 (FR7); base plus both policer 99.9% / 99.5%, 29 of 30, 20 of 20 (FR6) | FR5 to FR7; R69, R74, R79 before |
 | ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 30 passed; 117 added, 0 moved, setup +7.2 ps, hold +6.9 ps, scan shift passes (HE39, HE40 on R128's row; HE9's figures) | HE39, HE40 at ff087f5; HE37, HE38; R79, HE9 |
@@ -149,8 +150,8 @@ rounds before, `runs/r121_main_base.rst`,
 `runs/r50_top_reshaped.rst`, `runs/r51_top_setup.rst` and
 `runs/r55_eco_a_trial.rst`.
 
-- The mended base's top (R128) is routed, repaired and signed off as
-  R130: **SIGNOFF FAIL** on one item, port skew of `clk` at SS, 45.1 ps
+- The mended base's top (R128) is routed and repaired, and its
+  sign-off run R130 gives **SIGNOFF FAIL** on one item, port skew of `clk` at SS, 45.1 ps
   against 40 at `gather_byte_level_s12[4]`, one of the gather registers
   behind the useful skew buffer of the repair stage (22.4 ps on R121
   with the same buffer); the cause was not looked into, and the item is
