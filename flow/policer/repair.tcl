@@ -11,7 +11,13 @@
 # 20.9 ps and row 0's byte level still missed by 1.6 ps at
 # gather_byte_level_s12[6], with every cell of the path SLVT; the RVT
 # buffer is about 6 ps slower at that load.
-set routed_useful_skew {u_row_bus.g_gather?0?.u_gate_gather*}
+# None since R128. On R128's route the RVT buffer gave 25.7 ps, the gate's
+# 40 registers kept at least 34.0 ps of setup at the slow corner in the
+# flow's views (gather_pkt_level_s12[4]), and gather_byte_level_s12[4], a
+# port register behind it, stood 45.1 ps above the port registers' mean at
+# sign-off (run R130), past the clock tree's limit of 40 ps at the top.
+# The LVT buffer, about 6 ps faster, would still leave it near 39 ps.
+set routed_useful_skew {}
 set routed_useful_skew_buffer BUFx12_ASAP7_75t_R
 
 # REPEATERS AFTER ROUTING
