@@ -849,12 +849,23 @@ proc eco_place {created anchor} {
     # no site for it. Such a cell widens a window of its own until one row
     # in it holds a free run twice as wide as the cell, as the window above
     # frees twice the cells' area.
+    # The anchored registers share one target, so each one also needs a
+    # free slot of its width for every anchored register placed before it.
+    # Without that, ECO (b) on HE41 freed 2.0 um around its first register
+    # only, and six of its eleven found no site (DPL-0036, run HE43).
+    set stacked 0
     foreach inst $created {
         set width [[$inst getMaster] getWidth]
         lassign [dict get $targets [$inst getName]] target_x target_y
         set cell_margin $margin
         set before $taken
-        while {[eco_free_run $freed $target_x $target_y $width $cell_margin] < 2 * $width} {
+        set slots 0
+        if {[$inst getName] in $anchored} {
+            incr stacked
+            set slots [expr {2 * $stacked}]
+        }
+        while {[eco_free_run $freed $target_x $target_y $width $cell_margin] < 2 * $width ||
+               [eco_free_slots $freed $target_x $target_y $width $cell_margin] < $slots} {
             incr cell_margin $step
             if {$cell_margin > 100 * $step} {
                 error "[$inst getName]: no free run of its width within [ord::dbu_to_microns $cell_margin] um"
@@ -928,6 +939,37 @@ proc eco_free_run {freed target_x target_y width margin} {
         }
     }
     return $longest
+}
+
+# Cells of one width that the free runs of a window hold side by side.
+proc eco_free_slots {freed target_x target_y width margin} {
+    set rows {}
+    foreach entry $freed {
+        lassign $entry x y length
+        if {$x >= $target_x - $margin && $x <= $target_x + $width + $margin && abs($y - $target_y) <= $margin} {
+            dict lappend rows $y [list $x [expr {$x + $length}]]
+        }
+    }
+    set slots 0
+    dict for {y runs} $rows {
+        set start ""
+        foreach run [lsort -integer -index 0 $runs] {
+            lassign $run left right
+            if {$start eq "" || $left > $end} {
+                if {$start ne ""} {
+                    incr slots [expr {($end - $start) / $width}]
+                }
+                set start $left
+                set end $right
+            } else {
+                set end [expr {max($end, $right)}]
+            }
+        }
+        if {$start ne ""} {
+            incr slots [expr {($end - $start) / $width}]
+        }
+    }
+    return $slots
 }
 
 # CLOCK AND SCAN
