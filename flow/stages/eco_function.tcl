@@ -249,6 +249,7 @@ if {[dict size $upsized]} {
 set slew_buffers {}
 if {$eco_slew_buffer ne ""} {
     set still_left {}
+    set old_driver_loads [dict create]
     foreach item $slew_left {
         lassign $item name limit value
         set pin [find_named_pin $name]
@@ -259,7 +260,11 @@ if {$eco_slew_buffer ne ""} {
         set driver [get_pins -of_objects [$pin net] -filter "direction == output"]
         set driver_inst [sta::sta_to_db_inst [$driver instance]]
         if {![dict exists $eco_cells [$driver_inst getName]]} {
-            lappend still_left $item
+            if {[dict exists $eco_cells [get_name [$pin instance]]]} {
+                dict lappend old_driver_loads [get_full_name [$pin net]] $pin
+            } else {
+                lappend still_left $item
+            }
             continue
         }
         if {[llength $created] + [llength $slew_buffers] >= $cell_limit} {
@@ -272,6 +277,31 @@ if {$eco_slew_buffer ne ""} {
             -buffer_name ${tag}_slew_buffer -net_name ${tag}_slew_net]
         lappend slew_buffers [sta::sta_to_db_inst $new]
     }
+
+    # A database net that the patch stretched to a far new load takes one
+    # buffer for the patch's loads over the limit, halfway to them, so that
+    # its own loads see one pin more (HE45: eco_b_2, 125 um from the
+    # inverter of _00936_, read 379 ps at SS, and the net's own loads up to
+    # 324 ps on estimated wires).
+    dict for {net_name pins} $old_driver_loads {
+        if {[llength $created] + [llength $slew_buffers] >= $cell_limit} {
+            error "a buffer on $net_name would take the ECO over $cell_limit cells"
+        }
+        set driver [get_pins -of_objects [[lindex $pins 0] net] -filter "direction == output"]
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+        set load_x 0
+        set load_y 0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            set load_x [expr {$load_x + $x / [llength $pins]}]
+            set load_y [expr {$load_y + $y / [llength $pins]}]
+        }
+        set new [insert_buffer -buffer_cell $eco_slew_buffer -net $net_name -load_pins $pins \
+            -location [list [ord::dbu_to_microns [expr {int(($driver_x + $load_x) / 2)}]] [ord::dbu_to_microns [expr {int(($driver_y + $load_y) / 2)}]]] \
+            -buffer_name ${tag}_slew_buffer -net_name ${tag}_slew_net]
+        lappend slew_buffers [sta::sta_to_db_inst $new]
+        puts "eco: buffer on $net_name for [llength $pins] loads of the patch: [lmap pin $pins {get_full_name $pin}]"
+    }
     set slew_left $still_left
     if {[llength $slew_buffers]} {
         incr fill_taken [eco_place $slew_buffers ""]
@@ -281,7 +311,15 @@ if {$eco_slew_buffer ne ""} {
             dict set eco_cells [$inst getName] 1
         }
     }
+    set over [dict create]
     foreach item [limit_violators max_slew $eco_slew_share] {
+        dict set over [lindex $item 0] $item
+    }
+    set slew_left [lmap item $slew_left {
+        if {![dict exists $over [lindex $item 0]]} continue
+        dict get $over [lindex $item 0]
+    }]
+    foreach item [dict values $over] {
         set pin [find_named_pin [lindex $item 0]]
         if {$pin eq "NULL" || [$pin net] eq "NULL"} continue
         set driver [get_pins -quiet -of_objects [$pin net] -filter "direction == output"]
