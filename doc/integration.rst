@@ -10,81 +10,85 @@ test, resets, the three revisions and the delivered views. Port and
 register behaviour is in the Interface document, and the structure and
 its derivations are in the Specification.
 
-The figures in these notes are of R121 and its revisions, whose
-register file starts a flush for a FLUSH written before READY. Main's
-make now builds the base with that write ignored, as the Interface
-says (R126, whose top is not yet routed). Its views have not been
-written and these notes have not been read against it. Its ports are
-R121's, at the same positions: the floorplan script fixes them, and
-``clk``, ``rst_n``, ``desc_valid``, ``s_axi_aclken`` and
-``s_axi_aresetn`` were read in R126's placed DEF.
+The figures in these notes are of R131, the base that main's make
+builds. Its register file ignores a FLUSH written before READY, as the
+Interface says (section Flush), since commit b3a30d0. R131 is R128's
+build (R32's row, and the top made from an empty folder), repaired after
+routing again at commit add675c without the useful skew buffer. Its
+figures come from these runs:
 
-R121 is R32's row, and the top from R115's floorplan with its placement
-and clock tree stages through the flow's session launcher, routed again
-in R121 and repaired after routing at commit 33642d4. Its figures come
-from these runs:
+* R133, sign-off of R131's top at commit fff75a7, and R129, sign-off of
+  the row in R128's build.
+* R134, the project's checks on R133's and R129's folders: flat timing
+  and clock checks in ``func`` and ``shift`` at SS, TT and FF,
+  utilization, SLVT share and the row views.
+* HO8, ``make handoff THREADS=1`` on R131's top and R128's row.
+* HI9 to HI13, our readings on R131: its pins against these notes' table,
+  the port slack of each interface group from R133's timing facts, the
+  clock arrivals in R134's reports, the top's scan chains in R133's
+  netlist, and HO8's views against R131, R133 and R134 (record HI9 to
+  HI14).
+* For the revisions on R131: HE43 and HE44 (ECO stage of revision a's
+  row and top), HE52 (revision b's top, after HE45), HE48 (sign-off of
+  revision a's row in R131's build), HE49 and HE56 (their scan shift
+  simulations), the top sign-offs HE50 and HE53 (after HE46 and HE51),
+  our flat check on their folders (HE54, HE55), HO9 and HO11 (their
+  hand-off views) and
+  HI14, our reading of what had ended when these notes were written.
 
-* R124, sign-off of R121's databases.
-* The project's checks on R124's folder: flat timing and clock checks in
-  ``func`` and ``shift`` at SS, TT and FF (record R121 and R124).
-* R125, ``make THREADS=1 handoff`` on R121's top and R32's row.
-* HI4 to HI7, our readings on R121: its pins against these notes' table
-  and R118's DEF, the port slack of each interface group from R124's
-  timing facts, the scan shift simulation of R121's netlist, and R125's
-  views against R121 and R124 (record HI4 to HI8).
-* For the revisions on R121: HE33 to HE36 (ECO stage and sign-off of
-  each), our flat check on HE34's and HE36's folders, HO6 and HO7 (their
-  hand-off views) and HI8, our reading of those views.
+The earlier bases R121 (sign-off R124, views R125) and R118 (sign-off
+R119, views R120 and HO1) can no longer be built from main. Where a
+figure below is still R121's or R118's, it says so and why.
 
-The earlier base R118 (sign-off R119, views R120 and HO1) can no longer
-be built from main. Where a figure below is still R118's, it says so.
+The row is R32's, unchanged since its sign-off R76. R128 made it again
+from an empty folder: its final DEF, database and netlist have the
+sha256 of R32's files (e530e49b..., 3a07f244... and 6d3102be..., HI9),
+and its GDS was written again (b5944780...). R129 signs these files off
+with R76's figures, and R133's levels check reads that SIGNOFF PASS.
+Readings of the row alone that were made on R32's files for R118 (HI1,
+HO2) still hold for that reason.
 
-The row is R32's, unchanged since its sign-off R76, and its figures are
-those of R76. They still hold for R121, because R121 places that row
-unchanged: the row's GDS that R124 judged is the one that R76 judged
-(sha256 d5b25307...), the row's final DEF, database and netlist in R121's
-build are the files of R118's build (same sha256, HI4), and R124's levels
-check reads R76's SIGNOFF PASS. Readings of the row alone that were made
-on R32's files for R118 (HI1, HO2) still hold for that reason.
-
-**The top is not signed off.** R124 gives SIGNOFF OPEN, 29 passed, with
+**The top is not signed off.** R133 gives SIGNOFF OPEN, 28 passed, with
 only the die area goal open (81,571 um² against 72,200 um², section Open
-items). Our flat check on R124 also misses ``clk`` insertion by 2.2 ps at
-SS (section Clocks). The row is signed off (R76, SIGNOFF PASS, 27
-passed).
+items). The project's checks on R133 (R134) list two misses: ``clk``
+skew among the top's own sinks, 54.2 ps against 50 at SS in both modes
+(section Clocks), and the top's utilization, 31.9% against 50%. The row
+is signed off (R129, SIGNOFF PASS, 28 passed).
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - R121
+     - R131
      - run
    * - setup, hold
-     - +4.1 ps at SS (``u_row0/res_byte_level[1]`` to
-       ``gather_byte_level_s12[6]``), +4.6 ps at FF in ``shift``
-       (+4.8 ps in ``func``); flat +4.3 ps at SS, +2.6 ps at FF in
-       ``shift`` (+4.1 ps in ``func``)
-     - R124; flat check on R124
+     - +2.9 ps at SS (``u_exact_table.fast_elapsed_s3[14]`` to
+       ``free_pkt_sum_s4[14]``), +10.0 ps at FF in ``shift``
+       (``s_axi_awaddr[2]`` to ``request_address[0]``; +10.2 ps in
+       ``func``); flat +2.9 ps at SS, +5.6 ps at FF in ``shift``
+       (+7.9 ps in ``func``)
+     - R133; R134
    * - ``clk`` insertion, skew
-     - 597.2 ps at SS (row 1, 2.2 ps over the 595 ps), 472.8 at TT,
-       403.0 at FF; 49.8 ps at the top, 56.9 ps across the levels
-     - flat check on R124
+     - 571.1 ps at SS (row 1), 448.6 at TT, 380.7 at FF; 54.2 ps at the
+       top (**misses** the 50 ps at SS), 65.2 ps across the levels
+     - R134
    * - ``axi_clk`` insertion, skew
-     - 568.5 ps at SS, 8.2 ps
-     - flat check on R124
+     - 550.2 ps at SS, 7.4 ps
+     - R134
    * - port registers from their mean
-     - 22.4 ps on ``clk`` at SS, 4.2 ps on ``axi_clk``
-     - R124
+     - 24.0 ps on ``clk`` at SS, 3.8 ps on ``axi_clk``
+     - R133
    * - power, IR drop
-     - 310.8 mW at the workload, 2.11% on VDD and 2.05% on VSS
-     - R124
+     - 309.2 mW at the workload, 2.11% on VDD and 2.05% on VSS
+     - R133
    * - cells
-     - 39,871 placed at the top, 7,180 flops; 12,404 in each row, 1,352
+     - 39,489 placed at the top, 7,180 flops; 12,404 in each row, 1,352
        flops
-     - R124, R76
-   * - scan shift
-     - 35 chains with 12,588 flops, passes
-     - HI6
+     - R133, R129
+   * - scan chains
+     - 35 chains with 12,588 flops. The shift simulation was not run on
+       R131's netlist (section Scan and test mode)
+     - HI12, HI6
 
 The verdict comes 16 cycles after its descriptor (Interface, section
 Descriptor and verdict). The die is 571.104 x 142.83 um with 138.24 x
@@ -95,20 +99,19 @@ chains 24 to 34 being the top's.
 Outline and pins
 ----------------
 
-The block is 571.104 x 142.83 um (81,571 um², R124). Its four
+The block is 571.104 x 142.83 um (81,571 um², R133). Its four
 ``sketch_row`` partitions sit along the north and its own logic and
 macros in a strip along the south (Specification, section Floorplan).
 Signals use M1 to M7 at the top and M1 to M6 in the rows (sign-off finds
-no net above M7 and no wire on M8 or M9, R124). M8 and M9 carry only
+no net above M7 and no wire on M8 or M9, R133). M8 and M9 carry only
 power, so the chip routes nothing over the block.
 
 Every signal pin is 0.024 x 0.24 um on a 0.192 um pitch, at the die edge.
-The positions below are pin centres read from R121's final DEF (HI4).
-Every one of the 337 pins, supplies included, has the same direction,
-layer, shapes and position as in R118's final DEF, and the die is the
-same, so these are the positions that these notes gave for R64, R106
-and R118. The delivered LEF has the same 335 signal pins with the same
-layers and shapes (HI7, section Delivered views).
+The positions below are pin centres read from R131's final DEF (HI9).
+Every one of the 337 pins, supplies included, has the layer, size and
+position that this table gave for R121, R118 and R106, and the die is
+the same. The delivered LEF has the same 335 signal pins with the same
+direction, layer and shape (HI13, section Delivered views).
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +119,7 @@ layers and shapes (HI7, section Delivered views).
    * - ports
      - edge
      - layer
-     - position (um), R121
+     - position (um), R131
    * - ``clk``, ``rst_n``
      - south, at the west corner
      - M5
@@ -160,8 +163,8 @@ layers and shapes (HI7, section Delivered views).
 
 Each row has its 301 signal pins on M5 along its own south edge (x 44.076
 to 87.276 in the row, each 0.024 x 0.72 um) and its supply pins as 18
-shapes of each net on M6, read from R32's final DEF for R118 (HI1). R121
-places the same row (its final DEF has the same sha256, HI4). The chip
+shapes of each net on M6, read from R32's final DEF for R118 (HI1). R131
+places the same row (its final DEF has the same sha256, HI9). The chip
 reaches only the top's pins.
 
 Clocks
@@ -171,13 +174,12 @@ Clocks
 2.988 um), where the chip's spine ends. It is the core clock, 1.25 GHz in
 ``func`` and 100 MHz in ``shift``. The block builds its own trunk from
 the pin, on M6 in LVT clock buffers, to its centre and the rows
-(Specification, section Clock tree). In the flat setup report of the
-project's check on R124 at SS (late arrivals, with derates) the root
-buffer's output comes at 36.1 ps, the two trunk buffers' at 101.5 and
-203.4 ps and the branch buffers at 320.3 ps (rows 0 and 1) and 318.8 ps
-(rows 2 and 3), where the specification's segment budget puts the
-trunk's end at 230 ps and the branch buffers at 315 ps. On R118 the
-branch of rows 0 and 1 came at 311.2 ps.
+(Specification, section Clock tree). In the flat setup report of R134 at
+SS (late arrivals, with derates) the root buffer's output comes at
+36.0 ps, the two trunk buffers' at 107.8 and 194.5 ps and the branch
+buffers at 293.2 ps (rows 0 and 1) and 287.8 ps (rows 2 and 3), where
+the specification's segment budget puts the trunk's end at 230 ps and
+the branch buffers at 315 ps (HI11).
 ``axi_clk`` is ``clk`` passed by one clock gate in every other cycle, so
 it runs at 625 MHz and shares its rising edges with ``clk``. The block
 has no divider of its own.
@@ -189,8 +191,8 @@ across both levels (50 ps at the top and 50 ps in each row). Our flat
 check times both levels together, reads every sink midway between its
 early and late arrival (so the derates drop out) and gives the same clock
 figures in ``func`` and ``shift``. Sign-off reads the top alone, with the
-rows as their timing views. The figures below are R121's, from R124 and
-from the project's flat check on R124's folder.
+rows as their timing views. The figures below are R131's, from R133 and
+from the project's checks on R133's folder (R134).
 
 .. list-table::
    :header-rows: 1
@@ -203,133 +205,128 @@ from the project's flat check on R124's folder.
      - source
    * - ``clk`` insertion, latest sink of both levels
      - 595 ps
-     - 597.2 ps (row 1), **misses by 2.2 ps**
-     - 472.8 ps
-     - 403.0 ps
-     - flat check on R124
+     - 571.1 ps (row 1)
+     - 448.6 ps
+     - 380.7 ps
+     - R134
    * - ``clk`` earliest sink of both levels
      -
-     - 540.3 ps (row 0)
-     - 429.5 ps
-     - 365.7 ps
-     - flat check on R124
+     - 505.9 ps (top)
+     - 396.7 ps
+     - 333.9 ps
+     - R134
    * - ``clk`` mean arrival at the top's registers
      -
-     - 566.0 ps
-     - 451.6 ps
-     - 385.9 ps
-     - R124
+     - 541.2 ps
+     - 428.9 ps
+     - 364.5 ps
+     - R133
    * - ``clk`` skew across both levels
      - 100 ps
-     - 56.9 ps
-     - 43.3 ps
-     - 37.3 ps
-     - flat check on R124
+     - 65.2 ps
+     - 52.0 ps
+     - 46.8 ps
+     - R134
    * - ``clk`` skew at the top
      - 50 ps
-     - 49.8 ps
-     - 36.0 ps
-     - 30.9 ps
-     - flat check on R124
+     - 54.2 ps, **misses by 4.2 ps**
+     - 49.5 ps
+     - 46.8 ps
+     - R134
    * - ``clk`` skew inside each row
      - 50 ps
      - 32.9 to 33.0 ps
      - 26.6 ps
      - 24.9 ps
-     - flat check on R124 (the row alone 30.8 ps at SS, R76)
+     - R134 (the row alone 30.8 ps at SS, R129)
    * - ``clk`` port registers from their mean
      - 30 ps (sign-off 40)
-     - 22.4 ps
-     - 18.1 ps
-     - 15.3 ps
-     - R124
+     - 24.0 ps
+     - 22.9 ps
+     - 22.1 ps
+     - R133
    * - ``axi_clk`` insertion
      - 714 ps
-     - 568.5 ps
-     - 458.7 ps
-     - 395.5 ps
-     - flat check on R124
+     - 550.2 ps
+     - 441.5 ps
+     - 379.3 ps
+     - R134
    * - ``axi_clk`` mean arrival at the top's registers
      -
-     - 564.2 ps
-     - 455.1 ps
-     - 392.1 ps
-     - R124
+     - 546.4 ps
+     - 438.0 ps
+     - 375.8 ps
+     - R133
    * - ``axi_clk`` skew
      - 100 ps (50 at the top)
-     - 8.2 ps
-     - 7.0 ps
-     - 6.6 ps
-     - flat check on R124
+     - 7.4 ps
+     - 6.5 ps
+     - 6.4 ps
+     - R134
    * - ``axi_clk`` port registers from their mean
      - 30 ps (sign-off 80)
-     - 4.2 ps
-     - 3.6 ps
-     - 3.4 ps
-     - R124
+     - 3.8 ps
+     - 3.5 ps
+     - 3.5 ps
+     - R133
    * - clock slew at register pins
      - 60 ps
      -
-     - 47.3 ps at the top (``thr_rdata[1]``), 27.8 ps in the row
+     - 34.4 ps at the top (``rate_table[650]``), 27.8 ps in the row
      -
-     - R124, R76
+     - R133, R129
    * - ``clk`` clock tree arcs of the top's Liberty view, min and max
        path, rise
      -
-     - 518.2 and 590.8 ps
-     - 414.1 and 469.6 ps
-     - 354.0 and 401.3 ps
-     - R125, HI7 (see below)
+     - 484.2 and 564.8 ps
+     - 381.9 and 445.5 ps
+     - 322.7 and 379.6 ps
+     - HO8, HI13 (see below)
 
-At SS the clock sinks of the four rows have their mean arrival at 556.4,
-580.3, 558.7 and 570.9 ps from row 0 to row 3, and the top's sinks run
-from 543.6 to 593.4 ps with their mean at 566.0 ps (flat check on R124).
-The insertion is set by row 1's latest sink, 597.2 ps, 2.2 ps over its
-limit. This is a listed miss (section Open items). Row 1's flops come
-about 24 ps after row 0's because the top's tree reaches row 1's clock
-pin that much later: in the flat reports of R124 row 1's pad buffer
-(``clock_row_pad9085``) is a BUFx2 where row 0's is a BUFx12f. Its
-output comes at 392.8 ps against 373.8 ps, and the row's first tree
-buffer at 428.1 ps against 402.4 ps (late arrivals at SS). R118 had
-the same pad cells and row 1 as far behind row 0 (means 547.9 and 572.5
-ps). Rows 0 and 1 are about 8 ps later in R121 than in R118, as is
-their branch buffer, while rows 2 and 3 have the same means as in R118.
-The top's earliest sink is ``verd_exact_reg`` (543.6 ps) and its latest
-``gather_pkt_level_s12[15]`` (593.4 ps), a register of the gather gate of
-rows 0 and 1 (R124).
+At SS the clock sinks of the four rows have their mean arrival at 536.0,
+554.2, 526.3 and 530.5 ps from row 0 to row 3, and the top's sinks run
+from 505.9 to 560.1 ps with their mean at 541.2 ps (R134). The insertion
+is set by row 1's latest sink, 571.1 ps, 23.9 ps inside its limit. Row
+1's flops come about 18 ps after row 0's, most of it in the top's tree:
+row 1's pad buffer (``clock_row_pad9090``) is a BUFx2 where row 0's
+(``clock_row_pad9089``) is a BUFx4f, and its output comes at 365.6 ps
+against 350.2 ps (late arrivals at SS in R134's reports, HI11). The
+top's earliest sinks are the request registers on the colour unit's
+gated clock (``u_color.clk_request``), from
+``request_pkt_level_s16[12]`` at 505.9 ps, and its latest the
+configuration registers of row bus slice 1 (``clk_cfg``), to
+``row_cfg_wdata[38]`` at 560.1 ps (R133). Their spread, 54.2 ps at SS
+in both modes, misses the top's 50 ps. This is a listed miss (section
+Open items).
 
-The top has one use of useful skew (Specification, section Clock tree).
-The gather gate of rows 0 and 1, ``u_row_bus.g_gather[0].u_gate_gather``,
-takes one BUFx12 more in front of its clock pin in the repair after
-routing (``useful_skew17148``, ``BUFx12_ASAP7_75t_R`` in R121's DEF, HI4;
-the RVT cell since commit 33642d4), so its 40 gather registers capture
-later than the registers around them. The gate of rows 2 and 3 has none
-since commit cb72546. R124's clock arrivals at SS put the registers of
-rows 0 and 1 at 590.9 to 593.4 ps, with +4.1 ps of setup on their worst
-path in (the block's worst path), and those of rows 2 and 3 at 570.8 to
-573.6 ps, with +14.9 ps (HI5).
+The Specification (section Clock tree) names one use of useful skew, a
+buffer in front of the gather gates' clock pins. R131 has none: the
+repair after routing adds no buffer on a clock gate since commit
+add675c, and R131's DEF holds no useful skew cell (HI9). R133's clock
+arrivals at SS put the 81 gather registers at 516.5 to 558.9 ps, with
++4.5 ps of setup on their worst path in (``gather_pkt_level_s12[4]``).
 
-Sign-off reads ``verd_exact_reg`` at 543.6 ps against a mean of 566.0 ps
-at SS, 22.4 ps early, and no port register of the 173 on ``clk`` or the
-82 on ``axi_clk`` over its limit (R124). The specification's 30 ps is
-met at every corner. In ``shift`` the port registers of ``clk`` lie
-within 22.4 ps of their mean at SS (sign-off limit 500 ps, R124).
+Sign-off reads ``verd_valid_reg`` at 517.3 ps against a mean of 541.2 ps
+at SS, 24.0 ps early, and no port register of the 172 on ``clk`` or the
+82 on ``axi_clk`` over its limit (R133). The specification's 30 ps is
+met at every corner. In ``shift`` the 253 port registers of ``clk`` lie
+within 24.0 ps of their mean at SS (sign-off limit 500 ps, R133).
 
 The clock tree arcs of the top's Liberty view carry the latency of both
 levels. The view is written with the rows linked as their netlists, so
 its min and max paths are the earliest and the latest register or macro
-clock pin of the block: at SS 518.2 and 590.8 ps on rise (561.7 and
-636.4 ps on fall) in R125's view (HI7). Each is the timer's early or late
+clock pin of the block: at SS 484.2 and 564.8 ps on rise (520.9 and
+607.2 ps on fall) in HO8's view (HI13). Each is the timer's early or late
 arrival without derates and without a driver at the ``clk`` pin, so the
-chip adds its own driver's delay. Our flat check on R124 reads 540.3 to
-597.2 ps at SS. It takes each sink midway between its early and late
+chip adds its own driver's delay. R134's flat check reads 505.9 to
+571.1 ps at SS. It takes each sink midway between its early and late
 arrival and drives the pin with the constraints' BUFx2, which puts it
-22.1 ps above the view's min path and 6.4 ps above its max path, where
-on R118 the same comparison gave 22.1 and 6.3 ps (HO3). At TT and FF the
-view gives 414.1 to 469.6 ps and 354.0 to 401.3 ps against the flat
-check's 429.5 to 472.8 ps and 365.7 to 403.0 ps, the same offsets as on
-R118 within 1.2 ps. We did not run HO3's flat sessions on R125's views,
-so which sinks the view's paths end at was not read on R121.
+21.7 ps above the view's min path and 6.3 ps above its max path. At TT
+and FF the view gives 381.9 to 445.5 ps and 322.7 to 379.6 ps against
+the flat check's 396.7 to 448.6 ps and 333.9 to 380.7 ps, 14.8 and 3.1 ps
+and 11.2 and 1.1 ps above. The offsets are those of R121's view and
+check within 0.6 ps. We did not run HO3's flat sessions on HO8's views,
+so which sinks the view's paths end at was not read on R131.
 
 R120's view of R118, written with the rows as their timing views, had
 only the latency to a row's clock pin on its min path (326.8 ps at SS),
@@ -342,7 +339,7 @@ Driving ``s_axi_aclken``
 
 ``s_axi_aclken`` is the phase of the chip's divided AXI clock. It drives
 the enable of the AXI clock gate (``u_clock_reset.axi_clock_gate``, an
-``ICGx1_ASAP7_75t_L`` in R121's DEF, HI4), whose latch is open while
+``ICGx1_ASAP7_75t_L`` in R131's DEF, HI9), whose latch is open while
 ``clk`` is low. When ``s_axi_aclken`` is high in cycle *n*, edge *n* is
 an ``axi_clk`` edge.
 
@@ -351,9 +348,9 @@ an ``axi_clk`` edge.
   rises at edge *n*. The fabric then launches and samples AXI4-Lite
   signals on the same edges as the block.
 * It is timed as an input on ``clk``, at most 200 ps and at least 0 after
-  the block's mean clock arrival. R124 reads +327.0 ps of setup and
-  +65.1 ps of hold at SS at the gate's enable, and +18.8 ps of hold at FF
-  (HI5, section Port budgets and slack).
+  the block's mean clock arrival. R133 reads +328.6 ps of setup and
+  +63.9 ps of hold at SS at the gate's enable, and +17.0 ps of hold at FF
+  (HI10, section Port budgets and slack).
 * Keep it toggling through both resets, so that the AXI slave sees edges
   while its own reset is asserted.
 * In ``shift`` mode ``test_mode`` opens the gate on every edge, and
@@ -373,10 +370,12 @@ insertion on the same spine.
 
 The slack is that of the worst endpoint whose worst path starts or ends
 at the port group, read by a script of our own from the slack of every
-endpoint in R124's timing facts of each mode and corner (HI5, in the
-record HI4 to HI8). The same script on R119's facts gives every figure
-that these notes gave for R118. Each cell gives SS, TT and FF in that
-order, in ps. A row without a mode is read in ``func``.
+endpoint in R133's timing facts of each mode and corner (HI10, in the
+record HI9 to HI14). The script was written again for R131 from its
+record (HI5), and no folder with known figures was left to hold it to.
+Its worst port paths are those of R133's own slack check. Each cell gives
+SS, TT and FF in that order, in ps. A row without a mode is read in
+``func``.
 
 .. list-table::
    :header-rows: 1
@@ -390,80 +389,78 @@ order, in ps. A row without a mode is read in ``func``.
    * - ``desc_*``
      - ``clk``
      - input 320 ps, 0
-     - 71.8, 191.3, 246.2
-     - 66.3, 42.9, 31.2
-     - R124
+     - 71.4, 191.8, 254.7
+     - 63.4, 41.9, 30.3
+     - R133
    * - ``verd_*``
      - ``clk``
      - output 400 ps, 0
-     - 153.5, 222.6, 259.4
-     - 127.8, 83.8, 57.4
-     - R124
+     - 88.7, 183.9, 239.4
+     - 147.9, 100.1, 69.1
+     - R133
    * - ``s_axi_aclken``
      - ``clk``
      - input 200 ps, 0
-     - 327.0, 398.4, 437.1
-     - 65.1, 35.3, 18.8
-     - R124
+     - 328.6, 401.5, 440.2
+     - 63.9, 34.5, 17.0
+     - R133
    * - AXI4-Lite inputs
      - ``axi_clk``
      - input 880 ps, 0
-     - 96.0, 291.5, 385.0
-     - 123.1, 80.0, 55.7 in ``func``; 58.3, 24.4, 5.0 in ``shift``
-     - R124
+     - 97.1, 293.5, 384.2
+     - 140.4, 90.7, 63.5 in ``func``; 72.6, 31.1, 10.0 in ``shift``
+     - R133
    * - AXI4-Lite outputs
      - ``axi_clk``
      - output 880 ps, 0
-     - 383.0, 481.9, 537.3
-     - 119.8, 79.8, 56.1
-     - R124
+     - 386.8, 489.7, 547.2
+     - 123.6, 82.5, 58.3
+     - R133
    * - ``rst_n``, ``s_axi_aresetn``
      -
      - 800 ps from the pin to the first synchronizer stage, no hold
-     - 575.5, 624.0, 651.9
+     - 546.4, 605.4, 640.2
      -
-     - R124
+     - R133
    * - ``scan_in`` in ``func``
      - ``clk``
      - input 300 ps, 0
-     - 67.5, 197.5, 244.0
-     - 48.1, 19.8, 4.8
-     - R124
+     - 62.5, 195.8, 241.7
+     - 55.4, 27.9, 11.2
+     - R133
    * - ``scan_out`` in ``func``
      - ``clk``
      - output 300 ps, 0
-     - 43.8, 167.6, 240.3
-     - 132.2, 87.8, 61.7
-     - R124
+     - 158.2, 246.6, 299.6
+     - 132.2, 82.7, 53.8
+     - R133
    * - ``scan_in`` in ``shift``
      - ``clk``, 10 ns
      - input 2,000 ps, 0
-     - 7,566.2, 7,697.6, 7,743.7
-     - 46.8, 20.0, 4.6
-     - R124
+     - 7,564.1, 7,696.4, 7,742.9
+     - 57.0, 28.7, 12.6
+     - R133
    * - ``scan_out`` in ``shift``
      - ``clk``, 10 ns
      - output 2,000 ps, 0
-     - 7,545.0, 7,667.6, 7,740.7
-     - 133.5, 87.6, 61.8
-     - R124
+     - 7,656.7, 7,746.0, 7,798.4
+     - 130.5, 81.9, 52.4
+     - R133
 
-Every port group meets its budget in both modes at every corner (R124).
-The closest setup at a functional port is ``desc_key[54]`` into
-``u_desc_in.key_s1[54]``, 71.8 ps at SS, and at any port ``scan_out[24]``
-from ``u_exact_table.g_encode[1].encoded[45]``, 43.8 ps in ``func``. The
+Every port group meets its budget in both modes at every corner (R133).
+The closest setup at a functional port is ``desc_key[43]`` into
+``u_desc_in.key_s1[43]``, 71.4 ps at SS, and at any port ``scan_in[33]``
+into ``u_axi_regs.registers.request_wdata[24]`` (scan input), 62.5 ps in
+``func``. The closest hold is ``s_axi_awaddr[2]`` into
+``u_axi_regs.registers.request_address[0]``, 10.0 ps in ``shift`` at FF,
+which is also the top's worst hold (R133). The shift mode counts these
+inputs from ``clk``'s registers with an 880 ps budget. In ``func`` the
 closest hold is ``scan_in[28]`` into
-``u_desc_in.g_key_delay[9].key_held[61]``, 4.6 ps in ``shift`` at FF
-(4.8 ps in ``func``), which is also the top's worst hold. The closest at
-a functional port is ``s_axi_wdata[1]`` into
-``u_axi_regs.registers.request_wdata[1]``, 5.0 ps in ``shift`` at FF,
-where the shift mode counts these inputs from ``clk``'s registers with
-an 880 ps budget. In ``func`` it is ``s_axi_aclken`` into the AXI clock
-gate's enable at 18.8 ps, then ``desc_valid`` into the enable of
-``u_desc_in.u_gate_s1`` at 31.2 ps. Against R118 (R119) the scan ports
-lost 5.4 to 6.1 ps of setup at SS and the other groups moved by less
-than 3 ps. On R118 the closest hold was ``s_axi_awaddr[9]`` at 6.3 ps in
-``shift`` at FF.
+``u_desc_in.g_key_delay[6].key_held[40]`` at 11.2 ps at FF, and at a
+functional port ``s_axi_aclken`` into the AXI clock gate's enable at
+17.0 ps, then ``desc_valid`` into the enable of ``u_desc_in.u_gate_s1``
+at 30.3 ps. The closest output is ``verd_color[1]`` from its register,
+88.7 ps of setup at SS.
 
 The rows' budgets are internal to the block. Each row input and output is
 registered at the row's edge, and the row's constraints give the top's
@@ -473,11 +470,11 @@ first gate, ``u_gate_s1``, behind the row's input hold buffers. Since
 R111 the top is built against the row views of the abstract stage, which
 give each input's setup and hold as tables over the pin slews and each
 output a latest and an earliest arc, from the row timed with its derates
-(record HM1 to HM4). R124 times the rows by these views and our flat
-check times them as their netlists, and both meet (setup +4.1 and
-+4.3 ps at SS). The project's check of the row views against the row's
+(record HM1 to HM4). R133 times the rows by these views and our flat
+check (R134) times them as their netlists, and both meet (setup +2.9 ps
+at SS in each). The project's check of the row views against the row's
 own timing finds no port of the views optimistic at any corner (worst
-0.0 ps, on R124's folder). Every row pin has its own register at the top
+0.0 ps, R134). Every row pin has its own register at the top
 since the synthesis of R115, so the path into row 3's ``op_valid`` that
 missed in R116 is gone.
 
@@ -486,7 +483,7 @@ Power and IR drop
 
 The block is fed from bumps on M9 on a 40 um grid, each on the centre of
 a strap of its net, in four rows centred on the die's height (56 points
-for VDD and 56 for VSS in the analysis, R124). The drop ahead of the
+for VDD and 56 for VSS in the analysis, R133). The drop ahead of the
 bumps is the chip's. Static IR drop is at most 3% per rail, of which 2.4%
 is the top's, from the bumps to each row's M6 pins, and 0.6% each row's.
 
@@ -506,48 +503,47 @@ power is left out.
      - run
    * - block power at the workload
      -
-     - 310.8 mW
-     - R124
+     - 309.2 mW
+     - R133
    * - of which the macros, the four rows included
      -
      - 277.9 mW
-     - R124
+     - R133
    * - of which the four rows
      -
      - 233.1 mW (58.27 mW each)
-     - R76
+     - R129
    * - of which the top's 8 SRAMs
      -
-     - 44.8 mW, the macros' 277.9 mW less the rows' 233.1 mW (30.8 mW of
-       it Liberty power in R124's instance report)
-     - R124
+     - 44.9 mW, the macros' 277.9 mW less the rows' 233.1 mW (30.9 mW of
+       it Liberty power in R133's instance report)
+     - R133
    * - of which the top's clock, sequential and combinational cells
      -
-     - 16.2, 10.4 and 6.3 mW
-     - R124
+     - 14.6, 10.4 and 6.3 mW
+     - R133
    * - IR drop, VDD, at the top
      - 2.4%
-     - 2.11% (14.7 mV), at ``u_exact_table.u_state_way1``
+     - 2.11% (14.8 mV), at ``u_exact_table.u_state_way1``
        (43.62, 18.048 um)
-     - R124
+     - R133
    * - IR drop, VSS, at the top
      - 2.4%
-     - 2.05% (14.3 mV), at ``u_exact_table.u_state_way0``
+     - 2.05% (14.4 mV), at ``u_exact_table.u_state_way0``
        (25.26, 17.664 um)
-     - R124
+     - R133
    * - IR drop inside a row, VDD
      - 0.6%
      - 0.400% (2.8 mV), at a clock buffer of the row's registers
-     - R76
+     - R129
    * - IR drop inside a row, VSS
      - 0.6%
      - 0.595% (4.16 mV), at a bank clock buffer
-     - R76
+     - R129
 
-The drops of the two levels add to at most 2.51% on VDD and 2.64% on VSS,
+The drops of the two levels add to at most 2.51% on VDD and 2.65% on VSS,
 within the 3%. The top's worst points are at the exact table's two state
-macros at the strip's west end, the same points and the same figures as
-on R118 (R119) and the same points as on R106 (R107).
+macros at the strip's west end.
 
 Scan and test mode
 ------------------
@@ -570,31 +566,32 @@ and the SRAMs are on no chain.
    * - 0, 1, 3, 4 of each row (0, 1, 3, 4, 6, 7, ... 22)
      - 225
      - inverted
-     - HI6
+     - HI6 (R32's row netlist)
    * - 2 and 5 of each row (2, 5, 8, ... 23)
      - 226
      - true
-     - HI6
+     - HI6 (R32's row netlist)
    * - 24, 27, 31
      - 652
      - true
-     - HI6
+     - HI12
    * - 25, 26, 28, 29, 30, 32, 33, 34
      - 653
      - inverted
-     - HI6
+     - HI12
    * - all 35
      - 12,588 (5,408 in the rows, 7,180 at the top)
      -
-     - HI6
+     - HI6, HI12
 
-HI6 is the project's scan shift simulation on R121's final netlist with
-R32's row netlist linked in (every chain flushed, measured and checked
-with a random pattern): ``SCAN SHIFT PASS``, 35 chains with 12,588
-flops of 12,588, every chain of the same length and output as on R118
-(HI3). The top's chains grew from 7,166 flops (R88's netlist) to 7,180
-when the row bus's registers were kept one for each row. The revisions'
-chains are in section Revisions.
+The project's scan shift simulation (every chain flushed, measured and
+checked with a random pattern) was not run on R131's final netlist. It
+passes on R128's (record R128), from which R131 differs only by its
+repair after routing, and passed on R121's (HI6). In R133's netlist
+of R131 the top's 11 chains run from ``scan_in`` to ``scan_out`` with the
+lengths and outputs of the table, traced through the buffers between
+their flops (HI12). The rows' chains are in R32's row netlist, the file
+that HI6 simulated. The revisions' chains are in section Revisions.
 
 The test sequence:
 
@@ -604,7 +601,7 @@ The test sequence:
 2. Set ``test_mode`` high. It bypasses both reset synchronizers and opens
    the AXI clock gate on every edge, so ``clk`` alone clocks every flop.
 3. Set ``scan_en`` high and shift at 100 MHz, 653 cycles for the longest
-   chain (655 in revision a and 662 in revision b, section Revisions).
+   chain (655 in revision a and 663 in revision b, section Revisions).
    Inputs change and outputs are sampled within the budgets above.
 4. Take ``scan_en`` low for the capture cycles, with ``test_mode`` still
    high, then shift the response out while the next pattern goes in.
@@ -615,7 +612,7 @@ Only ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both
 high) are timed. A capture cycle, with ``test_mode`` high and
 ``scan_en`` low, is not a mode of the constraints and has not been
 timed. Sign-off's equivalence check compares the netlists with
-``scan_en`` low only, so it does not cover the chains (R124).
+``scan_en`` low only, so it does not cover the chains (R133).
 
 Resets
 ------
@@ -628,7 +625,7 @@ on ``axi_clk`` for the slave. The rules for the chip:
 * Hold each reset low for at least 16 ``clk`` cycles, with ``clk``
   running and ``s_axi_aclken`` toggling. A shorter reset may be missed.
 * The wire from each pin to its first synchronizer stage is bounded by
-  one ``clk`` cycle (800 ps), met with 575.5 ps to spare at SS (R124).
+  one ``clk`` cycle (800 ps), met with 546.4 ps to spare at SS (R133).
   No hold check applies.
 * After ``rst_n`` rises the block clears its tables and sets
   STATUS.READY, within 150 cycles. Descriptors before then get no verdict,
@@ -688,33 +685,43 @@ them:
   check finds the base's pins, outline and clock tree (HE9).
 * ECO (a) at the top adds ``u_exact_table.length_s5[14]`` and
   ``length_s6[14]``, each on a clock leaf of its stage's gate, and the add
-  of 20 to the length as it enters ``length_s5``: 150 cells added (two of
-  them hold delay cells), 122 swept, 53 resized, none moved (HE33 on
-  R121). 82 cells then take SLVT in the finish stage. The scan shift
-  simulation of HE33 holds 12,594 flops in the 35 chains: chain 5 of
-  each row takes the row's new register (227 flops, its output now
-  inverted) and chain 26 the top's two (655 flops). The same patch on
-  R118 (HE25) resized 55 cells and swapped 83.
+  of 20 to the length as it enters ``length_s5``: 130 cells added (two of
+  them hold delay cells), 111 swept, none moved and none resized (HE44 on
+  R131, and our count against R131's DEF, HI14). The finish stage then
+  swaps 75 cells to SLVT in two rounds, 57 of them the base's. HE49's
+  scan shift simulation passes with 12,594 flops in the 35 chains: chain
+  26 takes both new registers (655 flops), and chain 5 of each row the
+  row's new register (227 flops, its output now inverted). The stage's
+  own views read +3.9 ps of setup and +8.2 ps of hold (HE44).
 * ECO (b) changes only the top. It adds eleven registers (``refused``,
   ``select_refused``, ``refused_count[7:0]``, ``refused_flag``) on
   ungated leaves of the AXI4-Lite registers' clock, spliced into existing
   chains, with the count's increment and clear, the decode and the read
-  select: 122 cells added (two hold delay cells and one slew buffer), 73
-  swept, 243 resized, none moved (HE35 on HE33, counted by HE36). 250
-  cells take SLVT in the finish stage. The scan shift simulation of HE35
-  holds 12,605 flops in the 35 chains: chain 31 takes ten of the new
-  registers (662 flops) and chain 32 one (654 flops, its output now
-  true), beside revision a's chains. On R118 (HE31 on HE25) the same
-  patch took 301 SLVT cells.
+  select: 142 cells added (one hold delay cell and 14 slew buffers,
+  three of them on database nets that the patch stretched about 110 um)
+  and none moved (HE52 on HE44, 19:08 to 19:35 UTC). The finish stage
+  swaps 326 cells to SLVT. HE56's scan shift simulation passes with
+  12,605 flops in the 35 chains. The stage's own views read +3.9 ps of
+  setup and +2.2 ps of hold. HE45, the same revision before the stage
+  buffered database nets (139 cells added, counted against HE44's DEF
+  in HI14, chain 30 taking ten of the new registers and chain 29 one),
+  failed sign-off on slew (HE51, 379.3 ps at ``eco_b_2/B``).
 * Both top revisions are timed against revision (a)'s row views, and
-  revision (b) keeps revision (a)'s rows. Pins, outline and clock tree
-  are those of R121: the frozen checks of HE34 and HE36 find no change
-  of any of them. Revision a's row counts 58.29 mW in their power, its
-  own run's.
+  revision (b) keeps revision (a)'s rows. HE44's and HE45's DEF have
+  R131's pins section byte for byte and R131's die, and add, remove or
+  resize no clock buffer (HI14; HE52's DEF was not read this way). The
+  frozen checks of HE46, HE50 and HE53 find no change of pins, outline
+  or clock tree beyond the allowed leaf changes.
+  Revision a's row counts 58.295 mW in its own run (HE40).
 
-The row's revision (a) is signed off on R32's row: SIGNOFF PASS, 30
-passed (R79 on R77, and HE9 again with the present ECO stage), and HE19
-gives HE9's DEF and netlist byte for byte. Both bases place that row.
+Revision a's row is signed off on R128's row, R32's databases: HE39 is
+its ECO stage and HE40 its sign-off, SIGNOFF PASS, 30 passed, 117 cells
+added and none moved, setup +7.2 ps, hold +6.9 ps, HE9's figures on R32's
+row. HE43 made it again in R131's build at commit be970c7 and gave
+HE39's final DEF, database, GDS and netlist byte for byte, and HE48
+signs it off in R131's build: SIGNOFF PASS, 29 passed (the record item
+is not applicable when the run records), setup +7.2 ps, hold +6.9 ps,
+58.295 mW, none moved.
 
 .. list-table::
    :header-rows: 1
@@ -724,55 +731,72 @@ gives HE9's DEF and netlist byte for byte. Both bases place that row.
      - verdict
      - setup at SS, hold
      - port skew, IR drop, power
-     - ``clk`` insertion (own flat check)
+     - ``clk`` insertion, skew at the top (own flat check)
    * - base
-     - R124 on R121
-     - SIGNOFF OPEN, 29 passed, only the die area goal open
-     - +4.1 ps, +4.6 ps
-     - 22.4 ps, 2.11%, 310.8 mW
-     - 597.2 ps (misses 595)
+     - R133 on R131
+     - SIGNOFF OPEN, 28 passed, only the die area goal open
+     - +2.9 ps, +10.0 ps
+     - 24.0 ps, 2.11%, 309.2 mW
+     - 571.1 ps, 54.2 ps (misses 50), R134
    * - a
-     - HE34 on HE33
-     - SIGNOFF OPEN, 30 passed, only the die area goal open
-     - +3.2 ps, +5.0 ps
-     - 22.5 ps, 2.11%, 310.9 mW
-     - 597.1 ps (misses 595)
+     - HE46 on HE44
+     - **SIGNOFF FAIL**, 28 passed, levels failed (below), the die area
+       goal open
+     - +3.9 ps, +8.2 ps
+     - 24.2 ps; IR drop and power without the rows' own power (below)
+     - not run
+   * - a, again
+     - HE50 on HE44, with HE48
+     - SIGNOFF OPEN, 29 passed, only the die area goal open
+     - +3.9 ps, +8.2 ps
+     - 24.2 ps, 2.11%, 309.3 mW
+     - 571.1 ps, 54.3 ps (misses 50), HE54
    * - b
-     - HE36 on HE35
-     - SIGNOFF OPEN, 30 passed, only the die area goal open
-     - +3.2 ps, +2.5 ps
-     - 22.7 ps, 2.11%, 311.0 mW
-     - 597.1 ps (misses 595)
+     - HE51 on HE45
+     - **SIGNOFF FAIL**, 28 passed, slew at SS (13 pins, worst
+       379.3 ps at ``eco_b_2/B``), the die area goal open
+     - +3.9 ps, +2.0 ps
+     - not read
+     - not run
+   * - b, again
+     - HE53 on HE52
+     - SIGNOFF OPEN, 29 passed, only the die area goal open
+     - +3.9 ps, +2.2 ps
+     - 24.7 ps, 2.11%, 309.4 mW
+     - 571.1 ps, 56.7 ps (misses 50), HE55
 
-HE34's worst setup path is ``u_exact_table.byte_drain[2]`` into
-``byte_addend_s6[22]``, in the patch's adder, and its worst hold is the
-base's, ``scan_in[28]`` at FF. HE36 has the same worst setup path, and
-its worst hold is a new register's scan input, ``rate_table[623]`` into
-``u_axi_regs.registers.select_refused`` (SI), +2.5 ps at FF in both
-modes. Equivalence proved 45 of 45 outputs, 1,546 of 1,546 macro inputs
-and every register's next state (7,192 in revision a, 7,203 in b). HI5's
-script on the two sign-off folders puts every port group within 1.5 ps
-of the base's slack in revision a and within 3.7 ps in revision b
-(``s_axi_awaddr[5]`` hold at SS, 119.4 ps), so the budgets and slack of
-section Port budgets and slack hold for all three revisions to that
-margin.
+HE46 fails one check, ``levels``: when it ran, no run in R131's build
+had judged revision a's row GDS (c3ddd77d...). HE40 judged that same
+file, but in R128's ECO build, whose sign-off folder R131's build does
+not hold.
+Without the row's own run the power check counts each row only by its
+Liberty view, so HE46 reads 76.2 mW and 1.89% of IR drop on VDD, which
+do not compare with the base's 309.2 mW and 2.11%. Every other check
+passes. HE46's worst setup path is ``u_exact_table.pkt_rate_s4[0]`` into
+``pkt_sum_s5[9]`` at SS, and its worst hold
+``u_exact_table.byte_addend_s6[23]`` into ``byte_addend_s6[20]`` (scan
+input) at FF in both modes. Equivalence proved 45 of 45 outputs, 1,546
+of 1,546 macro inputs and 7,192 of 7,192 registers' next states. The
+goals count 130 cells added and none moved. HE50 ran revision a's
+sign-off again with HE48 in R131's build: its levels check reads HE48's
+SIGNOFF PASS, it counts the rows' own power (309.3 mW, 2.11% of IR drop
+on VDD and 2.05% on VSS), its frozen check again finds no change of
+pins, outline or clock tree, and its other figures are HE46's.
 
-Our flat check on the sign-off folders of both revisions, with revision
-a's row, meets every item but the base's miss, in both modes at SS, TT
-and FF: ``clk`` insertion is 597.1 ps at SS at row 1's flops in both
-(the base's 597.2 ps), and 106 of the 108 items pass. Revision a reads
-49.9 ps of skew at the top, setup +3.2 ps at SS and hold +2.7 ps at FF
-(``scan_in[28]``, as the base). Revision b reads 49.8 ps, +3.2 ps and
-+2.5 ps (``rate_table[623]`` into ``select_refused`` in ``func``,
-``scan_in[28]`` in ``shift``).
+HI10's script on HE46's folder puts every port group within 1.3 ps of
+the base's slack (``desc_key[43]``, 72.7 ps of setup at SS), so the
+budgets and slack of section Port budgets and slack hold for revision a
+to that margin. It was not run on revision b. Our flat check on HE50's
+folder (HE54) meets every item but the top's own ``clk`` skew at SS,
+54.3 ps against 50, as on the base; on HE53's folder (HE55)
+the same item misses at 56.7 ps, with hold +2.2 ps at FF in both modes.
 
-On R118 both revisions gave the same verdict: revision a SIGNOFF OPEN,
-29 passed (HE26 on HE25, setup +4.6 ps, hold +7.2 ps, port skew
-17.8 ps), and revision b the same (HE32 on HE31, +4.7 ps, +4.1 ps,
-18.1 ps), with our flat check met on both (``clk`` 590.9 ps). On R111,
-the base before SY4, both revisions had failed on that base's own two
-misses (HE21 to HE24, record HE21 onward); those databases are not the
-released base plus an ECO.
+On R118 revision a gave SIGNOFF OPEN, 29 passed (HE26 on HE25, setup
++4.6 ps, hold +7.2 ps, port skew 17.8 ps), and revision b the same
+(HE32 on HE31, +4.7 ps, +4.1 ps, 18.1 ps), with our flat check met on
+both (``clk`` 590.9 ps). On R111, the base before SY4, both revisions
+had failed on that base's own two misses (HE21 to HE24, record HE21
+onward); those databases are not the released base plus an ECO.
 
 Delivered views
 ---------------
@@ -833,26 +857,31 @@ reference pin for every corner, the register nearest the mean arrival at
 all three, where the sign-off sessions choose one for each corner. Their
 source, with the reason for each exception, is ``constraints/``.
 
-R125 (``make THREADS=1 handoff`` in main's build of R121, from 07:21 to
-07:50 UTC) wrote the 13 views of each level, and both ``SHA256SUMS``
-files check. Its inputs are the files that R124 judged: R121's final
-database and GDS, the row's GDS, the row views and the top's constraints
-have the sha256 that R124's report lists. The hand-off stage is the one
-of HO1 (commit 56b05d3), which mended three faults of R118's first views
-(R120): the top's LEF covered its pins, its Liberty views had no arc on
-the AXI4-Lite ports, and their clock tree arcs left out the rows' own
-trees (record HI1 to HI3 and HO1 to HO3). The top's views are of a
-design that is not signed off (R124, the die area goal, and our flat
-check's ``clk`` insertion).
+HO8 (``make handoff THREADS=1`` in R131's build, from 16:45 to 17:14
+UTC) wrote the 13 views of each level, and both ``SHA256SUMS`` files
+check. Its inputs are the files that R133 judged: the top's GDS, the
+row's GDS and the row views have the sha256 that R133's report lists,
+and the top's netlist is the one that R133 wrote. The hand-off stage is
+the one of HO1 (commit 56b05d3; 4408a5a changed only revision b's row
+folder), which mended three faults of R118's first views (R120): the
+top's LEF covered its pins, its Liberty views had no arc on the
+AXI4-Lite ports, and their clock tree arcs left out the rows' own trees
+(record HI1 to HI3 and HO1 to HO3). The top's views are of a design
+that is not signed off (R133, the die area goal, and R134, the top's
+own ``clk`` skew).
 
-The ECO revisions' views on R121 were written by HO6 (``make THREADS=1
-REVISION=eco_a handoff``, 26 min) and HO7 (``REVISION=eco_b``, 27 min)
-with the same stage, and we read them in HI8 (below). HO4 and HO5 wrote
-the views of R118's revisions.
+The ECO revisions' views on R131 are written by HO9 (``make handoff
+REVISION=eco_a THREADS=1``, 18:00 to 18:33 UTC) and HO11
+(``make -j3 handoff REVISION=eco_b THREADS=1``, 19:35 to 19:38 UTC, after
+HE52) with the same stage. We read HO9 and HO10, the views of HE45 that
+HO11 replaces, in HI14 (below). HO11's views were checked only by their
+``SHA256SUMS`` and their GDS against HE53's (bc8677d7...). HO6 and HO7 wrote the views of R121's revisions, and
+HO4 and HO5 those of R118's.
 
-In HI7 we read every view of R125 against what R121's build and R124
-wrote or read, and against HO1's views of R118, file against file, with
-small scripts of our own (not project checks):
+In HI13 we read every view of HO8 against what R131's build, R133 and
+R134 wrote or read, file against file, with small scripts of our own
+(not project checks). The views of R125 are gone, so HO8's were not
+compared with an earlier hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -861,101 +890,66 @@ small scripts of our own (not project checks):
      - compared with
      - result
    * - GDS, both levels
-     - the GDS files in R124's inputs
-     - the same sha256 (443f9d95... at the top, d5b25307... in the row,
-       the one that R76 judged)
+     - the GDS files in R133's inputs
+     - the same sha256 (5b68276a... at the top, b5944780... in the row,
+       the one that R129 judged)
    * - DEF, both levels
-     - the final DEF of R121 and of R32's row
+     - the final DEF of R131 and of R128's row
      - equal byte for byte
    * - LEF, top
-     - R121's final DEF
+     - R131's final DEF
      - the same 337 pins (335 signal, ``VDD``, ``VSS``) with the same
-       direction, layer and shapes, every position equal, and the same
-       outline (571.104 x 142.83 um). HO1's LEF of R118 has the same pins
-       and outline
+       direction, layer and shape, every position equal, and the same
+       outline (571.104 x 142.83 um)
    * - LEF, top, obstructions
-     - R121's final GDS, in the 1.08 um band along the west, east and
+     - HO8's GDS (R131's), in the 1.08 um band along the west, east and
        south edges (KLayout)
-     - every drawn shape of M1 to M9 in the band (1,445 merged pieces)
-       lies in an obstruction of its layer or in a pin, and no
-       obstruction overlaps a signal pin. The band is left 98.4% (M2,
-       M4) to 100% (M7, M8) free by layer, and 327 of the 335 signal pins
-       touch an obstruction of their layer, as in HO2 on R118. The same
-       script on HO1's LEF and R118's GDS gives HO2's result (1,436
-       pieces by our count)
+     - every drawn shape of M1 to M9 in the band (1,486 merged pieces)
+       lies in an obstruction of its layer or in a pin, no obstruction
+       overlaps a signal pin, and 327 of the 335 signal pins touch an
+       obstruction of their layer. Our script was written again for
+       R131 (HI7's was not kept) and was not held to an earlier LEF
    * - LEF, row
-     - the row's LEF of the abstract stage that R121's flow and R124 read
-     - the same sha256, as HO1's
+     - the row's LEF of the abstract stage that R131's flow and R133 read
+     - the same sha256 (a1f11e44...)
    * - netlist without supplies, top
-     - R121's database (cell count by master, own OpenROAD session) and
-       the netlist that R124 wrote
-     - 39,883 instances (39,871 cells, 8 SRAMs and 4 rows) of 144
-       masters, the database's 537,762 less its 497,879 fill and tap
-       cells; equal byte for byte to R124's
+     - the netlist that R133 wrote; R131's DEF
+     - equal byte for byte to R133's; 39,501 instances (39,489 cells,
+       8 SRAMs and 4 rows) of 147 masters, the DEF's 540,784 components
+       less its 501,283 fill and tap cells
    * - netlist without supplies, row
-     - the netlist that R76 wrote, and HO1's
-     - equal byte for byte (12,420 instances, HI1)
-   * - netlist with supplies, both levels
-     - the databases; HO1's row netlist
-     - the top's holds every instance of the database, 537,762 of 151
-       masters, each master's count equal; the row's has HO1's sha256
+     - the netlist that R129 wrote
+     - equal byte for byte
+   * - netlist with supplies, top
+     - R131's DEF (count by master)
+     - every component of the DEF, 540,784 of 154 masters, each
+       master's count equal. The row's was not counted
    * - SPEF, both levels
-     - R121's final SPEF; HO1's row SPEF
-     - equal but for the date line, at every corner; 40,886 nets at the
-       top, the loaded nets that R124's timing counts, and 13,647 in the
+     - R131's final SPEF and the row's
+     - equal but for the date line, at every corner; 40,504 nets at the
+       top, the loaded nets that R133's timing counts, and 13,647 in the
        row
    * - Liberty, row
-     - the row views of the abstract stage, which R121's flow and R124
+     - the row views of the abstract stage, which R131's flow and R133
        timed the top with
-     - the same sha256 at SS, TT and FF, as HO1's
+     - the same sha256 at SS, TT and FF
    * - Liberty, top
-     - R121's pins, HO1's views of R118, and the flat check on R124
+     - R131's pins, and R134's flat check
      - every one of the 335 signal pins present at SS, TT and FF with its
-       direction. Inputs ``desc_*``, ``s_axi_aclken``, ``scan_in`` and 57
-       AXI4-Lite inputs have setup and hold on ``clk``, ``rst_n`` and
-       ``s_axi_aresetn`` setup only, and ``verd_*``, ``scan_out`` and 39
-       AXI4-Lite outputs a clock-to-output arc, the same ports as in
-       HO1's view. Against HO1's, the arcs moved by at most 15 ps at SS
-       (``scan_in[17]``), but for ``s_axi_awaddr[9]``, whose path to its
-       register is about 100 ps longer in R121. The clock tree arcs are
+       direction. 242 inputs (``desc_*``, ``s_axi_aclken``, ``scan_in``
+       and 57 AXI4-Lite inputs) have setup and hold on ``clk``, ``rst_n``
+       and ``s_axi_aresetn`` setup only, and 78 outputs (``verd_*``,
+       ``scan_out`` and 39 AXI4-Lite outputs) a clock-to-output arc.
+       ``scan_en``, ``test_mode``, eight AXI4-Lite address and strobe
+       inputs and two response bits have none. The clock tree arcs are
        compared with the flat check in section Clocks
    * - SDC, both levels, each mode
-     - HO1's SDC files, and R124's clock arrivals
-     - the row's have HO1's sha256. The top's are HO1's line for line
-       but for the reference pin and the order of two SRAM derate lines.
-       The reference pin (``u_exact_table.free_pkt_carry_s4[43]`` on
-       ``clk``, ``s_axi_rdata[18]_reg`` on ``axi_clk``) lies within
-       0.2 ps of R124's mean arrival at every corner. HI1 held HO1's SDC
-       files to R119's sessions line for line
-
-In HI8 we read HO6's and HO7's views the same way, against the
-revisions' databases, their sign-off runs HE34 and HE36 and R125's
-views:
-
-* Every ``SHA256SUMS`` file checks. The top GDS files are the ones that
-  HE34 and HE36 judged (5ef291ed... and 4333dc00...), and the row's GDS
-  in both is revision a's row that they judged (26b65f9e..., HE9's
-  row).
-* Each top DEF equals its revision's final DEF byte for byte, and each
-  SPEF the final SPEF but for the date line. The top netlists without
-  supplies equal the ones that HE34 and HE36 wrote, and the row's the
-  one of revision a's row sign-off.
-* Both top LEF files are R125's, byte for byte, so the pins and outline
-  are the base's. The band check on each revision's GDS gives the
-  base's result (1,445 pieces, each in an obstruction or pin of its
-  layer, no signal pin overlapped).
-* The top's Liberty views have the base's ports and arc types at every
-  corner. At SS their arcs lie within 2.5 ps of R125's in revision a and
-  within 6.7 ps in revision b (``s_axi_awaddr[5]``), and the clock tree
-  arcs within 0.05 ps of R125's at every corner.
-* Each top SDC file has R125's lines but for the reference pin, which
-  lies within 0.3 ps of its sign-off run's mean arrival at every corner,
-  and the order of the SRAM derate lines.
-* Both revisions deliver the same row views (revision a's row), but for
-  the SPEF date line, with the row views that HE34 and HE36 read.
-
-The netlists with supplies of the revisions were not counted against
-their databases.
+     - R133's clock arrivals
+     - the top's reference pin (``u_desc_in.g_key_delay[4].key_held[32]``
+       on ``clk``, ``u_axi_regs.registers.request_address[0]`` on
+       ``axi_clk``) lies within 0.2 ps of R133's mean arrival at every
+       mode and corner. The files were not compared line by line with
+       the source constraints or with earlier views
 
 The top's view times the AXI4-Lite ports against the ``clk`` pin,
 because a timing model can hold a clock only at a port. These ports are
@@ -968,7 +962,7 @@ inputs and at the start for the outputs). Without it the view is one
 ``clk`` cycle pessimistic on setup. On R118 each AXI4-Lite arc equalled
 the figure of a flat session against ``axi_clk`` plus the arrival of
 ``clk`` at the AXI clock gate's output, to 0.002 ps (HO3). That session
-was not run on R121.
+was not run on R131.
 
 Against the project's source constraints the views are the same
 constraints resolved: each port list is written out port by port, each
@@ -978,24 +972,57 @@ macro's library cell.
 
 What was not compared:
 
-* The top's Liberty arcs number for number with R124's slack. On R118 we
+* The top's Liberty arcs number for number with R133's slack. On R118 we
   read one input at SS: the view let ``desc_key[45]`` fall as late as
   248.6 ps after the edge at the ``clk`` pin, where the same path in our
   own session with the block's driving cell, derates and uncertainty
   allowed 189.5 ps (HI2). The difference is about the 24 ps of
   uncertainty and the 5% derates on this path's clock and data (about
   40 ps), so the view appears to carry neither. We did not check this
-  further, and not on R121.
+  further, and not on R131.
 * HO3's flat sessions (the AXI4-Lite arcs and the clock tree arcs held
   to timing sessions of the delivered netlists and SPEF) were not run on
-  R125's views. The clock tree arcs were read against the flat check on
-  R124 only.
+  HO8's views. The clock tree arcs were read against R134's flat check
+  only.
 * The top's views in a chip-level session: no chip route against the
   LEF and no chip timing with the Liberty views. The row's SDC read back
   alone against the row's sign-off slack on R32's row (on R22's row
   setup and hold came within 0.3 ps) was not run either.
-* The GDS against the DEF beyond its sha256: R124's DRC and LVS read
-  this GDS against R121's database.
+* The GDS against the DEF beyond its sha256: R133's DRC and LVS read
+  this GDS against R131's database.
+
+In HI14 we read HO9's views the same way, against revision a's
+databases, its sign-off HE46 and HO8's views:
+
+* Both ``SHA256SUMS`` files check. The top GDS is the one that HE46
+  judged (afe47219...), and the row's is revision a's row that HE40
+  judged (c3ddd77d...).
+* The top DEF equals HE44's final DEF byte for byte, and each SPEF the
+  final SPEF but for the date line. The top netlist without supplies
+  equals the one that HE46 wrote, and the row's the one that HE40 wrote.
+  The row's LEF and Liberty views are HE43's abstract views.
+* The top LEF has HO8's 337 pins and outline. Its obstructions differ
+  from HO8's in nine lines, rectangles beside ``scan_en`` (x 293.6 um).
+  The band check gives 1,484 pieces, 0 outside an obstruction or pin, no
+  signal pin overlapped and 327 of 335 pins touching.
+* The top's Liberty views have HO8's ports and arc types at every
+  corner. Their arcs lie within 2.0 ps of HO8's at SS (``scan_in[4]``),
+  and the clock tree arcs within 0.06 ps at every corner.
+* The top's SDC files have HO8's lines but for the order of the SRAM
+  derate lines and, in ``shift``, the reference pin, which lies within
+  0.2 ps of HE46's mean arrival at every mode and corner.
+
+HO10's views of revision b (of HE45, replaced by HO11), read the same way against HE45's
+databases and HO8's views: both ``SHA256SUMS`` files check, the top GDS
+(6069bf61...), DEF and SPEF are HE45's, the top netlist without
+supplies is the one that HE51 wrote, and every row view is HO9's. The
+top LEF has HO8's 337 pins and outline, its obstructions differ in 138
+lines, and the band check gives 1,466 pieces, 0 outside, no signal pin
+overlapped and 327 of 335 touching. The Liberty views have HO8's ports
+and arc types, with arcs within 8.2 ps of HO8's at SS
+(``s_axi_awaddr[7]``) and clock tree arcs within 0.9 ps at every corner.
+The SDC files have HO8's lines once sorted and the reference pins
+masked. Their reference pins were not held to HE51's arrivals.
 
 The kit's clock gates carry a condition on their falling clock arc, so
 under the ``shift`` mode's case analysis the timer passes no clock through
@@ -1036,11 +1063,10 @@ counters.
 Open items
 ----------
 
-Each item below is open on R121, the base that is handed off. The die
-area and the top's utilization stand in the project's pending list and
-the rest in its run records, except the views' items, which we read in
-HI7 and HI8. R118 had closed R117's flat clock misses, and on R121 the ``clk``
-insertion misses again, by 2.2 ps at row 1's flops.
+Each item below is open on R131, the base that is handed off. The die
+area, the top's utilization and the top's own ``clk`` skew stand in the
+project's pending list and the rest in its run records, except the
+views' items, which we read in HI13 and HI14.
 
 .. list-table::
    :header-rows: 1
@@ -1051,67 +1077,72 @@ insertion misses again, by 2.2 ps at row 1's flops.
      - run
    * - sign-off of the top
      - SIGNOFF PASS
-     - SIGNOFF OPEN, 29 passed, only the die area goal open
-     - R124
+     - SIGNOFF OPEN, 28 passed, only the die area goal open
+     - R133
    * - die area
      - 72,200 um²
      - 81,571 um² (least die with the upright 33.6 um macros 78,795 um²
        at 4.14:1, R41)
-     - R124
+     - R133
    * - top utilization, die less the rows
      - 50%
-     - 32.3% routed (design review DR-6)
-     - project checks on R124
-   * - ``clk`` insertion, flat across both levels
-     - 595 ps
-     - 597.2 ps at SS, at row 1's flops, whose mean arrival is 580.3 ps
-       against row 0's 556.4 ps: the top's tree reaches row 1's clock pin
-       about 24 ps after row 0's (section Clocks). Not mended. The top's
-       own skew is 49.8 ps against 50
-     - flat check on R124
+     - 31.9% routed (design review DR-6)
+     - R134
+   * - ``clk`` skew among the top's own sinks
+     - 50 ps
+     - 54.2 ps at SS in both modes (49.5 ps at TT, 46.8 ps at FF), from
+       the colour unit's request registers to the configuration
+       registers of row bus slice 1 (section Clocks). One clock buffer on
+       the request registers' gate would leave an estimated 49 ps, not
+       tried. The skew across both levels is 65.2 ps against 100
+     - R134
    * - the top's views at chip level
      - routed and timed by the chip
-     - not tried. R125's LEF was read against R121's GDS and its
-       Liberty views against R124's clock figures and HO1's views only
-       (HI7). The view's AXI4-Lite arcs stand against every ``clk``
-       edge and need the chip's two-cycle setup (section Delivered
-       views)
-     - R125, HI7
+     - not tried. HO8's LEF was read against R131's DEF and its Liberty
+       views against R134's clock figures only (HI13). The view's
+       AXI4-Lite arcs stand against every ``clk`` edge and need the
+       chip's two-cycle setup (section Delivered views)
+     - HO8, HI13
    * - IR drop inside a row, VSS
      - 0.6%
      - 0.595% (passes, at a bank clock buffer in a 5.8 um gap fed by one
        via stack)
-     - R76
+     - R129
    * - capture cycle (``test_mode`` high, ``scan_en`` low)
      - timed
      - not timed
      -
+   * - scan shift simulation of R131's netlist
+     - ``SCAN SHIFT PASS``
+     - passes at both levels, 35 chains and 12,588 flops at the top
+       (R135), and on both revisions' netlists on R131
+     - R135, HE49, HE56
    * - ECO (a) at the top
      - signed off
-     - SIGNOFF OPEN, 30 passed, only the base's die area goal open
-       (section Revisions). Our flat check on HE34's folder misses
-       ``clk`` insertion as the base does, 597.1 ps at SS at row 1's
-       flops, and meets the other 106 items
-     - HE33, HE34, flat check on HE34
+     - SIGNOFF OPEN, 29 passed, only the die area goal open (HE50, with
+       revision a's row signed off in R131's build by HE48). HE46, run
+       before HE48, failed ``levels``. Our flat check was not run on it
+       (section Revisions)
+     - HE44, HE46, HE48, HE50
    * - ECO (b) at the top
      - signed off
-     - SIGNOFF OPEN, 30 passed, only the base's die area goal open
-       (section Revisions). Our flat check on HE36's folder misses
-       ``clk`` insertion as the base does, 597.1 ps at SS, and meets the
-       other 106 items
-     - HE35, HE36, flat check on HE36
-   * - hand-off views of the revisions at chip level
-     - routed and timed by the chip
-     - not tried. HO6 and HO7 were read file against file only (HI8)
-     - HO6, HO7, HI8
+     - SIGNOFF OPEN, 29 passed, only the die area goal open (HE53 on
+       HE52, 142 cells added, none moved). HE51 on HE45 failed slew
+       before the ECO stage buffered database nets
+     - HE45, HE51, HE52, HE53
+   * - hand-off views of the revisions
+     - written, and routed and timed by the chip
+     - HO9's views of revision a read file against file only (HI14), not
+       tried at chip level; HO11's of revision b checked by checksums
+       and GDS only
+     - HO9, HO11, HI14
    * - ``make signoff`` from a clean checkout
-     - runs and gives R121's database
-     - gives R121's databases byte for byte (the GDS files but for their
-       dates) and R76's and R124's verdicts, in two parts: from an empty
-       folder to the top's global route, then resumed at the top's
-       detailed route after a change of the top's repair settings only.
-       Not timed in one piece (5 h 46 min in the two)
-     - R123
+     - runs and gives the base's databases
+     - not run in one piece at R131's commit. R128 made the base from an
+       empty folder to the top's GDS in one make (3 h 59 min, at
+       ff087f5), and R131 ran again only the top's repair, finish and
+       GDS at add675c
+     - R128, R131
 
 Items of the flow, the bench and the design that change nothing at the
 block's boundary are open too:
@@ -1124,14 +1155,14 @@ block's boundary are open too:
 * The repair stage's comment on the gap between the flow's views and
   sign-off at the descriptor's inputs says up to 10 ps, where R103 read
   about 13 ps. It stays as it is, since the stage's text is an input of
-  R121's database.
+  R131's database.
 * The route stage writes its database before its parasitics check, so
   make deletes a failed route. The fix changes an input of the row's
   stages and waits for the row's next rebuild, as does moving the top's
   clock procs into ``flow/lib/clocks.tcl``.
 * The repair after routing sets the clock nets' non-default rule (double
-  spacing) aside while it routes, so the clock nets that it routes again,
-  the useful-skew net among them, have none. Not measured.
+  spacing) aside while it routes, so the clock nets that it routes again
+  have none. Not measured.
 * The row's timing views are of the ``func`` mode. The top's ``shift``
   mode reads them too, and the row's own shift timing was not compared
   with them. ``scan_en`` is constant in every mode and keeps no arc
@@ -1139,10 +1170,12 @@ block's boundary are open too:
 * The row's delivered LEF is the abstract stage's, which the top's flow
   and sign-off read. It was written from the placed row, and the routed
   row's M2 to M4 wires reach 0.222 um above its obstructions, at its north
-  edge (HO2, on R32's row, which R121 places unchanged). The top routes
-  nothing there: in R121's DEF, as in R118's, its signal wires end at
-  y = 45.045 um, on the rows' pins along their south edges (HI4). The
-  chip places only the top, whose GDS holds the rows.
+  edge (HO2, on R32's row, which R131 places unchanged). The top routes
+  nothing there: in R131's DEF its signal wires over the rows reach
+  y = 44.973 um, below the rows' obstructions, which start 0.5 um above
+  their south edges at y = 44.55 um, and in the channels between the rows
+  y = 45.612 um (HI9). The chip places only the top, whose GDS holds the
+  rows.
 * The top's timing model is written by the standalone timer, which keeps
   a constraint's output load in its clock-to-output arcs, so its session
   reads the constraints without ``set_load`` (record HI1 to HI3 and HO1
@@ -1150,16 +1183,17 @@ block's boundary are open too:
   database.
 * The ECO stage routes the nets it changes on M2 to M5, away from the
   long clock nets on M6 and M7. After the detailed route some keep wire
-  above M5: 27 of the 385 nets routed again in HE33 with 42.9 um, and 62
-  of the 365 in HE35 with 150.5 um (the stage's own count). Sign-off
-  passes both; the wire was not traced further.
+  above M5: 12 of the 322 nets routed again in HE44 with 26.7 um, and 67
+  of the 408 in HE52 with 195.9 um (the stage's own count). The routing
+  checks of HE50 and HE53 pass. The wire was not
+  traced further.
 * ECO (b)'s bench prints where a refusal racing a REFUSED clear is
   counted, since the Interface document does not give the cycle in which
   a clear acts.
 * Mutants: in the base row a bank read gate's enable stuck at 1 survives
-  and changes only power (R76). At the top ``exact_product.sv`` line 15
-  survives in every revision and cannot change a free decision (29 of 30
-  caught, R124).
+  and changes only power (R129). At the top ``exact_product.sv`` line 15
+  survives and cannot change a free decision (29 of 30 caught, R133, and
+  HE50 in revision a, HE53 in revision b).
 * The first synthesis gave 65,350 cells where the plan had 102,000, and
   ``BUCKETS`` stays 2,048 (Specification, section Sizes from the first
   synthesis).

@@ -1418,3 +1418,256 @@ standard-cell area without taps, in um2.
      - 0
      - 6,136.5
      - R128: the mended base routed at the top
+   * - R131
+     - add675c
+     - policer, ``make final abstract THREADS=12`` in R128's build: the repair stage without the useful skew buffer, finish and GDS (19 min)
+     - one repair round: 1 hold buffer, 91 long-net buffers, 208 cells, 356 nets routed again to 0 violations; every mode and corner met in the flow's views
+     - +2.9
+     - n/r
+     - +6.4
+     - 0
+     - 0
+     - n/r
+     - R131: the base without the useful skew buffer, and its revisions
+   * - R132
+     - add675c
+     - policer, sign-off of R131 (``signoff run -j 6 --record``, 25 min)
+     - ``SIGNOFF FAIL``: port skew passed, and its pending row, with nothing left under it, failed; figures not kept
+     - +2.9
+     - n/r
+     - +10.0
+     - n/r
+     - 0
+     - n/r
+     - R131: the base without the useful skew buffer, and its revisions
+   * - R133
+     - fff75a7
+     - policer, sign-off of R131 (``signoff run -j 6 --record``, 25 min)
+     - ``SIGNOFF OPEN``, 28 passed, only the die area goal open: port skew 24.0 ps, setup +2.9 ps, hold +10.0 ps, IR 2.11% at 309.2 mW
+     - +2.9
+     - 0.0
+     - +10.0
+     - n/r
+     - 0
+     - 6,135.6
+     - R131: the base without the useful skew buffer, and its revisions
+   * - R134
+     - fff75a7
+     - both, ``make -k -j3 THREADS=2 project-checks project-checks-fail`` on R133's and R129's folders
+     - every item met but the top's own ``clk`` skew at SS (54.2 ps against 50) and utilization (31.9%); ``clk`` insertion 571.1 ps; every failing case fails
+     - +2.9
+     - 0.0
+     - +5.6
+     - n/r
+     - n/r
+     - n/r
+     - R131: the base without the useful skew buffer, and its revisions
+   * - HO8
+     - fff75a7
+     - both, ``make handoff THREADS=1`` on R131 and R128's row (29 min)
+     - 13 views a level, ``SHA256SUMS`` checks; the top's GDS is R133's judged file
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - R131: the base without the useful skew buffer, and its revisions
+   * - HE41
+     - add675c
+     - policer, ``make eco-a THREADS=8`` on R131 with HE39's row (24 min)
+     - 130 cells added (2 delay cells), 0 moved, 0 routing violations, 75 cells to SLVT; the flow's views: setup +3.9 ps, hold +8.2 ps
+     - +3.9
+     - n/r
+     - +8.2
+     - n/r
+     - 0
+     - n/r
+     - R131: the base without the useful skew buffer, and its revisions
+   * - HE42
+     - add675c
+     - policer, ``make eco-b THREADS=8`` on HE41
+     - stopped in the ECO stage's legalizer (DPL-0036): six of revision b's eleven registers, all at one anchored target, found no site
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - R131: the base without the useful skew buffer, and its revisions
+   * - HE43, HE44
+     - be970c7
+     - sketch_row, revision a's row targets (``make THREADS=4``, 24 min), then policer, ``make eco-a THREADS=8`` (31 min)
+     - the row's DEF, database, GDS, netlist and views have HE39's sha256, the top's DEF, database, GDS and netlist HE41's
+     - +3.9
+     - n/r
+     - +8.2
+     - n/r
+     - 0
+     - n/r
+     - R131: the base without the useful skew buffer, and its revisions
+   * - HE45
+     - be970c7
+     - policer, ``make eco-b THREADS=8`` on HE44 (33 min)
+     - 139 cells added (1 delay cell, 11 slew buffers), 0 moved, 0 routing violations; setup -89.4 ps after the route, +3.9 ps after 328 cells to SLVT; hold +2.0 ps in the flow's views; 10 pins of the patch over 75% of the slew limit on database nets, left
+     - +3.9
+     - n/r
+     - +2.0
+     - n/r
+     - 0
+     - n/r
+     - R131: the base without the useful skew buffer, and its revisions
+   * - HE46
+     - be970c7
+     - policer, sign-off of HE44 (``signoff run -j 6 --record signoff/policer_eco_a.toml``, 25 min)
+     - ``SIGNOFF FAIL``, 28 passed: ``levels`` failed, since no row sign-off in this build had judged revision a's row GDS (HE40 ran in another build); die area goal open
+     - +3.9
+     - n/r
+     - +8.2
+     - n/r
+     - 0
+     - 6,138.9
+     - R131: the base without the useful skew buffer, and its revisions
+   * - HE48
+     - be970c7
+     - sketch_row, sign-off of HE43 (``signoff run -j 8 --record signoff/sketch_row_eco_a.toml``, 6 min)
+     - ``SIGNOFF PASS``, 29 passed (HE40's 30 less the record item): setup +7.2 ps, hold +6.9 ps, 58.295 mW, 0% moved
+     - +7.2
+     - 0.0
+     - +6.9
+     - n/r
+     - 0
+     - 1,779.4
+     - R131: the base without the useful skew buffer, and its revisions
+   * - HE49
+     - be970c7
+     - both, ``make -k eco-scan THREADS=2`` on HE43, HE44 and HE45
+     - ``SCAN SHIFT PASS`` on revision a's row and top and on revision b's top
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - R131: the base without the useful skew buffer, and its revisions
+   * - HE50
+     - be970c7
+     - policer, sign-off of HE44 after HE48 (``signoff run -j 7 --record signoff/policer_eco_a.toml``, 24 min)
+     - ``SIGNOFF OPEN``, 29 passed, only the die area goal open: setup +3.9 ps, hold +8.2 ps, 309.3 mW, 0% moved
+     - +3.9
+     - 0.0
+     - +8.2
+     - n/r
+     - 0
+     - 6,138.9
+     - R131: the base without the useful skew buffer, and its revisions
+   * - HE51
+     - be970c7
+     - policer, sign-off of HE45 (``signoff run -j 7 --record signoff/policer_eco_b.toml``, 23 min)
+     - ``SIGNOFF FAIL``, 28 passed: slew at SS, 13 pins over, worst ``eco_b_2/B`` 379.3 ps against 320; die area goal open; setup +3.9 ps, hold +2.0 ps
+     - +3.9
+     - 0.0
+     - +2.0
+     - n/r
+     - 0
+     - 6,147.4
+     - R131: the base without the useful skew buffer, and its revisions
+   * - HE54
+     - 3fb8052
+     - both, the project's flat checks on HE50's and HE48's folders (``make -k -j2 THREADS=2 flat-timing`` with their folders)
+     - every item met but the top's own ``clk`` skew at SS, 54.3 ps against 50 (both modes): setup +3.9 ps at SS, hold +6.9 ps (func, FF), +5.6 ps (shift, FF), ``clk`` insertion 571.1 ps
+     - +3.9
+     - 0.0
+     - +5.6
+     - n/r
+     - n/r
+     - n/r
+     - R131: the base without the useful skew buffer, and its revisions
+   * - R135
+     - 3fb8052
+     - both, ``make -k THREADS=2 simulation SCAN_STAGE=9_final`` on R131
+     - ``SCAN SHIFT PASS`` at both levels (35 chains, 12,588 flops at the top), ``FOUR STATE PASS``; the failing cases fail
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - R131: the base without the useful skew buffer, and its revisions
+   * - HO9
+     - be970c7
+     - both, ``make handoff REVISION=eco_a THREADS=1`` (33 min)
+     - 13 views a level, ``SHA256SUMS`` checks; the top's GDS is HE50's judged file
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - R131: the base without the useful skew buffer, and its revisions
+   * - HO10
+     - be970c7
+     - both, ``make handoff REVISION=eco_b THREADS=1`` on HE45 (29 min)
+     - views of HE45, which HE51 failed; superseded by HO11
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - R131: the base without the useful skew buffer, and its revisions
+   * - HE52
+     - 3fb8052
+     - policer, ``make eco-b THREADS=8`` on HE44 (27 min)
+     - 142 cells added (1 delay cell, 14 slew buffers, 3 of them on database nets), 0 moved, 0 routing violations; setup -85.2 ps after the route, +3.9 ps after 326 cells to SLVT; hold +2.2 ps in the flow's views
+     - +3.9
+     - n/r
+     - +2.2
+     - n/r
+     - 0
+     - n/r
+     - R131: the base without the useful skew buffer, and its revisions
+   * - HE53
+     - 3fb8052
+     - policer, sign-off of HE52 (``signoff run -j 10 --record signoff/policer_eco_b.toml``, 20 min)
+     - ``SIGNOFF OPEN``, 29 passed, only the die area goal open: setup +3.9 ps, hold +2.2 ps, port skew 24.7 ps, worst slew 305.9 ps, 309.4 mW, 0% moved
+     - +3.9
+     - 0.0
+     - +2.2
+     - n/r
+     - 0
+     - 6,147.7
+     - R131: the base without the useful skew buffer, and its revisions
+   * - HE56
+     - 3fb8052
+     - policer, ``make -k eco-scan-b-top THREADS=2`` on HE52
+     - ``SCAN SHIFT PASS``, 35 chains, 12,605 flops
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - R131: the base without the useful skew buffer, and its revisions
+   * - HO11
+     - 3fb8052
+     - both, ``make -j3 handoff REVISION=eco_b THREADS=1`` on HE52 (3 min, the top's views)
+     - ``SHA256SUMS`` checks; the top's GDS is HE53's judged file
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - R131: the base without the useful skew buffer, and its revisions
+   * - HE55
+     - 3fb8052
+     - both, the project's flat checks on HE53's and HE48's folders (``make -k -j3 THREADS=2 flat-timing`` with their folders)
+     - every item met but the top's own ``clk`` skew at SS, 56.7 ps against 50 (both modes): setup +3.9 ps at SS, hold +2.2 ps at FF, ``clk`` insertion 571.1 ps
+     - +3.9
+     - 0.0
+     - +2.2
+     - n/r
+     - n/r
+     - n/r
+     - R131: the base without the useful skew buffer, and its revisions

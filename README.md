@@ -16,82 +16,54 @@ SRAMs at the first synthesis.
 
 ![The routed top level: four sketch_row partitions along the north edge, the strip with the exact table's macros at the west end and the threshold macros at the east end](doc/images/policer_final.png)
 
-*The routed `policer` (571.104 x 142.83 um), run R128's final database
-(the mended base, routed with 0 violations and repaired at ff087f5,
-judged by the sign-off run R130, SIGNOFF FAIL), drawn from its DEF
-with the four rows
-as their abstracts by `make doc/images/policer_final.png`. The placed row
-(138.24 x 97.2 um, run R32) is in `doc/images/sketch_row_place.png`, the
-top's placement of R126, the mended base (b3a30d0, placed with setup
--3.7 ps; R128's placement is the same by its figures), in `doc/images/policer_place.png` (`make
-doc/images/policer_place.png`).*
+*The routed `policer` (571.104 x 142.83 um), run R131's final database
+(add675c, judged by the sign-off run R133), drawn from its DEF with the
+four rows as their abstracts by `make doc/images/policer_final.png`.
+The placed row (138.24 x 97.2 um, run R32) is in
+`doc/images/sketch_row_place.png`, and the top's placement of R126 (the
+same as R128's by its figures) in `doc/images/policer_place.png`.*
 
 ## Status
 
-The design is **not signed off**. Since b3a30d0 the register file
-ignores a FLUSH written before READY, as the Interface (section Flush)
-says; before it such a write started a flush at READY that dropped
-every promotion request until all 128 sets were cleared
-(`runs/r126_flush_before_ready.rst`). R128 builds the base again from
-an empty folder with the mend and routes its top to 0 violations, with
-every mode and corner met in the flow's views after one repair round
-(`runs/r128_base_routed.rst`); its top sign-off is R130. The two ECO
-revisions have not been laid out on the mended base: their top
-sign-offs HE34 and HE36 are of R121, the base before the mend, so they
-do not describe main's revisions, and their hand-off views and release
-1.0 carry the fault.
+The design is **not signed off**. Every level of every revision passes
+sign-off but the top's die area goal, which stays open in all three,
+and the project's own checks miss two targets at the top: its own `clk`
+skew at SS and its utilization.
 
 | revision | `sketch_row` | `policer` |
 |---|---|---|
-| base | **SIGNOFF PASS**, 28 passed (R129 on R128's row, R32's databases) | **SIGNOFF FAIL**, 27 passed (R130 on R128): port skew of `clk` 45.1 ps against 40 at one gather register behind the useful skew buffer; the die area goal open |
-| base with (a) | **SIGNOFF PASS**, 30 passed (HE40 on HE39, R128's row) | not laid out on the mended base. On R121, before the mend: **SIGNOFF OPEN**, 30 passed, only the die area goal open (HE34 on HE33) |
-| base with (a) and (b) | revision a's row | not laid out on the mended base. On R121, before the mend: **SIGNOFF OPEN**, 30 passed, only the die area goal open (HE36 on HE35) |
+| base | **SIGNOFF PASS**, 28 passed (R129) | **SIGNOFF OPEN**, 28 passed, only the die area goal open (R133 on R131) |
+| base with (a) | **SIGNOFF PASS**, 29 passed (HE48 on HE43) | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE50 on HE44) |
+| base with (a) and (b) | revision a's row | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE53 on HE52) |
 
-- Base: main's make builds R32's row and, since the mend, R128's top.
-  R128 is `make -j2 final abstract THREADS=12` from an empty folder at
-  ff087f5: the row came out as R32's (its mirroring counts; R129 gives
-  R76's figures), the top with R126's figures up to global route
-  (27,187 cells synthesized, overflow 0, setup -24.7 ps, hold +3.6 ps),
-  then 0 violations after eight detailed route passes (2 h 25 min at 14
-  threads), 271 SLVT swaps and one repair round (1 useful skew buffer,
-  73 hold buffers, 91 buffers on long nets): setup +2.5 ps at SS, hold
-  +6.4 ps (shift, FF) in the flow's views. 3 h 59 min from an empty
-  folder to the top's GDS.
-  Every OpenROAD session starts through `flow/openroad.sh` with address
+- The base is R128's build from an empty folder at ff087f5 (R32's row,
+  the top routed to 0 violations in 2 h 25 min at 14 threads), with
+  the top's repair, finish and GDS run again at add675c without the
+  useful skew buffer (R131, `runs/r131_base_and_revisions.rst`). The
+  register file ignores a FLUSH written before READY (b3a30d0, the
+  Interface's section Flush). That mend was taken by new runs of every
+  level and revision, not by an ECO on the old databases, so no ECO or
+  metal-change script of it exists.
+- The ECO revisions are built on R131: revision a's row (HE43, the same
+  files as HE39) and top (HE44, 130 cells added, none moved) at
+  be970c7, revision b's top at 3fb8052 (HE52, 142 added, none moved).
+  Scan shift passes on all three (HE49, HE56).
+- Own checks on R133's and R129's folders (R134): flat setup and hold
+  met in both modes at SS, TT and FF; `clk` insertion 571.1 ps against
+  595; the top's own `clk` skew 54.2 ps at SS against 50 (**misses**);
+  utilization 31.9% against 50% (**misses**). On the revisions' folders the same item misses, at 54.3 ps (a, HE54) and 56.7 ps (b, HE55), and every other item passes.
+- Hand-off views: R131 with its row (HO8), revision a (HO9) and
+  revision b (HO11), each top GDS the file that its sign-off judged.
+- Every OpenROAD session starts through `flow/openroad.sh` with address
   randomization off and a fixed environment, since `optimize_mirroring`
-  followed the session's memory layout (AP and EP probes,
-  `runs/r122_clean_make_and_threads.rst`).
-- Revision a's row (HE39, HE40) is the ECO stage and sign-off on R128's
-  row at ff087f5: 117 cells added, 0 moved, setup +7.2 ps, hold +6.9 ps,
-  58.295 mW, scan shift passes, HE9's figures (HE37 and HE38 gave the
-  same on R126's row). Its bench, coverage and mutants ran with the new
-  bench (FR5, FR7).
-- ECO revisions at the top, on R121 before the mend
-  (`runs/eco_top_revisions.rst`, "HE33 onward"): (a) added 150 cells
-  (the limit) and moved none (HE33), (b) added 122 and moved none
-  (HE35); both routed to 0 violations, passed scan shift and gave the
-  base's verdict (HE34, HE36). Their ECO stages have not run on the
-  mended base.
-- Own flat check (`make project-checks`): on R124 (R121, before the
-  mend) setup and hold are met in both modes at SS, TT and FF, and
-  `clk` insertion is 597.2 ps at SS against 595 (597.1 on HE34 and
-  HE36), since the top's tree reaches row 1's clock pin about 24 ps
-  after row 0's (`runs/clock_row_pins.rst`). Not run on R128.
-- Hand-off views and the integration notes (`doc/integration.rst`) are
-  of R121 and its revisions (R125, HO6, HO7, HI4 to HI8), before the
-  mend. `make handoff` has not run on R128.
-- R128's make ran from an empty folder in one piece to the top's GDS
-  in 3 h 59 min, of which 2 h 27 min was the top's detailed route stage
-  (2 h 25 min of routing by the router's count). R126,
-  the same inputs with that route at 10 threads, had five of its passes
-  in 3 h 15 min beside other runs.
-- The earlier bases (R106, R111, R115/R118, R121) and their runs are in
-  `runs/index.rst`; R118 cannot be built again from main (mirroring),
-  and R121 cannot since the mend changed the top's netlist.
+  followed the session's memory layout (`runs/r122_clean_make_and_threads.rst`).
+- From an empty folder, the base takes about 4 h to the top's GDS
+  (R128: row 34 min, top to global route 34 min, detailed route 2 h
+  27 min, repair and finish 25 min), and each ECO revision's top about
+  25 to 35 min at 8 threads.
 
-The top's rows from its sign-off on give R121's figures, from before
-the mend, where a row does not name R130 (R128's sign-off): the
-project's own checks have not run on R128.
+The figures below are of R131 and its sign-off R133, and of the project's
+checks on R133's folder (R134), where a row does not name another run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -109,30 +81,31 @@ project's own checks have not run on R128.
 | outline | about 4:1 | 571.104 x 142.83 um, 4.00:1 | R42, R64 |
 | die area (goal) | at most 72,200 um2 | 81,571 um2 (misses; least die with upright 33.6 um macros 78,795 at 4.14:1) | R41, R78 |
 | channels | at most 10 um | 5.184 um between rows, 9.87 um above the strip | R42 |
-| top utilization (die less rows) | 50% | R121, before the mend: 32.3% routed (misses, DR-6); 31.4% on R106 | R119 (own script), cb72546; R107 |
+| top utilization (die less rows) | 50% | 31.9% routed (**misses**, DR-6); 32.3% on R121 | R134 on R133 (own script), fff75a7 |
 | setup, policer placed (SS) | WNS no worse than -40 ps | +0.1 ps | R61, f9036c8 |
 | global route, policer | no overflow, timing nearly met | overflow 0; R128 and R126: -24.7 ps, hold +3.6 ps; R121 (before the mend): -22.5 ps, hold -1.6 ps | R128, ff087f5; R126, b3a30d0; R121, 8ed8c19 |
-| detailed route, policer | no violations | R128: 0 after eight passes (22,257, 5,330, 3,839, 353, 64, 54, 10, 0) at 14 threads, 2 h 25 min of routing; the repair's route 0 | R128, ff087f5 |
-| policer sign-off | SIGNOFF PASS | R130 on R128, the mended base: **SIGNOFF FAIL**, 27 passed, port skew (`clk`, 45.1 ps against 40 at `gather_byte_level_s12[4]`) failed, the die area goal open. R121, before the mend: **SIGNOFF OPEN**, 29 passed, only the die area goal open (R124 on R121). R119 on R118: the same verdict, 28 passed; R117 on R115 the same, its flat clock check missed. Earlier: R111 SIGNOFF FAIL on setup and port skew (R116), R106 SIGNOFF OPEN against the earlier row views (R109) | R130 on R128, ff087f5; R124 on R121, 33642d4; R119 on R118, cb72546; R117 on R115, eb6f76d |
-| setup / hold, policer (sign-off) | met | R130 on R128: +2.5 ps at SS / +9.1 ps. R124 on R121, before the mend: +4.1 ps at SS (row 0's byte level to `gather_byte_level_s12[6]`) / +4.6 ps at FF (shift). R119: +7.5 ps / +6.3 ps | R130 on R128, ff087f5; R124, 33642d4; R119, cb72546 |
-| slew, policer | 320 ps | R121, before the mend: no pin over (worst 299.5 ps at SS, `op_key[397]/D`) | R124, 33642d4 |
-| port skew, policer | 40 ps (clk), 80 ps (axi_clk); the specification's 30 ps | R130 on R128: 45.1 ps (clk, SS, **fails**, `gather_byte_level_s12[4]` behind the useful skew buffer). R124 on R121, before the mend: 22.4 ps (clk, SS). R119: 17.8 ps (clk, `verd_exact_reg`), 4.3 ps (axi_clk) | R130 on R128, ff087f5; R124, 33642d4; R119, cb72546 |
-| IR drop, policer | 2.4% | R121, before the mend: 2.11% at 310.8 mW (R124); R119 2.11% VDD, 2.05% VSS | R124, R119 |
-| power, policer | at the workload | R130 on R128: 309.2 mW. R121, before the mend: 310.8 mW with each row at its own run's 58.27 mW, 277.9 mW of it in the macros and rows; revision a 310.9 mW, revision b 311.0 mW | R130 on R128, ff087f5; R124; HE34, HE36 |
-| flat timing across the levels (own) | met | R124 on R121, before the mend: setup +4.3 ps at SS, hold +4.1 ps at FF (func) and +2.6 ps (shift), met in every mode and corner. HE34: +3.2 ps, +2.7 ps; HE36: +3.2 ps, +2.5 ps | R124, HE34, HE36 (own script, 7cdcd89) |
-| clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | R124 on R121, before the mend: clk 597.2 ps at SS (**misses** by 2.2 ps, at row 1's flops), 56.9 ps across, 49.8 ps at the top (403.0, 37.3 and 30.9 ps at FF); axi_clk 568.5 ps, 8.2 ps. HE34 and HE36: clk 597.1 ps (**misses**), 56.8 ps, 49.9 and 49.8 ps; axi_clk 568.6 and 569.3 ps. R119 on R118 met every item (589.4 ps) | R124, HE34, HE36 (own script); R119 |
-| hold and slew after the repair stage | met | R128: one round (1 useful skew buffer, 73 hold buffers, 91 buffers on long nets) met every mode and corner in the flow's views, setup +2.5 ps at SS, hold +6.4 ps at FF (shift), no slew or capacitance pin over. R121, before the mend: the first try met every view but func SS setup (-1.6 ps at `gather_byte_level_s12[6]`, no SLVT twin left) and stopped; with the RVT useful skew buffer, one round met every mode and corner (setup +4.1 ps at SS, hold +5.4 ps at FF). R118: one round, every mode and corner met in the flow's views (setup +7.5 ps at SS, hold +8.5 ps at FF), no slew or capacitance miss | R128, ff087f5; R121, 33642d4; R118, cb72546 |
-| scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,180 flops; scan shift passes on R121's final netlists, 35 chains with 12,588 flops (HI6, R123), and on R128's (R130's record); revision a 12,594 (HE33), revision b 12,605 (HE35) on R121 | R32, HI6, R123, R128 (ff087f5), HE33, HE35 |
+| detailed route, policer | no violations | R128: 0 after eight passes (22,257, 5,330, 3,839, 353, 64, 54, 10, 0) at 14 threads, 2 h 25 min of routing; R131's repair route 0 | R128, ff087f5; R131, add675c |
+| policer sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 28 passed, only the die area goal open. Before: R130 on R128 **SIGNOFF FAIL** on `clk` port skew (45.1 ps, with the useful skew buffer) | R133 on R131, fff75a7; R130, ff087f5 |
+| setup / hold, policer (sign-off) | met | +2.9 ps at SS / +10.0 ps at FF (shift) | R133 on R131, fff75a7 |
+| slew, policer | 320 ps | no pin over; worst 290 ps at SS (`_33032_/A2`), clock pins 34.4 ps at TT against 60 | R133 on R131, fff75a7 |
+| port skew, policer | 40 ps (clk), 80 ps (axi_clk); the specification's 30 ps | 24.0 ps (clk, SS, `verd_valid_reg`), 3.8 ps (axi_clk); R130 on R128 with the useful skew buffer 45.1 ps | R133 on R131, fff75a7; R130 |
+| IR drop, policer | 2.4% | 2.11% VDD, 2.05% VSS at 309.2 mW | R133 on R131, fff75a7 |
+| power, policer | at the workload | 309.2 mW with each row at its own run's 58.27 mW, 277.9 mW of it in the macros and rows; revision a 309.3 mW, revision b 309.4 mW | R133, HE50, HE53 |
+| flat timing across the levels (own) | met | setup +2.9 ps at SS, hold +7.9 ps at FF (func) and +5.6 ps (shift), met in every mode and corner. Revision a (HE54): +3.9 ps, +6.9 ps, +5.6 ps; revision b (HE55): +3.9 ps, +2.2 ps, +2.2 ps. | R134 on R133, fff75a7; HE54, HE55, 3fb8052 (own script) |
+| clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | clk 571.1 ps at SS, 65.2 ps across, 54.2 ps at the top (**misses**; 49.5 ps at TT, 46.8 ps at FF); axi_clk 550.2 ps, 7.4 ps. Revision a (HE54): clk 571.1 ps, 54.3 ps at the top; revision b (HE55): 571.1 ps, 56.7 ps at the top (both **miss**). R121 met the top's skew (49.8 ps) and missed insertion (597.2 ps) | R134 on R133, fff75a7; HE54, HE55, 3fb8052 (own script) |
+| hold and slew after the repair stage | met | one round (1 hold buffer, 91 buffers on long nets, no useful skew buffer) met every mode and corner in the flow's views, setup +2.9 ps at SS, hold +6.4 ps at FF (shift), no slew or capacitance pin over | R131, add675c |
+| scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,180 flops; scan shift passes on R131's final netlists, 35 chains with 12,588 flops (R135), and on revision a's row and both revisions' tops (HE49, HE56) | R32, R135 (3fb8052), HE49 (be970c7), HE56 (3fb8052) |
 | cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,156 at the top synthesized (27,171 with the row bus's registers kept, SY4, 7,180 flops), 27,187 at the top synthesized since the mend (R126, R128), 39,871 at the top routed (R119), 72 SRAMs | R78, R80, SY4, R126, R128 |
 | ECO revisions, RTL | bench, coverage, mutants pass | with the bench of f328783: base plus (a) policer 99.9% / 99.5%, 29 of 30, 20 of 20 (FR5), row 100% / 100%, 29 of 30 (FR7); base plus both policer 99.9% / 99.5%, 29 of 30, 20 of 20 (FR6) | FR5 to FR7; R69, R74, R79 before |
-| ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 30 passed; 117 added, 0 moved, setup +7.2 ps, hold +6.9 ps, scan shift passes (HE39, HE40 on R128's row; HE9's figures) | HE39, HE40 at ff087f5; HE37, HE38; R79, HE9 |
-| ECO (a), policer | SIGNOFF PASS, at most 150 cells, 1% moved | not laid out on the mended base. On R121, before the mend: **SIGNOFF OPEN**, 30 passed, only the base's die area goal open; 150 added, 0 moved, setup +3.2 ps at SS, hold +5.0 ps, port skew 22.5 ps; own flat check: the base's one miss (clk 597.1 ps). On R118 the same verdict (HE26) | HE33, HE34 on R121 (33642d4); HE25, HE26 on R118 |
-| ECO (b), policer | SIGNOFF PASS, at most 150 cells, 1% moved | not laid out on the mended base. On R121, before the mend: **SIGNOFF OPEN**, 30 passed, only the base's die area goal open; 122 added (2 delay cells, 1 slew buffer), 0 moved, setup +3.2 ps at SS, hold +2.5 ps at FF, port skew 22.7 ps, IR 2.11% at 311.0 mW; own flat check: the base's one miss (clk 597.1 ps). On R118 the same verdict (HE32), after HE28 and HE30 failed (electrical, then structure) | HE35, HE36 on HE33 (33642d4); HE31, HE32 on R118 |
+| ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 29 passed; 117 added, 0 moved, setup +7.2 ps, hold +6.9 ps, 58.295 mW, scan shift passes (HE48 on HE43, the files of HE39) | HE43, HE48 at be970c7 |
+| ECO (a), policer | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF OPEN**, 29 passed, only the base's die area goal open; 130 added (2 delay cells), 0 moved, 75 cells to SLVT, setup +3.9 ps at SS, hold +8.2 ps, 309.3 mW | HE44, HE50 at be970c7 |
+| ECO (b), policer | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF OPEN**, 29 passed, only the base's die area goal open; 142 added (1 delay cell, 14 slew buffers), 0 moved, 326 cells to SLVT, setup +3.9 ps at SS, hold +2.2 ps at FF, worst slew 305.9 ps at `eco_b_2/A` against 320, 309.4 mW. Before 3fb8052, HE51 on HE45 failed slew at SS (379.3 ps at `eco_b_2/B`) | HE52, HE53 at 3fb8052; HE45, HE51 at be970c7 |
 
 ## Open items
 
 Each sign-off miss is in `signoff/pending` with its figure and cause.
-The records of this round are `runs/r128_base_routed.rst` and
+The records of this round are `runs/r131_base_and_revisions.rst`,
+`runs/integration_r131.rst`, `runs/r128_base_routed.rst` and
 `runs/r126_flush_before_ready.rst`; of the
 rounds before, `runs/r121_main_base.rst`,
 `runs/r122_clean_make_and_threads.rst`, `runs/ecolayer.rst`,
@@ -150,25 +123,20 @@ rounds before, `runs/r121_main_base.rst`,
 `runs/r50_top_reshaped.rst`, `runs/r51_top_setup.rst` and
 `runs/r55_eco_a_trial.rst`.
 
-- The mended base's top (R128) is routed and repaired, and its
-  sign-off run R130 gives **SIGNOFF FAIL** on one item, port skew of `clk` at SS, 45.1 ps
-  against 40 at `gather_byte_level_s12[4]`, one of the gather registers
-  behind the useful skew buffer of the repair stage (22.4 ps on R121
-  with the same buffer); the cause was not looked into, and the item is
-  listed in `signoff/pending`. Still to run: the mend of that miss, the
-  project's checks on R130 (`make project-checks`), the top's ECO
-  stages of revisions a and b (`make eco-a eco-b`, about 45 to 55 min
-  each at 4 threads on R121) and their sign-offs, `make handoff` for
-  each revision, the readings of those views, and the integration
-  notes' figures, which are R121's. Revision a's row is done (HE39,
-  HE40). On a new machine, the base takes about 4 h to the top's GDS
-  (R128).
-- The hand-off views of R121 and its revisions (R125, HO6, HO7) were
-  read in HI7 and HI8 (`runs/integration_r121.rst`): GDS, DEF, netlist
-  and SPEF against R124's inputs, the top's LEF pins and edge band
-  against the GDS, the Liberty clock arcs against our flat check, the
-  SDC against HO1's. HO3's flat sessions with the views were not run on
-  R121's. The first reading, on R118's views (HI1 to HI3, HO1 to HO3,
+- The die area goal is open at the top in all three revisions, so the
+  design is not signed off. The project's own checks on R133's folder
+  miss the top's own `clk` skew at SS (54.2 ps against 50) and its
+  utilization (31.9% against 50%). Both are listed in `signoff/pending`.
+  The revisions miss the same item, at 54.3 ps (HE54) and 56.7 ps (HE55); in revision b the latest top sink is 562.5 ps against the base's 560.1, and that sink was not traced.
+- Revision b's top read -89.4 ps of setup at SS after its route (HE45),
+  and 328 cells went to SLVT before it met (+3.9 ps). The paths were
+  not read; revision a took 75 swaps from -56.5 ps.
+- The top's first detailed route pass puts its violations on M2 to M4,
+  while M5 carries 22,523 um of the 483,237 um of wire (R133). Whether
+  the grid's M5 straps every 2.7 um and their via stacks, or the layer
+  adjustments, cause it, and whether it is why the route takes over two
+  hours, was not looked into.
+- The hand-off views of R131 (HO8) and revision a (HO9) were read in HI9 to HI14 (`runs/integration_r131.rst`) against R131, R133, R134 and the revisions' runs. Revision b's final views (HO11, of HE52) were checked only by their `SHA256SUMS` and their GDS against HE53's; HI14 read HO10, the views of HE45, which HO11 replaces. The first reading, on R118's views (HI1 to HI3, HO1 to HO3,
   `runs/r120_handoff_views.rst`), found three faults, which the
   hand-off stage mends: the top's LEF covered its
   pins, its Liberty had no arc on the AXI4-Lite ports, and its clock
@@ -189,31 +157,24 @@ rounds before, `runs/r121_main_base.rst`,
   kit's launcher, which adds the working folder to their environment;
   mending that changes an input of both levels and waits for the row's
   next rebuild.
-- The clean `make -j2 signoff` (R123) ran in two parts, stopped by hand
-  at the top's detailed route and resumed after main's changes were
-  pulled (only the top's repair settings, whose stage had not run, and
-  comments). A run in one piece from an empty folder has not been
-  timed; the two parts took 5 h 46 min. The ECO revisions are built by
-  their own targets (`make eco-a eco-b`), not by `make signoff`, and were
-  built in a copy of R121's build (HE33 to HE36), not from an empty
-  folder.
-- The own flat check misses `clk` insertion on R124 by 2.2 ps (597.2 ps
-  at SS against 595), and on HE34 and HE36 by 2.1 ps, the tree they keep. The latest sinks are row 1's: the mean of its
-  flops is 580.3 ps against 556.4 ps in row 0, so the top's tree reaches
-  row 1's clock pin about 24 ps after row 0's. CK1 found the cause in the
-  tree stage: row 1's pad is a BUFx2 (14.5 ps slower than row 0's
-  BUFx12f, chosen while row 0 was tuned with row 1 unpadded) whose slow
-  edge costs the row's first buffer 6 ps more. A patch of the tree stage
-  (strong row pads, one more pad where a column root lands nearer) takes
-  row 1's latest register 6.7 ps earlier at global route on R121's
-  placement (CK4), an estimate of about 590.5 ps once routed against the
-  top's own 593.4 ps. It is not in main's flow, since it reruns the top
-  from its tree; it was not routed, repaired or signed off
-  (`runs/clock_row_pins.rst`). The top's own skew is 49.8 ps against 50.
-- The useful skew on the gather gate of rows 0 and 1 stays (R64's
-  reason, +9.9 ps with it on R118); the gate of rows 2 and 3 has none
-  since cb72546. The one buffer is named with its reason in the level's
-  repair settings.
+- `make signoff` has not run in one piece from an empty folder. R128
+  ran `make -j2 final abstract` in one piece (3 h 59 min to the top's
+  GDS), and R131 ran the top's repair onward again after add675c; the
+  sign-offs and the project's checks were started by hand. The ECO
+  revisions are built by their own targets (`make eco-a eco-b`), not by
+  `make signoff`, in R128's build.
+- The top's own `clk` skew is 54.2 ps at SS (R134) against 50. Its
+  earliest sinks are the colour unit's 40 request registers and the
+  threshold peak macro, its latest the row bus registers behind slice
+  1's configuration and operation gates, as the tree stage balanced
+  them. A clock buffer on the request gate would leave an estimated
+  49 ps; it was not tried, since it reruns the base's repair and both
+  revisions. `clk` insertion, which R121 missed at 597.2 ps, is 571.1
+  ps. The tree stage patch of `runs/clock_row_pins.rst` for row 1's
+  pad is not in the flow.
+- The repair after routing adds no useful skew buffer since add675c.
+  R128's buffer on the gather gate of rows 0 and 1 put a port register
+  45.1 ps above the mean (R130), and its paths had 34 ps to spare.
 - The spare hold cells come off the descriptor's inputs because the
   tree stage and the global route stage repair hold against an estimated
   clock that puts those registers later than the routed tree does. The
@@ -224,12 +185,13 @@ rounds before, `runs/r121_main_base.rst`,
   levels' repair stages (R32's row and R121's top).
 - The repair after routing sets the non-default rule of the clock nets
   aside while it routes, so the clock nets it routes again (the two
-  useful-skew nets among them) have no double spacing; not measured.
+  useful-skew nets of R128 among them) have no double spacing; not
+  measured.
 - Die area: 81,571 um2 against the goal of 72,200. Four rows over the
   33.6 um state macros span 72,327 um2 before any channel; the least die
   is 78,795 um2 at 4.14:1 (R41), which overflowed above the strip.
-- The top's utilization is 32.3% routed against 50% (DR-6, own script on
-  R119's folder; R107 31.4%).
+- The top's utilization is 31.9% routed against 50% (DR-6, own script
+  on R133's folder, R134).
 - The route stage writes its database before its parasitics check, and
   make deletes a failed stage's target. Writing it under another name
   until the check passes changes an input of the row's stages too, so it
@@ -237,25 +199,15 @@ rounds before, `runs/r121_main_base.rst`,
   `flow/lib/clock_structure.tcl` that belong in `flow/lib/clocks.tcl`.
 - The row's IR drop is 0.595% on VSS against 0.6% (R76): the worst point
   is a bank clock buffer in a 5.8 um gap fed by one via stack.
-- ECOs (`runs/eco_top_revisions.rst`): (a) is signed off on the row (R79,
-  HE9 again with the present stage; HE19 with the mended stage gives
-  HE9's DEF and netlist byte for byte). At the top, on R118: (a) adds
-  150 cells, the limit, and moves none, routes to 0 violations, passes
-  scan shift (HE25) and gives `SIGNOFF OPEN` with only the die area goal
-  open (HE26); (b) on it adds 122 cells (one a slew buffer) and moves
-  none, routes to 0 violations, passes scan shift (HE31) and gives the
-  same verdict (HE32). The ECO's layer setting (M2 to M5
-  for the nets it routes again) did not keep them off M6 and M7 in those
-  runs (28 of 150 new nets in HE25, 40 of 122 in HE31). EL1 to EL5
-  (`runs/ecolayer.rst`) found the cause in the incremental global
-  route, whose grid reached M7 through the clock range, and f905d06
-  routes those nets again on a grid held to the range. In HE33 on R121
-  the second route took 88 nets down to M5, and after the detailed
-  route 27 of the 385 nets routed again keep 42.9 um on M6 or M7, the
-  detailed router's own detours; in HE35, 47 nets went down and 62 of
-  365 keep 150.5 um. HE35 warned of 12 pins of the patch between 75%
-  and 80% of the slew limit with no new driver to upsize (worst 245.7
-  ps against 320); sign-off's slew items pass.
+- ECOs (`runs/eco_top_revisions.rst`, `runs/r131_base_and_revisions.rst`):
+  the ECO's layer setting routes the nets that it touches on M2 to M5,
+  but the detailed router's own detours leave some on M6 and M7: 12 of
+  the 322 nets routed again keep 26.7 um there in HE44, and 67 of 405
+  keep 150.7 um in HE45 (`runs/ecolayer.rst` for the cause found in
+  EL1 to EL5). Revision b's patch joins nets that run about 110 um from
+  the exact table and from the AXI4-Lite registers. The stage buffers
+  such a database net for its new loads since 3fb8052 (HE51 read
+  379.3 ps at SS without it). HE53 reads the patch's worst slew at 305.9 ps (`eco_b_2/A`, a new net of about 76 um) against 320.
 - Mutants: the base row's bank read gate enable stuck at 1 survives (power
   only; a bench monitor of the macros' clock pins caught it but reached
   inside the design under test and was taken out); the top's
@@ -286,26 +238,30 @@ rounds before, `runs/r121_main_base.rst`,
   effect shows at the top in ECC_CORR and ECC_UNCORR, which the bench
   checks for each row and way.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit f1fea1d on main (`runs/release.rst`). Its
-register file starts a flush for a FLUSH written before READY, the
-fault mended at b3a30d0. Its flow,
-scripts, constraints, RTL, ECO patches and sign-off configurations are
-7cdcd89's, on which R123 ran; since then only documents, records and
-the project's rows of `signoff/pending` changed. What it builds and what each target gave:
+Release 1.1 is main at the commit that names it in `runs/release.rst`.
+Its flow, scripts, constraints, RTL, ECO patches and sign-off
+configurations are 3fb8052's, on which the revisions' last stages ran;
+the base's stages ran at add675c, and nothing that they read changed
+after it. The register file ignores a FLUSH written before READY.
 
 | target | result | runs |
 |---|---|---|
-| `make signoff`, from an empty `build/` | R32's row, **SIGNOFF PASS**, 28 passed (R76's 27 and the record item; R76's figures); R121's top, **SIGNOFF OPEN**, 29 passed, only the die area goal open (R124's figures); the project's checks with their two listed misses; scan shift passes at both levels; 5 h 46 min in two parts | R123 (eca5c5a, then 7cdcd89) |
-| `make eco-a eco-b`, then each revision's sign-off configuration | revision a: row **SIGNOFF PASS**, 30 passed; top **SIGNOFF OPEN**, 30 passed, only the die area goal open. Revision b: the same at the top | R79, HE9, HE19; HE33, HE34; HE35, HE36 |
-| `make handoff`, `REVISION=eco_a`, `REVISION=eco_b` | 13 views a level; each top GDS the file its sign-off judged | R125, HO6, HO7 |
+| `make final abstract`, from an empty `build/`, then the top's repair onward again | R32's row; R131's top | R128 (ff087f5), R131 (add675c) |
+| each level's sign-off configuration | row **SIGNOFF PASS**, 28 passed; top **SIGNOFF OPEN**, 28 passed, only the die area goal open | R129, R133 |
+| `make project-checks project-checks-fail` | every item met but the top's own `clk` skew at SS (54.2 ps against 50) and utilization (31.9%); each failing case fails | R134 |
+| `make eco-a eco-b`, then each revision's sign-off configuration | revision a: row **SIGNOFF PASS**, 29 passed; top **SIGNOFF OPEN**, 29 passed, only the die area goal open. Revision b: top **SIGNOFF OPEN**, 29 passed, only the die area goal open | HE43, HE44, HE48, HE50; HE52, HE53 |
+| scan shift and four-state simulations | pass at both levels of every revision | R135, HE49, HE56 |
+| `make handoff`, `REVISION=eco_a`, `REVISION=eco_b` | 13 views a level; each top GDS the file its sign-off judged | HO8, HO9, HO11 |
 
-Closed: every sign-off item of both levels but the die area goal, in
-all three revisions, and the ECOs' goals (cells added and moved). Open:
-the die area goal (sign-off), and two targets of our own checks, `clk`
-insertion (597.2 ps against 595) and the top's utilization (32.3%
-against 50%). The rest of the open items are in section Open items.
+Open at the release: the top's die area goal (81,571 um2 against
+72,200) in all three revisions, and two targets of the project's own
+checks at the top, its own `clk` skew at SS and its utilization. The
+rest of the open items are in section Open items.
+
+Release 1.0 (f1fea1d, `runs/release.rst`) started a flush for a FLUSH
+written before READY and is superseded.
 
 ## RTL freeze
 
@@ -380,15 +336,13 @@ target builds no database and stops on the first missing input, so run
 `REVISION=eco_a` or `REVISION=eco_b` reads `build/REVISION/LEVEL/` and
 writes `build/handoff/REVISION/LEVEL/`. `make handoff-sketch_row` and
 `make handoff-policer` write one level. Revision b's row is revision
-a's. On R121's top and R32's row, R125 (`make THREADS=1 handoff`) wrote
-every view of both levels in 28 min, and HO6 (`REVISION=eco_a`) and
-HO7 (`REVISION=eco_b`) took 26 and 27 min in HE33's build; each top
-GDS is the file that its sign-off judged (R124, HE34, HE36), and each
-level's `SHA256SUMS` checks. HI7 and HI8 read them against R121, R124
-and the revisions' sign-offs (`runs/integration_r121.rst`), as HI1 to
-HI3 and HO1 to HO3 read R118's (`runs/r120_handoff_views.rst`). The top is
-`SIGNOFF OPEN` with only the die area goal open in all three revisions,
-not signed off.
+a's. On R131's top and R32's row, HO8 (`make THREADS=1 handoff`) wrote
+every view of both levels in 29 min, and HO9 (`REVISION=eco_a`) took
+33 min; HO11 (`make -j3 handoff REVISION=eco_b THREADS=1`) wrote revision b's top views again after HE52 in 3 min, beside HO10's row views of the same row. Each top GDS is the file that its sign-off judged
+(R133, HE50, HE53), and each level's `SHA256SUMS` checks. HI9 to
+HI14 read them against R131, R133, R134 and the revisions' runs
+(`runs/integration_r131.rst`). The top is not signed off in any
+revision: R133, HE50 and HE53 give SIGNOFF OPEN with only the die area goal open.
 
 | folder | contents |
 |---|---|
