@@ -32,7 +32,7 @@ stage on R128's swapped database.
 R131: repair and finish
 -----------------------
 
-``make final abstract THREADS=12`` in R128's clone at add675c, from
+``make final abstract THREADS=12`` at add675c, in a new clone on R128's build, from
 15:56 to 16:15 UTC. ``make -n`` listed only the top's repair, finish and
 GDS. One round: no useful skew buffer, 1 hold buffer (R128 had 73), 91
 buffers on long nets, 208 cells new, moved or resized, 356 nets routed
@@ -280,11 +280,13 @@ HE56 (``make -k eco-scan-b-top THREADS=2``) gives ``SCAN SHIFT PASS``
 with 35 chains and 12,605 flops. HO11 (``make -j3 handoff
 REVISION=eco_b THREADS=1``, 19:35 to 19:38) wrote the top's views
 again; both ``SHA256SUMS`` check, and the top's GDS is HE53's
-(bc8677d7...). HE55, the project's flat checks on HE53's and HE48's folders, meets
-every item but the top's own ``clk`` skew at SS, 56.7 ps against 50
-(the latest top sink at 562.5 ps, against 560.1 ps on the base; not
-traced): setup +3.9 ps at SS, hold +2.2 ps at FF in both modes,
-``clk`` insertion 571.1 ps.
+(bc8677d7...).
+
+HE55, the project's flat checks on HE53's and HE48's folders, meets
+every item but the top's own ``clk`` skew at SS, 56.7 ps against 50.
+The latest top sink is at 562.5 ps, against 560.1 ps on the base, and
+was not traced. Setup is +3.9 ps at SS, hold +2.2 ps at FF in both
+modes, and ``clk`` insertion 571.1 ps.
 
 Other runs
 ----------

@@ -127,16 +127,23 @@ rounds before, `runs/r121_main_base.rst`,
   design is not signed off. The project's own checks on R133's folder
   miss the top's own `clk` skew at SS (54.2 ps against 50) and its
   utilization (31.9% against 50%). Both are listed in `signoff/pending`.
-  The revisions miss the same item, at 54.3 ps (HE54) and 56.7 ps (HE55); in revision b the latest top sink is 562.5 ps against the base's 560.1, and that sink was not traced.
-- Revision b's top read -89.4 ps of setup at SS after its route (HE45),
-  and 328 cells went to SLVT before it met (+3.9 ps). The paths were
-  not read; revision a took 75 swaps from -56.5 ps.
+  The revisions miss the same skew item, at 54.3 ps (HE54) and 56.7 ps
+  (HE55). In revision b the latest top sink is 562.5 ps against the
+  base's 560.1, and that sink was not traced.
+- Revision b's top read -85.2 ps of setup at SS after its route (HE52;
+  -89.4 ps in HE45), and 326 cells went to SLVT before it met (+3.9 ps).
+  Revision a took 75 swaps from -56.5 ps. Those paths were not read.
 - The top's first detailed route pass puts its violations on M2 to M4,
   while M5 carries 22,523 um of the 483,237 um of wire (R133). Whether
   the grid's M5 straps every 2.7 um and their via stacks, or the layer
   adjustments, cause it, and whether it is why the route takes over two
   hours, was not looked into.
-- The hand-off views of R131 (HO8) and revision a (HO9) were read in HI9 to HI14 (`runs/integration_r131.rst`) against R131, R133, R134 and the revisions' runs. Revision b's final views (HO11, of HE52) were checked only by their `SHA256SUMS` and their GDS against HE53's; HI14 read HO10, the views of HE45, which HO11 replaces. The first reading, on R118's views (HI1 to HI3, HO1 to HO3,
+- The hand-off views of R131 (HO8) and revision a (HO9) were read in
+  HI9 to HI14 (`runs/integration_r131.rst`) against R131, R133, R134
+  and the revisions' runs. Revision b's final views (HO11, of HE52) were
+  checked only by their `SHA256SUMS` and their GDS against HE53's; HI14
+  read HO10, the views of HE45, which HO11 replaces. The first reading,
+  on R118's views (HI1 to HI3, HO1 to HO3,
   `runs/r120_handoff_views.rst`), found three faults, which the
   hand-off stage mends: the top's LEF covered its
   pins, its Liberty had no arc on the AXI4-Lite ports, and its clock
@@ -182,11 +189,10 @@ rounds before, `runs/r121_main_base.rst`,
 - The repair stage's comment on the gap between the flow's views and
   sign-off at the descriptor's inputs says up to 10 ps; R103 read about
   13 ps. Left as it is, since the stage's text is a hash input of both
-  levels' repair stages (R32's row and R121's top).
+  levels' repair stages (R32's row and R131's top).
 - The repair after routing sets the non-default rule of the clock nets
-  aside while it routes, so the clock nets it routes again (the two
-  useful-skew nets of R128 among them) have no double spacing; not
-  measured.
+  aside while it routes, so the clock nets it routes again have no
+  double spacing; not measured.
 - Die area: 81,571 um2 against the goal of 72,200. Four rows over the
   33.6 um state macros span 72,327 um2 before any channel; the least die
   is 78,795 um2 at 4.14:1 (R41), which overflowed above the strip.
@@ -202,12 +208,13 @@ rounds before, `runs/r121_main_base.rst`,
 - ECOs (`runs/eco_top_revisions.rst`, `runs/r131_base_and_revisions.rst`):
   the ECO's layer setting routes the nets that it touches on M2 to M5,
   but the detailed router's own detours leave some on M6 and M7: 12 of
-  the 322 nets routed again keep 26.7 um there in HE44, and 67 of 405
-  keep 150.7 um in HE45 (`runs/ecolayer.rst` for the cause found in
+  the 322 nets routed again keep 26.7 um there in HE44, and 66 of 408
+  keep 195.9 um in HE52 (`runs/ecolayer.rst` for the cause found in
   EL1 to EL5). Revision b's patch joins nets that run about 110 um from
   the exact table and from the AXI4-Lite registers. The stage buffers
   such a database net for its new loads since 3fb8052 (HE51 read
-  379.3 ps at SS without it). HE53 reads the patch's worst slew at 305.9 ps (`eco_b_2/A`, a new net of about 76 um) against 320.
+  379.3 ps at SS without it). HE53 reads the patch's worst slew at
+  305.9 ps (`eco_b_2/A`, a new net of about 76 um) against 320.
 - Mutants: the base row's bank read gate enable stuck at 1 survives (power
   only; a bench monitor of the macros' clock pins caught it but reached
   inside the design under test and was taken out); the top's
@@ -221,9 +228,10 @@ rounds before, `runs/r121_main_base.rst`,
 - The top's Liberty views are now written in a flat session with both
   levels linked as their delivered netlists and SPEF (HO1), since with
   the rows as views `write_timing_model` left out their own tree (R84,
-  HI2). At SS the clock tree arcs read 509.7 to 583.1 ps, against the
-  flat check's 531.8 to 589.4 ps, which counts the input driver and the
-  mean of early and late (HO3).
+  HI2). At SS the clock tree arcs of R118's views read 509.7 to 583.1
+  ps, against the flat check's 531.8 to 589.4 ps, which counts the input
+  driver and the mean of early and late (HO3). HO8's arcs read 484.2 to
+  564.8 ps, 21.7 and 6.3 ps below R134's flat check (HI13).
 - R108 reads -15.2 ps at row 3's `op_valid` with the corrected row views,
   where flat timing on R107 has no path under +7.1 ps but `op_sweep` and
   `class_s1`; the difference was not looked into (the register that
@@ -240,7 +248,7 @@ rounds before, `runs/r121_main_base.rst`,
 
 ## Release 1.1
 
-Release 1.1 is main at the commit that names it in `runs/release.rst`.
+Release 1.1 is the commit of main that `runs/release.rst` names.
 Its flow, scripts, constraints, RTL, ECO patches and sign-off
 configurations are 3fb8052's, on which the revisions' last stages ran;
 the base's stages ran at add675c, and nothing that they read changed
