@@ -1,6 +1,48 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Commit 93ad39b on main, marked on 2026-12-28 by the commit after it,
+which changes only this file. Its flow, scripts,
+constraints, RTL, ECO patches and sign-off configurations are 3fb8052's.
+The base's stages ran at add675c and before (R128, R131); later commits
+change only the ECO stage (be970c7, 3fb8052), documents, records and the
+project's rows of ``signoff/pending``. The register file ignores a
+FLUSH written before READY (b3a30d0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - verdict and figures
+     - runs
+   * - base
+     - row ``SIGNOFF PASS``, 28 passed, R76's figures; top ``SIGNOFF
+       OPEN``, 28 passed, only the die area goal open, setup +2.9 ps,
+       hold +10.0 ps, port skew 24.0 ps, 309.2 mW; the project's checks
+       with two listed misses (the top's own ``clk`` skew 54.2 ps at SS
+       against 50, utilization 31.9%); scan shift and four-state pass
+     - R128, R131, R129, R133, R134, R135
+   * - base with ECO (a)
+     - row ``SIGNOFF PASS``, 29 passed, 117 cells added, 0 moved; top
+       ``SIGNOFF OPEN``, 29 passed, only the die area goal open, 130
+       cells added, 0 moved; scan shift passes
+     - HE43, HE44, HE48, HE50, HE49
+   * - base with both ECOs
+     - top ``SIGNOFF OPEN``, 29 passed, only the die area goal open; 142 cells added, 0 moved; scan shift passes
+     - HE52, HE53, HE56
+   * - hand-off views
+     - 13 views a level for each revision, each top GDS the file its
+       sign-off judged
+     - HO8, HO9, HO11; read in HI9 to HI14
+
+Open at the release: the top's die area goal (81,571 um2 against
+72,200) in every revision, and two targets of the project's own checks
+at the top, its own ``clk`` skew at SS and its utilization. The README's
+section Open items lists the rest.
+
 Release 1.0
 -----------
 
