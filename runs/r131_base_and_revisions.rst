@@ -307,3 +307,9 @@ Other runs
 Not run in this round: the project's utilization, SLVT share and row
 view checks on the revisions' folders, and ``make signoff`` in one piece
 from an empty folder.
+
+After the landing, ``eco_free_slots`` and ``eco_free_run`` came to read
+one proc that joins a window's free runs, and both kinds of slew buffer
+one proc in the ECO stage. HE57 (``make eco-b THREADS=8``, 20:19 to
+20:45, with revision a's stages marked built by ``make -t``) gave HE52's
+final DEF, database, netlist and routed database byte for byte.

@@ -914,9 +914,10 @@ proc eco_place {created anchor} {
     return $taken
 }
 
-# Longest run of freed sites in one row of a window around a cell's
-# target: freed holds each taken fill cell's origin and width.
-proc eco_free_run {freed target_x target_y width margin} {
+# Free runs of sites in each row of a window around a cell's target, as
+# {left right} pairs with touching runs joined: freed holds each taken
+# fill cell's origin and width.
+proc eco_free_runs {freed target_x target_y width margin} {
     set rows {}
     foreach entry $freed {
         lassign $entry x y length
@@ -924,40 +925,14 @@ proc eco_free_run {freed target_x target_y width margin} {
             dict lappend rows $y [list $x [expr {$x + $length}]]
         }
     }
-    set longest 0
-    dict for {y runs} $rows {
-        set start ""
-        foreach run [lsort -integer -index 0 $runs] {
-            lassign $run left right
-            if {$start eq "" || $left > $end} {
-                set start $left
-                set end $right
-            } else {
-                set end [expr {max($end, $right)}]
-            }
-            set longest [expr {max($longest, $end - $start)}]
-        }
-    }
-    return $longest
-}
-
-# Cells of one width that the free runs of a window hold side by side.
-proc eco_free_slots {freed target_x target_y width margin} {
-    set rows {}
-    foreach entry $freed {
-        lassign $entry x y length
-        if {$x >= $target_x - $margin && $x <= $target_x + $width + $margin && abs($y - $target_y) <= $margin} {
-            dict lappend rows $y [list $x [expr {$x + $length}]]
-        }
-    }
-    set slots 0
+    set joined {}
     dict for {y runs} $rows {
         set start ""
         foreach run [lsort -integer -index 0 $runs] {
             lassign $run left right
             if {$start eq "" || $left > $end} {
                 if {$start ne ""} {
-                    incr slots [expr {($end - $start) / $width}]
+                    lappend joined [list $start $end]
                 }
                 set start $left
                 set end $right
@@ -965,9 +940,27 @@ proc eco_free_slots {freed target_x target_y width margin} {
                 set end [expr {max($end, $right)}]
             }
         }
-        if {$start ne ""} {
-            incr slots [expr {($end - $start) / $width}]
-        }
+        lappend joined [list $start $end]
+    }
+    return $joined
+}
+
+# Longest free run in the window.
+proc eco_free_run {freed target_x target_y width margin} {
+    set longest 0
+    foreach run [eco_free_runs $freed $target_x $target_y $width $margin] {
+        lassign $run start end
+        set longest [expr {max($longest, $end - $start)}]
+    }
+    return $longest
+}
+
+# Cells of one width that the free runs of the window hold side by side.
+proc eco_free_slots {freed target_x target_y width margin} {
+    set slots 0
+    foreach run [eco_free_runs $freed $target_x $target_y $width $margin] {
+        lassign $run start end
+        incr slots [expr {($end - $start) / $width}]
     }
     return $slots
 }

@@ -242,6 +242,25 @@ if {[dict size $upsized]} {
     estimate_parasitics -placement
 }
 
+# A slew buffer in front of loads of one net, halfway between the net's
+# driver and the loads' centre.
+proc slew_buffer {pins cell tag} {
+    set net [[lindex $pins 0] net]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    set load_x 0
+    set load_y 0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set load_x [expr {$load_x + $x / [llength $pins]}]
+        set load_y [expr {$load_y + $y / [llength $pins]}]
+    }
+    set new [insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins $pins \
+        -location [list [ord::dbu_to_microns [expr {($driver_x + $load_x) / 2}]] [ord::dbu_to_microns [expr {($driver_y + $load_y) / 2}]]] \
+        -buffer_name ${tag}_slew_buffer -net_name ${tag}_slew_net]
+    return [sta::sta_to_db_inst $new]
+}
+
 # A pin still over, whose driver the patch added, takes a buffer in front
 # of it, placed between the two (HE28: 442 ps at SS on a new net of 173 um
 # whose driver, OA21x2, has no stronger cell). The driver's output pin is
@@ -270,12 +289,7 @@ if {$eco_slew_buffer ne ""} {
         if {[llength $created] + [llength $slew_buffers] >= $cell_limit} {
             error "a buffer at $name would take the ECO over $cell_limit cells"
         }
-        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
-        set new [insert_buffer -buffer_cell $eco_slew_buffer -net [get_full_name [$pin net]] -load_pins [list $pin] \
-            -location [list [ord::dbu_to_microns [expr {($driver_x + $load_x) / 2}]] [ord::dbu_to_microns [expr {($driver_y + $load_y) / 2}]]] \
-            -buffer_name ${tag}_slew_buffer -net_name ${tag}_slew_net]
-        lappend slew_buffers [sta::sta_to_db_inst $new]
+        lappend slew_buffers [slew_buffer [list $pin] $eco_slew_buffer $tag]
     }
 
     # A database net that the patch stretched to a far new load takes one
@@ -287,19 +301,7 @@ if {$eco_slew_buffer ne ""} {
         if {[llength $created] + [llength $slew_buffers] >= $cell_limit} {
             error "a buffer on $net_name would take the ECO over $cell_limit cells"
         }
-        set driver [get_pins -of_objects [[lindex $pins 0] net] -filter "direction == output"]
-        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
-        set load_x 0
-        set load_y 0
-        foreach pin $pins {
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-            set load_x [expr {$load_x + $x / [llength $pins]}]
-            set load_y [expr {$load_y + $y / [llength $pins]}]
-        }
-        set new [insert_buffer -buffer_cell $eco_slew_buffer -net $net_name -load_pins $pins \
-            -location [list [ord::dbu_to_microns [expr {int(($driver_x + $load_x) / 2)}]] [ord::dbu_to_microns [expr {int(($driver_y + $load_y) / 2)}]]] \
-            -buffer_name ${tag}_slew_buffer -net_name ${tag}_slew_net]
-        lappend slew_buffers [sta::sta_to_db_inst $new]
+        lappend slew_buffers [slew_buffer $pins $eco_slew_buffer $tag]
         puts "eco: buffer on $net_name for [llength $pins] loads of the patch: [lmap pin $pins {get_full_name $pin}]"
     }
     set slew_left $still_left
