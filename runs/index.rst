@@ -1672,7 +1672,7 @@ standard-cell area without taps, in um2.
      - n/r
      - R131: the base without the useful skew buffer, and its revisions
    * - HE57
-     - the commit after 79be4b3
+     - 5acbdb7 (its flow files, run before the commit)
      - policer, ``make eco-b THREADS=8`` on HE44 after one proc came to serve the ECO stage's two free-space queries and one its two kinds of slew buffer; revision a's stages marked built with ``make -t`` (27 min)
      - the final DEF, database, netlist and routed database have HE52's sha256
      - +3.9
