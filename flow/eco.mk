@@ -211,5 +211,15 @@ eco-signoff: eco
 	$(SIGNOFF) signoff/policer_eco_a.toml || status=1; \
 	$(SIGNOFF) signoff/policer_eco_b.toml || status=1; \
 	$(MAKE) -k eco-scan || status=1; \
+	$(MAKE) -k eco-project-checks || status=1; \
 	exit $$status
 .PHONY: eco-signoff
+
+# The project's checks on each revision's sign-off folders. Revision b
+# keeps revision a's row.
+eco-project-checks: eco-project-checks-a eco-project-checks-b
+eco-project-checks-a eco-project-checks-b: eco-project-checks-%:
+	$(MAKE) -k project-checks SIGNOFF_OUT_policer=build/signoff/policer-eco_$* \
+		SIGNOFF_OUT_sketch_row=build/signoff/sketch_row-eco_a CHECK_LOGS=build/project_checks_eco_$* \
+		ROW_VIEWS=build/eco_a/sketch_row/abstract
+.PHONY: eco-project-checks eco-project-checks-a eco-project-checks-b

@@ -27,3 +27,20 @@ set routed_useful_skew_buffer BUFx12_ASAP7_75t_R
 # repeaters put on it there cost 71.4 ps of setup at the row's pin. The
 # list belongs to one placement.
 set routed_repeaters {}
+
+# CLOCK BALANCE AFTER ROUTING
+# The tree stage balances on estimated wires, and once routed the top's own
+# sinks of clk spread 54.2 ps at SS in the project's flat check (run R134),
+# over the 50 ps that the top keeps of the skew budget. The earliest were
+# the colour unit's request and east gates, its threshold macros and some
+# leaves of the ungated registers in columns 2 and 3, 25 to 35 ps before
+# the top's mean, while the latest gates had no setup to give at their
+# registers' inputs. After routing, a gate or leaf whose earliest sink
+# comes more than 45 ps of late arrival (about 43 ps without the derate)
+# before the top's latest sink takes pads in front of it. The LVT BUFx12f
+# added 15.1 ps at the request gate, 15.9 ps late. The sinks behind the AXI
+# gate are the other clock's.
+set routed_clock_spread 45.0
+set routed_clock_pad BUFx12f_ASAP7_75t_L
+set routed_clock_pad_delay 16.0
+set routed_clock_other_gates {u_clock_reset.axi_clock_gate.u_cell}

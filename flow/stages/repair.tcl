@@ -170,6 +170,119 @@ proc spare_hold_cells {views keep} {
     return $found
 }
 
+# CLOCK SINKS
+# The register and macro clock pins under a clock port, with their late
+# arrival at the slow corner. The hardened blocks' clock pins and the sinks
+# behind the named gates are left out.
+proc clock_sinks {port skip_gates} {
+    set skipped [dict create]
+    foreach gate $skip_gates {
+        foreach pin [get_fanout -from [get_pins $gate/GCLK] -flat] {
+            dict set skipped [get_full_name $pin] 1
+        }
+    }
+    set pins [get_fanout -from [get_ports $port] -flat]
+    set driving [dict create]
+    foreach pin $pins {
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+            dict set driving [get_full_name [$pin instance]] 1
+        }
+    }
+    set sinks [dict create]
+    foreach pin $pins {
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+        set inst [$pin instance]
+        if {[dict exists $driving [get_full_name $inst]] || [dict exists $skipped [get_full_name $pin]]} continue
+        if {[get_property $inst ref_name] in $::hardened_blocks} continue
+        dict set sinks [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+    return $sinks
+}
+
+# The nearest clock gate above a sink, or else the cell that drives it.
+proc clock_head {pin} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set head [$driver instance]
+    while {[llength $driver]} {
+        set inst [$driver instance]
+        if {[string match ICG* [get_property $inst ref_name]]} {
+            return $inst
+        }
+        set input [get_pins -quiet [get_full_name $inst]/A]
+        if {![llength $input]} break
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    }
+    return $head
+}
+
+# EARLY CLOCK HEADS
+# A head whose earliest sink comes more than the spread before the clock's
+# latest sink takes as many pads in front of its clock input as the pad's
+# delay divides into the gap, rounded up. Every count is set on the routed
+# timing before any pad goes in, since a pad takes the extracted wire off
+# the net that it splits. A head stays as it is when its latest sink would
+# pass the clock's latest, or when its sinks launch with less setup slack
+# than the floor plus the pads. Returns a list of head and count.
+proc plan_clock_pads {port skip_gates spread pad_delay setup_floor} {
+    set sinks [clock_sinks $port $skip_gates]
+    set latest [tcl::mathfunc::max {*}[dict values $sinks]]
+    set low [expr {$latest - $spread}]
+    puts [format "clock %s: %d sinks, late arrival %.1f to %.1f ps" $port [dict size $sinks] \
+        [tcl::mathfunc::min {*}[dict values $sinks]] $latest]
+    set heads [dict create]
+    dict for {name arrival} $sinks {
+        if {$arrival < $low} {
+            dict set heads [get_full_name [clock_head [get_pins $name]]] 1
+        }
+    }
+    set plan {}
+    foreach head [lsort [dict keys $heads]] {
+        set inst [get_cells $head]
+        set arrivals {}
+        set launch 1e9
+        foreach pin [get_fanout -from [get_pins -of_objects $inst -filter "direction == output"] -flat] {
+            if {![dict exists $sinks [get_full_name $pin]]} continue
+            lappend arrivals [dict get $sinks [get_full_name $pin]]
+            foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+                set slack [get_property $output slack_max]
+                if {[string is double -strict $slack] && $slack < $launch} {
+                    set launch $slack
+                }
+            }
+        }
+        set earliest [tcl::mathfunc::min {*}$arrivals]
+        set count [expr {min(int(ceil(($low - $earliest) / $pad_delay)), 3)}]
+        while {$count && [tcl::mathfunc::max {*}$arrivals] + $count * $pad_delay > $latest} {
+            incr count -1
+        }
+        if {!$count || $launch < $setup_floor + $count * $pad_delay} {
+            puts [format "%s left early: %d sinks from %.1f ps, setup %.1f ps at their outputs" \
+                $head [llength $arrivals] $earliest $launch]
+            continue
+        }
+        puts [format "%s: %d pads, %d sinks from %.1f to %.1f ps, setup %.1f ps at their outputs" $head $count \
+            [llength $arrivals] $earliest [tcl::mathfunc::max {*}$arrivals] $launch]
+        lappend plan $head $count
+    }
+    return $plan
+}
+
+# The pads of a plan, beside each head's clock input. Returns the pads.
+proc insert_clock_pads {plan pad_cell} {
+    set pads {}
+    foreach {head count} $plan {
+        set input [get_pins $head/[expr {[string match ICG* [get_property [get_cells $head] ref_name]] ? "CLK" : "A"}]]
+        lassign [[sta::sta_to_db_pin $input] getAvgXY] found x y
+        for {set index 0} {$index < $count} {incr index} {
+            set pad [insert_buffer -buffer_cell $pad_cell -net [get_full_name [get_nets -of_objects $input]] \
+                -load_pins [list $input] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name clock_balance_pad -net_name clock_balance_pad_net]
+            lappend pads [get_full_name $pad]
+        }
+    }
+    return $pads
+}
+
 proc run_step {step log args} {
     set ::env(REPAIR_STEP) $step
     foreach {name value} $args {
@@ -307,7 +420,10 @@ drive {
     puts [join $lines \n]
     write_names $out/reports/8_eco_timing.txt $lines
     set views $work/round0
-    for {set round 1} {$round <= $max_rounds && !($clean && $setup_met)} {incr round} {
+    # A level that bounds its clock spread gets a first round even when
+    # clean, since only the cells step measures the spread.
+    set balance [info exists routed_clock_spread]
+    for {set round 1} {$round <= $max_rounds && (!($clean && $setup_met) || ($balance && $round == 1))} {incr round} {
         set prefix $work/round$round
 
         # SETUP
@@ -319,6 +435,7 @@ drive {
         # repair's cells and new wires left the slow corner 0.04 ps short at
         # one register (run R88).
         if {$clean && ![repair_round $round $prefix $database $parasitics $views $max_attempts 0]} {
+            if {$setup_met} break
             lassign [run_step swap $out/logs/8_eco_round${round}_swap.log \
                 REPAIR_IN $database REPAIR_SPEF $parasitics REPAIR_OUT $prefix] failed message
             if {$failed} {
@@ -457,11 +574,6 @@ cells {
     }
     set spare [spare_hold_cells $::env(REPAIR_VIEWS) $spare]
     puts "[dict size $spare] endpoints within the setup target give up a hold cell"
-    if {$hold >= $hold_floor && !$slew && !$capacitance && ![dict size $spare]} {
-        write_names $::env(REPAIR_OUT).nets {}
-        puts "nothing to repair"
-        exit
-    }
 
     # STATE BEFORE REPAIR
     set cells_before [dict create]
@@ -472,6 +584,20 @@ cells {
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         dict set nets_before [$net getName] [net_pins $net]
+    }
+
+    # CLOCK BALANCE
+    # A level may bound the spread of its own clock sinks once routed, with
+    # its reason in the level's setup.
+    set clock_pads {}
+    if {[info exists routed_clock_spread]} {
+        set clock_pads [plan_clock_pads clk $routed_clock_other_gates $routed_clock_spread \
+            $routed_clock_pad_delay $setup_target]
+    }
+    if {$hold >= $hold_floor && !$slew && !$capacitance && ![dict size $spare] && ![llength $clock_pads]} {
+        write_names $::env(REPAIR_OUT).nets {}
+        puts "nothing to repair"
+        exit
     }
 
     # USEFUL SKEW
@@ -526,6 +652,20 @@ cells {
     # and extracted (run R28's database).
     source flow/$::env(LEVEL)/routing.tcl
     global_route -start_incremental -allow_congestion
+
+    # CLOCK PADS
+    # The incremental route takes only the nets that change after it
+    # starts: three pads that legalization left where they stood had no
+    # wire (R136). The hold repair then sees their delay.
+    if {[llength $clock_pads]} {
+        unset_dont_touch $clock_instances
+        set pads [lmap name [insert_clock_pads $clock_pads $routed_clock_pad] {sta::find_instance $name}]
+        foreach pad $pads {
+            dict set keep [get_full_name $pad] 1
+        }
+        lappend clock_instances {*}$pads
+        set_dont_touch $clock_instances
+    }
 
     # HOLD
     # The timer has the extracted wires of every net until a repair changes
