@@ -655,8 +655,9 @@ cells {
 
     # CLOCK PADS
     # The incremental route takes only the nets that change after it
-    # starts: three pads that legalization left where they stood had no
-    # wire (R136). The hold repair then sees their delay.
+    # starts, so the pads go in here: a pad inserted before it and left in
+    # place by legalization gets no wire. The hold repair then sees their
+    # delay.
     if {[llength $clock_pads]} {
         unset_dont_touch $clock_instances
         set pads [lmap name [insert_clock_pads $clock_pads $routed_clock_pad] {sta::find_instance $name}]
