@@ -1,19 +1,19 @@
 name,figure,value
 policer,bench_cycles,4552
 policer,bench_throughput_gpps,1.25
-policer,cell_area_um2,6135.64
+policer,cell_area_um2,6139.83
 policer,core_area_um2,80033.4
 policer,die_area_um2,81570.8
 policer,excepted_endpoints,3144
 policer,exceptions,8
-policer,hold_slack_ns,0.010016
+policer,hold_slack_ns,0.007905
 policer,max_delays_ns,5.8
 policer,period_ns,0.8
-policer,power_mw,309.204
-policer,setup_slack_ns,0.002853
+policer,power_mw,309.314
+policer,setup_slack_ns,0.002519
 policer,synth_cells,27175
 policer,timed_endpoints,32178
-policer,wire_length_um,483237
+policer,wire_length_um,483583
 policer-eco_a,bench_cycles,4552
 policer-eco_a,bench_throughput_gpps,1.25
 policer-eco_a,cell_area_um2,6138.92
