@@ -33,8 +33,8 @@ set hold_margin 12.0
 # in some view gives up one hold cell a round while every view keeps the
 # floor and the margin after the cell's delay at FF (34.4 to 39.6 ps with
 # its wire in R100; the views lost 35.0 to 37.4 ps of hold at the cells
-# that R102 took out, bound here). Sign-off reads these input paths up to
-# 10 ps below the flow's views, since its extraction picks another
+# that R102 took out, bound here). Sign-off reads these input paths about
+# 13 ps below the flow's views, since its extraction picks another
 # reference register for the port budget: with a target of 10 ps, three
 # registers the flow read at more kept their cells and missed by up to
 # 1.3 ps in sign-off (R103).
