@@ -10,8 +10,14 @@ test, resets, the three revisions and the delivered views. Port and
 register behaviour is in the Interface document, and the structure and
 its derivations are in the Specification.
 
-The figures in these notes are of R131, the base that main's make
-builds. Its register file ignores a FLUSH written before READY, as the
+The figures in these notes are of R131, the last base that was read in
+full. Main's make builds R131's flow with one change, the clock balance
+pads of the top's repair stage (commit d572558): with them the top's own
+``clk`` sinks spread 39.9 ps at SS in the func mode (R137, read on its
+sign-off R138), against R131's 54.2 ps. The pads change the top's clock
+arrivals, hold buffers and timing figures, and leave its pins,
+floorplan and rows as they are. R137's build was lost before the rest of
+these notes could be read on it. R131's register file ignores a FLUSH written before READY, as the
 Interface says (section Flush), since commit b3a30d0. R131 is R128's
 build (R32's row, and the top made from an empty folder), repaired after
 routing again at commit add675c without the useful skew buffer. Its
@@ -49,7 +55,7 @@ Readings of the row alone that were made on R32's files for R118 (HI1,
 HO2) still hold for that reason.
 
 **The top is not signed off.** R133 gives SIGNOFF OPEN, 28 passed, with
-only the die area goal open (81,571 um² against 72,200 um², section Open
+only the die area goal open, and so does R138 on the padded top R137 (81,571 um² against 72,200 um², section Open
 items). The project's checks on R133 (R134) list two misses: ``clk``
 skew among the top's own sinks, 54.2 ps against 50 at SS in both modes
 (section Clocks), and the top's utilization, 31.9% against 50%. The row
@@ -86,9 +92,9 @@ is signed off (R129, SIGNOFF PASS, 28 passed).
        flops
      - R133, R129
    * - scan chains
-     - 35 chains with 12,588 flops. The shift simulation was not run on
-       R131's netlist (section Scan and test mode)
-     - HI12, HI6
+     - 35 chains with 12,588 flops; the shift simulation passes on
+       R131's final netlists
+     - HI12, R135
 
 The verdict comes 16 cycles after its descriptor (Interface, section
 Descriptor and verdict). The die is 571.104 x 142.83 um with 138.24 x
@@ -229,7 +235,7 @@ from the project's checks on R133's folder (R134).
      - R134
    * - ``clk`` skew at the top
      - 50 ps
-     - 54.2 ps, **misses by 4.2 ps**
+     - 54.2 ps, **misses by 4.2 ps** (39.9 ps on R137 with the pads, func)
      - 49.5 ps
      - 46.8 ps
      - R134
@@ -585,9 +591,9 @@ and the SRAMs are on no chain.
      - HI6, HI12
 
 The project's scan shift simulation (every chain flushed, measured and
-checked with a random pattern) was not run on R131's final netlist. It
-passes on R128's (record R128), from which R131 differs only by its
-repair after routing, and passed on R121's (HI6). In R133's netlist
+checked with a random pattern) passes on R131's final netlists at both
+levels (R135: ``SCAN SHIFT PASS``, 35 chains with 12,588 flops at the
+top). In R133's netlist
 of R131 the top's 11 chains run from ``scan_in`` to ``scan_out`` with the
 lengths and outputs of the table, traced through the buffers between
 their flops (HI12). The rows' chains are in R32's row netlist, the file

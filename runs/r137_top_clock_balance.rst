@@ -1,0 +1,181 @@
+R137: the top's own clk skew, balanced after routing
+====================================================
+
+The project's flat clock check read 54.2 ps of ``clk`` skew among the
+top's own sinks at SS on R131 (R134 on R133's folder), against the 50 ps
+that the top keeps of the 100 ps budget, and 54.3 ps and 56.7 ps on the
+revisions (HE54, HE55). R121, the layout before the FLUSH mend, met it
+at 49.8 ps. The sinks ran from 505.9 to 560.1 ps.
+
+Cause
+-----
+
+The tree stage balances the top's sinks on estimated wires. Once routed,
+the earliest sinks are the colour unit's request gate
+(``u_color.u_gate_request``, 40 registers), its east gate, the threshold
+macros and a few leaves of the ungated registers in columns 2 and 3, 25
+to 35 ps before the top's mean. The latest are the row bus registers
+behind slice 1's configuration and operation gates, whose registers have
+no setup to give at their inputs, so the spread can only close from
+below. The request registers have over 500 ps of setup in and 365 ps
+out.
+
+Fix
+---
+
+d572558 lets a level bound the spread of its own clock sinks after
+routing (``flow/stages/repair.tcl``, section CLOCK BALANCE, with the
+top's settings in ``flow/policer/repair.tcl``). On the routed and
+extracted database, the repair stage takes every ``clk`` sink of the
+top, without the rows and the AXI gate's sinks, and the head above each
+sink (the nearest clock gate, else the driving clock buffer). A head
+whose earliest sink comes more than 45 ps of late arrival before the
+latest sink takes LVT ``BUFx12f`` pads in front of its clock pin, one
+for each 16 ps of the gap, at most three. A head keeps its place when
+its latest sink would pass the clock's latest, or when its registers
+launch with less setup than the repair's target plus the pads. The
+pads go in after ``global_route -start_incremental``, so that the
+incremental route wires them, and the hold repair after them sees their
+delay. The repair stage also runs a first round on a clean database when
+the level sets the spread, since only that round measures it.
+
+No ECO or metal-change script was written for this mend: it is a stage
+of the flow, and every database after the top's repair was made again.
+
+R136: pads without wire
+-----------------------
+
+R136 (``make final abstract THREADS=12`` on R131's build, 21:16 to 21:51
+on 2026-12-28) put the pads in before the incremental route started.
+Legalization left three of them where they stood, the route never saw
+their nets, and the finish stage stopped on the outputs of
+``clock_balance_pad17029``, ``17031`` and ``17035``, which had no
+parasitics. Its log went with the build (below). A second try with the pads after the route's start met ``RSZ-3017`` on
+the clock cells' dont_touch, which the stage now lifts around the
+insertion.
+
+R137 and R138: the padded top
+-----------------------------
+
+R137 (``make final abstract THREADS=12`` at d572558 on R131's build,
+21:56 to 22:17) gave 13 pads, one for each head: column 3's leaves
+``clkbuf_1_0`` and ``clkbuf_1_1``, column 2's leaves 17, 29, 32, 33, 34
+and 35, the colour unit's east, request, ``threshold_committed`` and
+``threshold_peak`` gates, and the gather gate clone 2 of row 1. Leaf 36
+was left early, since its registers launch with 17.2 ps of setup. The
+round added 74 hold buffers and 91 buffers on long nets, and routed 390
+nets again to 0 violations in 742 s. The flow's views read setup +2.5 ps
+at SS and hold +7.9 ps at FF.
+
+R138 (``signoff run -j 6 --record signoff/policer.toml``, 22:17 to
+22:50) gave::
+
+   SIGNOFF OPEN policer (not signed off): 28 passed; open: goals
+
+Our flat check on R138's folder (func, SS), run by hand, read the top's
+own sinks from 520.5 to 560.4 ps, 39.9 ps. R139 (the project's checks
+on R138's folder) and HE58 (``make eco-a THREADS=8`` on R137) ran next,
+but the machine stopped at 23:35 and the build went with it, before
+their results were read. R138's figures are in ``runs/signoff.csv``.
+
+R140: the whole base again
+--------------------------
+
+R140 is ``make -j2 signoff THREADS=12`` from a fresh clone at dac3732
+with an empty ``build/``, started at 01:13 UTC on 2026-12-29. dac3732
+has d572558's flow, the repair stage's comments of d665d59, and R138's
+figures in ``runs/signoff.csv``, so that the top's record item judges
+the rebuild against R137.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (UTC)
+     - result
+   * - row, synthesis to GDS and views
+     - 01:13 to 02:08
+     - ``9_final.def`` e530e49b... and ``9_final.odb`` 3a07f244..., R32's
+       files as in R131's build; ``final.gds`` differs by its write
+   * - top, floorplan to global route
+     - 02:08 to 03:04
+     - 12,382 cells mirrored in placement and 16,692 in the tree stage;
+       overflow 0, setup -24.7 ps, hold +3.6 ps: R128's figures
+   * - top, detailed route, 14 threads
+     - from 03:04
+     - 22,257, 5,330, 3,839 and 353 violations after the first four
+       passes, R128's counts; from about 05:50 the router ran on one
+       thread, and the route had not ended at 06:20
+
+R128's whole route took 2 h 27 min. Why this one ran slower was not
+looked into: the revision a row runs below shared the machine from 01:58
+to 03:19, and the route kept one thread for over half an hour after its
+fourth pass.
+
+Revision a's row
+----------------
+
+HE59 is ``make THREADS=4`` of revision a's row targets on R140's row
+(01:58 to 02:38). Its ``9_final.def``, ``9_final.odb`` and
+``9_final_netlist.v`` have HE43's sha256 (2cb27f00..., 93059a3d...,
+f4ec3857...), with 117 cells added. HE65's row part (``make -k
+eco-scan-a-row THREADS=2``) gives ``SCAN SHIFT PASS``. HE62 (``signoff
+run -j 4 --record signoff/sketch_row_eco_a.toml``, 02:53 to 03:19)
+gives::
+
+   SIGNOFF PASS sketch_row-eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +7.2 ps, hold +6.9 ps and 58.295 mW, HE48's figures. A first
+try at 02:38 stopped on every check, since ``build/eco_a/sketch_row.json``
+had not been made (only the row's databases and views had).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R131 (R133, R134)
+     - R137 (R138, our check by hand)
+   * - the top's own ``clk`` skew, SS, func
+     - 505.9 to 560.1 ps, 54.2 ps (misses)
+     - 520.5 to 560.4 ps, 39.9 ps
+   * - ``clk`` skew across both levels, SS
+     - 65.2 ps
+     - 60.7 ps
+   * - ``clk`` insertion, SS
+     - 571.1 ps
+     - 571.4 ps
+   * - setup at SS / hold (sign-off)
+     - +2.9 ps / +10.0 ps
+     - +2.5 ps / +7.9 ps
+   * - port skew, ``clk``
+     - 24.0 ps
+     - 16.6 ps
+   * - clock latency, skew, slew (sign-off)
+     - 546.4, 54.2, 34.4 ps
+     - 546.7, 39.9, 34.4 ps
+   * - IR drop, power
+     - 2.11% at 309.2 mW
+     - 2.11% at 309.3 mW
+   * - wire
+     - 483,237 um
+     - 483,583 um (M5 22,674 um)
+   * - repair round
+     - 1 hold buffer, 91 long-net buffers, 208 cells, 356 nets
+     - 13 pads, 74 hold buffers, 91 long-net buffers, 228 cells, 390 nets
+
+Not run or not checked
+----------------------
+
+* The flat check on R137 was read at SS in the func mode only. R139 ran
+  it at every corner and mode with the other project checks, but its
+  results went with the build. The skew row stays in ``signoff/pending``
+  until the check passes everywhere.
+* Revisions a and b were not laid out on the padded top, so their
+  sign-offs, checks and hand-off views are still those of R131.
+* No hand-off views and no scan shift simulation of the padded top.
+* The 74 hold buffers against R131's one were not read path by path.
+* Leaf 36 of the ungated registers stays early (17.2 ps of setup at its
+  registers' outputs); it was not padded.

@@ -25,89 +25,98 @@ same as R128's by its figures) in `doc/images/policer_place.png`.*
 
 ## Status
 
-The design is **not signed off**. Every level of every revision passes
-sign-off but the top's die area goal, which stays open in all three,
-and the project's own checks miss two targets at the top: its own `clk`
-skew at SS and its utilization.
+The design is **not signed off**. The top's own `clk` skew, which
+missed on R131 (54.2 ps against 50 at SS), is mended in the flow: the
+top's repair stage pads its earliest clock gates and leaves after
+routing (d572558, `runs/r137_top_clock_balance.rst`). On the one top
+built with the pads (R137) our flat check read 39.9 ps at SS in the
+func mode, and the top's sign-off (R138) gave SIGNOFF OPEN with only the
+die area goal open. The rest of what the mend needs has not been run to
+the end:
+
+- The project's checks on R138's folder at TT and FF and in the shift
+  mode (R139), and revision a on R137 (HE58), ran, but the machine
+  stopped before their results were read and the build went with it.
+- R140, `make -j2 signoff THREADS=12` from an empty `build/` at
+  dac3732, gave R32's row byte for byte (its 9_final DEF and database)
+  and R128's top to global route (overflow 0, setup -24.7 ps, hold
+  +3.6 ps). Its top was still in detailed routing at this landing, so
+  it has no routed top, sign-off, checks or simulations yet.
+- Revision a's row on R140's row (HE59) has HE43's files byte for byte;
+  its sign-off (HE62) gives **SIGNOFF PASS**, 29 passed, and its scan
+  shift passes. The revisions' tops were not laid out again on the
+  padded top. Their last sign-offs (HE50, HE53) and checks (HE54, HE55,
+  54.3 and 56.7 ps of the top's own skew) are of R131's top.
+- No hand-off views of the padded top exist. HO8, HO9 and HO11 were
+  written from R131 and its revisions.
 
 | revision | `sketch_row` | `policer` |
 |---|---|---|
-| base | **SIGNOFF PASS**, 28 passed (R129) | **SIGNOFF OPEN**, 28 passed, only the die area goal open (R133 on R131) |
-| base with (a) | **SIGNOFF PASS**, 29 passed (HE48 on HE43) | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE50 on HE44) |
-| base with (a) and (b) | revision a's row | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE53 on HE52) |
+| base | **SIGNOFF PASS**, 28 passed (R129, R32's row, which R140 gives again) | **SIGNOFF OPEN**, 28 passed, only the die area goal open (R138 on R137, whose build is lost); R140 not yet routed |
+| base with (a) | **SIGNOFF PASS**, 29 passed (HE62 on HE59) | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE50 on HE44, on R131's top without the pads) |
+| base with (a) and (b) | revision a's row | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE53 on HE52, on R131's top without the pads) |
 
-- The base is R128's build from an empty folder at ff087f5 (R32's row,
-  the top routed to 0 violations in 2 h 25 min at 14 threads), with
-  the top's repair, finish and GDS run again at add675c without the
-  useful skew buffer (R131, `runs/r131_base_and_revisions.rst`). The
-  register file ignores a FLUSH written before READY (b3a30d0, the
-  Interface's section Flush). That mend was taken by new runs of every
-  level and revision, not by an ECO on the old databases, so no ECO or
-  metal-change script of it exists.
-- The ECO revisions are built on R131: revision a's row (HE43, the same
-  files as HE39) and top (HE44, 130 cells added, none moved) at
-  be970c7, revision b's top at 3fb8052 (HE52, 142 added, none moved).
-  Scan shift passes on all three (HE49, HE56).
-- Own checks on R133's and R129's folders (R134): flat setup and hold
-  met in both modes at SS, TT and FF; `clk` insertion 571.1 ps against
-  595; the top's own `clk` skew 54.2 ps at SS against 50 (**misses**);
-  utilization 31.9% against 50% (**misses**). On the revisions' folders the same item misses, at 54.3 ps (a, HE54) and 56.7 ps (b, HE55), and every other item passes.
-- Hand-off views: R131 with its row (HO8), revision a (HO9) and
-  revision b (HO11), each top GDS the file that its sign-off judged.
+- The register file ignores a FLUSH written before READY (b3a30d0, the
+  Interface's section Flush). That mend and the clock balance are both
+  stages of the flow, so no ECO or metal-change script exists for
+  either. The clock balance reaches the revisions only through new runs
+  of their ECO stages on the padded top.
 - Every OpenROAD session starts through `flow/openroad.sh` with address
   randomization off and a fixed environment, since `optimize_mirroring`
   followed the session's memory layout (`runs/r122_clean_make_and_threads.rst`).
-- From an empty folder, the base takes about 4 h to the top's GDS
-  (R128: row 34 min, top to global route 34 min, detailed route 2 h
-  27 min, repair and finish 25 min), and each ECO revision's top about
-  25 to 35 min at 8 threads.
+- From an empty folder, R140 took 45 min for the row with its views and
+  about 1 h for the top to global route; its detailed route had run
+  3 h 10 min at this landing, against R128's 2 h 27 min.
 
-The figures below are of R131 and its sign-off R133, and of the project's
-checks on R133's folder (R134), where a row does not name another run.
+The top's routed figures below are of R137 and its sign-off R138,
+where a row does not name another run. The project's checks at every
+corner and mode were last read on R131, the top without the pads
+(R134), and are marked so.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | throughput | at least 1.25 Gpps | 1.25 Gpps | R78, e0cff4c |
 | verdict latency | at most 16 cycles | 16 cycles, every verdict checked | all bench runs, R78 |
-| bench (RTL) | every run passes, at most 12 runs, 40 s | 12 runs at the top and the row's own bench, all pass; the registers run writes FLUSH before READY, which the register file before b3a30d0 fails (FR1) | R76, R78; FR1, FR4 |
+| bench (RTL) | every run passes, at most 12 runs, 40 s | 12 runs at the top and the row's own bench, all pass, a FLUSH written before READY among them | R76, R78, FR4 |
 | coverage | 90% of lines and branches | policer 99.9% / 99.5%, sketch_row 100% / 100% | R76, R78 |
 | mutants, policer | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | R78 |
 | mutants, sketch_row | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (the survivor changes only a bank's clock power) | R76 |
-| sketch_row sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (R76's 27 and the record item) | R129 on R128's row (R32's databases), ff087f5; R127; R76 |
-| setup / hold, sketch_row routed (sign-off) | met | +7.1 ps at SS / +8.6 ps at FF | R129, R127, R76 |
+| sketch_row sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (R76's 27 and the record item) | R129 on R32's databases, ff087f5, which R140 gives again byte for byte; R76 |
+| setup / hold, sketch_row routed (sign-off) | met | +7.1 ps at SS / +8.6 ps at FF | R129, R76 |
 | clock, sketch_row (SS) | skew 50 ps in the row | 226.1 ps latency, 30.8 ps skew, clock slew 27.8 ps | R32, 65fb4c5 |
 | IR drop, sketch_row | 0.6% | 0.595% VSS, 0.400% VDD; power 58.27 mW | R76; R127 the same |
 | row outline, utilization | 46% at the start | 138.24 x 97.2 um, 47.9% placed, 49.6% routed | R31, R32, R80 |
 | outline | about 4:1 | 571.104 x 142.83 um, 4.00:1 | R42, R64 |
 | die area (goal) | at most 72,200 um2 | 81,571 um2 (misses; least die with upright 33.6 um macros 78,795 at 4.14:1) | R41, R78 |
 | channels | at most 10 um | 5.184 um between rows, 9.87 um above the strip | R42 |
-| top utilization (die less rows) | 50% | 31.9% routed (**misses**, DR-6); 32.3% on R121 | R134 on R133 (own script), fff75a7 |
+| top utilization (die less rows) | 50% | 31.9% routed on R131 (**misses**, DR-6); not read on R137 | R134 on R133 (own script), fff75a7 |
 | setup, policer placed (SS) | WNS no worse than -40 ps | +0.1 ps | R61, f9036c8 |
-| global route, policer | no overflow, timing nearly met | overflow 0; R128 and R126: -24.7 ps, hold +3.6 ps; R121 (before the mend): -22.5 ps, hold -1.6 ps | R128, ff087f5; R126, b3a30d0; R121, 8ed8c19 |
-| detailed route, policer | no violations | R128: 0 after eight passes (22,257, 5,330, 3,839, 353, 64, 54, 10, 0) at 14 threads, 2 h 25 min of routing; R131's repair route 0 | R128, ff087f5; R131, add675c |
-| policer sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 28 passed, only the die area goal open. Before: R130 on R128 **SIGNOFF FAIL** on `clk` port skew (45.1 ps, with the useful skew buffer) | R133 on R131, fff75a7; R130, ff087f5 |
-| setup / hold, policer (sign-off) | met | +2.9 ps at SS / +10.0 ps at FF (shift) | R133 on R131, fff75a7 |
-| slew, policer | 320 ps | no pin over; worst 290 ps at SS (`_33032_/A2`), clock pins 34.4 ps at TT against 60 | R133 on R131, fff75a7 |
-| port skew, policer | 40 ps (clk), 80 ps (axi_clk); the specification's 30 ps | 24.0 ps (clk, SS, `verd_valid_reg`), 3.8 ps (axi_clk); R130 on R128 with the useful skew buffer 45.1 ps | R133 on R131, fff75a7; R130 |
-| IR drop, policer | 2.4% | 2.11% VDD, 2.05% VSS at 309.2 mW | R133 on R131, fff75a7 |
-| power, policer | at the workload | 309.2 mW with each row at its own run's 58.27 mW, 277.9 mW of it in the macros and rows; revision a 309.3 mW, revision b 309.4 mW | R133, HE50, HE53 |
-| flat timing across the levels (own) | met | setup +2.9 ps at SS, hold +7.9 ps at FF (func) and +5.6 ps (shift), met in every mode and corner. Revision a (HE54): +3.9 ps, +6.9 ps, +5.6 ps; revision b (HE55): +3.9 ps, +2.2 ps, +2.2 ps. | R134 on R133, fff75a7; HE54, HE55, 3fb8052 (own script) |
-| clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | clk 571.1 ps at SS, 65.2 ps across, 54.2 ps at the top (**misses**; 49.5 ps at TT, 46.8 ps at FF); axi_clk 550.2 ps, 7.4 ps. Revision a (HE54): clk 571.1 ps, 54.3 ps at the top; revision b (HE55): 571.1 ps, 56.7 ps at the top (both **miss**). R121 met the top's skew (49.8 ps) and missed insertion (597.2 ps) | R134 on R133, fff75a7; HE54, HE55, 3fb8052 (own script) |
-| hold and slew after the repair stage | met | one round (1 hold buffer, 91 buffers on long nets, no useful skew buffer) met every mode and corner in the flow's views, setup +2.9 ps at SS, hold +6.4 ps at FF (shift), no slew or capacitance pin over | R131, add675c |
-| scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,180 flops; scan shift passes on R131's final netlists, 35 chains with 12,588 flops (R135), and on revision a's row and both revisions' tops (HE49, HE56) | R32, R135 (3fb8052), HE49 (be970c7), HE56 (3fb8052) |
-| cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,156 at the top synthesized (27,171 with the row bus's registers kept, SY4, 7,180 flops), 27,187 at the top synthesized since the mend (R126, R128), 39,871 at the top routed (R119), 72 SRAMs | R78, R80, SY4, R126, R128 |
+| global route, policer | no overflow, timing nearly met | overflow 0, setup -24.7 ps, hold +3.6 ps | R140, dac3732 (R128's figures) |
+| detailed route, policer | no violations | 0 after eight passes (22,257, 5,330, 3,839, 353, 64, 54, 10, 0) at 14 threads; the repair route 0 (R137) | R128, ff087f5; R137, d572558 |
+| policer sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 28 passed, only the die area goal open | R138 on R137, d572558 |
+| setup / hold, policer (sign-off) | met | +2.5 ps at SS / +7.9 ps at FF | R138 on R137, d572558 |
+| slew, policer | 320 ps | no pin over; clock pins 34.4 ps against 60 | R138 on R137, d572558 |
+| port skew, policer | 40 ps (clk), 80 ps (axi_clk); the specification's 30 ps | 16.6 ps (clk, SS) | R138 on R137, d572558 |
+| IR drop, policer | 2.4% | 2.11% VDD, 2.05% VSS at 309.3 mW | R138 on R137, d572558 |
+| power, policer | at the workload | 309.3 mW with each row at its own run's 58.27 mW; revision a 309.3 mW, revision b 309.4 mW on R131's top | R138; HE50, HE53 |
+| flat timing across the levels (own) | met | on R137, func at SS only, by hand: setup +2.5 ps, hold +25.1 ps. On R131 (R134), every mode and corner: setup +2.9 ps at SS, hold +7.9 ps at FF (func) and +5.6 ps (shift); revision a (HE54) +3.9, +6.9, +5.6 ps; revision b (HE55) +3.9, +2.2, +2.2 ps | R138's folder, d572558; R134, HE54, HE55, 3fb8052 (own script) |
+| clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | on R137, func at SS, by hand: clk 571.4 ps, 60.7 ps across, 39.9 ps at the top (520.5 to 560.4 ps); TT, FF and shift not read (R139's results lost). On R131 without the pads (R134): 54.2 ps at the top (**misses**); revisions a and b 54.3 and 56.7 ps (HE54, HE55, **miss**) | R138's folder, d572558; R134, HE54, HE55 (own script) |
+| hold and slew after the repair stage | met | one round (13 clock balance pads, 74 hold buffers, 91 buffers on long nets) met every mode and corner in the flow's views, setup +2.5 ps at SS, hold +7.9 ps at FF | R137, d572558 |
+| scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,180 flops; scan shift passes on R131's final netlists, 35 chains with 12,588 flops (R135), on revision a's row (HE65, on HE59) and both revisions' tops on R131 (HE49, HE56); not run on R137 | R32, R135, HE65, HE49, HE56 |
+| cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,187 at the top synthesized (7,180 flops at the top), 39,489 cells at the top routed (R133 on R131), 72 SRAMs | R78, R80, R128, R133 |
 | ECO revisions, RTL | bench, coverage, mutants pass | with the bench of f328783: base plus (a) policer 99.9% / 99.5%, 29 of 30, 20 of 20 (FR5), row 100% / 100%, 29 of 30 (FR7); base plus both policer 99.9% / 99.5%, 29 of 30, 20 of 20 (FR6) | FR5 to FR7; R69, R74, R79 before |
-| ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 29 passed; 117 added, 0 moved, setup +7.2 ps, hold +6.9 ps, 58.295 mW, scan shift passes (HE48 on HE43, the files of HE39) | HE43, HE48 at be970c7 |
-| ECO (a), policer | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF OPEN**, 29 passed, only the base's die area goal open; 130 added (2 delay cells), 0 moved, 75 cells to SLVT, setup +3.9 ps at SS, hold +8.2 ps, 309.3 mW | HE44, HE50 at be970c7 |
-| ECO (b), policer | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF OPEN**, 29 passed, only the base's die area goal open; 142 added (1 delay cell, 14 slew buffers), 0 moved, 326 cells to SLVT, setup +3.9 ps at SS, hold +2.2 ps at FF, worst slew 305.9 ps at `eco_b_2/A` against 320, 309.4 mW. Before 3fb8052, HE51 on HE45 failed slew at SS (379.3 ps at `eco_b_2/B`) | HE52, HE53 at 3fb8052; HE45, HE51 at be970c7 |
+| ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 29 passed; 117 added, 0 moved, setup +7.2 ps, hold +6.9 ps, 58.295 mW, scan shift passes | HE59, HE62, HE65 at dac3732 (HE43's files) |
+| ECO (a), policer | SIGNOFF PASS, at most 150 cells, 1% moved | on R131's top, without the pads: **SIGNOFF OPEN**, 29 passed, only the base's die area goal open; 130 added (2 delay cells), 0 moved, 75 cells to SLVT, setup +3.9 ps at SS, hold +8.2 ps, 309.3 mW. Not laid out on the padded top | HE44, HE50 at be970c7 |
+| ECO (b), policer | SIGNOFF PASS, at most 150 cells, 1% moved | on R131's top, without the pads: **SIGNOFF OPEN**, 29 passed, only the base's die area goal open; 142 added (1 delay cell, 14 slew buffers), 0 moved, 326 cells to SLVT, setup +3.9 ps at SS, hold +2.2 ps at FF, worst slew 305.9 ps at `eco_b_2/A` against 320, 309.4 mW. Not laid out on the padded top | HE52, HE53 at 3fb8052 |
 
 ## Open items
 
 Each sign-off miss is in `signoff/pending` with its figure and cause.
-The records of this round are `runs/r131_base_and_revisions.rst`,
-`runs/integration_r131.rst`, `runs/r128_base_routed.rst` and
-`runs/r126_flush_before_ready.rst`; of the
-rounds before, `runs/r121_main_base.rst`,
+The records of this round are `runs/r137_top_clock_balance.rst` and
+`runs/integration_r140.rst`; of the rounds before,
+`runs/r131_base_and_revisions.rst`, `runs/integration_r131.rst`,
+`runs/r128_base_routed.rst`, `runs/r126_flush_before_ready.rst`,
+`runs/r121_main_base.rst`,
 `runs/r122_clean_make_and_threads.rst`, `runs/ecolayer.rst`,
 `runs/eco_top_revisions.rst`,
 `runs/r117_top_kept_registers.rst`,
@@ -124,17 +133,16 @@ rounds before, `runs/r121_main_base.rst`,
 `runs/r55_eco_a_trial.rst`.
 
 - The die area goal is open at the top in all three revisions, so the
-  design is not signed off. The project's own checks on R133's folder
-  miss the top's own `clk` skew at SS (54.2 ps against 50) and its
-  utilization (31.9% against 50%). Both are listed in `signoff/pending`.
-  The revisions miss the same skew item, at 54.3 ps (HE54) and 56.7 ps
-  (HE55). In revision b the latest top sink is 562.5 ps against the
-  base's 560.1, and that sink was not traced.
+  design is not signed off. The project's own checks miss the top's
+  utilization (31.9% against 50%, R134 on R131), and the top's own
+  `clk` skew stays listed until the flat check has passed at every
+  corner and mode of every revision on the padded top. All three are
+  in `signoff/pending`.
 - Revision b's top read -85.2 ps of setup at SS after its route (HE52;
   -89.4 ps in HE45), and 326 cells went to SLVT before it met (+3.9 ps).
   Revision a took 75 swaps from -56.5 ps. Those paths were not read.
 - The top's first detailed route pass puts its violations on M2 to M4,
-  while M5 carries 22,523 um of the 483,237 um of wire (R133). Whether
+  while M5 carries 22,674 um of the 483,583 um of wire (R138). Whether
   the grid's M5 straps every 2.7 um and their via stacks, or the layer
   adjustments, cause it, and whether it is why the route takes over two
   hours, was not looked into.
@@ -162,34 +170,29 @@ rounds before, `runs/r121_main_base.rst`,
   holds for these databases; a change of an input of those stages may
   need it again. The repair stage's step sessions start through the
   kit's launcher, which adds the working folder to their environment;
-  mending that changes an input of both levels and waits for the row's
-  next rebuild.
-- `make signoff` has not run in one piece from an empty folder. R128
-  ran `make -j2 final abstract` in one piece (3 h 59 min to the top's
-  GDS), and R131 ran the top's repair onward again after add675c; the
-  sign-offs and the project's checks were started by hand. The ECO
-  revisions are built by their own targets (`make eco-a eco-b`), not by
-  `make signoff`, in R128's build.
-- The top's own `clk` skew is 54.2 ps at SS (R134) against 50. Its
-  earliest sinks are the colour unit's 40 request registers and the
-  threshold peak macro, its latest the row bus registers behind slice
-  1's configuration and operation gates, as the tree stage balanced
-  them. A clock buffer on the request gate would leave an estimated
-  49 ps; it was not tried, since it reruns the base's repair and both
-  revisions. `clk` insertion, which R121 missed at 597.2 ps, is 571.1
-  ps. The tree stage patch of `runs/clock_row_pins.rst` for row 1's
-  pad is not in the flow.
-- The repair after routing adds no useful skew buffer since add675c.
-  R128's buffer on the gather gate of rows 0 and 1 put a port register
-  45.1 ps above the mean (R130), and its paths had 34 ps to spare.
+  mending that changes an input of both levels' repair stages and was
+  not taken up.
+- `make signoff` has not ended in one piece from an empty folder. R140
+  is such a run, started at dac3732, and it had not ended at this
+  landing. The ECO revisions are built and signed off by their own
+  targets (`make eco-a eco-b`, `make eco-signoff`), not by `make
+  signoff`, although the requirements have `make signoff` rebuild the
+  ECOs too.
+- The clock balance pads (`flow/policer/repair.tcl`) leave one early
+  head: leaf 36 of the ungated registers, whose registers launch with
+  17.2 ps of setup, under the repair's target plus a pad. The hold
+  repair after the pads took 74 hold buffers where R131's round took
+  one; their cost in area and power is in R138's figures and was not
+  read apart. The tree stage patch of `runs/clock_row_pins.rst` for row
+  1's pad is not in the flow.
+- The useful skew list is empty (`flow/policer/repair.tcl` gives the
+  reason). Its buffers would go in before the incremental route starts,
+  where R136's clock pads got no wire, so a list given again needs its
+  insertion moved after the start, as the clock pads' was.
 - The spare hold cells come off the descriptor's inputs because the
   tree stage and the global route stage repair hold against an estimated
   clock that puts those registers later than the routed tree does. The
   repair after routing mends it; the estimate is unchanged.
-- The repair stage's comment on the gap between the flow's views and
-  sign-off at the descriptor's inputs says up to 10 ps; R103 read about
-  13 ps. Left as it is, since the stage's text is a hash input of both
-  levels' repair stages (R32's row and R131's top).
 - The repair after routing sets the non-default rule of the clock nets
   aside while it routes, so the clock nets it routes again have no
   double spacing; not measured.
@@ -268,6 +271,10 @@ Open at the release: the top's die area goal (81,571 um2 against
 checks at the top, its own `clk` skew at SS and its utilization. The
 rest of the open items are in section Open items.
 
+The padded top (d572558) is not in a release: its build went with the
+machine before its checks were read, and its rebuild R140 had not ended
+at this landing.
+
 Release 1.0 (f1fea1d, `runs/release.rst`) started a flush for a FLUSH
 written before READY and is superseded.
 
@@ -328,7 +335,8 @@ and `setarch` (util-linux).
 `make handoff` writes the views that the chip takes of both levels, from
 the final databases of one revision, into `build/handoff/LEVEL/`. The
 target builds no database and stops on the first missing input, so run
-`make final abstract` first. They are generated, not committed.
+`make final abstract` first. They are generated, not committed. No views
+of the padded top (R137, R140) have been written yet.
 
 | file | view |
 |---|---|
