@@ -104,13 +104,35 @@ the rebuild against R137.
    * - top, detailed route, 14 threads
      - from 03:04
      - 22,257, 5,330, 3,839 and 353 violations after the first four
-       passes, R128's counts; from about 05:50 the router ran on one
-       thread, and the route had not ended at 06:20
+       passes, R128's counts; the fifth pass reached 90% with 129
+       violations in 5 min, and from about 05:50 the router ran on one
+       thread; it had not ended at 08:00
 
-R128's whole route took 2 h 27 min. Why this one ran slower was not
-looked into: the revision a row runs below shared the machine from 01:58
-to 03:19, and the route kept one thread for over half an hour after its
-fourth pass.
+R128's whole route took 2 h 27 min. A backtrace of R140's router at
+07:15 (gdb, attached for a few seconds) shows its one busy thread in a
+single worker of the fifth pass's last batch, still setting up its
+maze costs::
+
+   #0  drt::frLayer::getMinSpacingValue(int, int, int, bool) ()
+   #4  drt::FlexDRWorker::initMazeCost_connFig() ()
+   #5  drt::FlexDRWorker::init(drt::frDesign const*) ()
+   #6  drt::FlexDRWorker::main(drt::frDesign*) ()
+   #9  drt::FlexDR::processWorkersBatch(...)
+   #10 drt::FlexDR::guideTilesFlow(...)
+
+Which worker it is, and why R128's route did not stall there with the
+same inputs and thread count, was not found. The route had not ended
+at 08:00, after about 2 h 10 min on one thread, and the session had no
+time left for the top's repair and sign-off after it, so R140 has no
+routed top.
+
+R141 is the row's sign-off on R140's row, run by hand while the top
+routed (``signoff run -j 8 signoff/sketch_row.toml``, 06:35 to 06:55)::
+
+   SIGNOFF PASS sketch_row: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with setup +7.1 ps, hold +8.6 ps and 58.268 mW, R129's and R76's
+figures, so the record item passed against ``runs/signoff.csv``.
 
 Revision a's row
 ----------------
@@ -179,3 +201,7 @@ Not run or not checked
 * The 74 hold buffers against R131's one were not read path by path.
 * Leaf 36 of the ungated registers stays early (17.2 ps of setup at its
   registers' outputs); it was not padded.
+* The integration notes were not read again on the padded top. They
+  give R131's figures, with R137's skew beside R131's.
+* The top's record item was not judged against the rebuild, since R140
+  never reached the top's sign-off.

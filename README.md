@@ -40,8 +40,10 @@ the end:
 - R140, `make -j2 signoff THREADS=12` from an empty `build/` at
   dac3732, gave R32's row byte for byte (its 9_final DEF and database)
   and R128's top to global route (overflow 0, setup -24.7 ps, hold
-  +3.6 ps). Its top was still in detailed routing at this landing, so
-  it has no routed top, sign-off, checks or simulations yet.
+  +3.6 ps). The row's sign-off, run by hand beside it (R141), gives
+  **SIGNOFF PASS**, 28 passed, with R76's figures. Its top was still
+  in detailed routing at this landing, so it has no routed top, top
+  sign-off, checks or simulations.
 - Revision a's row on R140's row (HE59) has HE43's files byte for byte;
   its sign-off (HE62) gives **SIGNOFF PASS**, 29 passed, and its scan
   shift passes. The revisions' tops were not laid out again on the
@@ -52,7 +54,7 @@ the end:
 
 | revision | `sketch_row` | `policer` |
 |---|---|---|
-| base | **SIGNOFF PASS**, 28 passed (R129, R32's row, which R140 gives again) | **SIGNOFF OPEN**, 28 passed, only the die area goal open (R138 on R137, whose build is lost); R140 not yet routed |
+| base | **SIGNOFF PASS**, 28 passed (R141 on R140's row, R32's databases) | **SIGNOFF OPEN**, 28 passed, only the die area goal open (R138 on R137, whose build is lost); R140 not yet routed |
 | base with (a) | **SIGNOFF PASS**, 29 passed (HE62 on HE59) | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE50 on HE44, on R131's top without the pads) |
 | base with (a) and (b) | revision a's row | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE53 on HE52, on R131's top without the pads) |
 
@@ -65,8 +67,10 @@ the end:
   randomization off and a fixed environment, since `optimize_mirroring`
   followed the session's memory layout (`runs/r122_clean_make_and_threads.rst`).
 - From an empty folder, R140 took 45 min for the row with its views and
-  about 1 h for the top to global route; its detailed route had run
-  3 h 10 min at this landing, against R128's 2 h 27 min.
+  about 1 h for the top to global route. Its detailed route gave R128's
+  counts for four passes, and then one worker of the fifth pass held the
+  router on one thread for over 2 h (open items); R128's whole route
+  took 2 h 27 min.
 
 The top's routed figures below are of R137 and its sign-off R138,
 where a row does not name another run. The project's checks at every
@@ -81,8 +85,8 @@ corner and mode were last read on R131, the top without the pads
 | coverage | 90% of lines and branches | policer 99.9% / 99.5%, sketch_row 100% / 100% | R76, R78 |
 | mutants, policer | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | R78 |
 | mutants, sketch_row | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (the survivor changes only a bank's clock power) | R76 |
-| sketch_row sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (R76's 27 and the record item) | R129 on R32's databases, ff087f5, which R140 gives again byte for byte; R76 |
-| setup / hold, sketch_row routed (sign-off) | met | +7.1 ps at SS / +8.6 ps at FF | R129, R76 |
+| sketch_row sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (R76's 27 and the record item) | R141 on R140's row (R32's databases), dac3732; R76 |
+| setup / hold, sketch_row routed (sign-off) | met | +7.1 ps at SS / +8.6 ps at FF | R141, R76 |
 | clock, sketch_row (SS) | skew 50 ps in the row | 226.1 ps latency, 30.8 ps skew, clock slew 27.8 ps | R32, 65fb4c5 |
 | IR drop, sketch_row | 0.6% | 0.595% VSS, 0.400% VDD; power 58.27 mW | R76; R127 the same |
 | row outline, utilization | 46% at the start | 138.24 x 97.2 um, 47.9% placed, 49.6% routed | R31, R32, R80 |
@@ -112,8 +116,8 @@ corner and mode were last read on R131, the top without the pads
 ## Open items
 
 Each sign-off miss is in `signoff/pending` with its figure and cause.
-The records of this round are `runs/r137_top_clock_balance.rst` and
-`runs/integration_r140.rst`; of the rounds before,
+The record of this round is `runs/r137_top_clock_balance.rst`; of the
+rounds before,
 `runs/r131_base_and_revisions.rst`, `runs/integration_r131.rst`,
 `runs/r128_base_routed.rst`, `runs/r126_flush_before_ready.rst`,
 `runs/r121_main_base.rst`,
@@ -172,6 +176,11 @@ The records of this round are `runs/r137_top_clock_balance.rst` and
   kit's launcher, which adds the working folder to their environment;
   mending that changes an input of both levels' repair stages and was
   not taken up.
+- R140's detailed route stalled on its fifth pass: one worker sat in
+  `FlexDRWorker::initMazeCost_connFig` on one thread for over 2 h
+  (a backtrace in `runs/r137_top_clock_balance.rst`), where R128's
+  route, with the same inputs and 14 threads, ended in 2 h 27 min. The
+  worker and the cause were not found.
 - `make signoff` has not ended in one piece from an empty folder. R140
   is such a run, started at dac3732, and it had not ended at this
   landing. The ECO revisions are built and signed off by their own
