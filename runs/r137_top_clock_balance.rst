@@ -123,8 +123,8 @@ maze costs::
 Which worker it is, and why R128's route did not stall there with the
 same inputs and thread count, was not found. The route had not ended
 at 08:00, after about 2 h 10 min on one thread, and the session had no
-time left for the top's repair and sign-off after it, so R140 has no
-routed top.
+time left for the top's repair and sign-off after it, so R140 was
+stopped at 08:02 and has no routed top.
 
 R141 is the row's sign-off on R140's row, run by hand while the top
 routed (``signoff run -j 8 signoff/sketch_row.toml``, 06:35 to 06:55)::
