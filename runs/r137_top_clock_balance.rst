@@ -102,15 +102,21 @@ the rebuild against R137.
      - 12,382 cells mirrored in placement and 16,692 in the tree stage;
        overflow 0, setup -24.7 ps, hold +3.6 ps: R128's figures
    * - top, detailed route, 14 threads
-     - from 03:04
-     - 22,257, 5,330, 3,839 and 353 violations after the first four
-       passes, R128's counts; the fifth pass reached 90% with 129
-       violations in 5 min, and from about 05:50 the router ran on one
-       thread; it had not ended at 08:00
+     - 03:04 to 07:53
+     - 22,257, 5,330, 3,839, 353, 64, 54, 10 and 0 violations, R128's
+       counts; the sixth and seventh passes took 1 h 03 min each with
+       CPU time equal to elapsed time, on one thread
+   * - flavour swaps
+     - 07:53 to 07:55
+     - 271 cells to SLVT in one round, R128's count
+   * - repair, round 1
+     - from 07:55
+     - R137's plan: 13 pads, leaf 36 left early at 17.2 ps, 74 hold
+       buffers; stopped by hand at 08:02 in the round's route
 
 R128's whole route took 2 h 27 min. A backtrace of R140's router at
-07:15 (gdb, attached for a few seconds) shows its one busy thread in a
-single worker of the fifth pass's last batch, still setting up its
+07:15 (gdb, attached for a few seconds), in the seventh pass, shows its
+one busy thread in a single worker of a batch, still setting up its
 maze costs::
 
    #0  drt::frLayer::getMinSpacingValue(int, int, int, bool) ()
@@ -121,10 +127,10 @@ maze costs::
    #10 drt::FlexDR::guideTilesFlow(...)
 
 Which worker it is, and why R128's route did not stall there with the
-same inputs and thread count, was not found. The route had not ended
-at 08:00, after about 2 h 10 min on one thread, and the session had no
-time left for the top's repair and sign-off after it, so R140 was
-stopped at 08:02 and has no routed top.
+same inputs and thread count, was not found. The session had no time
+left for the top's repair, sign-off and checks after the route, so R140
+was stopped at 08:02 in the repair and has no final top. Its routed
+and swapped databases went with the session.
 
 R141 is the row's sign-off on R140's row, run by hand while the top
 routed (``signoff run -j 8 signoff/sketch_row.toml``, 06:35 to 06:55)::

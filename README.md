@@ -40,10 +40,13 @@ the end:
 - R140, `make -j2 signoff THREADS=12` from an empty `build/` at
   dac3732, gave R32's row byte for byte (its 9_final DEF and database)
   and R128's top to global route (overflow 0, setup -24.7 ps, hold
-  +3.6 ps). The row's sign-off, run by hand beside it (R141), gives
-  **SIGNOFF PASS**, 28 passed, with R76's figures. Its top was still
-  in detailed routing at this landing, so it has no routed top, top
-  sign-off, checks or simulations.
+  +3.6 ps), then R128's eight detailed route counts to 0 violations
+  and R128's 271 SLVT swaps. Its repair stage planned R137's 13 pads and
+  74 hold buffers. The run was stopped at 08:02 in the repair's route,
+  since the session had no time left for the sign-off after it, so it
+  has no final top, top sign-off, checks or simulations. The row's
+  sign-off, run by hand beside it (R141), gives **SIGNOFF PASS**, 28
+  passed, with R76's figures.
 - Revision a's row on R140's row (HE59) has HE43's files byte for byte;
   its sign-off (HE62) gives **SIGNOFF PASS**, 29 passed, and its scan
   shift passes. The revisions' tops were not laid out again on the
@@ -67,10 +70,9 @@ the end:
   randomization off and a fixed environment, since `optimize_mirroring`
   followed the session's memory layout (`runs/r122_clean_make_and_threads.rst`).
 - From an empty folder, R140 took 45 min for the row with its views and
-  about 1 h for the top to global route. Its detailed route gave R128's
-  counts for four passes, and then one worker of the fifth pass held the
-  router on one thread for over 2 h (open items); R128's whole route
-  took 2 h 27 min.
+  about 1 h for the top to global route. Its detailed route took 4 h
+  45 min, where R128's took 2 h 27 min, since its sixth and seventh
+  passes ran about 1 h each on one thread (open items).
 
 The top's routed figures below are of R137 and its sign-off R138,
 where a row does not name another run. The project's checks at every
@@ -176,11 +178,12 @@ rounds before,
   kit's launcher, which adds the working folder to their environment;
   mending that changes an input of both levels' repair stages and was
   not taken up.
-- R140's detailed route stalled on its fifth pass: one worker sat in
-  `FlexDRWorker::initMazeCost_connFig` on one thread for over 2 h
-  (a backtrace in `runs/r137_top_clock_balance.rst`), where R128's
-  route, with the same inputs and 14 threads, ended in 2 h 27 min. The
-  worker and the cause were not found.
+- R140's sixth and seventh detailed route passes (54 and 10
+  violations left) each ran about 1 h on one thread, with one worker in
+  `FlexDRWorker::initMazeCost_connFig` (a backtrace in
+  `runs/r137_top_clock_balance.rst`), where R128's whole route, with the
+  same inputs, counts and 14 threads, took 2 h 27 min. The worker and
+  the cause were not found.
 - `make signoff` has not ended in one piece from an empty folder. R140
   is such a run, started at dac3732, and it had not ended at this
   landing. The ECO revisions are built and signed off by their own
