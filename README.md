@@ -185,8 +185,8 @@ rounds before,
   same inputs, counts and 14 threads, took 2 h 27 min. The worker and
   the cause were not found.
 - `make signoff` has not ended in one piece from an empty folder. R140
-  is such a run, started at dac3732, and it had not ended at this
-  landing. The ECO revisions are built and signed off by their own
+  was such a run, started at dac3732, and was stopped by hand in the
+  top's repair stage for lack of session time. The ECO revisions are built and signed off by their own
   targets (`make eco-a eco-b`, `make eco-signoff`), not by `make
   signoff`, although the requirements have `make signoff` rebuild the
   ECOs too.
