@@ -57,7 +57,7 @@ the end:
 
 | revision | `sketch_row` | `policer` |
 |---|---|---|
-| base | **SIGNOFF PASS**, 28 passed (R141 on R140's row, R32's databases) | **SIGNOFF OPEN**, 28 passed, only the die area goal open (R138 on R137, whose build is lost); R140 not yet routed |
+| base | **SIGNOFF PASS**, 28 passed (R141 on R140's row, R32's databases) | **SIGNOFF OPEN**, 28 passed, only the die area goal open (R138 on R137, whose build is lost); R140 stopped in its repair stage |
 | base with (a) | **SIGNOFF PASS**, 29 passed (HE62 on HE59) | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE50 on HE44, on R131's top without the pads) |
 | base with (a) and (b) | revision a's row | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE53 on HE52, on R131's top without the pads) |
 
@@ -284,7 +284,7 @@ checks at the top, its own `clk` skew at SS and its utilization. The
 rest of the open items are in section Open items.
 
 The padded top (d572558) is not in a release: its build went with the
-machine before its checks were read, and its rebuild R140 had not ended
+machine before its checks were read, and its rebuild R140 was stopped in the top's repair stage
 at this landing.
 
 Release 1.0 (f1fea1d, `runs/release.rst`) started a flush for a FLUSH
