@@ -284,8 +284,8 @@ checks at the top, its own `clk` skew at SS and its utilization. The
 rest of the open items are in section Open items.
 
 The padded top (d572558) is not in a release: its build went with the
-machine before its checks were read, and its rebuild R140 was stopped in the top's repair stage
-at this landing.
+machine before its checks were read, and its rebuild R140 was stopped
+in the top's repair stage.
 
 Release 1.0 (f1fea1d, `runs/release.rst`) started a flush for a FLUSH
 written before READY and is superseded.
