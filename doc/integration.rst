@@ -17,8 +17,9 @@ pads of the top's repair stage (commit d572558): with them the top's own
 sign-off R138), against R131's 54.2 ps. The pads change the top's clock
 arrivals, hold buffers and timing figures, and leave its pins,
 floorplan and rows as they are. R137's build was lost before the rest of
-these notes could be read on it. R131's register file ignores a FLUSH written before READY, as the
-Interface says (section Flush), since commit b3a30d0. R131 is R128's
+these notes could be read on it. R131's register file ignores a FLUSH
+written before READY, as the Interface says (section Flush), since
+commit b3a30d0. R131 is R128's
 build (R32's row, and the top made from an empty folder), repaired after
 routing again at commit add675c without the useful skew buffer. Its
 figures come from these runs:
@@ -55,8 +56,8 @@ Readings of the row alone that were made on R32's files for R118 (HI1,
 HO2) still hold for that reason.
 
 **The top is not signed off.** R133 gives SIGNOFF OPEN, 28 passed, with
-only the die area goal open, and so does R138 on the padded top R137 (81,571 um² against 72,200 um², section Open
-items). The project's checks on R133 (R134) list two misses: ``clk``
+only the die area goal open (81,571 um² against 72,200 um², section Open
+items), and so does R138 on the padded top R137. The project's checks on R133 (R134) list two misses: ``clk``
 skew among the top's own sinks, 54.2 ps against 50 at SS in both modes
 (section Clocks), and the top's utilization, 31.9% against 50%. The row
 is signed off (R129, SIGNOFF PASS, 28 passed).

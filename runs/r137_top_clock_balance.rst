@@ -39,8 +39,9 @@ incremental route wires them, and the hold repair after them sees their
 delay. The repair stage also runs a first round on a clean database when
 the level sets the spread, since only that round measures it.
 
-No ECO or metal-change script was written for this mend: it is a stage
-of the flow, and every database after the top's repair was made again.
+No ECO or metal-change script was written for this mend. It is a stage
+of the flow, so the flow makes every database from the top's repair on
+again, the revisions' ECO stages included.
 
 R136: pads without wire
 -----------------------
@@ -50,8 +51,9 @@ on 2026-12-28) put the pads in before the incremental route started.
 Legalization left three of them where they stood, the route never saw
 their nets, and the finish stage stopped on the outputs of
 ``clock_balance_pad17029``, ``17031`` and ``17035``, which had no
-parasitics. Its log went with the build (below). A second try with the pads after the route's start met ``RSZ-3017`` on
-the clock cells' dont_touch, which the stage now lifts around the
+parasitics. Its log went with the build (section R137 and R138). A
+second try with the pads after the route's start met ``RSZ-3017`` on the
+clock cells' dont_touch, which the stage now lifts around the
 insertion.
 
 R137 and R138: the padded top
@@ -130,7 +132,7 @@ Which worker it is, and why R128's route did not stall there with the
 same inputs and thread count, was not found. The session had no time
 left for the top's repair, sign-off and checks after the route, so R140
 was stopped at 08:02 in the repair and has no final top. Its routed
-and swapped databases went with the session.
+and swapped databases are in that session's build only.
 
 R141 is the row's sign-off on R140's row, run by hand while the top
 routed (``signoff run -j 8 signoff/sketch_row.toml``, 06:35 to 06:55)::

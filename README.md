@@ -98,7 +98,7 @@ corner and mode were last read on R131, the top without the pads
 | top utilization (die less rows) | 50% | 31.9% routed on R131 (**misses**, DR-6); not read on R137 | R134 on R133 (own script), fff75a7 |
 | setup, policer placed (SS) | WNS no worse than -40 ps | +0.1 ps | R61, f9036c8 |
 | global route, policer | no overflow, timing nearly met | overflow 0, setup -24.7 ps, hold +3.6 ps | R140, dac3732 (R128's figures) |
-| detailed route, policer | no violations | 0 after eight passes (22,257, 5,330, 3,839, 353, 64, 54, 10, 0) at 14 threads; the repair route 0 (R137) | R128, ff087f5; R137, d572558 |
+| detailed route, policer | no violations | 0 after eight passes (22,257, 5,330, 3,839, 353, 64, 54, 10, 0) at 14 threads, in R128 and again in R140; the repair route 0 (R137) | R140, dac3732; R128, ff087f5; R137, d572558 |
 | policer sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 28 passed, only the die area goal open | R138 on R137, d572558 |
 | setup / hold, policer (sign-off) | met | +2.5 ps at SS / +7.9 ps at FF | R138 on R137, d572558 |
 | slew, policer | 320 ps | no pin over; clock pins 34.4 ps against 60 | R138 on R137, d572558 |
@@ -186,10 +186,10 @@ rounds before,
   the cause were not found.
 - `make signoff` has not ended in one piece from an empty folder. R140
   was such a run, started at dac3732, and was stopped by hand in the
-  top's repair stage for lack of session time. The ECO revisions are built and signed off by their own
-  targets (`make eco-a eco-b`, `make eco-signoff`), not by `make
-  signoff`, although the requirements have `make signoff` rebuild the
-  ECOs too.
+  top's repair stage for lack of session time. The ECO revisions are
+  built and signed off by their own targets (`make eco-a eco-b`, `make
+  eco-signoff`), not by `make signoff`, although the requirements have
+  `make signoff` rebuild the ECOs too.
 - The clock balance pads (`flow/policer/repair.tcl`) leave one early
   head: leaf 36 of the ungated registers, whose registers launch with
   17.2 ps of setup, under the repair's target plus a pad. The hold
