@@ -1326,6 +1326,29 @@ package policer_run_pkg;
       read_counters();
       if (model().statistics.uncorrected != 2) error("bench: expected two double errors");
 
+      // A double error in every row saturates the minimum itself, so a key
+      // that the exact table does not hold is colored from a packet level of
+      // 65,535. Its packet units (4,095) pass a committed threshold of 2,100,
+      // which the level's low 15 bits alone (2,047 units) do not pass; the
+      // byte thresholds of 65,535 units and the peak packet threshold of
+      // 4,095 are never passed, so the second verdict is yellow. The ticks
+      // are stopped, so no sweep write fires an injection first.
+      begin
+        bit [127:0] full_key;
+        if (model().credit != 0) error("bench: the saturated minimum case needs a spent credit");
+        set_class(6, 0, 0, 65535, 2100, 65535, 4095);
+        uncorrected = model().statistics.uncorrected;
+        full_key = random_key();
+        for (int r = 0; r < 4; r++) inject(0, r, 7 + 9 * r, 35 + 2 * r, 1);
+        send(full_key, 100, 6, color_intent(GREEN));
+        send_idle(INJECTION_WINDOW + 14);
+        send(full_key, 100, 6, color_intent(YELLOW));
+        wait_verdicts();
+        read_counters();
+        if (model().statistics.uncorrected != uncorrected + 4)
+          error("bench: expected a double error in each of the four rows");
+      end
+
       // Events on consecutive cycles and two in one cycle
       inject(0, 0, 17, 0, 0);
       send(keys[6], 100, 1);
