@@ -1328,11 +1328,16 @@ package policer_run_pkg;
 
       // A double error in every row saturates the minimum itself, so a key
       // that the exact table does not hold is colored from a packet level of
-      // 65,535. Its packet units (4,095) pass a committed threshold of 2,100,
+      // 65,535 and a byte level of 16,777,215, and at rates of zero it stays
+      // there. Its packet units (4,095) pass a committed threshold of 2,100,
       // which the level's low 15 bits alone (2,047 units) do not pass; the
       // byte thresholds of 65,535 units and the peak packet threshold of
-      // 4,095 are never passed, so the second verdict is yellow. The ticks
-      // are stopped, so no sweep write fires an injection first.
+      // 4,095 are never passed, so the second verdict is yellow. Then the
+      // committed byte threshold of 40,000 units is passed by the byte units
+      // (65,535) but not by the level's low 23 bits alone (32,767 units), and
+      // the committed packet threshold of 4,095 is never passed, so the third
+      // verdict is yellow too. The ticks are stopped, so no sweep write fires
+      // an injection first.
       begin
         bit [127:0] full_key;
         if (model().credit != 0) error("bench: the saturated minimum case needs a spent credit");
@@ -1347,6 +1352,9 @@ package policer_run_pkg;
         read_counters();
         if (model().statistics.uncorrected != uncorrected + 4)
           error("bench: expected a double error in each of the four rows");
+        write_threshold(0, 6, 40000, 4095);
+        send(full_key, 100, 6, color_intent(YELLOW));
+        wait_verdicts();
       end
 
       // Events on consecutive cycles and two in one cycle
