@@ -152,7 +152,8 @@ below is the one that stands.
      - On a double error, take both levels at their maximum, count it and
        write the word back with a good code.
      - bench run ecc (passes): single and double errors injected in each
-       row and exact way
+       row and exact way, and a double error in all four rows at once,
+       whose saturated minimum colors a key from its full levels
    * - DR-12
      - The reset is registered across the channel and inside each row, so
        the top cannot know when a row's clear ends, and a first op can

@@ -109,3 +109,78 @@ monitor was taken out).
   takes effect after the write's acceptance, so the bench checks only
   that the outcome follows the distance.
 * Not run: gatesim, and the whole sign-off of any configuration.
+
+Levels of a saturated minimum
+-----------------------------
+
+Two one-line faults in the colour unit's east registers passed every
+bench run: ``color.sv:204`` with the sketch's packet units taken from
+``pkt_level_s14[14:4]`` for ``[15:4]``, and ``color.sv:203`` with the byte
+units taken from ``byte_level_s14[22:8]`` for ``[23:8]``. Each drops the
+top bit of a minimum level for a key that the exact table does not hold.
+No run brought a minimum to 32,768 packets or 8,388,608 bytes: that takes
+32,768 packets of one key that no drain or promotion takes away, or a
+double error in every row, and the ecc run put its double errors in one
+row at a time.
+
+The ecc run now arms a double error in each of the four rows and fires
+all four with one packet of a new key in class 6, whose rates are zero.
+The ticks are stopped, so no sweep write fires an injection first. The
+key's second packet reads a double error in every row, so the minimum is
+itself saturated: 65,535 packets and 16,777,215 bytes, and ECC_UNCORR
+grows by four.
+
+* Committed thresholds of 65,535 byte units and 2,100 packet units, peak
+  65,535 and 4,095: the packet units (4,095) pass the committed
+  threshold and the verdict is yellow. With the packet fault they read
+  2,047 and the verdict is green.
+* The committed threshold then becomes 40,000 byte units and 4,095
+  packet units, and a third packet follows: the byte units (65,535) pass
+  it and the verdict is yellow. With the byte fault they read 32,767 and
+  the verdict is green.
+
+No units value passes a threshold that it equals, so neither verdict is
+red and the key is not promoted.
+
+Runs, each ``signoff run signoff/policer.toml --only bench`` on a copy of
+the tree with one fault, except the last three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench
+     - RTL
+     - result
+   * - FR8
+     - 9ee3746
+     - packet fault
+     - every run passes
+   * - FR9
+     - 46341ee (the case without its third packet)
+     - packet fault
+     - the ecc run fails: "expected color 1 exact 0, got color 0 exact 0
+       (model level bytes 16777215 packets 65535)"; the other runs pass
+   * - FR10
+     - 46341ee
+     - byte fault
+     - every run passes
+   * - FR11
+     - c4f8ca8
+     - each fault
+     - the ecc run fails on each, at the second verdict (packet fault)
+       and at the third (byte fault), with the same message; the other
+       runs pass
+   * - FR12 to FR14
+     - c4f8ca8
+     - base, revision a, revision b
+     - ``--only design,bench,coverage,mutants -j 3``: see below
+
+FR12 to FR14 passed every check they ran, with the figures of FR4 to
+FR7: 99.9% of lines and 99.5% of branches, 29 of 30 mutants and 20 of
+20 in control logic in each of the base and both revisions, the same
+survivor (``exact_product.sv:15``, above) in each. The recorded bench
+cycles stay at 4,552 (4,564 in revision b). The ecc run takes 7,880
+cycles (8,136 in revision b), and the simulation of all twelve runs
+4.7 to 5.2 s. Not run on c4f8ca8: the row's bench (unchanged), gatesim,
+and the sign-off of any level.
