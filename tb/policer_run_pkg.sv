@@ -1428,6 +1428,23 @@ package policer_run_pkg;
       wait_verdicts();
       read_counters();
 
+      // The saturated way keeps its full levels at rates of zero, so its hits
+      // test the top bits of the exact units as the saturated minimum above
+      // tests those of the sketch's: packet units of 4,095 pass a committed
+      // threshold of 2,100 and byte units of 65,535 one of 40,000, which the
+      // levels' low 15 and 23 bits alone (2,047 and 32,767 units) do not. No
+      // other threshold is passed, so both verdicts are yellow. Class 4 then
+      // gets its thresholds of 4,095 back.
+      write_threshold(1, 4, 65535, 4095);
+      write_threshold(0, 4, 65535, 2100);
+      send(exact_first, 100, 4, color_intent(YELLOW, 1));
+      wait_verdicts();
+      write_threshold(0, 4, 40000, 4095);
+      send(exact_first, 100, 4, color_intent(YELLOW, 1));
+      wait_verdicts();
+      write_threshold(0, 4, 4095, 4095);
+      write_threshold(1, 4, 4095, 4095);
+
       // Double errors that a narrow bit field would make single: second bit 32
       // above the first, second bit one below an odd first, and a row
       // configuration write between arming and firing
