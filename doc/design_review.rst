@@ -152,8 +152,9 @@ below is the one that stands.
      - On a double error, take both levels at their maximum, count it and
        write the word back with a good code.
      - bench run ecc (passes): single and double errors injected in each
-       row and exact way, and a double error in all four rows at once,
-       whose saturated minimum colors a key from its full levels
+       row and exact way, and a double error in all four rows at once;
+       the saturated minimum and a saturated exact way color their keys
+       from their full levels
    * - DR-12
      - The reset is registered across the channel and inside each row, so
        the top cannot know when a row's clear ends, and a first op can

@@ -113,15 +113,24 @@ monitor was taken out).
 Levels of a saturated minimum
 -----------------------------
 
-Two one-line faults in the colour unit's east registers passed every
-bench run: ``color.sv:204`` with the sketch's packet units taken from
-``pkt_level_s14[14:4]`` for ``[15:4]``, and ``color.sv:203`` with the byte
-units taken from ``byte_level_s14[22:8]`` for ``[23:8]``. Each drops the
-top bit of a minimum level for a key that the exact table does not hold.
-No run brought a minimum to 32,768 packets or 8,388,608 bytes: that takes
-32,768 packets of one key that no drain or promotion takes away, or a
-double error in every row, and the ecc run put its double errors in one
-row at a time.
+Four one-line faults in the colour unit's east registers passed every
+bench run. Each drops the top bit of a level's units on its way to the
+threshold compare:
+
+* ``color.sv:204``, the sketch's packet units from
+  ``pkt_level_s14[14:4]`` for ``[15:4]`` (the packet fault);
+* ``color.sv:203``, the sketch's byte units from ``byte_level_s14[22:8]``
+  for ``[23:8]`` (the byte fault);
+* the other operand of the same lines, the exact table's packet units
+  from ``exact_stage[14][26:16]`` for ``[27:16]`` and its byte units from
+  ``[14:0]`` for ``[15:0]``, each with a zero on top (the exact faults).
+
+No run brought a level to 32,768 packets or 8,388,608 bytes. For the
+sketch that takes 32,768 packets of one key that no drain or promotion
+takes away, or a double error in every row, and the ecc run put its
+double errors in one row at a time. Its saturated exact way was colored
+only against thresholds of 4,095 units, which the units pass with the top
+bit or without it.
 
 The ecc run now arms a double error in each of the four rows and fires
 all four with one packet of a new key in class 6, whose rates are zero.
@@ -139,11 +148,15 @@ grows by four.
   it and the verdict is yellow. With the byte fault they read 32,767 and
   the verdict is green.
 
-No units value passes a threshold that it equals, so neither verdict is
-red and the key is not promoted.
+The exact way that a double error saturated earlier in the run (class 4,
+rates zero) is then hit against the same two pairs of thresholds, and
+both verdicts must be yellow; with either exact fault one is green.
+Class 4 gets its thresholds of 4,095 back afterwards. No units value
+passes a threshold that it equals, so no verdict of these cases is red,
+and the sketch key is not promoted.
 
 Runs, each ``signoff run signoff/policer.toml --only bench`` on a copy of
-the tree with one fault, except the last three:
+the tree with one fault, except the last:
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +170,7 @@ the tree with one fault, except the last three:
      - packet fault
      - every run passes
    * - FR9
-     - 46341ee (the case without its third packet)
+     - 46341ee (the sketch case without its third packet)
      - packet fault
      - the ecc run fails: "expected color 1 exact 0, got color 0 exact 0
        (model level bytes 16777215 packets 65535)"; the other runs pass
@@ -167,20 +180,33 @@ the tree with one fault, except the last three:
      - every run passes
    * - FR11
      - c4f8ca8
-     - each fault
-     - the ecc run fails on each, at the second verdict (packet fault)
-       and at the third (byte fault), with the same message; the other
-       runs pass
+     - packet fault, byte fault
+     - the ecc run fails on each, at the sketch key's second verdict and
+       at its third, with the same message; the other runs pass
    * - FR12 to FR14
      - c4f8ca8
      - base, revision a, revision b
+     - ``--only design,bench,coverage,mutants -j 3``: pass, with FR4 to
+       FR7's coverage and mutant figures
+   * - FR15
+     - c4f8ca8
+     - each exact fault
+     - every run passes
+   * - FR16
+     - 452375c
+     - each of the four faults, and the base
+     - the ecc run fails on each fault ("expected color 1 exact 1, got
+       color 0 exact 1" for the exact faults); the base passes
+   * - FR17 to FR19
+     - 452375c
+     - base, revision a, revision b
      - ``--only design,bench,coverage,mutants -j 3``: see below
 
-FR12 to FR14 passed every check they ran, with the figures of FR4 to
+FR17 to FR19 passed every check they ran, with the figures of FR4 to
 FR7: 99.9% of lines and 99.5% of branches, 29 of 30 mutants and 20 of
 20 in control logic in each of the base and both revisions, the same
 survivor (``exact_product.sv:15``, above) in each. The recorded bench
-cycles stay at 4,552 (4,564 in revision b). The ecc run takes 7,880
-cycles (8,136 in revision b), and the simulation of all twelve runs
-4.7 to 5.2 s. Not run on c4f8ca8: the row's bench (unchanged), gatesim,
+cycles stay at 4,552 (4,564 in revision b). The ecc run takes 8,068
+cycles (8,422 in revision b), and the simulation of all twelve runs
+6.3 to 7.7 s. Not run on 452375c: the row's bench (unchanged), gatesim,
 and the sign-off of any level.

@@ -83,9 +83,9 @@ corner and mode were last read on R131, the top without the pads
 |---|---|---|---|
 | throughput | at least 1.25 Gpps | 1.25 Gpps | R78, e0cff4c |
 | verdict latency | at most 16 cycles | 16 cycles, every verdict checked | all bench runs, R78 |
-| bench (RTL) | every run passes, at most 12 runs, 40 s | 12 runs at the top (4.7 s of simulation) and the row's own bench, all pass, a FLUSH written before READY and a minimum saturated by a double error in every row among them | R76, R78, FR4; FR12, c4f8ca8 |
-| coverage | 90% of lines and branches | policer 99.9% / 99.5%, sketch_row 100% / 100% | FR12, c4f8ca8; R76 |
-| mutants, policer | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | FR12, c4f8ca8; R78 |
+| bench (RTL) | every run passes, at most 12 runs, 40 s | 12 runs at the top (6.3 s of simulation) and the row's own bench, all pass, a FLUSH written before READY and sketch and exact levels saturated by double errors among them | R76, R78, FR4; FR17, 452375c |
+| coverage | 90% of lines and branches | policer 99.9% / 99.5%, sketch_row 100% / 100% | FR17, 452375c; R76 |
+| mutants, policer | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | FR17, 452375c; R78 |
 | mutants, sketch_row | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (the survivor changes only a bank's clock power) | R76 |
 | sketch_row sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (R76's 27 and the record item) | R141 on R140's row (R32's databases), dac3732; R76 |
 | setup / hold, sketch_row routed (sign-off) | met | +7.1 ps at SS / +8.6 ps at FF | R141, R76 |
@@ -110,7 +110,7 @@ corner and mode were last read on R131, the top without the pads
 | hold and slew after the repair stage | met | one round (13 clock balance pads, 74 hold buffers, 91 buffers on long nets) met every mode and corner in the flow's views, setup +2.5 ps at SS, hold +7.9 ps at FF | R137, d572558 |
 | scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,180 flops; scan shift passes on R131's final netlists, 35 chains with 12,588 flops (R135), on revision a's row (HE65, on HE59) and both revisions' tops on R131 (HE49, HE56); not run on R137 | R32, R135, HE65, HE49, HE56 |
 | cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,187 at the top synthesized (7,180 flops at the top), 39,489 cells at the top routed (R133 on R131), 72 SRAMs | R78, R80, R128, R133 |
-| ECO revisions, RTL | bench, coverage, mutants pass | base plus (a) policer 99.9% / 99.5%, 29 of 30, 20 of 20 (FR13), row 100% / 100%, 29 of 30 (FR7, the row's bench of f328783); base plus both policer 99.9% / 99.5%, 29 of 30, 20 of 20 (FR14) | FR13, FR14 at c4f8ca8; FR7 |
+| ECO revisions, RTL | bench, coverage, mutants pass | base plus (a) policer 99.9% / 99.5%, 29 of 30, 20 of 20 (FR18), row 100% / 100%, 29 of 30 (FR7, the row's bench of f328783); base plus both policer 99.9% / 99.5%, 29 of 30, 20 of 20 (FR19) | FR18, FR19 at 452375c; FR7 |
 | ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 29 passed; 117 added, 0 moved, setup +7.2 ps, hold +6.9 ps, 58.295 mW, scan shift passes | HE59, HE62, HE65 at dac3732 (HE43's files) |
 | ECO (a), policer | SIGNOFF PASS, at most 150 cells, 1% moved | on R131's top, without the pads: **SIGNOFF OPEN**, 29 passed, only the base's die area goal open; 130 added (2 delay cells), 0 moved, 75 cells to SLVT, setup +3.9 ps at SS, hold +8.2 ps, 309.3 mW. Not laid out on the padded top | HE44, HE50 at be970c7 |
 | ECO (b), policer | SIGNOFF PASS, at most 150 cells, 1% moved | on R131's top, without the pads: **SIGNOFF OPEN**, 29 passed, only the base's die area goal open; 142 added (1 delay cell, 14 slew buffers), 0 moved, 326 cells to SLVT, setup +3.9 ps at SS, hold +2.2 ps at FF, worst slew 305.9 ps at `eco_b_2/A` against 320, 309.4 mW. Not laid out on the padded top | HE52, HE53 at 3fb8052 |
