@@ -159,6 +159,79 @@ with setup +7.2 ps, hold +6.9 ps and 58.295 mW, HE48's figures. A first
 try at 02:38 stopped on every check, since ``build/eco_a/sketch_row.json``
 had not been made (only the row's databases and views had).
 
+R142 to R146: the base again, whole
+-----------------------------------
+
+R142 is ``make -j2 final abstract THREADS=12`` from a fresh clone at
+9ee3746 with an empty ``build/``, started at 21:46 UTC on 2026-12-29.
+Later commits of that session change only the top bench and text, which
+no stage reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (UTC)
+     - result
+   * - row, synthesis to GDS and views
+     - 21:46 to 22:19
+     - ``9_final.def`` e530e49b... and ``9_final.odb`` 3a07f244...,
+       R32's files again
+   * - top, floorplan to global route
+     - to 22:57 (synthesis at 21:47, beside the row)
+     - overflow 0, R128's figures
+   * - top, detailed route, 14 threads
+     - 22:57 to 01:21
+     - 22,257, 5,330, 3,839, 353, 64, 54, 10 and 0 violations, R128's
+       counts, in 2 h 24 min; the sixth pass ran on one thread for a
+       while again, but the route ended in R128's time
+   * - flavour swaps, repair round 1, finish, GDS
+     - 01:21 to 01:45
+     - R137's plan (13 pads, leaf 36 left early, 74 hold buffers); the
+       round's cells 162 s, route 824 s to 0 violations; setup +2.5 ps
+       at SS, hold +7.9 ps at FF in the flow's views, R137's figures
+
+R143 (``signoff run -j 8 signoff/sketch_row.toml``, by hand while the
+top routed) gives ``SIGNOFF PASS sketch_row: 28 passed``, R141's
+figures. R144 (``signoff run -j 12 signoff/policer.toml``, 01:46 to
+02:04) gives::
+
+   SIGNOFF OPEN policer (not signed off): 29 passed; open: goals
+
+with R138's figures, so the record item passes against
+``runs/signoff.csv``: setup +2.5 ps, hold +7.9 ps, clock latency
+546.7 ps, skew 39.9 ps, slew 34.4 ps, port skew 16.6 ps, IR 2.11% at
+309.3 mW, 483,583 um of wire, 0 DRC.
+
+R145 (``make -k -j3 project-checks THREADS=4`` on R143's and R144's
+folders) passes every flat item at every corner in both modes. The
+top's own ``clk`` skew is 39.9 ps at SS, 37.5 ps at TT and 37.1 ps at
+FF (the same in shift), against 50. Across both levels it is 60.7,
+48.2 and 45.7 ps, against 100, with insertion 571.4 ps at SS against
+595. Flat setup is +2.5 ps at SS, and flat hold is +7.7 ps at FF in
+func and +4.7 ps in shift. The SLVT share is 6.1% at the top and 9.0%
+over the chip. The utilization check fails as before: 31.9% against 50
+(``signoff/pending``). R146 (``make -k simulation SCAN_STAGE=9_final``)
+gives ``SCAN SHIFT PASS`` on the row and the top (35 chains, 12,588
+flops), the four-state pass, and both failing cases fail as they must.
+
+Revisions on the padded top
+---------------------------
+
+HE66 is ``make THREADS=4`` of revision a's row targets on R142's row:
+HE43's ``9_final.def``, ``9_final.odb`` and ``9_final_netlist.v`` byte
+for byte (2cb27f00..., 93059a3d..., f4ec3857...). HE67 is ``make eco-a
+THREADS=8`` on R142's top (01:55 to 02:26): 128 cells added and 111
+swept, 2 delay cells, 130 cells added against the specification's 150,
+0 routing violations, and setup +3.8 ps, hold +7.9 ps in the flow's
+views. HE68 is ``make eco-b THREADS=8`` on HE67, from 02:26.
+
+The first sign-off of HE66 (HE69) started before
+``build/eco_a/sketch_row/1_synth.v`` had been copied, so size, equiv and
+gatesim stopped on the missing file and the record item missed
+``synth_cells``; its 26 other checks passed with HE62's figures. It was
+started again at 02:42, with the revision tops' sign-offs after it.
+
 Before and after
 ----------------
 
@@ -199,17 +272,16 @@ Before and after
 Not run or not checked
 ----------------------
 
-* The flat check on R137 was read at SS in the func mode only. R139 ran
-  it at every corner and mode with the other project checks, but its
-  results went with the build. The skew row stays in ``signoff/pending``
-  until the check passes everywhere.
-* Revisions a and b were not laid out on the padded top, so their
-  sign-offs, checks and hand-off views are still those of R131.
-* No hand-off views and no scan shift simulation of the padded top.
+* The revisions' sign-offs and the project's checks on their folders on
+  the padded top: see the run index for what ended before this record's
+  commit. Until they pass, the skew row stays in ``signoff/pending``.
+* No hand-off views of the padded top, and no new layout picture.
+* ``project-checks-fail`` was not run on R144's folder.
 * The 74 hold buffers against R131's one were not read path by path.
 * Leaf 36 of the ungated registers stays early (17.2 ps of setup at its
   registers' outputs); it was not padded.
 * The integration notes were not read again on the padded top. They
   give R131's figures, with R137's skew beside R131's.
-* The top's record item was not judged against the rebuild, since R140
-  never reached the top's sign-off.
+* Why the sixth and seventh route passes of R140 ran about 1 h each on
+  one thread, where R142's route ended in R128's time on the same
+  inputs, was not found.

@@ -28,36 +28,30 @@ same as R128's by its figures) in `doc/images/policer_place.png`.*
 The design is **not signed off**. The top's own `clk` skew, which
 missed on R131 (54.2 ps against 50 at SS), is mended in the flow: the
 top's repair stage pads its earliest clock gates and leaves after
-routing (d572558, `runs/r137_top_clock_balance.rst`). On the one top
-built with the pads (R137) our flat check read 39.9 ps at SS in the
-func mode, and the top's sign-off (R138) gave SIGNOFF OPEN with only the
-die area goal open. The rest of what the mend needs has not been run to
-the end:
+routing (d572558, `runs/r137_top_clock_balance.rst`).
 
-- The project's checks on R138's folder at TT and FF and in the shift
-  mode (R139), and revision a on R137 (HE58), ran, but the machine
-  stopped before their results were read and the build went with it.
-- R140, `make -j2 signoff THREADS=12` from an empty `build/` at
-  dac3732, gave R32's row byte for byte (its 9_final DEF and database)
-  and R128's top to global route (overflow 0, setup -24.7 ps, hold
-  +3.6 ps), then R128's eight detailed route counts to 0 violations
-  and R128's 271 SLVT swaps. Its repair stage planned R137's 13 pads and
-  74 hold buffers. The run was stopped at 08:02 in the repair's route,
-  since the session had no time left for the sign-off after it, so it
-  has no final top, top sign-off, checks or simulations. The row's
-  sign-off, run by hand beside it (R141), gives **SIGNOFF PASS**, 28
-  passed, with R76's figures.
-- Revision a's row on R140's row (HE59) has HE43's files byte for byte;
-  its sign-off (HE62) gives **SIGNOFF PASS**, 29 passed, and its scan
-  shift passes. The revisions' tops were not laid out again on the
-  padded top. Their last sign-offs (HE50, HE53) and checks (HE54, HE55,
-  54.3 and 56.7 ps of the top's own skew) are of R131's top.
+- The base was built again whole from an empty `build/` (R142, 4 h).
+  It gave R32's row byte for byte and R137's padded top with its
+  figures. The row signs off (R143, **SIGNOFF PASS**, 28 passed). The
+  top's sign-off (R144) gives SIGNOFF OPEN with only the die area goal
+  open, and R138's figures.
+- The project's checks on R143's and R144's folders (R145) meet every
+  flat timing and clock item at SS, TT and FF in both modes. The top's
+  own `clk` skew is 39.9, 37.5 and 37.1 ps against 50. Only the top's
+  utilization misses (31.9% against 50). Scan shift and the four-state
+  simulation pass on the final netlists (R146).
+- Revision a is laid out again on the padded top (HE66, HE43's row
+  byte for byte; HE67, 130 cells added to the top). Revision b's ECO
+  stage on it (HE68) had not ended at this commit, and neither
+  revision's sign-off or checks on the padded top had. Until they pass,
+  the table below gives the revisions' last sign-offs, on R131's top,
+  and the skew row stays in `signoff/pending`.
 - No hand-off views of the padded top exist. HO8, HO9 and HO11 were
   written from R131 and its revisions.
 
 | revision | `sketch_row` | `policer` |
 |---|---|---|
-| base | **SIGNOFF PASS**, 28 passed (R141 on R140's row, R32's databases) | **SIGNOFF OPEN**, 28 passed, only the die area goal open (R138 on R137, whose build is lost); R140 stopped in its repair stage |
+| base | **SIGNOFF PASS**, 28 passed (R143 on R142's row, R32's databases) | **SIGNOFF OPEN**, 29 passed, only the die area goal open (R144 on R142, the padded top) |
 | base with (a) | **SIGNOFF PASS**, 29 passed (HE62 on HE59) | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE50 on HE44, on R131's top without the pads) |
 | base with (a) and (b) | revision a's row | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE53 on HE52, on R131's top without the pads) |
 
@@ -69,15 +63,14 @@ the end:
 - Every OpenROAD session starts through `flow/openroad.sh` with address
   randomization off and a fixed environment, since `optimize_mirroring`
   followed the session's memory layout (`runs/r122_clean_make_and_threads.rst`).
-- From an empty folder, R140 took 45 min for the row with its views and
-  about 1 h for the top to global route. Its detailed route took 4 h
-  45 min, where R128's took 2 h 27 min, since its sixth and seventh
-  passes ran about 1 h each on one thread (open items).
+- From an empty folder, R142 took 33 min for the row with its views,
+  1 h 10 min for the top to global route, 2 h 24 min for its detailed
+  route and 24 min for the repair, finish and GDS. R140's route, on
+  the same inputs, took 4 h 45 min (open items).
 
-The top's routed figures below are of R137 and its sign-off R138,
-where a row does not name another run. The project's checks at every
-corner and mode were last read on R131, the top without the pads
-(R134), and are marked so.
+The top's routed figures below are of R142 and its sign-off R144,
+and the project's checks of R145, where a row does not name another
+run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -87,29 +80,29 @@ corner and mode were last read on R131, the top without the pads
 | coverage | 90% of lines and branches | policer 99.9% / 99.5%, sketch_row 100% / 100% | FR17, 452375c; R76 |
 | mutants, policer | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | FR17, 452375c; R78 |
 | mutants, sketch_row | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (the survivor changes only a bank's clock power) | R76 |
-| sketch_row sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (R76's 27 and the record item) | R141 on R140's row (R32's databases), dac3732; R76 |
-| setup / hold, sketch_row routed (sign-off) | met | +7.1 ps at SS / +8.6 ps at FF | R141, R76 |
+| sketch_row sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (R76's 27 and the record item) | R143 on R142's row (R32's databases), 6aa403d; R76 |
+| setup / hold, sketch_row routed (sign-off) | met | +7.1 ps at SS / +8.6 ps at FF | R143, R76 |
 | clock, sketch_row (SS) | skew 50 ps in the row | 226.1 ps latency, 30.8 ps skew, clock slew 27.8 ps | R32, 65fb4c5 |
 | IR drop, sketch_row | 0.6% | 0.595% VSS, 0.400% VDD; power 58.27 mW | R76; R127 the same |
 | row outline, utilization | 46% at the start | 138.24 x 97.2 um, 47.9% placed, 49.6% routed | R31, R32, R80 |
 | outline | about 4:1 | 571.104 x 142.83 um, 4.00:1 | R42, R64 |
 | die area (goal) | at most 72,200 um2 | 81,571 um2 (misses; least die with upright 33.6 um macros 78,795 at 4.14:1) | R41, R78 |
 | channels | at most 10 um | 5.184 um between rows, 9.87 um above the strip | R42 |
-| top utilization (die less rows) | 50% | 31.9% routed on R131 (**misses**, DR-6); not read on R137 | R134 on R133 (own script), fff75a7 |
+| top utilization (die less rows) | 50% | 31.9% routed (**misses**, DR-6) | R145 on R144 (own script), 5979f99 |
 | setup, policer placed (SS) | WNS no worse than -40 ps | +0.1 ps | R61, f9036c8 |
-| global route, policer | no overflow, timing nearly met | overflow 0, setup -24.7 ps, hold +3.6 ps | R140, dac3732 (R128's figures) |
-| detailed route, policer | no violations | 0 after eight passes (22,257, 5,330, 3,839, 353, 64, 54, 10, 0) at 14 threads, in R128 and again in R140; the repair route 0 (R137) | R140, dac3732; R128, ff087f5; R137, d572558 |
-| policer sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 28 passed, only the die area goal open | R138 on R137, d572558 |
-| setup / hold, policer (sign-off) | met | +2.5 ps at SS / +7.9 ps at FF | R138 on R137, d572558 |
-| slew, policer | 320 ps | no pin over; clock pins 34.4 ps against 60 | R138 on R137, d572558 |
-| port skew, policer | 40 ps (clk), 80 ps (axi_clk); the specification's 30 ps | 16.6 ps (clk, SS) | R138 on R137, d572558 |
-| IR drop, policer | 2.4% | 2.11% VDD, 2.05% VSS at 309.3 mW | R138 on R137, d572558 |
-| power, policer | at the workload | 309.3 mW with each row at its own run's 58.27 mW; revision a 309.3 mW, revision b 309.4 mW on R131's top | R138; HE50, HE53 |
-| flat timing across the levels (own) | met | on R137, func at SS only, by hand: setup +2.5 ps, hold +25.1 ps. On R131 (R134), every mode and corner: setup +2.9 ps at SS, hold +7.9 ps at FF (func) and +5.6 ps (shift); revision a (HE54) +3.9, +6.9, +5.6 ps; revision b (HE55) +3.9, +2.2, +2.2 ps | R138's folder, d572558; R134, HE54, HE55, 3fb8052 (own script) |
-| clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | on R137, func at SS, by hand: clk 571.4 ps, 60.7 ps across, 39.9 ps at the top (520.5 to 560.4 ps); TT, FF and shift not read (R139's results lost). On R131 without the pads (R134): 54.2 ps at the top (**misses**); revisions a and b 54.3 and 56.7 ps (HE54, HE55, **miss**) | R138's folder, d572558; R134, HE54, HE55 (own script) |
-| hold and slew after the repair stage | met | one round (13 clock balance pads, 74 hold buffers, 91 buffers on long nets) met every mode and corner in the flow's views, setup +2.5 ps at SS, hold +7.9 ps at FF | R137, d572558 |
-| scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,180 flops; scan shift passes on R131's final netlists, 35 chains with 12,588 flops (R135), on revision a's row (HE65, on HE59) and both revisions' tops on R131 (HE49, HE56); not run on R137 | R32, R135, HE65, HE49, HE56 |
-| cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,187 at the top synthesized (7,180 flops at the top), 39,489 cells at the top routed (R133 on R131), 72 SRAMs | R78, R80, R128, R133 |
+| global route, policer | no overflow, timing nearly met | overflow 0, setup -24.7 ps, hold +3.6 ps | R142, 9ee3746 (R128's figures) |
+| detailed route, policer | no violations | 0 after eight passes (22,257, 5,330, 3,839, 353, 64, 54, 10, 0) at 14 threads, in R128, R140 and R142; the repair route 0 | R142, 9ee3746 |
+| policer sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 29 passed, only the die area goal open | R144 on R142, 5979f99 |
+| setup / hold, policer (sign-off) | met | +2.5 ps at SS / +7.9 ps at FF | R144 on R142, 5979f99 |
+| slew, policer | 320 ps | no pin over; clock pins 34.4 ps against 60 | R144 on R142, 5979f99 |
+| port skew, policer | 40 ps (clk), 80 ps (axi_clk); the specification's 30 ps | 16.6 ps (clk, SS) | R144 on R142, 5979f99 |
+| IR drop, policer | 2.4% | 2.11% VDD, 2.05% VSS at 309.3 mW | R144 on R142, 5979f99 |
+| power, policer | at the workload | 309.3 mW with each row at its own run's 58.27 mW; revision a 309.3 mW, revision b 309.4 mW on R131's top | R144; HE50, HE53 |
+| flat timing across the levels (own) | met | every mode and corner: setup +2.5 ps at SS, hold +7.7 ps at FF (func) and +4.7 ps (shift). Revisions on R131's top: a (HE54) +3.9, +6.9, +5.6 ps; b (HE55) +3.9, +2.2, +2.2 ps | R145, 5979f99; HE54, HE55, 3fb8052 (own script) |
+| clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | clk insertion 571.4 ps at SS; across both levels 60.7, 48.2, 45.7 ps at SS, TT, FF; the top's own 39.9, 37.5, 37.1 ps (both modes). Revisions on R131's top without the pads: 54.3 and 56.7 ps at the top (HE54, HE55, **miss**) | R145, 5979f99; HE54, HE55 (own script) |
+| hold and slew after the repair stage | met | one round (13 clock balance pads, 74 hold buffers, 91 buffers on long nets) met every mode and corner in the flow's views, setup +2.5 ps at SS, hold +7.9 ps at FF | R142, 9ee3746; R137 |
+| scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,180 flops; scan shift passes on R142's final netlists, 35 chains with 12,588 flops (R146), on revision a's row (HE65, on HE59) and both revisions' tops on R131 (HE49, HE56) | R32, R146, HE65, HE49, HE56 |
+| cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,187 at the top synthesized (7,180 flops at the top), 39,509 cells at the top routed (R144 on R142), 72 SRAMs | R78, R80, R128, R144 |
 | ECO revisions, RTL | bench, coverage, mutants pass | base plus (a) policer 99.9% / 99.5%, 29 of 30, 20 of 20 (FR18), row 100% / 100%, 29 of 30 (FR7, the row's bench of f328783); base plus both policer 99.9% / 99.5%, 29 of 30, 20 of 20 (FR19) | FR18, FR19 at 452375c; FR7 |
 | ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 29 passed; 117 added, 0 moved, setup +7.2 ps, hold +6.9 ps, 58.295 mW, scan shift passes | HE59, HE62, HE65 at dac3732 (HE43's files) |
 | ECO (a), policer | SIGNOFF PASS, at most 150 cells, 1% moved | on R131's top, without the pads: **SIGNOFF OPEN**, 29 passed, only the base's die area goal open; 130 added (2 delay cells), 0 moved, 75 cells to SLVT, setup +3.9 ps at SS, hold +8.2 ps, 309.3 mW. Not laid out on the padded top | HE44, HE50 at be970c7 |
@@ -140,7 +133,7 @@ rounds before,
 
 - The die area goal is open at the top in all three revisions, so the
   design is not signed off. The project's own checks miss the top's
-  utilization (31.9% against 50%, R134 on R131), and the top's own
+  utilization (31.9% against 50%, R145 on R144), and the top's own
   `clk` skew stays listed until the flat check has passed at every
   corner and mode of every revision on the padded top. All three are
   in `signoff/pending`.
@@ -148,7 +141,7 @@ rounds before,
   -89.4 ps in HE45), and 326 cells went to SLVT before it met (+3.9 ps).
   Revision a took 75 swaps from -56.5 ps. Those paths were not read.
 - The top's first detailed route pass puts its violations on M2 to M4,
-  while M5 carries 22,674 um of the 483,583 um of wire (R138). Whether
+  while M5 carries 22,674 um of the 483,583 um of wire (R144). Whether
   the grid's M5 straps every 2.7 um and their via stacks, or the layer
   adjustments, cause it, and whether it is why the route takes over two
   hours, was not looked into.
@@ -181,12 +174,12 @@ rounds before,
 - R140's sixth and seventh detailed route passes (54 and 10
   violations left) each ran about 1 h on one thread, with one worker in
   `FlexDRWorker::initMazeCost_connFig` (a backtrace in
-  `runs/r137_top_clock_balance.rst`), where R128's whole route, with the
-  same inputs, counts and 14 threads, took 2 h 27 min. The worker and
-  the cause were not found.
-- `make signoff` has not ended in one piece from an empty folder. R140
-  was such a run, started at dac3732, and was stopped by hand in the
-  top's repair stage for lack of session time. The ECO revisions are
+  `runs/r137_top_clock_balance.rst`). R128's and R142's whole routes,
+  with the same inputs, counts and 14 threads, took 2 h 27 min and
+  2 h 24 min. The worker and the cause were not found.
+- `make signoff` has not ended in one piece from an empty folder. R142
+  ran its `make final abstract` from an empty folder, and its sign-off
+  runs and checks were started by hand (R143 to R146). The ECO revisions are
   built and signed off by their own targets (`make eco-a eco-b`, `make
   eco-signoff`), not by `make signoff`, although the requirements have
   `make signoff` rebuild the ECOs too.
@@ -194,7 +187,7 @@ rounds before,
   head: leaf 36 of the ungated registers, whose registers launch with
   17.2 ps of setup, under the repair's target plus a pad. The hold
   repair after the pads took 74 hold buffers where R131's round took
-  one; their cost in area and power is in R138's figures and was not
+  one; their cost in area and power is in R144's figures and was not
   read apart. The tree stage patch of `runs/clock_row_pins.rst` for row
   1's pad is not in the flow.
 - The useful skew list is empty (`flow/policer/repair.tcl` gives the
@@ -212,7 +205,7 @@ rounds before,
   33.6 um state macros span 72,327 um2 before any channel; the least die
   is 78,795 um2 at 4.14:1 (R41), which overflowed above the strip.
 - The top's utilization is 31.9% routed against 50% (DR-6, own script
-  on R133's folder, R134).
+  on R144's folder, R145).
 - The route stage writes its database before its parasitics check, and
   make deletes a failed stage's target. Writing it under another name
   until the check passes changes an input of the row's stages too, so it
@@ -283,9 +276,9 @@ Open at the release: the top's die area goal (81,571 um2 against
 checks at the top, its own `clk` skew at SS and its utilization. The
 rest of the open items are in section Open items.
 
-The padded top (d572558) is not in a release: its build went with the
-machine before its checks were read, and its rebuild R140 was stopped
-in the top's repair stage.
+The padded top (d572558) is not in a release. Its base is built and
+checked again (R142 to R146). Its revisions' sign-offs and checks, and
+its hand-off views, have not all been run.
 
 Release 1.0 (f1fea1d, `runs/release.rst`) started a flush for a FLUSH
 written before READY and is superseded.
@@ -348,7 +341,7 @@ and `setarch` (util-linux).
 the final databases of one revision, into `build/handoff/LEVEL/`. The
 target builds no database and stops on the first missing input, so run
 `make final abstract` first. They are generated, not committed. No views
-of the padded top (R137, R140) have been written yet.
+of the padded top (R137, R142) have been written yet.
 
 | file | view |
 |---|---|
