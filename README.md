@@ -16,8 +16,8 @@ SRAMs at the first synthesis.
 
 ![The routed top level: four sketch_row partitions along the north edge, the strip with the exact table's macros at the west end and the threshold macros at the east end](doc/images/policer_final.png)
 
-*The routed `policer` (571.104 x 142.83 um), run R131's final database
-(add675c, judged by the sign-off run R133), drawn from its DEF with the
+*The routed `policer` (571.104 x 142.83 um), run R142's final database
+(9ee3746, judged by the sign-off run R144), drawn from its DEF with the
 four rows as their abstracts by `make doc/images/policer_final.png`.
 The placed row (138.24 x 97.2 um, run R32) is in
 `doc/images/sketch_row_place.png`, and the top's placement of R126 (the
