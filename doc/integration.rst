@@ -10,14 +10,17 @@ test, resets, the three revisions and the delivered views. Port and
 register behaviour is in the Interface document, and the structure and
 its derivations are in the Specification.
 
-The figures in these notes are of R131, the last base that was read in
-full. Main's make builds R131's flow with one change, the clock balance
-pads of the top's repair stage (commit d572558): with them the top's own
-``clk`` sinks spread 39.9 ps at SS in the func mode (R137, read on its
-sign-off R138), against R131's 54.2 ps. The pads change the top's clock
-arrivals, hold buffers and timing figures, and leave its pins,
-floorplan and rows as they are. R137's build was lost before the rest of
-these notes could be read on it. R131's register file ignores a FLUSH
+Main's make builds R131's flow with one change, the clock balance pads
+of the top's repair stage (commit d572558). R142 is that build, made
+from an empty folder; its sign-off is R144 and the project's checks on
+it R145. The pads change the top's clock arrivals, hold buffers and
+timing figures, and leave its pins, floorplan and rows as they are. On
+R142 the top's own ``clk`` sinks spread 39.9, 37.5 and 37.1 ps at SS,
+TT and FF (R145), against R131's 54.2 ps at SS, and 40.0 and 38.6 ps at
+SS in revisions a and b laid out on it (HE73, HE75). The summary table
+below gives R142's figures. The sections after it give R131's, the last
+base whose interfaces, views and scan chains were read in full (HI9 to
+HI14); they have not been read again on R142. R131's register file ignores a FLUSH
 written before READY, as the Interface says (section Flush), since
 commit b3a30d0. R131 is R128's
 build (R32's row, and the top made from an empty folder), repaired after
@@ -55,47 +58,44 @@ with R76's figures, and R133's levels check reads that SIGNOFF PASS.
 Readings of the row alone that were made on R32's files for R118 (HI1,
 HO2) still hold for that reason.
 
-**The top is not signed off.** R133 gives SIGNOFF OPEN, 28 passed, with
+**The top is not signed off.** R144 gives SIGNOFF OPEN, 29 passed, with
 only the die area goal open (81,571 um² against 72,200 um², section Open
-items), and so does R138 on the padded top R137. The project's checks on R133 (R134) list two misses: ``clk``
-skew among the top's own sinks, 54.2 ps against 50 at SS in both modes
-(section Clocks), and the top's utilization, 31.9% against 50%. The row
-is signed off (R129, SIGNOFF PASS, 28 passed).
+items), and so do the revisions' sign-offs on it (HE70, HE71). The
+project's checks on R144 (R145) list one miss, the top's utilization,
+31.9% against 50%. The row is signed off (R143, SIGNOFF PASS, 28
+passed), and revision a's row too (HE76, 30 passed).
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - R131
+     - R142
      - run
    * - setup, hold
-     - +2.9 ps at SS (``u_exact_table.fast_elapsed_s3[14]`` to
-       ``free_pkt_sum_s4[14]``), +10.0 ps at FF in ``shift``
-       (``s_axi_awaddr[2]`` to ``request_address[0]``; +10.2 ps in
-       ``func``); flat +2.9 ps at SS, +5.6 ps at FF in ``shift``
-       (+7.9 ps in ``func``)
-     - R133; R134
+     - +2.5 ps at SS, +7.9 ps at FF; flat +2.5 ps at SS, +7.7 ps at FF
+       in ``func`` and +4.7 ps in ``shift``
+     - R144; R145
    * - ``clk`` insertion, skew
-     - 571.1 ps at SS (row 1), 448.6 at TT, 380.7 at FF; 54.2 ps at the
-       top (**misses** the 50 ps at SS), 65.2 ps across the levels
-     - R134
+     - 571.4 ps at SS, 448.9 at TT, 381.0 at FF; 39.9, 37.5 and 37.1 ps
+       at the top, 60.7, 48.2 and 45.7 ps across the levels
+     - R145
    * - ``axi_clk`` insertion, skew
-     - 550.2 ps at SS, 7.4 ps
-     - R134
+     - 550.5 ps at SS, 7.4 ps
+     - R145
    * - port registers from their mean
-     - 24.0 ps on ``clk`` at SS, 3.8 ps on ``axi_clk``
-     - R133
+     - 16.6 ps on ``clk`` at SS
+     - R144
    * - power, IR drop
-     - 309.2 mW at the workload, 2.11% on VDD and 2.05% on VSS
-     - R133
+     - 309.3 mW at the workload, 2.11% on VDD
+     - R144
    * - cells
-     - 39,489 placed at the top, 7,180 flops; 12,404 in each row, 1,352
+     - 39,509 placed at the top, 7,180 flops; 12,404 in each row, 1,352
        flops
-     - R133, R129
+     - R144, R143
    * - scan chains
      - 35 chains with 12,588 flops; the shift simulation passes on
-       R131's final netlists
-     - HI12, R135
+       R142's final netlists
+     - R146
 
 The verdict comes 16 cycles after its descriptor (Interface, section
 Descriptor and verdict). The die is 571.104 x 142.83 um with 138.24 x
@@ -236,7 +236,7 @@ from the project's checks on R133's folder (R134).
      - R134
    * - ``clk`` skew at the top
      - 50 ps
-     - 54.2 ps, **misses by 4.2 ps** (39.9 ps on R137 with the pads, func)
+     - 54.2 ps, **misses by 4.2 ps**; 39.9 ps on R142 with the pads (R145)
      - 49.5 ps
      - 46.8 ps
      - R134
@@ -303,8 +303,9 @@ gated clock (``u_color.clk_request``), from
 ``request_pkt_level_s16[12]`` at 505.9 ps, and its latest the
 configuration registers of row bus slice 1 (``clk_cfg``), to
 ``row_cfg_wdata[38]`` at 560.1 ps (R133). Their spread, 54.2 ps at SS
-in both modes, misses the top's 50 ps. This is a listed miss (section
-Open items).
+in both modes, missed the top's 50 ps on R131. The repair stage's clock
+balance pads in front of the earliest heads bring it to 39.9 ps at SS
+on R142 (37.5 ps at TT, 37.1 ps at FF, R145).
 
 The Specification (section Clock tree) names one use of useful skew, a
 buffer in front of the gather gates' clock pins. R131 has none: the
@@ -740,63 +741,32 @@ is not applicable when the run records), setup +7.2 ps, hold +6.9 ps,
      - port skew, IR drop, power
      - ``clk`` insertion, skew at the top (own flat check)
    * - base
-     - R133 on R131
-     - SIGNOFF OPEN, 28 passed, only the die area goal open
-     - +2.9 ps, +10.0 ps
-     - 24.0 ps, 2.11%, 309.2 mW
-     - 571.1 ps, 54.2 ps (misses 50), R134
+     - R144 on R142
+     - SIGNOFF OPEN, 29 passed, only the die area goal open
+     - +2.5 ps, +7.9 ps
+     - 16.6 ps, 2.11%, 309.3 mW
+     - 571.4 ps, 39.9 ps, R145
    * - a
-     - HE46 on HE44
-     - **SIGNOFF FAIL**, 28 passed, levels failed (below), the die area
-       goal open
-     - +3.9 ps, +8.2 ps
-     - 24.2 ps; IR drop and power without the rows' own power (below)
-     - not run
-   * - a, again
-     - HE50 on HE44, with HE48
-     - SIGNOFF OPEN, 29 passed, only the die area goal open
-     - +3.9 ps, +8.2 ps
-     - 24.2 ps, 2.11%, 309.3 mW
-     - 571.1 ps, 54.3 ps (misses 50), HE54
+     - HE70 on HE67, with HE76
+     - SIGNOFF OPEN, 30 passed, only the die area goal open
+     - +3.8 ps, +7.9 ps
+     - 16.5 ps, 2.11%, 309.4 mW
+     - 572.0 ps, 40.0 ps, HE73
    * - b
-     - HE51 on HE45
-     - **SIGNOFF FAIL**, 28 passed, slew at SS (13 pins, worst
-       379.3 ps at ``eco_b_2/B``), the die area goal open
-     - +3.9 ps, +2.0 ps
-     - not read
-     - not run
-   * - b, again
-     - HE53 on HE52
-     - SIGNOFF OPEN, 29 passed, only the die area goal open
-     - +3.9 ps, +2.2 ps
-     - 24.7 ps, 2.11%, 309.4 mW
-     - 571.1 ps, 56.7 ps (misses 50), HE55
+     - HE71 on HE68, with HE76
+     - SIGNOFF OPEN, 30 passed, only the die area goal open
+     - +3.1 ps, +5.0 ps
+     - 16.2 ps, 2.11%, 309.5 mW
+     - 572.0 ps, 38.6 ps, HE75
 
-HE46 fails one check, ``levels``: when it ran, no run in R131's build
-had judged revision a's row GDS (c3ddd77d...). HE40 judged that same
-file, but in R128's ECO build, whose sign-off folder R131's build does
-not hold.
-Without the row's own run the power check counts each row only by its
-Liberty view, so HE46 reads 76.2 mW and 1.89% of IR drop on VDD, which
-do not compare with the base's 309.2 mW and 2.11%. Every other check
-passes. HE46's worst setup path is ``u_exact_table.pkt_rate_s4[0]`` into
-``pkt_sum_s5[9]`` at SS, and its worst hold
-``u_exact_table.byte_addend_s6[23]`` into ``byte_addend_s6[20]`` (scan
-input) at FF in both modes. Equivalence proved 45 of 45 outputs, 1,546
-of 1,546 macro inputs and 7,192 of 7,192 registers' next states. The
-goals count 130 cells added and none moved. HE50 ran revision a's
-sign-off again with HE48 in R131's build: its levels check reads HE48's
-SIGNOFF PASS, it counts the rows' own power (309.3 mW, 2.11% of IR drop
-on VDD and 2.05% on VSS), its frozen check again finds no change of
-pins, outline or clock tree, and its other figures are HE46's.
-
-HI10's script on HE46's folder puts every port group within 1.3 ps of
-the base's slack (``desc_key[43]``, 72.7 ps of setup at SS), so the
-budgets and slack of section Port budgets and slack hold for revision a
-to that margin. It was not run on revision b. Our flat check on HE50's
-folder (HE54) meets every item but the top's own ``clk`` skew at SS,
-54.3 ps against 50, as on the base; on HE53's folder (HE55)
-the same item misses at 56.7 ps, with hold +2.2 ps at FF in both modes.
+Each revision's levels check reads HE76's SIGNOFF PASS of revision a's
+row, and its frozen check finds no change of pins, outline or clock
+tree, with 0 cells moved. Our flat check on each revision's folders
+(HE73, HE75) meets every item at SS, TT and FF in both modes but the
+top's utilization; flat hold at FF is +6.9 ps (func) and +5.9 ps
+(shift) in revision a and +5.0 ps in both modes in revision b. HI10's
+port-group script was run on revision a on R131 only (within 1.3 ps of
+the base's slack), not on the revisions of R142.
 
 On R118 revision a gave SIGNOFF OPEN, 29 passed (HE26 on HE25, setup
 +4.6 ps, hold +7.2 ps, port skew 17.8 ps), and revision b the same

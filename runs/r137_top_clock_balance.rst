@@ -223,14 +223,39 @@ HE43's ``9_final.def``, ``9_final.odb`` and ``9_final_netlist.v`` byte
 for byte (2cb27f00..., 93059a3d..., f4ec3857...). HE67 is ``make eco-a
 THREADS=8`` on R142's top (01:55 to 02:26): 128 cells added and 111
 swept, 2 delay cells, 130 cells added against the specification's 150,
-0 routing violations, and setup +3.8 ps, hold +7.9 ps in the flow's
-views. HE68 is ``make eco-b THREADS=8`` on HE67, from 02:26.
+0 routing violations, 84 cells to SLVT, and setup +3.8 ps, hold +7.9 ps
+in the flow's views. HE68 is ``make eco-b THREADS=8`` on HE67 (02:26 to
+02:58): 142 cells added (1 delay cell, 14 slew buffers), 83 swept, 0
+routing violations, 331 cells to SLVT, setup +3.1 ps, hold +5.0 ps.
 
 The first sign-off of HE66 (HE69) started before
 ``build/eco_a/sketch_row/1_synth.v`` had been copied, so size, equiv and
 gatesim stopped on the missing file and the record item missed
-``synth_cells``; its 26 other checks passed with HE62's figures. It was
-started again at 02:42, with the revision tops' sign-offs after it.
+``synth_cells``; its 26 other checks passed. HE76 ran it again after
+the copy (``signoff run -j 8``, 02:42 to 02:51)::
+
+   SIGNOFF PASS sketch_row-eco_a: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Then the tops' sign-offs, each after HE76:
+
+* HE70 (``signoff run -j 6 signoff/policer_eco_a.toml``, to 03:15):
+  ``SIGNOFF OPEN``, 30 passed, only the base's die area goal open;
+  setup +3.8 ps, hold +7.9 ps, clock skew 40.0 ps, port skew 16.5 ps,
+  IR 2.11% at 309.4 mW, 0 cells moved, record item passed.
+* HE71 (``signoff run -j 8 signoff/policer_eco_b.toml``, 02:58 to
+  03:17): ``SIGNOFF OPEN``, 30 passed, only the base's die area goal
+  open; setup +3.1 ps, hold +5.0 ps, clock skew 38.6 ps, port skew
+  16.2 ps, IR 2.11% at 309.5 mW, 0 cells moved, record item passed.
+
+The project's checks on each revision's folders (HE73, ``make -k -j3
+eco-project-checks-a THREADS=4``; HE75, the same for b) meet every flat
+item at SS, TT and FF in both modes. The top's own ``clk`` skew is 40.0,
+37.5 and 37.1 ps in revision a and 38.6, 37.6 and 38.3 ps in revision b.
+Flat hold at FF is +6.9 ps (func) and +5.9 ps (shift) in a, and +5.0 ps
+in both modes in b. The SLVT share at the top is 6.3% and 7.2%.
+Utilization fails as in the base (31.9%). Scan shift passes on
+revision a's row and top (HE72, 35 chains, 12,594 flops) and on
+revision b's top (HE74, 12,605 flops).
 
 Before and after
 ----------------
@@ -272,14 +297,11 @@ Before and after
 Not run or not checked
 ----------------------
 
-* The revisions' sign-offs and the project's checks on their folders on
-  the padded top: see the run index for what ended before this record's
-  commit. Until they pass, the skew row stays in ``signoff/pending``.
-* No hand-off views of the padded top, and no new layout picture.
-* ``project-checks-fail`` was not run on R144's folder.
+* ``project-checks-fail`` was not run on this session's folders.
 * The 74 hold buffers against R131's one were not read path by path.
 * Leaf 36 of the ungated registers stays early (17.2 ps of setup at its
   registers' outputs); it was not padded.
+* The revisions' setup paths before their SLVT swaps were not read.
 * The integration notes were not read again on the padded top. They
   give R131's figures, with R137's skew beside R131's.
 * Why the sixth and seventh route passes of R140 ran about 1 h each on

@@ -40,20 +40,24 @@ routing (d572558, `runs/r137_top_clock_balance.rst`).
   own `clk` skew is 39.9, 37.5 and 37.1 ps against 50. Only the top's
   utilization misses (31.9% against 50). Scan shift and the four-state
   simulation pass on the final netlists (R146).
-- Revision a is laid out again on the padded top (HE66, HE43's row
-  byte for byte; HE67, 130 cells added to the top). Revision b's ECO
-  stage on it (HE68) had not ended at this commit, and neither
-  revision's sign-off or checks on the padded top had. Until they pass,
-  the table below gives the revisions' last sign-offs, on R131's top,
-  and the skew row stays in `signoff/pending`.
+- Both revisions are laid out again on the padded top: revision a's
+  row (HE66, HE43's files byte for byte) and top (HE67, 130 cells
+  added), and revision b's top (HE68, 142 cells added). Revision a's row
+  signs off (HE76, **SIGNOFF PASS**, 30 passed), and each revision's top
+  gives SIGNOFF OPEN with only the base's die area goal open (HE70,
+  HE71). The project's checks on their folders (HE73, HE75) meet every
+  flat item at every corner and mode, the top's own `clk` skew at most
+  40.0 ps in revision a and 38.6 ps in revision b, and miss only the
+  utilization. Scan shift passes on both (HE72, HE74). The skew row is
+  out of `signoff/pending`.
 - No hand-off views of the padded top exist. HO8, HO9 and HO11 were
   written from R131 and its revisions.
 
 | revision | `sketch_row` | `policer` |
 |---|---|---|
 | base | **SIGNOFF PASS**, 28 passed (R143 on R142's row, R32's databases) | **SIGNOFF OPEN**, 29 passed, only the die area goal open (R144 on R142, the padded top) |
-| base with (a) | **SIGNOFF PASS**, 29 passed (HE62 on HE59) | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE50 on HE44, on R131's top without the pads) |
-| base with (a) and (b) | revision a's row | **SIGNOFF OPEN**, 29 passed, only the die area goal open (HE53 on HE52, on R131's top without the pads) |
+| base with (a) | **SIGNOFF PASS**, 30 passed (HE76 on HE66) | **SIGNOFF OPEN**, 30 passed, only the die area goal open (HE70 on HE67, the padded top) |
+| base with (a) and (b) | revision a's row | **SIGNOFF OPEN**, 30 passed, only the die area goal open (HE71 on HE68, the padded top) |
 
 - The register file ignores a FLUSH written before READY (b3a30d0, the
   Interface's section Flush). That mend and the clock balance are both
@@ -97,16 +101,16 @@ run.
 | slew, policer | 320 ps | no pin over; clock pins 34.4 ps against 60 | R144 on R142, 5979f99 |
 | port skew, policer | 40 ps (clk), 80 ps (axi_clk); the specification's 30 ps | 16.6 ps (clk, SS) | R144 on R142, 5979f99 |
 | IR drop, policer | 2.4% | 2.11% VDD, 2.05% VSS at 309.3 mW | R144 on R142, 5979f99 |
-| power, policer | at the workload | 309.3 mW with each row at its own run's 58.27 mW; revision a 309.3 mW, revision b 309.4 mW on R131's top | R144; HE50, HE53 |
-| flat timing across the levels (own) | met | every mode and corner: setup +2.5 ps at SS, hold +7.7 ps at FF (func) and +4.7 ps (shift). Revisions on R131's top: a (HE54) +3.9, +6.9, +5.6 ps; b (HE55) +3.9, +2.2, +2.2 ps | R145, 5979f99; HE54, HE55, 3fb8052 (own script) |
-| clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | clk insertion 571.4 ps at SS; across both levels 60.7, 48.2, 45.7 ps at SS, TT, FF; the top's own 39.9, 37.5, 37.1 ps (both modes). Revisions on R131's top without the pads: 54.3 and 56.7 ps at the top (HE54, HE55, **miss**) | R145, 5979f99; HE54, HE55 (own script) |
+| power, policer | at the workload | 309.3 mW with each row at its own run's 58.27 mW; revision a 309.4 mW, revision b 309.5 mW | R144; HE70, HE71 |
+| flat timing across the levels (own) | met | every mode and corner: setup +2.5 ps at SS, hold +7.7 ps at FF (func) and +4.7 ps (shift); revision a +3.8, +6.9, +5.9 ps (HE73); revision b +3.1, +5.0, +5.0 ps (HE75) | R145, HE73, HE75, 5979f99 (own script) |
+| clock insertion and skew across the levels (own) | 595 ps, 100 ps, 50 ps at the top | clk insertion 571.4 ps at SS; across both levels 60.7, 48.2, 45.7 ps at SS, TT, FF; the top's own 39.9, 37.5, 37.1 ps (both modes); revision a 40.0, 37.5, 37.1 ps and revision b 38.6, 37.6, 38.3 ps at the top, insertion 572.0 ps | R145, HE73, HE75, 5979f99 (own script) |
 | hold and slew after the repair stage | met | one round (13 clock balance pads, 74 hold buffers, 91 buffers on long nets) met every mode and corner in the flow's views, setup +2.5 ps at SS, hold +7.9 ps at FF | R142, 9ee3746; R137 |
-| scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,180 flops; scan shift passes on R142's final netlists, 35 chains with 12,588 flops (R146), on revision a's row (HE65, on HE59) and both revisions' tops on R131 (HE49, HE56) | R32, R146, HE65, HE49, HE56 |
+| scan chains | at most 700 flops | row 6 of at most 226 (R32, check_targets); top 11 chains for 7,180 flops; scan shift passes on R142's final netlists, 35 chains with 12,588 flops (R146), on revision a's row and top (HE72, 12,594 flops) and revision b's top (HE74, 12,605 flops) | R32, R146, HE72, HE74 |
 | cells | about 102,000 and 72 SRAMs | 10,032 a row and 27,187 at the top synthesized (7,180 flops at the top), 39,509 cells at the top routed (R144 on R142), 72 SRAMs | R78, R80, R128, R144 |
 | ECO revisions, RTL | bench, coverage, mutants pass | base plus (a) policer 99.9% / 99.5%, 29 of 30, 20 of 20 (FR18), row 100% / 100%, 29 of 30 (FR7, the row's bench of f328783); base plus both policer 99.9% / 99.5%, 29 of 30, 20 of 20 (FR19) | FR18, FR19 at 452375c; FR7 |
-| ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 29 passed; 117 added, 0 moved, setup +7.2 ps, hold +6.9 ps, 58.295 mW, scan shift passes | HE59, HE62, HE65 at dac3732 (HE43's files) |
-| ECO (a), policer | SIGNOFF PASS, at most 150 cells, 1% moved | on R131's top, without the pads: **SIGNOFF OPEN**, 29 passed, only the base's die area goal open; 130 added (2 delay cells), 0 moved, 75 cells to SLVT, setup +3.9 ps at SS, hold +8.2 ps, 309.3 mW. Not laid out on the padded top | HE44, HE50 at be970c7 |
-| ECO (b), policer | SIGNOFF PASS, at most 150 cells, 1% moved | on R131's top, without the pads: **SIGNOFF OPEN**, 29 passed, only the base's die area goal open; 142 added (1 delay cell, 14 slew buffers), 0 moved, 326 cells to SLVT, setup +3.9 ps at SS, hold +2.2 ps at FF, worst slew 305.9 ps at `eco_b_2/A` against 320, 309.4 mW. Not laid out on the padded top | HE52, HE53 at 3fb8052 |
+| ECO (a), sketch_row | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF PASS**, 30 passed; 117 added, 0 moved, setup +7.2 ps, hold +6.9 ps, 58.295 mW, scan shift passes | HE66, HE76, HE72 at 5979f99 (HE43's files) |
+| ECO (a), policer | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF OPEN**, 30 passed, only the base's die area goal open; 130 added (2 delay cells), 0 moved, 84 cells to SLVT, setup +3.8 ps at SS, hold +7.9 ps, 309.4 mW | HE67, HE70 at 5979f99 |
+| ECO (b), policer | SIGNOFF PASS, at most 150 cells, 1% moved | **SIGNOFF OPEN**, 30 passed, only the base's die area goal open; 142 added (1 delay cell, 14 slew buffers), 0 moved, 331 cells to SLVT, setup +3.1 ps at SS, hold +5.0 ps at FF, 309.5 mW | HE68, HE71 at 5979f99 |
 
 ## Open items
 
@@ -133,13 +137,11 @@ rounds before,
 
 - The die area goal is open at the top in all three revisions, so the
   design is not signed off. The project's own checks miss the top's
-  utilization (31.9% against 50%, R145 on R144), and the top's own
-  `clk` skew stays listed until the flat check has passed at every
-  corner and mode of every revision on the padded top. All three are
-  in `signoff/pending`.
-- Revision b's top read -85.2 ps of setup at SS after its route (HE52;
-  -89.4 ps in HE45), and 326 cells went to SLVT before it met (+3.9 ps).
-  Revision a took 75 swaps from -56.5 ps. Those paths were not read.
+  utilization (31.9% against 50%, R145 on R144, and in both
+  revisions). Both are in `signoff/pending`.
+- Revision b's top took 331 cells to SLVT after its route before it
+  met (HE68, +3.1 ps; it read -85.2 ps before its swaps in HE52), and
+  revision a 84 (HE67). Those paths were not read.
 - The top's first detailed route pass puts its violations on M2 to M4,
   while M5 carries 22,674 um of the 483,583 um of wire (R144). Whether
   the grid's M5 straps every 2.7 um and their via stacks, or the layer
