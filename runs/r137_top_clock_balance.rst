@@ -214,6 +214,9 @@ over the chip. The utilization check fails as before: 31.9% against 50
 (``signoff/pending``). R146 (``make -k simulation SCAN_STAGE=9_final``)
 gives ``SCAN SHIFT PASS`` on the row and the top (35 chains, 12,588
 flops), the four-state pass, and both failing cases fail as they must.
+R147 (``make -k project-checks-fail THREADS=2`` on R143's and R144's
+folders) sees each of the five checks fail on its bad input, as it
+must.
 
 Revisions on the padded top
 ---------------------------
@@ -257,6 +260,13 @@ Utilization fails as in the base (31.9%). Scan shift passes on
 revision a's row and top (HE72, 35 chains, 12,594 flops) and on
 revision b's top (HE74, 12,605 flops).
 
+HO12 to HO14 (``make handoff THREADS=1`` for the base, ``REVISION=eco_a``
+and ``REVISION=eco_b``, side by side, 03:21 to 03:47) wrote 13 views a
+level for each revision. Each top GDS has the sha256 of the file that
+its sign-off judged (b2423a63..., 84669aac..., 7c2f4f74...), and every
+``SHA256SUMS`` checks. The views were not read against the runs as
+HI9 to HI14 read R131's.
+
 Before and after
 ----------------
 
@@ -297,7 +307,6 @@ Before and after
 Not run or not checked
 ----------------------
 
-* ``project-checks-fail`` was not run on this session's folders.
 * The 74 hold buffers against R131's one were not read path by path.
 * Leaf 36 of the ungated registers stays early (17.2 ps of setup at its
   registers' outputs); it was not padded.

@@ -50,8 +50,8 @@ routing (d572558, `runs/r137_top_clock_balance.rst`).
   40.0 ps in revision a and 38.6 ps in revision b, and miss only the
   utilization. Scan shift passes on both (HE72, HE74). The skew row is
   out of `signoff/pending`.
-- No hand-off views of the padded top exist. HO8, HO9 and HO11 were
-  written from R131 and its revisions.
+- The hand-off views of all three revisions are written from the padded
+  top (HO12 to HO14); each top GDS is the one its sign-off judged.
 
 | revision | `sketch_row` | `policer` |
 |---|---|---|
@@ -147,6 +147,9 @@ rounds before,
   the grid's M5 straps every 2.7 um and their via stacks, or the layer
   adjustments, cause it, and whether it is why the route takes over two
   hours, was not looked into.
+- The hand-off views of R142 and its revisions (HO12 to HO14) were
+  checked only by their `SHA256SUMS` and their top GDS against the
+  sign-offs' files, not read against the runs.
 - The hand-off views of R131 (HO8) and revision a (HO9) were read in
   HI9 to HI14 (`runs/integration_r131.rst`) against R131, R133, R134
   and the revisions' runs. Revision b's final views (HO11, of HE52) were
@@ -256,32 +259,32 @@ rounds before,
   effect shows at the top in ECC_CORR and ECC_UNCORR, which the bench
   checks for each row and way.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit of main that `runs/release.rst` names.
-Its flow, scripts, constraints, RTL, ECO patches and sign-off
-configurations are 3fb8052's, on which the revisions' last stages ran;
-the base's stages ran at add675c, and nothing that they read changed
-after it. The register file ignores a FLUSH written before READY.
+Release 1.2 is the commit of main that `runs/release.rst` names. Its
+flow, scripts, constraints, RTL, ECO patches and sign-off configurations
+are 9ee3746's, on which every database of the release was made; later
+commits change only the top bench, documents, records, the layout
+picture and the project's rows of `signoff/pending`. The top's repair
+stage pads its earliest clock heads (d572558).
 
 | target | result | runs |
 |---|---|---|
-| `make final abstract`, from an empty `build/`, then the top's repair onward again | R32's row; R131's top | R128 (ff087f5), R131 (add675c) |
-| each level's sign-off configuration | row **SIGNOFF PASS**, 28 passed; top **SIGNOFF OPEN**, 28 passed, only the die area goal open | R129, R133 |
-| `make project-checks project-checks-fail` | every item met but the top's own `clk` skew at SS (54.2 ps against 50) and utilization (31.9%); each failing case fails | R134 |
-| `make eco-a eco-b`, then each revision's sign-off configuration | revision a: row **SIGNOFF PASS**, 29 passed; top **SIGNOFF OPEN**, 29 passed, only the die area goal open. Revision b: top **SIGNOFF OPEN**, 29 passed, only the die area goal open | HE43, HE44, HE48, HE50; HE52, HE53 |
-| scan shift and four-state simulations | pass at both levels of every revision | R135, HE49, HE56 |
-| `make handoff`, `REVISION=eco_a`, `REVISION=eco_b` | 13 views a level; each top GDS the file its sign-off judged | HO8, HO9, HO11 |
+| `make final abstract`, from an empty `build/` | R32's row; the padded top | R142 (9ee3746) |
+| each level's sign-off configuration | row **SIGNOFF PASS**, 28 passed; top **SIGNOFF OPEN**, 29 passed, only the die area goal open | R143, R144 |
+| `make project-checks project-checks-fail` | every item met but utilization (31.9%); each failing case fails | R145, R147 |
+| `make eco-a eco-b`, then each revision's sign-off configuration and `eco-project-checks` | revision a: row **SIGNOFF PASS**, 30 passed; top **SIGNOFF OPEN**, 30 passed, only the die area goal open. Revision b: top **SIGNOFF OPEN**, 30 passed, only the die area goal open. Checks met but utilization | HE66 to HE68, HE76, HE70, HE71, HE73, HE75 |
+| scan shift and four-state simulations | pass at both levels of every revision | R146, HE72, HE74 |
+| `make handoff`, `REVISION=eco_a`, `REVISION=eco_b` | 13 views a level; each top GDS the file its sign-off judged; every `SHA256SUMS` checks | HO12, HO13, HO14 |
 
 Open at the release: the top's die area goal (81,571 um2 against
-72,200) in all three revisions, and two targets of the project's own
-checks at the top, its own `clk` skew at SS and its utilization. The
-rest of the open items are in section Open items.
+72,200) in all three revisions, and one target of the project's own
+checks, the top's utilization. The rest of the open items are in
+section Open items.
 
-The padded top (d572558) is not in a release. Its base is built and
-checked again (R142 to R146). Its revisions' sign-offs and checks, and
-its hand-off views, have not all been run.
-
+Release 1.1 (93ad39b, `runs/release.rst`) is of R131, the top without
+the clock balance pads, whose own `clk` skew missed (54.2 ps), and is
+superseded.
 Release 1.0 (f1fea1d, `runs/release.rst`) started a flush for a FLUSH
 written before READY and is superseded.
 
@@ -342,8 +345,8 @@ and `setarch` (util-linux).
 `make handoff` writes the views that the chip takes of both levels, from
 the final databases of one revision, into `build/handoff/LEVEL/`. The
 target builds no database and stops on the first missing input, so run
-`make final abstract` first. They are generated, not committed. No views
-of the padded top (R137, R142) have been written yet.
+`make final abstract` first. They are generated, not committed. The
+views of the padded top are HO12 to HO14.
 
 | file | view |
 |---|---|
@@ -359,13 +362,15 @@ of the padded top (R137, R142) have been written yet.
 `REVISION=eco_a` or `REVISION=eco_b` reads `build/REVISION/LEVEL/` and
 writes `build/handoff/REVISION/LEVEL/`. `make handoff-sketch_row` and
 `make handoff-policer` write one level. Revision b's row is revision
-a's. On R131's top and R32's row, HO8 (`make THREADS=1 handoff`) wrote
-every view of both levels in 29 min, and HO9 (`REVISION=eco_a`) took
-33 min; HO11 (`make -j3 handoff REVISION=eco_b THREADS=1`) wrote revision b's top views again after HE52 in 3 min, beside HO10's row views of the same row. Each top GDS is the file that its sign-off judged
-(R133, HE50, HE53), and each level's `SHA256SUMS` checks. HI9 to
-HI14 read them against R131, R133, R134 and the revisions' runs
-(`runs/integration_r131.rst`). The top is not signed off in any
-revision: R133, HE50 and HE53 give SIGNOFF OPEN with only the die area goal open.
+a's. On R142 and its revisions, HO12 (`make handoff THREADS=1`), HO13
+(`REVISION=eco_a`) and HO14 (`REVISION=eco_b`), run side by side, wrote
+every view of both levels in 25 min. Each top GDS is the file that its
+sign-off judged (R144, HE70, HE71), and each level's `SHA256SUMS`
+checks. HI9 to HI14 read R131's views (HO8, HO9, HO11) against R131,
+R133, R134 and the revisions' runs (`runs/integration_r131.rst`); the
+views of R142 were not read so. The top is not signed off in any
+revision: R144, HE70 and HE71 give SIGNOFF OPEN with only the die area
+goal open.
 
 | folder | contents |
 |---|---|
