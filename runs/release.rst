@@ -1,6 +1,53 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Commit 8094105 on main, marked on 2026-12-30 by the commit after it,
+which changes only this file. Its flow, scripts, constraints, RTL, ECO
+patches and sign-off configurations are 9ee3746's, on which every
+database below was made from an empty ``build/``; later commits change
+only the top bench (46341ee, c4f8ca8, 452375c, which no stage reads),
+documents, records, the layout picture and the project's rows of
+``signoff/pending``. The top's repair stage pads its earliest clock
+heads (d572558).
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - verdict and figures
+     - runs
+   * - base
+     - row ``SIGNOFF PASS``, 28 passed, R76's figures (R32's files byte
+       for byte); top ``SIGNOFF OPEN``, 29 passed, only the die area
+       goal open, setup +2.5 ps, hold +7.9 ps, clock skew 39.9 ps, port
+       skew 16.6 ps, 309.3 mW; the project's checks with one listed
+       miss (utilization 31.9%), the top's own ``clk`` skew 39.9, 37.5
+       and 37.1 ps at SS, TT and FF; each failing case fails; scan shift
+       and four-state pass
+     - R142, R143, R144, R145, R147, R146
+   * - base with ECO (a)
+     - row ``SIGNOFF PASS``, 30 passed, 117 cells added, 0 moved; top
+       ``SIGNOFF OPEN``, 30 passed, only the die area goal open, 130
+       cells added, 0 moved; the project's checks met but utilization;
+       scan shift passes
+     - HE66, HE67, HE76, HE70, HE73, HE72
+   * - base with both ECOs
+     - top ``SIGNOFF OPEN``, 30 passed, only the die area goal open; 142
+       cells added, 0 moved; the project's checks met but utilization;
+       scan shift passes
+     - HE68, HE71, HE75, HE74
+   * - hand-off views
+     - 13 views a level for each revision, each top GDS the file its
+       sign-off judged
+     - HO12, HO13, HO14
+
+Open at the release: the top's die area goal (81,571 um2 against
+72,200) in every revision, and one target of the project's own checks,
+the top's utilization. The README's section Open items lists the rest.
+
 Release 1.1
 -----------
 
