@@ -20,8 +20,8 @@ TT and FF (R145), against R131's 54.2 ps at SS, and 40.0 and 38.6 ps at
 SS in revisions a and b laid out on it (HE73, HE75). The summary table
 below gives R142's figures. The sections after it give R131's, the last
 base whose interfaces, views and scan chains were read in full (HI9 to
-HI14); they have not been read again on R142. R131's register file ignores a FLUSH
-written before READY, as the Interface says (section Flush), since
+HI14); they have not been read again on R142. R131's register file
+ignores a FLUSH written before READY, as the Interface says (section Flush), since
 commit b3a30d0. R131 is R128's
 build (R32's row, and the top made from an empty folder), repaired after
 routing again at commit add675c without the useful skew buffer. Its
@@ -83,10 +83,10 @@ passed), and revision a's row too (HE76, 30 passed).
      - 550.5 ps at SS, 7.4 ps
      - R145
    * - port registers from their mean
-     - 16.6 ps on ``clk`` at SS
+     - 16.6 ps on ``clk`` at SS, 3.8 ps on ``axi_clk``
      - R144
    * - power, IR drop
-     - 309.3 mW at the workload, 2.11% on VDD
+     - 309.3 mW at the workload, 2.11% on VDD and 2.05% on VSS
      - R144
    * - cells
      - 39,509 placed at the top, 7,180 flops; 12,404 in each row, 1,352

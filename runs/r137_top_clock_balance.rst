@@ -241,7 +241,7 @@ the copy (``signoff run -j 8``, 02:42 to 02:51)::
 
 Then the tops' sign-offs, each after HE76:
 
-* HE70 (``signoff run -j 6 signoff/policer_eco_a.toml``, to 03:15):
+* HE70 (``signoff run -j 6 signoff/policer_eco_a.toml``, 02:51 to 03:15):
   ``SIGNOFF OPEN``, 30 passed, only the base's die area goal open;
   setup +3.8 ps, hold +7.9 ps, clock skew 40.0 ps, port skew 16.5 ps,
   IR 2.11% at 309.4 mW, 0 cells moved, record item passed.

@@ -285,6 +285,7 @@ section Open items.
 Release 1.1 (93ad39b, `runs/release.rst`) is of R131, the top without
 the clock balance pads, whose own `clk` skew missed (54.2 ps), and is
 superseded.
+
 Release 1.0 (f1fea1d, `runs/release.rst`) started a flush for a FLUSH
 written before READY and is superseded.
 
